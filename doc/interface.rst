@@ -1,0 +1,185 @@
+Jacopever-FEC interface
+=======================
+
+This page specifies what is seen at the ports and registers of
+``jacopever_fec``, enough to verify the block from. The code, the decoding
+order and the units are in the specification (doc/specification.rst).
+
+Ports
+-----
+
+===================  =====  =====  ==========  ===============================================
+port                 dir    width  clock       function
+===================  =====  =====  ==========  ===============================================
+``core_clk``         in     1                  core clock, 1.2 GHz
+``core_rst_n``       in     1      async       core reset, active low
+``fabric_clk``       in     1                  fabric clock, 500 MHz
+``fabric_rst_n``     in     1      async       fabric reset, active low
+``in_valid``         in     1      core_clk    input word valid
+``in_first``         in     1      core_clk    first word of a tile
+``in_data``          in     128    core_clk    input word
+``out_valid``        out    1      core_clk    output word valid
+``out_first``        out    1      core_clk    first word of a tile
+``out_data``         out    128    core_clk    output word
+``ahb_hsel``         in     1      fabric_clk  AHB-Lite slave select
+``ahb_haddr``        in     8      fabric_clk  byte address
+``ahb_htrans``       in     2      fabric_clk  transfer type
+``ahb_hwrite``       in     1      fabric_clk  write
+``ahb_hsize``        in     3      fabric_clk  transfer size
+``ahb_hwdata``       in     32     fabric_clk  write data
+``ahb_hready``       in     1      fabric_clk  bus ready
+``ahb_hreadyout``    out    1      fabric_clk  slave ready
+``ahb_hresp``        out    1      fabric_clk  response (1 = ERROR)
+``ahb_hrdata``       out    32     fabric_clk  read data
+``scan_en``          in     1      both        scan shift enable
+``scan_mode``        in     1      static      scan test mode
+``scan_core_in``     in     8      core_clk    core chain inputs
+``scan_core_out``    out    8      core_clk    core chain outputs
+``scan_fabric_in``   in     1      fabric_clk  fabric chain input
+``scan_fabric_out``  out    1      fabric_clk  fabric chain output
+===================  =====  =====  ==========  ===============================================
+
+``scan_en`` and ``scan_mode`` must be low in functional operation. The scan
+outputs are low in the RTL and are driven by the chains once they are
+stitched.
+
+Input stream
+------------
+
+The input is a valid-only stream with no backpressure. A word is taken on a
+rising ``core_clk`` edge with ``in_valid`` high. A tile is 64 words, and its
+first word has ``in_first`` high. Word i (0 to 63) holds columns 2i and
+2i + 1: ``in_data[63:0]`` is column 2i and ``in_data[127:64]`` is column
+2i + 1, each with row 0 in its lowest bit.
+
+The source must keep these rules:
+
+* The first words of two consecutive tiles are at least 85 cycles apart.
+* All 64 words of a tile arrive before the first word of the next tile.
+* ``in_first`` is high on word 0 of each tile and low on the other words.
+
+Words may have gaps between them. A word with ``in_first`` high that
+arrives before the 64th word of the current tile starts a new tile, and the
+incomplete tile is dropped. After a core reset, words are ignored until a
+word with ``in_first``. The block's behaviour is not defined for a stream
+that breaks the spacing rules.
+
+Output stream
+-------------
+
+The output has the same format and is valid-only. It sends the decoded tile
+n - 10 during the sweep of tile n, in word order 0 to 63, with ``out_first``
+on word 0. ``out_valid`` is high for exactly 64 cycles per tile, and words
+of one tile can have gaps. ``out_data`` is the hard decision of all 8192
+bits, parity bits included. ``out_first`` and ``out_data`` are zero when
+``out_valid`` is low.
+
+The first tile after a core reset (tile 0) leaves during the sweep of tile
+10, so the stream must carry ten more tiles before a tile comes out. The
+latency from a tile's last input word to its first output word is therefore
+about 10 tile periods, 850 to 900 cycles at full rate.
+
+Decoding is bit-exact with the reference model (model/): for the same input
+stream and the same enable history, the output words and the counters equal
+the model's.
+
+AHB-Lite slave
+--------------
+
+The slave takes 32-bit word transfers. A transfer is started in the address
+phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high
+(NONSEQ or SEQ). IDLE and BUSY get an OKAY response and have no effect.
+Every OKAY response has no wait state. A read returns the register in the
+data phase. A write takes ``ahb_hwdata`` in the data phase.
+
+An ERROR response takes two cycles, as AHB-Lite requires: ``ahb_hresp``
+high with ``ahb_hreadyout`` low, then ``ahb_hresp`` high with
+``ahb_hreadyout`` high. A transfer gets ERROR when
+
+* its address is not in the register map,
+* ``ahb_haddr[1:0]`` is not zero,
+* ``ahb_hsize`` is not 2 (word),
+* it writes a read-only register.
+
+A transfer with an ERROR response has no effect. While ``fabric_rst_n`` is
+low, no transfer is accepted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is
+low and ``ahb_hrdata`` is zero. A transfer in the first cycle after the
+reset is accepted as normal.
+
+Registers
+---------
+
+=======  ================  ======  ============  =========================================================
+offset   name              access  reset         content
+=======  ================  ======  ============  =========================================================
+0x00     ID                RO      0x4A464543    design identifier ("JFEC")
+0x04     CONTROL           RW      0x00000001    bit 0 ENABLE; bits 31:1 read as zero, writes ignored
+0x08     STATUS            RO      0x00000000    bit 0 ENABLE_ACTIVE, bit 1 CORE_READY
+0x0C     ENABLE_TILE       RO      0x00000000    bits 15:0 tile of the sweep at which ENABLE_ACTIVE last
+                                                 took its value
+0x10     TILES             RO      0x00000000    tiles handed off since the core reset
+0x14     CORRECTED_BITS    RO      0x00000000    bits flipped by accepted corrections
+0x18     FAILED_DECODES    RO      0x00000000    decode attempts that failed or were rejected
+0x1C     SWEEP_MAX         RO      0x00000000    longest sweep since the core reset, in core cycles
+0x20     STALL_CYCLES      RO      0x00000000    hold cycles inside sweeps since the core reset
+=======  ================  ======  ============  =========================================================
+
+The reset values of CONTROL and ID are set by the fabric reset. The other
+read-only registers are shadows of core counters, and read zero after a
+fabric reset until the first snapshot after it.
+
+ENABLE is sampled by the core at the start of each sweep. ENABLE_ACTIVE is
+the value taken at the last sweep start, and ENABLE_TILE the index (low 16
+bits) of the first sweep that took it. After a core reset ENABLE_ACTIVE is
+1 and ENABLE_TILE is 0 until the first sweep sets them. CORE_READY is 1 when
+the core is out of reset.
+
+The counters are kept in the core, are 32 bits wide and saturate at
+0xFFFFFFFF. A core reset clears them. CORRECTED_BITS adds 1 or 2 for each
+accepted correction, bit 127 included. FAILED_DECODES adds 1 for each
+decode of a dirty codeword that fails or whose correction is rejected
+because it would flip a frozen bit. A clean codeword is not decoded and is
+not counted. TILES counts hand-offs, so it is the index of the newest
+complete tile plus one. SWEEP_MAX and STALL_CYCLES are defined in the
+specification (Sweep start, Hold).
+
+The registers are copied from the core every few fabric cycles, so a value
+read can lag the core by up to about 20 fabric cycles. A read is never
+delayed by the copy.
+
+Resets
+------
+
+=================  =================================================================================
+event              effect
+=================  =================================================================================
+core reset         decoder state cleared; input ignored and ``out_valid`` low while asserted; after
+                   it the intake waits for ``in_first`` and numbers the next tile 0; counters
+                   cleared; registers stay readable and keep the last snapshot until a new one
+fabric reset       CONTROL, STATUS and the shadows return to their reset values; no AHB transfer is
+                   accepted while asserted; decoding goes on, and ENABLE at its reset value 1 takes
+                   effect at the next sweep start
+=================  =================================================================================
+
+Each reset is asynchronous at the pin and passes a two-stage synchronizer
+on its own clock. The domain is in reset from the third rising edge at
+which the pin is low. A stream word or an AHB address phase sampled at the
+third rising edge at which the pin is high, or later, is taken as normal,
+and one sampled earlier is ignored. Both clocks must run while a reset is
+asserted.
+
+Timing at the ports
+-------------------
+
+=================  ==================  ================  ==========
+ports              clock               budget            load
+=================  ==================  ================  ==========
+``in_*``           ``core_clk``        input 355 ps      driver BUFx2
+``out_*``          ``core_clk``        output 444 ps     10 fF
+``ahb_*`` inputs   ``fabric_clk``      input 1,100 ps    driver BUFx2
+``ahb_*`` outputs  ``fabric_clk``      output 1,000 ps   5 fF
+=================  ==================  ================  ==========
+
+The budgets count from the mean clock arrival at the registers. In scan
+shift (10 ns on both clocks) the scan ports are timed against their own
+domain's clock.

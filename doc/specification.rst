@@ -1,0 +1,641 @@
+Jacopever-FEC specification
+===========================
+
+Jacopever-FEC decodes one FEC lane of an 800G coherent DSP. The code is a
+spatially coupled product code whose component code is an extended
+BCH(256,239) code correcting two errors. The block is one flat design named
+``jacopever_fec`` in ASAP7 at 1.2 GHz, planned at about 50,000 placed cells
+and ten SRAMs. This document is the plan of record. It fixes the code, the
+decoding order, the memories and their address maps, the units and the
+timing rules between them, the clocks, resets and modes, and the floorplan.
+What is seen at the ports and registers is specified in the interface
+specification (doc/interface.rst).
+
+.. contents::
+   :local:
+   :depth: 1
+
+Code
+----
+
+Field and locators
+~~~~~~~~~~~~~~~~~~
+
+Arithmetic is in GF(2^8) with primitive polynomial x^8+x^4+x^3+x^2+1
+(0x11D). An element is stored as eight bits, bit i holding the coefficient
+of alpha^i, so alpha is 0x02.
+
+A codeword has 256 bits, numbered 0 to 255. Bit 127 is the extended parity
+bit and has no locator. Every other bit b has the locator alpha^e(b) with
+
+=================  ============
+bit b              exponent e(b)
+=================  ============
+0 to 126           b
+128 to 255         b - 1
+=================  ============
+
+so the 255 locators are all distinct and the BCH parity bits (bits 111 to
+126) have the consecutive exponents 111 to 126.
+
+Syndrome
+~~~~~~~~
+
+The syndrome of a 256-bit word is the triple (S1, S3, P):
+
+* S1 is the sum of alpha^e(b) over the set bits b other than 127.
+* S3 is the sum of alpha^(3 e(b)) over the same bits.
+* P is the XOR of all 256 bits, bit 127 included.
+
+A codeword has the syndrome (0, 0, 0). Because the syndrome is linear, the
+syndrome of a received word is the syndrome of its error pattern, and the
+flip of bit b changes it by the delta (alpha^e(b), alpha^(3 e(b)), 1), or
+by (0, 0, 1) for b = 127.
+
+Encoding
+~~~~~~~~
+
+Bits 0 to 110 of a row and its 128 half-column bits (bits 128 to 255) carry
+information. Bits 111 to 126 are the BCH parity. They are the unique
+16 bits that make S1 = S3 = 0 given the other 254 bits, because the map
+from bits 111 to 126 to (S1, S3) is invertible (the generator polynomial
+m1(x) m3(x) has degree 16). Bit 127 is then set so that P = 0.
+
+Tiles and coupling map
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tile is 64 rows by 128 columns. Tiles are numbered in arrival order. The
+row r of tile t is a codeword whose bits 0 to 127 are its own columns 0 to
+127. Its bits 128 to 255 are four half-columns of earlier tiles. With
+h = r div 32 (the half) and m = r mod 32,
+
+  bit 128 + 32 (k - 1) + j of codeword (t, r) is row 32h + j, column
+  32 (k - 1) + m of tile t - k, for k = 1 to 4 and j = 0 to 31.
+
+Read the other way round, column c of tile t, half h, belongs to the
+codeword of tile t + k with k = 1 + c div 32, row 32h + (c mod 32), and its
+bit j is row 32h + j of tile t. Every bit of a tile therefore lies in
+exactly two codewords: its own row and one crossing codeword in one of the
+next four tiles.
+
+A codeword of half h shares bits only with codewords of half h, so the rows
+form two independent planes (plane 0, rows 0 to 31, and plane 1, rows 32 to
+63). The half-tiles of tiles t and t' of one plane share bits only when
+1 <= |t - t'| <= 4. The rate loss is 64 x 17 parity bits per 8192-bit tile,
+an overhead of 8192 / (8192 - 1088) - 1 = 15.3%.
+
+Line rate
+~~~~~~~~~
+
+A tile carries 8192 coded bits. At one tile every 85 core cycles of 0.833 ns
+the coded rate is 8192 / 70.8 ns = 115.7 Gb/s, which is the lane's coded
+rate. The core clock is derived from it, so the decoder has exactly 85
+cycles per tile on average.
+
+Component decoder
+-----------------
+
+A decode takes one syndrome and returns either a correction of one or two
+bits or a failure. The rule is bounded-distance decoding of the extended
+code (distance 6), evaluated in this order:
+
+======================================  ==================================
+condition                               outcome
+======================================  ==================================
+S1 = 0, S3 = 0, P = 0                   success, no flip
+S1 = 0, S3 = 0, P = 1                   success, flip bit 127
+S1 = 0, S3 != 0                         failure
+S1 != 0, S3 = S1^3, P = 1               success, flip b(log S1)
+S1 != 0, S3 = S1^3, P = 0               success, flip b(log S1) and bit 127
+S1 != 0, S3 != S1^3, P = 1              failure (three or more errors)
+S1 != 0, S3 != S1^3, P = 0, Tr(c) = 1   failure (no roots)
+S1 != 0, S3 != S1^3, P = 0, Tr(c) = 0   success, flip b(log X1), b(log X2)
+======================================  ==================================
+
+Here c = S3 / S1^3 + 1, Tr is the absolute trace of GF(2^8), z is either
+root of z^2 + z = c, X1 = S1 z and X2 = S1 (z + 1), and b(e) is the bit with
+exponent e (b = e for e up to 126, b = e + 1 for e from 127 to 254). X1 and
+X2 are distinct and non-zero because c is neither 0 nor 1.
+
+Every exponent from 0 to 254 names a bit of the codeword, so a located error
+can never fall outside the codeword at this full length. A success is then
+rejected, and counted as a failure, when any of its flips would change a
+frozen bit (see Frozen bits). An accepted correction changes the syndrome of
+its own codeword to (0, 0, 0).
+
+Decoding schedule
+-----------------
+
+Window and ages
+~~~~~~~~~~~~~~~
+
+The window holds the ten newest complete tiles. When the sweep of tile n
+runs, tile n - a has age a, from 0 (newest) to 9. The tile under
+construction is tile n + 1, and tile n - 10 is being sent out.
+
+Block order
+~~~~~~~~~~~
+
+A block is one half-tile, (plane, age). Eight decoders take eight rows of
+one block per cycle, so a block takes 4 cycles and a sweep of the 20 blocks
+of the window takes 80 issue cycles. The sweep issues index i = 4p + q,
+where p is the block position and q = 0 to 3 selects rows 32h + 8q to
+32h + 8q + 7 of the block. The order is fixed:
+
+========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+position  0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15  16  17  18  19
+plane     0   0   1   1   0   0   1   1   0   0   1   1   0   0   1   1   0   0   1   1
+age       5   0   5   0   6   1   6   1   7   2   7   2   8   3   8   3   9   4   9   4
+========  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+The plane is (p div 2) mod 2. The age is 5 + p div 4 for even p and
+p div 4 for odd p.
+
+Within a plane, any two blocks closer than 4 positions differ in age by at
+least 5, so they share no bit. Within a sweep, two blocks that share bits
+are at least 13 cycles apart, from the last read of one to the first read of
+the other. Across a sweep boundary the closest pair is the plane's age-4
+block at position 17 or 19 and the same half-tile at position 0 or 2 of the
+next sweep, as age 5. Its words are read again 12 issue cycles later at the
+earliest. Nothing of a plane is decoded between those two blocks, so the
+blocks at positions 0 and 2 always find their words clean. Each codeword
+therefore gets nine effective decodes (ages 0 to 4 and 6 to 9), and
+positions 0 and 2 are free read slots in every bank.
+
+A delta must reach its crossing syndrome before that syndrome is read again.
+With at least 12 issue cycles between dependent reads and a correction
+latency of at most 11 (see Correction latency), every decode sees every
+earlier correction that touches it. The hardware is therefore equal, bit for
+bit, to the reference model, which decodes the codewords one after another
+in this order.
+
+Sweep start
+~~~~~~~~~~~
+
+The sweep of tile n starts at the latest of three events:
+
+* the hand-off of tile n by the intake (see Tile intake),
+* 85 core cycles after the sweep of tile n - 1 started,
+* the end of the sweep of tile n - 1, which is the cycle after its index 79
+  was issued.
+
+A sweep ends when all 80 indices are issued. Hold cycles (see Hold) stop
+issue and lengthen the sweep. The sweep length, from its start to its end
+in core cycles, must stay at or below 85 at the threshold error rate. The
+core keeps the longest sweep and the total of hold cycles for the registers
+SWEEP_MAX and STALL_CYCLES.
+
+Clean and dirty
+~~~~~~~~~~~~~~~
+
+A codeword is dirty when it is new or when one of its bits has been flipped
+by another codeword's correction since its last decode. A decode makes its
+codeword clean, whether it succeeds or fails. The decode of a clean codeword
+is defined to do nothing and is not counted, so a failed codeword is tried
+again only after a correction changes it. The reference model keeps the
+same flag per codeword.
+
+The scheduler keeps a dirty bit for each bank word (two codewords) in
+flip-flops. It skips the read of a word whose dirty bit is clear, except at
+age 0, where the data comes from the intake and every word is read. The
+dirty bit is cleared when the word's read is issued and set when a delta for
+the word enters the bank's pending-delta buffer. Each 32-bit slot carries a
+clean flag as well, so that the decoder knows which of the two codewords of
+a word it must decode.
+
+Frozen bits
+~~~~~~~~~~~
+
+Tiles of age 10 and older are frozen, and so are tiles with a negative
+index, which are the four tiles before the first tile after a core reset and
+read as zeros. A correction that would flip a bit of a frozen tile is
+rejected whole. Own-row bits of a window codeword are never frozen. A
+half-column bit 128 + 32 (k - 1) + j of a codeword of age a is frozen when
+a + k >= 10 or when tile n - a - k is negative.
+
+Enable
+~~~~~~
+
+The CONTROL register's ENABLE bit is taken at the start of each sweep. In a
+disabled sweep nothing is decoded. The sweep still issues its age-0 reads,
+so that the new tile's syndromes move from the intake into the banks, and
+stores them with their clean flags clear. Dirty words stay dirty, nothing is
+counted, and the ring passes the data through unchanged. When the block is
+enabled again, every dirty codeword is decoded at its next slot. The model
+follows the same rule sweep by sweep, and the register ENABLE_TILE gives the
+tile of the sweep at which the current setting took effect.
+
+Memories
+--------
+
+Syndrome banks
+~~~~~~~~~~~~~~
+
+Four ``fakeregfile_128x64`` macros (one read port and one write port, 64-bit
+write mask), one per bank. Row r of a tile is held in bank
+b = (r mod 8) div 2. A 64-bit word holds two 32-bit slots, rows 2m (low
+slot) and 2m + 1 (high slot), so slot = r mod 2. The word address is
+
+  {tile slot[3:0], half, quarter[1:0]}, with tile slot = tile mod 16,
+  half = r div 32 and quarter = (r mod 32) div 8.
+
+A slot holds
+
+========  ===========
+bits      content
+========  ===========
+7:0       S1
+15:8      S3
+16        P
+17        clean flag (1 = clean)
+31:18     zero
+========  ===========
+
+In one issue cycle, bank b reads the word of rows 32h + 8q + 2b and
+32h + 8q + 2b + 1, so the four banks together give the eight rows of the
+cycle. Decoder d (0 to 7) takes row 32h + 8q + d, from bank d div 2 and
+slot d mod 2.
+
+Tile ring
+~~~~~~~~~
+
+Six ``fakeram7_64x256`` single-port macros hold the hard decisions of the
+window, the tile under construction and the tile being sent. A ring word is
+four columns of one tile, so a tile is 32 ring words, and bit
+64 (c mod 4) + r of ring word c div 4 is row r of column c. A tile uses ring
+slot s = tile mod 12, in SRAM s mod 6 at word address {s div 6, word[4:0]}.
+Consecutive tiles are in different SRAMs, and tiles n - 1 to n - 4, whose
+half-columns the intake reads for tile n, are in four SRAMs other than the
+one that receives tile n.
+
+The ring is corrected in place. Each SRAM has a queue of pending operations
+served in order by a read-modify-write flip unit. The port of each SRAM is
+granted in this priority:
+
+1. an intake write of the tile under construction,
+2. an output read,
+3. the head of the operation queue (a flip's read or write, or an intake
+   read).
+
+Behavioural models
+~~~~~~~~~~~~~~~~~~
+
+The platform ships no usable behavioural model for either macro, so the
+project models both with the LEF's pin names (rtl/fakeregfile_128x64.sv and
+rtl/fakeram7_64x256.sv). Their assumed behaviour, which the design relies
+on, is:
+
+* ``fakeregfile_128x64``: on a rising ``rclk`` with ``ren_in`` high,
+  ``rdata_out`` takes the word at ``raddr_in``; otherwise it keeps its
+  value. On a rising ``wclk`` with ``wen_in`` high, each bit whose
+  ``wmask_in`` bit is 1 takes ``wdata_in``. Both clocks are ``core_clk``.
+  A read and a write of the same address in one cycle return the old word.
+  The design never issues that pair.
+* ``fakeram7_64x256``: on a rising ``clk`` with ``ce_in`` high, a write
+  (``we_in`` high) stores ``wd_in``, and a read (``we_in`` low) updates
+  ``rd_out``. ``rd_out`` keeps its value otherwise.
+
+The design does not rely on ``rdata_out`` or ``rd_out`` keeping their value:
+every read is captured in the cycle after it. Read data is valid 218 ps
+after the clock edge, and both views are typical only, so they take a 10%
+derate at sign-off. Figures that rest on them are estimates.
+
+Units
+-----
+
+Every unit is one module in one file under rtl/. The top is
+``jacopever_fec``.
+
+====================  ======================  ==========================================
+unit                  module                  role
+====================  ======================  ==========================================
+Tile intake           ``tile_intake``         stream capture, ring writes, syndromes of
+                                              the tile under construction
+Component decoder     ``component_decoder``   t=2 closed-form decode, 8 instances
+Syndrome bank         ``syndrome_bank``       bank SRAM, pending-delta buffer, merge
+                                              stage, 4 instances
+Correction router     ``correction_router``   flips to ring and deltas to banks
+Tile ring             ``tile_ring``           six ring SRAMs, flip units, arbiter
+Decode scheduler      ``decode_scheduler``    order, sweep start, dirty bits, hold
+Tile output           ``tile_output``         output stream of the age-10 tile
+Control               ``control_regs``        AHB-Lite slave, registers, crossings
+Wrappers              ``bank_sram``,          SRAMs, clock gates, synchronizers,
+                      ``ring_sram``,          reset synchronizers
+                      ``clock_gate``,
+                      ``sync_cell``,
+                      ``reset_sync``
+====================  ======================  ==========================================
+
+Decode pipeline
+~~~~~~~~~~~~~~~
+
+The scheduler, the banks, the decoders and the router form one pipeline
+that advances together. Stage names are used in this document and in the
+RTL.
+
+=====  =========================================================================
+stage  work
+=====  =========================================================================
+I      issue: index, block, word addresses, dirty test; bank read launched
+M      merge: read data (or intake data at age 0) XOR matching buffer entries
+D1-D4  decoder, four stages
+F      router: flip targets, frozen test, deltas, destinations
+R      router output register: transfer to banks and ring; bank write-back
+=====  =========================================================================
+
+The bank write-back of a word read in stage I happens in stage R, 7 pipeline
+cycles later. Its data is (0, 0, 0) with the clean flag set for an accepted
+correction, and the merged syndrome with the clean flag set for a failure or
+a clean slot. A delta enters its bank's buffer at the end of stage R, so the
+correction latency is 7 pipeline cycles (see Correction latency).
+
+Hold
+~~~~
+
+Hold freezes stages I to R. It is raised when stage R cannot transfer all of
+its deltas and flips in one cycle (more than four deltas for one bank, more
+than four flips for one ring SRAM's queue, or a queue or buffer without
+room), and while a bank drains its buffer. Stage R keeps transferring during
+hold, up to four items per bank and per queue each cycle, until it is empty.
+Hold cycles inside a sweep are stalls. They are counted in STALL_CYCLES and
+in the sweep's length, and they are not counted in the correction latency.
+A read is issued only in a cycle that is followed by a non-hold cycle, so
+its data is always taken into stage M.
+
+Pending-delta buffer and merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a buffer of 16 entries. An entry holds a word address and one
+17-bit delta per slot, with a valid bit per slot. In one cycle the buffer
+takes up to four deltas. A delta whose word already has an entry is XORed
+into that entry's slot, and deltas to the same slot in one cycle are XORed
+together. Otherwise a free entry is taken. This insert-and-merge is the
+one-cycle loop of the statement of work, requirement 8: address compare,
+forward select, an XOR of up to four deltas and the write-data select. It
+has no exception and is reported as its own path group.
+
+When the scheduler issues the read of a word, every entry for that word is
+retired, and its deltas are XORed into the read data in stage M. A slot that
+receives a delta has its clean flag cleared there. Because the write-back
+stores the merged value, no delta is ever lost. A delta that arrives after
+the word's read simply waits in a new entry for the next read.
+
+When a buffer holds 12 or more entries, the scheduler holds issue and the
+bank drains entries by read-modify-write (read the word, XOR the entry,
+clear the slot's clean flag, write it back, keep the word dirty) until it
+holds fewer than 8. By the schedule, no entry ever belongs to a word between
+its read and its write-back, so a drain cannot overtake a pipeline write. No
+entry ever belongs to the tile under construction or to the age-0 tile
+before its first read either (see Tile intake), so every entry can be
+drained.
+
+Correction router
+~~~~~~~~~~~~~~~~~
+
+For every flip of an accepted correction of codeword (tile T, row r, age a)
+the router finds the flipped bit's place in the ring and its crossing
+codeword:
+
+* bit b <= 127: ring bit (tile T, row r, column b). The crossing codeword is
+  row 32h + (b mod 32) of tile T + k, k = 1 + b div 32, at age a - k, and
+  the delta's exponent is that of bit 128 + 32 (k - 1) + (r mod 32), which
+  is 127 + 32 (k - 1) + (r mod 32).
+* bit b >= 128, with k and j as in the coupling map: ring bit (tile T - k,
+  row 32h + j, column 32 (k - 1) + (r mod 32)). The crossing codeword is row
+  32h + j of tile T - k, at age a + k, and the delta's exponent is that of
+  its own column 32 (k - 1) + (r mod 32). For column 127 the delta is
+  (0, 0, 1).
+
+Every flip goes to the ring. The delta goes to the crossing codeword's bank
+when its age is 0 or more. No delta is made for a crossing codeword of
+negative age, which is in the tile under construction or a later one,
+because the intake asks for those ring words only after every flip to them
+has been queued (see Tile intake), so its read includes the flip.
+
+Only the router makes deltas. The ring never forwards a flip to a syndrome.
+
+Tile ring operations
+~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM's operation queue holds 32 entries and takes up to four flips per
+cycle from stage R, plus one intake read request, which is placed behind
+that cycle's flips. A flip entry is {word address, column mod 4, row}. The
+flip unit reads the word, inverts the bit and writes it back. An intake read
+entry returns the word to the intake. The ring reports the room in each
+queue to the router.
+
+Tile intake
+~~~~~~~~~~~
+
+The intake receives tile n + 1 while the sweep of tile n runs. It has two
+syndrome accumulators, used by tile parity, so that one tile can be built
+while the previous one waits for its first decode.
+
+For each input word the intake
+
+* packs the word into the ring buffer and writes every second word to the
+  ring as one ring word,
+* adds the own-column contributions of columns 2i and 2i + 1 to the 64 row
+  syndromes.
+
+It also asks the ring for the 32 half-column words of tiles n + 1 - k,
+k = 1 to 4 (ring words 8 (k - 1) to 8 (k - 1) + 7 of each), and adds their
+contributions. A word of a tile with a negative index is taken as zero
+without a read. A request is placed in the SRAM's operation queue, so that
+the data includes every flip queued before it.
+
+The bits of group k are flipped only by the own-row decodes of tile
+n + 1 - k, which has age k - 1 in the sweep of tile n (positions 2k - 1 and
+2k + 1, issue indices 8k - 4 to 8k + 7), and by the codewords of tile n + 1,
+which are not decoded before its hand-off. The intake therefore asks for
+group k only in the sweep of tile n and only after that sweep has issued
+index 8k + 16 (24, 32, 40 and 48 for k = 1 to 4), or after that sweep has
+ended. By then every flip of group k has left stage R and is queued ahead of
+the request. This is why the router makes no delta for the tile under
+construction, and why the age-0 tile has no pending delta before its first
+read. An assertion in the RTL checks that no flip to an asked word reaches
+the ring.
+
+The hand-off of a tile happens when its 64 words are in, every
+contribution is added and all 32 half-column words are in. The tile's first
+decode (age 0, positions 1 and 3) takes its syndromes from the intake
+accumulator in stage M, with the matching buffer entries merged, and its
+write-back stores them in the bank. The intake therefore never writes a
+bank. The accumulator is free again after position 3 of that sweep.
+
+Tile output
+~~~~~~~~~~~
+
+In the sweep of tile n the output sends tile n - 10, which had its last
+decode at age 9 in the previous sweep. Every flip to tile n - 10 comes from
+the previous sweep. The output starts reading once every flip that the
+previous sweep queued in that SRAM has been applied, reads one ring word
+every second cycle and sends each as two 128-bit words. The output has
+sent the whole tile before the intake can overwrite its ring slot, which is
+the slot of tile n + 2.
+
+Scheduler
+~~~~~~~~~
+
+The scheduler holds the sweep's tile index, the issue index, the hold
+logic, the dirty bits (4 banks x 128 words) and the start-rule timers. It
+passes the block's tile, age and plane with each issued index, so that the
+decoders and the router use the ages of the sweep that issued the read.
+
+Correction latency
+~~~~~~~~~~~~~~~~~~
+
+The correction latency is counted in core cycles that are not hold cycles,
+from the cycle that issues a syndrome read (stage I) to the cycle in whose
+end the delta enters the crossing codeword's pending-delta buffer. It is 7
+cycles in this design against the bound of 11 in the statement of work,
+requirement 9. A delta that waits in stage R for room is held with the
+pipeline, so its wait is made of hold cycles. An assertion in the RTL
+checks the bound.
+
+Model statistics and sizing
+---------------------------
+
+The threshold error rate, and the bank statistics at that rate, come from
+the reference model (model/). The figures are recorded in the run record
+of the model run that made them, and summarised here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - threshold error rate
+     - to be filled by the model run
+     - model statistics
+   * - pending deltas per bank, peak
+     - to be filled by the model run
+     - model statistics
+   * - bank reads per bank per sweep, mean and peak
+     - to be filled by the model run
+     - model statistics
+   * - ring flips per SRAM per sweep, peak
+     - to be filled by the model run
+     - model statistics
+
+Sizing
+~~~~~~
+
+The decoder count N is the sizing parameter. A sweep takes 640 / N issue
+cycles against 85 cycles per tile. Eight decoders give 80 cycles and leave 5
+cycles of stall budget per sweep; seven give 92 and six give 107, which miss
+the line rate. The count is therefore 8. The planned size is about 50,000
+placed cells. The first synthesis figure is recorded in the run table and
+compared here with that plan.
+
+Clocks, resets and modes
+------------------------
+
+==============  ===========  ==========  ===============================================
+clock           func period  shift       domain
+==============  ===========  ==========  ===============================================
+``core_clk``    0.833 ns     10 ns       decoding logic, SRAMs, core side of crossings
+``fabric_clk``  2.0 ns       10 ns       AHB-Lite slave and registers
+==============  ===========  ==========  ===============================================
+
+The clocks are asynchronous to each other. Setup uncertainty is 27 ps on
+``core_clk`` and 60 ps on ``fabric_clk``, hold uncertainty 8 ps on both,
+with 5% on-chip variation on cells and nets. Setup is signed off at SS
+(0.63 V, 100 C) and hold at SS and FF.
+
+Each domain has an active-low reset port, asynchronous at the pin, which
+passes a ``reset_sync`` (two flip-flops) into a synchronous reset, because no
+ASAP7 scan flip-flop has an asynchronous reset. In scan mode the
+synchronizer is bypassed so that the reset is controlled from the pin.
+
+Crossings
+~~~~~~~~~
+
+* ENABLE goes from the fabric to the core through a two-stage ``sync_cell``.
+  It is a level that changes rarely and is sampled at sweep starts.
+* The counters go from the core to the fabric as a snapshot. The core holds
+  the snapshot registers steady while a request toggle differs from the
+  synchronized acknowledge. The fabric copies them when it sees the request
+  change, then returns the acknowledge. The core then takes a new snapshot.
+  A snapshot is taken every few fabric cycles, and a register read is never
+  delayed.
+* The core reset state goes to the fabric through a ``sync_cell`` for
+  STATUS.CORE_READY.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears the whole decoder: tile count, dirty bits,
+buffers, queues, accumulators and counters. The ring and bank contents are
+not cleared and are never read before they are written again. While the
+core is in reset the input stream is not accepted and ``out_valid`` is low.
+After the reset the intake waits for a word with ``in_first``, and the first
+tile after reset is tile 0, with tiles -1 to -4 frozen as zeros. The first
+output tile leaves in the sweep of tile 10. The fabric keeps running. Its
+register reads stay valid and show the snapshot taken before the reset until
+the core sends its first snapshot after it.
+
+A fabric reset alone returns CONTROL to its reset value (decoding enabled)
+and clears the shadow registers until the next snapshot. No AHB transfer is
+accepted while the fabric is in reset. The core keeps decoding. A change of
+ENABLE caused by the reset takes effect at the next sweep start.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift``. Every flip-flop is a scan flip-flop in
+a chain of its own domain: eight chains in the core and one in the fabric,
+stitched by placement. Clock gates have a test enable driven from
+``scan_en``, and ``scan_mode`` bypasses the reset synchronizers. The scan
+ports are in the RTL with their outputs tied low until the chains are
+stitched.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle. It is sized at RTL freeze for 54%
+starting utilization, taken as standard-cell plus macro area over the core
+less the keep-out, and first estimated at 240 um by 150 um. The keep-out is
+the north-east corner, 20% of the width by 30% of the height. It holds no
+cell, SRAM, power strap or pin, and carries block routing on M6 and M7
+only.
+
+Data flows from the west edge to the east edge through the ring, while the
+decoders work with the banks in a tight loop. The intake sits against the
+west pins. The ring SRAMs run along the north edge up to the keep-out and
+continue along its south side, so the ring's wide buses run from the intake
+to the output, which sits south of the keep-out against the east pins. The
+SRAM pins are on one vertical edge, so SRAMs stand in facing pairs around a
+channel that holds their flip units. The four banks form a 2 x 2 cluster in
+the centre of the remaining area, with each merge unit against its bank,
+the eight decoders around the cluster and the router between them. Control
+and the clock roots sit near the south-edge pins.
+
+Signals route on M1 to M7. M8 and M9 carry only the power grid, which is
+fed from bumps assumed on a 50 um pitch per rail. The static drop must stay
+within 2% per rail at full-load activity, with each 64x256 SRAM drawing
+3.0 mW and each 128x64 SRAM 1.5 mW. SLVT cells are at most 35% of cells,
+and LVT is unrestricted.
+
+The SRAM clock pins are tapped ahead of the register leaves, at least 60 ps
+early at the fast corner and about 100 ps at the slow corner, so that the
+SRAMs' 50 ps input hold is met without a hold buffer on each of their
+inputs.
+
+Verification
+------------
+
+The reference model is in SystemVerilog (model/). It encodes a coupled
+stream, adds errors at a seeded rate, and decodes sequentially in the order
+above, so that the RTL is bit-exact with it at the output stream and the
+counters. The top-level testbench (tb/) drives the block from this
+specification, compares every output word and the registers with the model,
+and has a watchdog. Its runs are listed with the review table
+(doc/design_review.rst). One run is the sustained workload at the threshold
+error rate, which prints ``FIGURE sweep_cycles_max N`` from the SWEEP_MAX
+register and gives the activity for power.
+
+Assertions in the RTL check the correction latency, that no bank write port
+takes two writes in a cycle, that no delta is lost at the router, and the
+sweep start spacing.

@@ -1,0 +1,35 @@
+include = "signoff/jacopever_fec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/jacopever_fec.v"
+def = "build/place/jacopever_fec.def"
+gds = "build/final/jacopever_fec.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_core_in*", "scan_core_out*", "scan_fabric_in", "scan_fabric_out"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "reset pins are asynchronous and pass a two-stage reset synchronizer in each domain"
