@@ -110,3 +110,81 @@ that covers the finding.
      - The project's own floorplan check measures utilization as the
        specification defines it.
      - Floorplan check script in CI.
+
+Review of the ring map and the start rule
+-----------------------------------------
+
+The reference model's statistics at the threshold error rate (7,500 ppm)
+showed that the first decode of a new tile put up to 14 flips in one issue
+index, and 66 in one sweep, on the one SRAM that held that tile. Its flip
+unit alone would have cost about 5.7 hold cycles per sweep, over the budget
+of 5. The statistics also showed that the intake's request rule named the
+wrong block positions. Four changes followed: the ring words of a tile are
+striped over the six SRAMs, the request rule uses positions 4k - 3 and
+4k - 1, the sweep start drops the 85-cycle spacing, and the enable section
+states the dirty bits of a disabled sweep. The changes were reviewed against
+the statement of work and the specification alone, by working cases cycle
+by cycle in a separate cycle-level model of the schedule, which reproduced
+the old figures and gave, for the striped map, a peak of 8 flips per SRAM
+per index, 28 per SRAM per sweep and 0.28 hold cycles per sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 28 28 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 10
+     - serious
+     - A delta to a word of tile n - 9 waits in the buffer after the word's
+       age-8 read. Sweep n is disabled, so the age-9 read is skipped, and
+       the tile leaves the window. Tile n + 7 takes the same bank slot, and
+       its first decode merges the stale delta and flips a good bit.
+     - At each sweep start every pending entry of tile n - 10 is dropped.
+       An assertion checks that no pending entry matches an age-0 read.
+     - ``+test=enable`` with disabled sweeps and errors in flight; RTL
+       assertion.
+   * - 11
+     - serious
+     - With five hold cycles early in a sweep, index 71 issues at cycle 76;
+       three flips queued ahead of a group-4 request delay its data to cycle
+       84 and the add to 86. The sweep length reads 85, but the next sweep
+       starts at 86. Repeated, the schedule falls behind the line by one
+       cycle a tile, and after about 64 cycles tile n + 2 overwrites an
+       accumulator that was not yet read. The sweep length alone does not
+       show it.
+     - The sweep starts once the tile's words and groups 1 to 3 are in, and
+       index 4 waits for group 4, so the wait counts in the sweep length.
+       A sticky OVERRUN status bit records a schedule that fell behind.
+     - ``+test=workload`` (sweep length at most 85 and OVERRUN clear at the
+       threshold).
+   * - 12
+     - minor
+     - An index issued at the end of an enabled sweep is decoded in the next
+       sweep; if that one is disabled and the decoders take the sweep's
+       enable, the decode is lost and the model differs.
+     - The enable is carried with each issued index.
+     - ``+test=enable``.
+   * - 13
+     - minor
+     - The specification kept start-rule timers and an assertion on an
+       85-cycle start spacing, which a legal catch-up start 81 cycles after
+       the previous one would trip; the block order text still called
+       positions 0 and 2 free after a disabled sweep.
+     - Timers removed; the assertion checks that a sweep starts after the
+       previous one ended; the block order text is qualified.
+     - Review of the text.
+   * - 14
+     - minor
+     - Requirement 9 counts 11 cycles. The specification counts only cycles
+       that are not hold cycles. A bank holding 11 entries that receives 12
+       deltas to new words in one index takes the last one about 15 real
+       cycles after its read.
+     - No change. The decode that needs the delta is held with the
+       pipeline, so no decode reads a syndrome without it. The reading of
+       requirement 9 in non-hold cycles is recorded as an open item in
+       signoff/pending until the customer confirms it.
+     - Latency assertion in the RTL (non-hold cycles).

@@ -114,7 +114,7 @@ offset   name              access  reset         content
 =======  ================  ======  ============  =========================================================
 0x00     ID                RO      0x4A464543    design identifier ("JFEC")
 0x04     CONTROL           RW      0x00000001    bit 0 ENABLE; bits 31:1 read as zero, writes ignored
-0x08     STATUS            RO      0x00000000    bit 0 ENABLE_ACTIVE, bit 1 CORE_READY
+0x08     STATUS            RO      0x00000000    bit 0 ENABLE_ACTIVE, bit 1 CORE_READY, bit 2 OVERRUN
 0x0C     ENABLE_TILE       RO      0x00000000    bits 15:0 tile of the sweep at which ENABLE_ACTIVE last
                                                  took its value
 0x10     TILES             RO      0x00000000    tiles handed off since the core reset
@@ -132,7 +132,8 @@ ENABLE is sampled by the core at the start of each sweep. ENABLE_ACTIVE is
 the value taken at the last sweep start, and ENABLE_TILE the index (low 16
 bits) of the first sweep that took it. After a core reset ENABLE_ACTIVE is
 1 and ENABLE_TILE is 0 until the first sweep sets them. CORE_READY is 1 when
-the core is out of reset.
+the core is out of reset. OVERRUN is set when the decoder has fallen behind
+the line (specification, Tile intake) and is cleared only by a core reset.
 
 The counters are kept in the core, are 32 bits wide and saturate at
 0xFFFFFFFF. A core reset clears them. CORRECTED_BITS adds 1 or 2 for each
@@ -145,7 +146,19 @@ specification (Sweep start, Hold).
 
 The registers are copied from the core every few fabric cycles, so a value
 read can lag the core by up to about 20 fabric cycles. A read is never
-delayed by the copy.
+delayed by the copy. After a core reset the core waits 31 core cycles before
+its first snapshot, so that a copy in progress at the reset completes with
+the values from before it.
+
+``ahb_hrdata`` is zero in every cycle that is not the data phase of a read.
+Offsets 0x24 to 0xFF give ERROR. ``ahb_htrans[0]`` is not decoded. A read
+of CONTROL right after a write to it returns the new value. A transfer whose
+address phase was accepted before a fabric reset completes its data phase
+normally if the reset leaves that phase whole. A write to CONTROL whose data
+phase ends at the reset edge is lost, and an ERROR response cut by a reset
+ends with ``ahb_hreadyout`` high and ``ahb_hresp`` low, with no effect.
+STATUS.CORE_READY lags the core reset by two to three fabric cycles and
+reads 0 for two fabric cycles after a fabric reset.
 
 Resets
 ------

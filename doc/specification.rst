@@ -115,7 +115,8 @@ S1 != 0, S3 != S1^3, P = 0, Tr(c) = 0   success, flip b(log X1), b(log X2)
 Here c = S3 / S1^3 + 1, Tr is the absolute trace of GF(2^8), z is either
 root of z^2 + z = c, X1 = S1 z and X2 = S1 (z + 1), and b(e) is the bit with
 exponent e (b = e for e up to 126, b = e + 1 for e from 127 to 254). X1 and
-X2 are distinct and non-zero because c is neither 0 nor 1.
+X2 are distinct and non-zero because c is not 0, so z is neither 0 nor 1.
+The case c = 1 (S3 = 0 with two errors) is an ordinary two-error case.
 
 Every exponent from 0 to 254 names a bit of the codeword, so a located error
 can never fall outside the codeword at this full length. A success is then
@@ -157,10 +158,11 @@ are at least 13 cycles apart, from the last read of one to the first read of
 the other. Across a sweep boundary the closest pair is the plane's age-4
 block at position 17 or 19 and the same half-tile at position 0 or 2 of the
 next sweep, as age 5. Its words are read again 12 issue cycles later at the
-earliest. Nothing of a plane is decoded between those two blocks, so the
-blocks at positions 0 and 2 always find their words clean. Each codeword
-therefore gets nine effective decodes (ages 0 to 4 and 6 to 9), and
-positions 0 and 2 are free read slots in every bank.
+earliest. Nothing of a plane is decoded between those two blocks, so after an
+enabled sweep the blocks at positions 0 and 2 find their words clean. Each
+codeword therefore gets nine effective decodes (ages 0 to 4 and 6 to 9),
+and positions 0 and 2 are free read slots in every bank, except in the
+first enabled sweep after a disabled one (see Enable).
 
 A delta must reach its crossing syndrome before that syndrome is read again.
 With at least 12 issue cycles between dependent reads and a correction
@@ -172,15 +174,27 @@ in this order.
 Sweep start
 ~~~~~~~~~~~
 
-The sweep of tile n starts at the latest of three events:
+The sweep of tile n starts at the later of two events:
 
-* the hand-off of tile n by the intake (see Tile intake),
-* 85 core cycles after the sweep of tile n - 1 started,
+* the intake holds all 64 words of tile n and has added half-column groups
+  1 to 3 (see Tile intake),
 * the end of the sweep of tile n - 1, which is the cycle after its index 79
   was issued.
 
-A sweep ends when all 80 indices are issued. Hold cycles (see Hold) stop
-issue and lengthen the sweep. The sweep length, from its start to its end
+Index 4, the first read of tile n, then waits for the hand-off of tile n,
+which adds group 4. Group 4 can only be asked for late in the previous
+sweep, and the first four indices (position 0, age 5) do not need the new
+tile, so they cover most of that wait. Cycles spent waiting at index 4 are
+hold cycles of the sweep.
+
+A sweep ends when all 80 indices are issued. Back-to-back sweeps keep the
+12-cycle spacing above, because the end rule alone gives it. The line pace
+of one tile every 85 cycles or more reaches the schedule through the
+intake. The start is not held to 85 cycles after the previous start, so
+that a sweep that started late is made up by the sweeps after it. The sweep
+length, start to end, therefore includes every wait that the decoder adds,
+and the line rate is kept when it stays at or below 85 cycles. Hold cycles
+(see Hold) stop issue and lengthen the sweep. The sweep length, from its start to its end
 in core cycles, must stay at or below 85 at the threshold error rate. The
 core keeps the longest sweep and the total of hold cycles for the registers
 SWEEP_MAX and STALL_CYCLES.
@@ -219,8 +233,19 @@ Enable
 The CONTROL register's ENABLE bit is taken at the start of each sweep. In a
 disabled sweep nothing is decoded. The sweep still issues its age-0 reads,
 so that the new tile's syndromes move from the intake into the banks, and
-stores them with their clean flags clear. Dirty words stay dirty, nothing is
-counted, and the ring passes the data through unchanged. When the block is
+stores them with their clean flags clear. The dirty bits of those words stay
+set although their reads were issued. Dirty words stay dirty, nothing is
+counted, and the ring passes the data through unchanged. Positions 0 and 2
+are free read slots only after an enabled sweep, because the first enabled
+sweep after a disabled one finds dirty words there. The enable is carried
+with each issued index, like its tile and age, so that a decode issued at
+the end of an enabled sweep completes in the next sweep even if that one is
+disabled.
+
+A disabled sweep leaves pending deltas of tiles whose reads it skipped. At
+each sweep start every pending-delta entry of tile n - 10, which leaves the
+window and is never read again, is dropped, so that no stale delta reaches
+tile n + 6, which takes the same bank slot. When the block is
 enabled again, every dirty codeword is decoded at its next slot. The model
 follows the same rule sweep by sweep, and the register ENABLE_TILE gives the
 tile of the sweep at which the current setting took effect.
@@ -263,10 +288,12 @@ Six ``fakeram7_64x256`` single-port macros hold the hard decisions of the
 window, the tile under construction and the tile being sent. A ring word is
 four columns of one tile, so a tile is 32 ring words, and bit
 64 (c mod 4) + r of ring word c div 4 is row r of column c. A tile uses ring
-slot s = tile mod 12, in SRAM s mod 6 at word address {s div 6, word[4:0]}.
-Consecutive tiles are in different SRAMs, and tiles n - 1 to n - 4, whose
-half-columns the intake reads for tile n, are in four SRAMs other than the
-one that receives tile n.
+slot s = tile mod 12. Ring word w of slot s has the linear index
+L = 32 s + w (0 to 383), and lies in SRAM L mod 6 at address L div 6. The
+words of one tile are striped over the six SRAMs, so the flips of one block,
+which fall on scattered words of one tile, spread over the six flip units,
+and every SRAM takes about a sixth of the intake writes, output reads and
+intake reads.
 
 The ring is corrected in place. Each SRAM has a queue of pending operations
 served in order by a read-modify-write flip unit. The port of each SRAM is
@@ -445,19 +472,28 @@ without a read. A request is placed in the SRAM's operation queue, so that
 the data includes every flip queued before it.
 
 The bits of group k are flipped only by the own-row decodes of tile
-n + 1 - k, which has age k - 1 in the sweep of tile n (positions 2k - 1 and
-2k + 1, issue indices 8k - 4 to 8k + 7), and by the codewords of tile n + 1,
-which are not decoded before its hand-off. The intake therefore asks for
-group k only in the sweep of tile n and only after that sweep has issued
-index 8k + 16 (24, 32, 40 and 48 for k = 1 to 4), or after that sweep has
-ended. By then every flip of group k has left stage R and is queued ahead of
+n + 1 - k, which has age k - 1 in the sweep of tile n (positions 4k - 3 and
+4k - 1, issue indices 16k - 12 to 16k - 1), and by the codewords of tile
+n + 1, which are not decoded before its hand-off. The intake therefore asks
+for group k only in the sweep of tile n and only after that sweep has
+issued index 16k + 7 (23, 39, 55 and 71 for k = 1 to 4), or after that
+sweep has ended. By then every flip of group k has left stage R and is queued ahead of
 the request. This is why the router makes no delta for the tile under
 construction, and why the age-0 tile has no pending delta before its first
 read. An assertion in the RTL checks that no flip to an asked word reaches
 the ring.
 
 The hand-off of a tile happens when its 64 words are in, every
-contribution is added and all 32 half-column words are in. The tile's first
+contribution is added and all 32 half-column words are in. The tile's sweep
+may start before that, once the words and groups 1 to 3 are in, and waits
+at index 4 for the hand-off (see Sweep start).
+
+If the first word of tile n + 2 arrives while the accumulator it needs
+still holds tile n, because the sweep of tile n has not read it yet, the
+schedule has fallen behind the line. The intake sets the sticky status bit
+OVERRUN and goes on, and the output is then not defined until a core reset.
+Under the input rules and a sweep length of at most 85 cycles this does not
+happen. The tile's first
 decode (age 0, positions 1 and 3) takes its syndromes from the intake
 accumulator in stage M, with the matching buffer entries merged, and its
 write-back stores them in the bank. The intake therefore never writes a
@@ -469,8 +505,8 @@ Tile output
 In the sweep of tile n the output sends tile n - 10, which had its last
 decode at age 9 in the previous sweep. Every flip to tile n - 10 comes from
 the previous sweep. The output starts reading once every flip that the
-previous sweep queued in that SRAM has been applied, reads one ring word
-every second cycle and sends each as two 128-bit words. The output has
+previous sweep queued has been applied, reads one ring word every second
+cycle when its SRAM is free and sends each as two 128-bit words. The output has
 sent the whole tile before the intake can overwrite its ring slot, which is
 the slot of tile n + 2.
 
@@ -478,7 +514,7 @@ Scheduler
 ~~~~~~~~~
 
 The scheduler holds the sweep's tile index, the issue index, the hold
-logic, the dirty bits (4 banks x 128 words) and the start-rule timers. It
+logic, the dirty bits (4 banks x 128 words) and the start rule. It
 passes the block's tile, age and plane with each issued index, so that the
 decoders and the router use the ages of the sweep that issued the read.
 
@@ -637,5 +673,6 @@ error rate, which prints ``FIGURE sweep_cycles_max N`` from the SWEEP_MAX
 register and gives the activity for power.
 
 Assertions in the RTL check the correction latency, that no bank write port
-takes two writes in a cycle, that no delta is lost at the router, and the
-sweep start spacing.
+takes two writes in a cycle, that no delta is lost at the router, that no
+pending entry matches an age-0 read, and that a sweep starts only after the
+previous one has ended.

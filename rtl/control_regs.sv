@@ -16,6 +16,7 @@ module control_regs (
   output logic [31:0] ahb_hrdata,
   output logic        core_enable,
   input  logic        core_enable_active,
+  input  logic        core_overrun,
   input  logic [15:0] core_enable_tile,
   input  logic [31:0] core_tiles,
   input  logic [31:0] core_corrected_bits,
@@ -116,6 +117,7 @@ module control_regs (
   logic        take_snapshot;
   logic        snapshot_clk;
   logic        snapshot_enable_active;
+  logic        snapshot_overrun;
   logic [15:0] snapshot_enable_tile;
   logic [31:0] snapshot_tiles;
   logic [31:0] snapshot_corrected_bits;
@@ -160,6 +162,7 @@ module control_regs (
 
   always_ff @(posedge snapshot_clk) begin
     snapshot_enable_active <= core_enable_active;
+    snapshot_overrun <= core_overrun;
     snapshot_enable_tile <= core_enable_tile;
     snapshot_tiles <= core_tiles;
     snapshot_corrected_bits <= core_corrected_bits;
@@ -174,6 +177,7 @@ module control_regs (
   logic        shadow_loaded;
   logic        shadow_clk;
   logic        shadow_enable_active;
+  logic        shadow_overrun;
   logic [15:0] shadow_enable_tile;
   logic [31:0] shadow_tiles;
   logic [31:0] shadow_corrected_bits;
@@ -209,6 +213,7 @@ module control_regs (
 
   always_ff @(posedge shadow_clk) begin
     shadow_enable_active <= snapshot_enable_active;
+    shadow_overrun <= snapshot_overrun;
     shadow_enable_tile <= snapshot_enable_tile;
     shadow_tiles <= snapshot_tiles;
     shadow_corrected_bits <= snapshot_corrected_bits;
@@ -227,7 +232,7 @@ module control_regs (
     case (word)
       WORD_ID:             read_value = DESIGN_ID;
       WORD_CONTROL:        read_value = {31'd0, control_next};
-      WORD_STATUS:         read_value = {30'd0, core_ready, shadow_enable_active & shadow_loaded};
+      WORD_STATUS:         read_value = {29'd0, shadow_overrun & shadow_loaded, core_ready, shadow_enable_active & shadow_loaded};
       WORD_ENABLE_TILE:    read_value = {16'd0, shadow_enable_tile & shadow_mask[15:0]};
       WORD_TILES:          read_value = shadow_tiles & shadow_mask;
       WORD_CORRECTED_BITS: read_value = shadow_corrected_bits & shadow_mask;

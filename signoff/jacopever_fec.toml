@@ -33,3 +33,17 @@ scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous and pass a two-stage reset synchronizer in each domain"
+
+# scan ports in functional mode, held by case analysis but given delays
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
+# every port in scan shift, against its own domain's 10 ns clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

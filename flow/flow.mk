@@ -1,0 +1,92 @@
+DESIGN := jacopever_fec
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# slow corner, LVT first
+slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+export SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT)
+export MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
+export LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(LEF_DIR)/fakeram7_64x256.lef \
+  $(LEF_DIR)/fakeregfile_128x64.lef
+export RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl
+
+# run a layout stage: script, log
+define layout_stage
+	@mkdir -p $(dir $(2))
+	$(LAYOUT) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+endef
+
+# content stamps: a stage depends on the checksum of its source inputs, and the
+# checksum file is rewritten only when the content changes, so a fresh checkout
+# with new file dates does not redo a stage that a kept build/ already holds
+define content_stamp
+build/stamps/$(1).sum: FORCE
+	@mkdir -p build/stamps
+	@cat $(2) | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk))
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl constraints/func.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,power_grid,flow/power_grid.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,global_place,flow/global_place.tcl constraints/func.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/report_timing.tcl constraints/func.sdc $(FLOW_SETTINGS)))
+
+.PHONY: synth floorplan power_grid scan_swap global_place scan_stitch place check_floorplan vt_share early FORCE
+
+FORCE:
+
+synth: build/synth/$(DESIGN).v
+build/synth/$(DESIGN).v: build/stamps/synth.sum
+	@mkdir -p build/synth
+	$(SYNTHESIS) $@ > build/synth/synth.log 2>&1 || { tail -n 30 build/synth/synth.log; exit 1; }
+	python3 scripts/vt_share.py $@
+
+floorplan: build/floorplan/$(DESIGN).odb
+build/floorplan/$(DESIGN).odb: build/synth/$(DESIGN).v build/stamps/floorplan.sum
+	$(call layout_stage,flow/floorplan.tcl,build/floorplan/floorplan.log)
+
+power_grid: build/power_grid/$(DESIGN).odb
+build/power_grid/$(DESIGN).odb: build/floorplan/$(DESIGN).odb build/stamps/power_grid.sum
+	$(call layout_stage,flow/power_grid.tcl,build/power_grid/power_grid.log)
+
+scan_swap: build/scan_swap/$(DESIGN).odb
+build/scan_swap/$(DESIGN).odb: build/power_grid/$(DESIGN).odb build/stamps/scan_swap.sum
+	$(call layout_stage,flow/scan_swap.tcl,build/scan_swap/scan_swap.log)
+
+global_place: build/global_place/$(DESIGN).odb
+build/global_place/$(DESIGN).odb: build/scan_swap/$(DESIGN).odb build/stamps/global_place.sum
+	$(call layout_stage,flow/global_place.tcl,build/global_place/global_place.log)
+
+scan_stitch: build/scan_stitch/$(DESIGN).odb
+build/scan_stitch/$(DESIGN).odb: build/global_place/$(DESIGN).odb build/stamps/scan_stitch.sum
+	$(call layout_stage,flow/scan_stitch.tcl,build/scan_stitch/scan_stitch.log)
+
+place: build/place/$(DESIGN).odb
+build/place/$(DESIGN).odb: build/scan_stitch/$(DESIGN).odb build/stamps/place.sum
+	$(call layout_stage,flow/place.tcl,build/place/place.log)
+	cat build/place/timing.rpt
+
+check_floorplan: build/power_grid/$(DESIGN).odb build/$(PLACED_STAGE)/$(DESIGN).odb
+	CHECK_STAGE=floorplan CHECK_DEF=build/power_grid/$(DESIGN).def openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=build/$(PLACED_STAGE)/$(DESIGN).def openroad -exit -no_init scripts/check_floorplan.tcl
+
+vt_share: build/$(PLACED_STAGE)/$(DESIGN).odb
+	python3 scripts/vt_share.py build/synth/$(DESIGN).v
+	python3 scripts/vt_share.py build/$(PLACED_STAGE)/$(DESIGN).def
+
+early: build/place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early build/place/$(DESIGN).def --out build/signoff_early
