@@ -209,11 +209,12 @@ is defined to do nothing and is not counted, so a failed codeword is tried
 again only after a correction changes it. The reference model keeps the
 same flag per codeword.
 
-The scheduler keeps a dirty bit for each bank word (two codewords) in
-flip-flops. It skips the read of a word whose dirty bit is clear, except at
-age 0, where the data comes from the intake and every word is read. The
-dirty bit is cleared when the word's read is issued and set when a delta for
-the word enters the bank's pending-delta buffer. Each 32-bit slot carries a
+The design keeps a dirty state for each bank word (two codewords) in
+flip-flops. A word is dirty while its bank holds a pending entry for it or
+while its dirty flag is set. The flag is set by a drain write and by a
+write-back of a disabled sweep, and cleared when the word's read is
+issued. The scheduler skips the read of a word that is not dirty, except at age 0,
+where the data comes from the intake and every word is read. Each 32-bit slot carries a
 clean flag as well, so that the decoder knows which of the two codewords of
 a word it must decode.
 
@@ -233,7 +234,7 @@ Enable
 The CONTROL register's ENABLE bit is taken at the start of each sweep. In a
 disabled sweep nothing is decoded. The sweep still issues its age-0 reads,
 so that the new tile's syndromes move from the intake into the banks, and
-stores them with their clean flags clear. The dirty bits of those words stay
+stores them with their clean flags clear. The dirty state of those words stays
 set although their reads were issued. Dirty words stay dirty, nothing is
 counted, and the ring passes the data through unchanged. Positions 0 and 2
 are free read slots only after an enabled sweep, because the first enabled
@@ -343,7 +344,7 @@ Syndrome bank         ``syndrome_bank``       bank SRAM, pending-delta buffer, m
                                               stage, 4 instances
 Correction router     ``correction_router``   flips to ring and deltas to banks
 Tile ring             ``tile_ring``           six ring SRAMs, flip units, arbiter
-Decode scheduler      ``decode_scheduler``    order, sweep start, dirty bits, hold
+Decode scheduler      ``decode_scheduler``    order, sweep start, hold
 Tile output           ``tile_output``         output stream of the age-10 tile
 Control               ``control_regs``        AHB-Lite slave, registers, crossings
 Wrappers              ``bank_sram``,          SRAMs, clock gates, synchronizers,
@@ -386,8 +387,12 @@ room), and while a bank drains its buffer. Stage R keeps transferring during
 hold, up to four items per bank and per queue each cycle, until it is empty.
 Hold cycles inside a sweep are stalls. They are counted in STALL_CYCLES and
 in the sweep's length, and they are not counted in the correction latency.
-A read is issued only in a cycle that is followed by a non-hold cycle, so
-its data is always taken into stage M.
+A read issued in the cycle before a hold keeps its merged data in a skid
+register at the bank, because a drain may use the read port during the
+hold. The bank write-back of stage R happens in its first cycle, even when R
+then holds. The wait at index 4 for a hand-off blocks issue only. The
+pipeline keeps advancing with empty stages, and the waiting cycles count as
+stalls.
 
 Pending-delta buffer and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,7 +415,11 @@ the word's read simply waits in a new entry for the next read.
 When a buffer holds 12 or more entries, the scheduler holds issue and the
 bank drains entries by read-modify-write (read the word, XOR the entry,
 clear the slot's clean flag, write it back, keep the word dirty) until it
-holds fewer than 8. By the schedule, no entry ever belongs to a word between
+holds fewer than 8. Drains happen only in hold cycles and never take the
+entry drained in the cycle before, and the last drain write adds one hold
+cycle. The buffer takes deltas while it holds at most 12 entries. A delta
+that arrives in the cycle in which its word's entry is retired opens a new
+entry for the next read. By the schedule, no entry ever belongs to a word between
 its read and its write-back, so a drain cannot overtake a pipeline write. No
 entry ever belongs to the tile under construction or to the age-0 tile
 before its first read either (see Tile intake), so every entry can be
@@ -444,12 +453,17 @@ Only the router makes deltas. The ring never forwards a flip to a syndrome.
 Tile ring operations
 ~~~~~~~~~~~~~~~~~~~~
 
-Each SRAM's operation queue holds 32 entries and takes up to four flips per
-cycle from stage R, plus one intake read request, which is placed behind
-that cycle's flips. A flip entry is {word address, column mod 4, row}. The
-flip unit reads the word, inverts the bit and writes it back. An intake read
-entry returns the word to the intake. The ring reports the room in each
-queue to the router.
+Each SRAM's flip queue holds 32 entries and takes up to four flips per
+cycle from stage R. A flip entry is {word address, bit in the word}. The
+flip unit reads the word, inverts the bit and writes it back. The ring
+reports the room in each queue to the router.
+
+An intake or output read of word X must see every flip to X that was queued
+before the read was asked for. Such a read is therefore granted only while
+no entry of X's queue holds a flip to X, which the ring finds by comparing
+X with every entry. Flips to other words do not delay it. The queue serves
+flips in order, so a read never waits for more than the flips to its own
+word.
 
 Tile intake
 ~~~~~~~~~~~
@@ -468,8 +482,8 @@ For each input word the intake
 It also asks the ring for the 32 half-column words of tiles n + 1 - k,
 k = 1 to 4 (ring words 8 (k - 1) to 8 (k - 1) + 7 of each), and adds their
 contributions. A word of a tile with a negative index is taken as zero
-without a read. A request is placed in the SRAM's operation queue, so that
-the data includes every flip queued before it.
+without a read. A read is granted as the Tile ring operations section says,
+so the data includes every flip queued before the request.
 
 The bits of group k are flipped only by the own-row decodes of tile
 n + 1 - k, which has age k - 1 in the sweep of tile n (positions 4k - 3 and
@@ -504,9 +518,11 @@ Tile output
 
 In the sweep of tile n the output sends tile n - 10, which had its last
 decode at age 9 in the previous sweep. Every flip to tile n - 10 comes from
-the previous sweep. The output starts reading once every flip that the
-previous sweep queued has been applied, reads one ring word every second
-cycle when its SRAM is free and sends each as two 128-bit words. The output has
+the previous sweep. The output starts once every flip of the previous sweep has
+left stage R (the scheduler's flips_done pulse), so that every flip to tile
+n - 10 is queued. Each of its reads is then granted as the Tile ring
+operations section says. It reads one ring word every second cycle when
+its SRAM is free and sends each as two 128-bit words. The output has
 sent the whole tile before the intake can overwrite its ring slot, which is
 the slot of tile n + 2.
 
@@ -514,7 +530,7 @@ Scheduler
 ~~~~~~~~~
 
 The scheduler holds the sweep's tile index, the issue index, the hold
-logic, the dirty bits (4 banks x 128 words) and the start rule. It
+logic and the start rule. It
 passes the block's tile, age and plane with each issued index, so that the
 decoders and the router use the ages of the sweep that issued the read.
 
@@ -532,28 +548,49 @@ checks the bound.
 Model statistics and sizing
 ---------------------------
 
-The threshold error rate, and the bank statistics at that rate, come from
-the reference model (model/). The figures are recorded in the run record
-of the model run that made them, and summarised here.
+The threshold error rate, and the bank and ring figures at that rate, come
+from the reference model's statistics program (model/model_stats.sv). The
+runs are recorded in the run record "Model statistics" (runs/). The figures
+assume ideal timing: a delta enters its buffer 7 issue cycles after its
+read and leaves at the word's next read, and every flip is queued in the
+cycle that makes it.
 
-.. list-table::
+The threshold is the highest error rate on a 500 ppm grid at which 300
+tiles after the window leave the model with no output error. It is 7,500
+ppm, and 8,000 ppm fails. Longer runs of 2,000 tiles at 7,500 ppm left 3, 0
+and 0 output bit errors for seeds 1 to 3, an output error rate below 2e-7,
+so the threshold is a working figure for the throughput test, not a quality
+target.
+
+.. list-table:: Load at 7,500 ppm (2,000 tiles, seeds 1 to 3)
    :header-rows: 1
 
    * - figure
      - value
-     - run
-   * - threshold error rate
-     - to be filled by the model run
-     - model statistics
-   * - pending deltas per bank, peak
-     - to be filled by the model run
-     - model statistics
-   * - bank reads per bank per sweep, mean and peak
-     - to be filled by the model run
-     - model statistics
-   * - ring flips per SRAM per sweep, peak
-     - to be filled by the model run
-     - model statistics
+   * - codewords decoded per sweep, mean and peak
+     - 75.9, 105
+   * - bank reads per bank per sweep, ages 1 to 9, mean and peak
+     - 2.9, 12 (the age-0 tile adds 8 reads per bank)
+   * - reads at positions 0 and 2
+     - 0
+   * - deltas per bank per sweep, mean and peak
+     - 4.5, 21
+   * - deltas to one bank in one issue index, peak
+     - 5 (more than 4 about once in 2,000 sweeps)
+   * - pending-delta buffer, peak of distinct words
+     - 11 (buffer 16, hold at 12)
+   * - ring flips per SRAM per sweep, mean and peak
+     - 11.3, 31
+   * - flips to one SRAM in one issue index, peak
+     - 8
+   * - flip queue, peak (one flip per two cycles)
+     - 17 (queue 32)
+   * - hold cycles per sweep from more than four items in one index, mean and peak
+     - 0.29, 4
+
+The striped ring map is what keeps the flip units inside the budget. With
+one SRAM per tile the same runs gave 66 flips to one SRAM in one sweep, 14 in
+one index and 5.7 hold cycles per sweep.
 
 Sizing
 ~~~~~~
@@ -561,9 +598,17 @@ Sizing
 The decoder count N is the sizing parameter. A sweep takes 640 / N issue
 cycles against 85 cycles per tile. Eight decoders give 80 cycles and leave 5
 cycles of stall budget per sweep; seven give 92 and six give 107, which miss
-the line rate. The count is therefore 8. The planned size is about 50,000
-placed cells. The first synthesis figure is recorded in the run table and
-compared here with that plan.
+the line rate. The count is therefore 8.
+
+The plan estimated about 50,000 placed cells. The first synthesis of the
+full design gave 87,100 cells (13,918 registers, 22,354 um2 with the
+macros), so the planned size is corrected to about 88,000 cells. The
+pending-delta buffers (about 25,500 cells for four), the correction router
+(about 18,600, mostly the exponent tables of sixteen deltas per cycle), the
+intake (about 13,100) and the ring (about 12,300) are larger than planned;
+the eight decoders (about 12,400) are close to it. The design was neither
+padded nor cut to meet the estimate. The sign-off ceiling of 100,000 cells
+still holds.
 
 Clocks, resets and modes
 ------------------------
@@ -602,7 +647,7 @@ Crossings
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 
-A core reset alone clears the whole decoder: tile count, dirty bits,
+A core reset alone clears the whole decoder: tile count, dirty state,
 buffers, queues, accumulators and counters. The ring and bank contents are
 not cleared and are never read before they are written again. While the
 core is in reset the input stream is not accepted and ``out_valid`` is low.

@@ -158,8 +158,9 @@ package jfec_model_pkg;
     return (row % 8) / 2;
   endfunction
 
-  function automatic int ring_sram_of_tile(int tile);
-    return floor_mod(tile, RING_SLOTS) % RING_SRAMS;
+  // ring words are striped over the SRAMs by their linear index
+  function automatic int ring_sram_of_bit(int tile, int column);
+    return (32 * floor_mod(tile, RING_SLOTS) + column / 4) % RING_SRAMS;
   endfunction
 
   class jfec_rng;
@@ -521,7 +522,7 @@ package jfec_model_pkg;
       ring_tile = own ? tile : cross_tile;
       ring_row = own ? row : cross_row;
       ring_column = own ? b : 32 * (k - 1) + m;
-      sram = ring_sram_of_tile(ring_tile);
+      sram = ring_sram_of_bit(ring_tile, ring_column);
       bank = bank_of_row(cross_row);
 
       flip_tile_bit(ring_tile, ring_row, ring_column);

@@ -391,9 +391,9 @@ module model_selftest;
       if (t == 3)
         check(model.failed_decodes == 1 && model.corrected_bits == 0, "three errors fail at age 0");
       if (t == 4) begin
-        check(model.flips_at(4) == 1 && model.deltas_at(4, 1) == 1 && model.index_ring_flips[4][3] == 1,
+        check(model.flips_at(4) == 1 && model.deltas_at(4, 1) == 1 && model.index_ring_flips[4][1] == 1,
               "bit 138 of codeword (4, 5) flips tile 3 and sends a delta to bank 1");
-        check(model.flips_at(21) == 2 && model.index_ring_flips[21][3] == 2 && model.sweep_deltas.size() == 1,
+        check(model.flips_at(21) == 2 && model.index_ring_flips[21][4] == 1 && model.index_ring_flips[21][5] == 1 && model.sweep_deltas.size() == 1,
               "codeword (3, 10) at age 1 fixes columns 40 and 70 without deltas");
         check(model.sweep_deltas.size() == 1 && model.sweep_deltas[0].tile == 3 && model.sweep_deltas[0].row == 10,
               "the delta goes to codeword (3, 10)");

@@ -1,0 +1,105 @@
+module op_queue #(
+  parameter int WIDTH = 14,
+  parameter int ROWS = 8
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic [3:0]                insert_valid,
+  input  logic [3:0][WIDTH-1:0]     insert_data,
+  input  logic                      retire,
+  output logic [WIDTH-1:0]          head,
+  output logic                      empty,
+  output logic [$clog2(4 * ROWS):0] level_next,
+  output logic                      room
+);
+
+  // entries in four banks, so that the four inserts of a cycle land in four
+  // different banks and no entry needs an input select
+  localparam int DEPTH = 4 * ROWS;
+  localparam int POSITION_BITS = $clog2(DEPTH);
+
+  logic [POSITION_BITS-1:0] write_position;
+  logic [POSITION_BITS-1:0] read_position;
+  logic [POSITION_BITS:0]   level;
+
+  logic [3:0][1:0] rank;
+  logic [2:0]      inserted;
+
+  always_comb begin
+    inserted = '0;
+    for (int item = 0; item < 4; item++) begin
+      rank[item] = inserted[1:0];
+      inserted = inserted + {2'b00, insert_valid[item]};
+    end
+  end
+
+  // bank selects and rows
+  logic [3:0]                     bank_write;
+  logic [3:0][POSITION_BITS-3:0]  bank_row;
+  logic [3:0][WIDTH-1:0]          bank_data;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] wanted;
+      wanted = 2'(bank) - write_position[1:0];
+      bank_write[bank] = ({1'b0, wanted} < inserted);
+      bank_row[bank] = write_position[POSITION_BITS-1:2] + (POSITION_BITS-2)'(2'(bank) < write_position[1:0]);
+      bank_data[bank] = '0;
+      for (int item = 0; item < 4; item++) begin
+        if (insert_valid[item] && rank[item] == wanted) begin
+          bank_data[bank] = insert_data[item];
+        end
+      end
+    end
+  end
+
+  // storage
+  logic [3:0][ROWS-1:0][WIDTH-1:0] entry;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
+      logic             entry_clock;
+      logic [WIDTH-1:0] stored;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (bank_write[bank] && bank_row[bank] == (POSITION_BITS-2)'(row)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        stored <= bank_data[bank];
+      end
+
+      assign entry[bank][row] = stored;
+    end
+  end
+
+  assign head = entry[read_position[1:0]][read_position[POSITION_BITS-1:2]];
+  assign empty = (level == '0);
+  assign level_next = level + (POSITION_BITS+1)'(inserted) - (POSITION_BITS+1)'(retire);
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_position <= '0;
+      read_position <= '0;
+      level <= '0;
+      room <= 1'b0;
+    end else begin
+      write_position <= write_position + POSITION_BITS'(inserted);
+      read_position <= read_position + POSITION_BITS'(retire);
+      level <= level_next;
+      room <= (level_next <= (POSITION_BITS+1)'(DEPTH - 4));
+    end
+  end
+
+  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    32'(level) + 32'(inserted) <= 32'(DEPTH) + 32'(retire));
+
+  queue_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(retire && empty));
+
+endmodule
