@@ -66,7 +66,8 @@
       "+test=enable +seed=6",
       "+test=core_reset +seed=7",
       "+test=fabric_reset +seed=8",
-      "+test=ahb +seed=9"
+      "+test=ahb +seed=9",
+      "+test=stale +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

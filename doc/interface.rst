@@ -58,7 +58,12 @@ The source must keep these rules:
 * All 64 words of a tile arrive before the first word of the next tile.
 * ``in_first`` is high on word 0 of each tile and low on the other words.
 
-Words may have gaps between them. A word with ``in_first`` high that
+Words may have gaps between them. The block keeps up with a tile every 85
+cycles at error rates up to the threshold of the specification (Model
+statistics and sizing). At higher error rates, or after a stretch of
+disabled sweeps, its sweeps can take longer, and the source must then space
+the tiles further apart. STATUS.OVERRUN reports a schedule that fell behind,
+after which the output is not defined until a core reset. A word with ``in_first`` high that
 arrives before the 64th word of the current tile starts a new tile, and the
 incomplete tile is dropped. After a core reset, words are ignored until a
 word with ``in_first``. The block's behaviour is not defined for a stream
@@ -101,9 +106,9 @@ high with ``ahb_hreadyout`` low, then ``ahb_hresp`` high with
 * ``ahb_hsize`` is not 2 (word),
 * it writes a read-only register.
 
-A transfer with an ERROR response has no effect. While ``fabric_rst_n`` is
-low, no transfer is accepted, ``ahb_hreadyout`` is high, ``ahb_hresp`` is
-low and ``ahb_hrdata`` is zero. A transfer in the first cycle after the
+A transfer with an ERROR response has no effect. While the fabric domain is
+in reset (see Resets), no transfer is accepted, ``ahb_hreadyout`` is high,
+``ahb_hresp`` is low and ``ahb_hrdata`` is zero. A transfer in the first cycle after the
 reset is accepted as normal.
 
 Registers

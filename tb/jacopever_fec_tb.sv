@@ -1,0 +1,1116 @@
+`timescale 1ns/1ps
+
+module jacopever_fec_tb;
+
+  import jfec_model_pkg::*;
+  import jfec_bench_pkg::*;
+
+  // sustained workload error rate
+  localparam int unsigned THRESHOLD_PPM = 7500;
+
+  localparam int TILE_PERIOD = 85;
+  localparam int SWEEP_LIMIT = 85;
+  localparam int WINDOW = 10;
+  localparam real FABRIC_PERIOD = 2.0;
+  localparam real FABRIC_HOLD = 0.3;
+  localparam int WATCHDOG_CYCLES = 40000;
+
+  localparam logic [7:0] ID_ADDRESS = 8'h00;
+  localparam logic [7:0] CONTROL_ADDRESS = 8'h04;
+  localparam logic [7:0] STATUS_ADDRESS = 8'h08;
+  localparam logic [7:0] ENABLE_TILE_ADDRESS = 8'h0C;
+  localparam logic [7:0] TILES_ADDRESS = 8'h10;
+  localparam logic [7:0] CORRECTED_ADDRESS = 8'h14;
+  localparam logic [7:0] FAILED_ADDRESS = 8'h18;
+  localparam logic [7:0] SWEEP_MAX_ADDRESS = 8'h1C;
+  localparam logic [7:0] STALL_ADDRESS = 8'h20;
+  localparam logic [31:0] ID_VALUE = 32'h4A464543;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
+
+  localparam int PROBE_DELTAS = 0;
+  localparam int PROBE_FLIPS = 1;
+  localparam int PROBE_FAILED = 2;
+
+  logic         core_clk = 1'b0;
+  logic         fabric_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         fabric_rst_n = 1'b0;
+  logic         in_valid = 1'b0;
+  logic         in_first = 1'b0;
+  logic [127:0] in_data = '0;
+  logic         out_valid;
+  logic         out_first;
+  logic [127:0] out_data;
+  logic         ahb_hsel = 1'b0;
+  logic [7:0]   ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = IDLE;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [7:0]   scan_core_in = '0;
+  logic [7:0]   scan_core_out;
+  logic         scan_fabric_in = 1'b0;
+  logic         scan_fabric_out;
+
+  // hready of the bus is low while another slave inserts a wait state
+  logic other_slave_wait = 1'b0;
+  assign ahb_hready = ahb_hreadyout & !other_slave_wait;
+
+  jacopever_fec dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .fabric_clk      (fabric_clk),
+    .fabric_rst_n    (fabric_rst_n),
+    .in_valid        (in_valid),
+    .in_first        (in_first),
+    .in_data         (in_data),
+    .out_valid       (out_valid),
+    .out_first       (out_first),
+    .out_data        (out_data),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .scan_core_in    (scan_core_in),
+    .scan_core_out   (scan_core_out),
+    .scan_fabric_in  (scan_fabric_in),
+    .scan_fabric_out (scan_fabric_out)
+  );
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real core_period = 0.833;
+  int failures = 0;
+  int data_failures = 0;
+
+  jfec_rng rng;
+  jfec_rng bus_rng;
+  jfec_encoder encoder;
+  jfec_channel channel;
+  jfec_model model;
+  error_plan plan;
+  int unsigned ber_ppm = 0;
+
+  // current core reset epoch
+  logic [127:0] sent_words [$];
+  int tiles_sent = 0;
+  int tiles_started = 0;
+  logic [127:0] received_words [$];
+  logic [127:0] expected_words [$];
+  int received_in_tile = 0;
+  int enable_change_tile [$];
+  bit enable_change_value [$];
+  bit control_value = 1'b1;
+  int core_releases = 0;
+
+  int probe_kind [$];
+  int probe_tile [$];
+  int probe_index [$];
+  int probe_bank [$];
+  int probe_value [$];
+  bit expect_rejection_at_enable = 1'b0;
+  int minimum_stalls = 0;
+  int minimum_sweep_max = 80;
+
+  // clocks
+  initial begin
+    int period_ps;
+    real high_ns;
+    real low_ns;
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+      $display("core clock period %0.3f ns", core_period);
+    end
+    period_ps = $rtoi(core_period * 1000.0 + 0.5);
+    high_ns = (period_ps / 2) / 1000.0;
+    low_ns = (period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns);
+      core_clk = 1'b1;
+      #(high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // fabric clock with an odd offset to the core clock
+  initial begin
+    #0.377;
+    forever begin
+      #(FABRIC_PERIOD / 2.0);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  initial begin
+    #1;
+    #(WATCHDOG_CYCLES * core_period - 1);
+    fail("watchdog expired");
+    $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures - data_failures <= 100) $display("FAIL %0t %s", $time, message);
+  endfunction
+
+  // output words get fewer lines, so that the other failures stay visible
+  function automatic void fail_data(string message);
+    failures++;
+    data_failures++;
+    if (data_failures <= 24) $display("FAIL %0t %s", $time, message);
+    if (data_failures == 24) $display("FAIL further output words are counted only");
+  endfunction
+
+  // core domain reset state
+  logic [1:0] core_sync_view = 2'b11;
+  bit core_in_reset = 1'b0;
+  bit core_reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    check_output();
+    core_in_reset = !core_sync_view[1];
+    if (core_in_reset) core_reset_seen = 1'b1;
+    core_sync_view = {core_sync_view[0], core_rst_n};
+  end
+
+  function automatic void check_output();
+    if (!core_reset_seen) return;
+    if (out_valid === 1'b1) begin
+      if (core_in_reset) fail("out_valid high while the core is in reset");
+      if (out_first === 1'b1) begin
+        if (received_words.size() / 64 + WINDOW >= tiles_sent)
+          fail($sformatf("output tile %0d starts before input tile %0d is complete", received_words.size() / 64, received_words.size() / 64 + WINDOW));
+        if (received_in_tile != 0) begin
+          fail($sformatf("output tile %0d ended after %0d words", received_words.size() / 64, received_in_tile));
+          repeat (received_in_tile) void'(received_words.pop_back());
+        end
+        received_words.push_back(out_data);
+        received_in_tile = 1;
+      end else if (out_first !== 1'b0) begin
+        fail("out_first unknown while out_valid is high");
+      end else if (received_in_tile == 0) begin
+        fail($sformatf("output word after tile %0d without out_first", received_words.size() / 64));
+      end else begin
+        received_words.push_back(out_data);
+        received_in_tile = (received_in_tile == 63) ? 0 : received_in_tile + 1;
+      end
+    end else if (out_valid === 1'b0) begin
+      if (out_first !== 1'b0) fail("out_first high while out_valid is low");
+      if (out_data !== '0) fail("out_data not zero while out_valid is low");
+    end else begin
+      fail("out_valid unknown");
+    end
+  endfunction
+
+  // fabric domain reset state
+  logic [1:0] fabric_sync_view = 2'b11;
+  bit fabric_in_reset = 1'b0;
+  bit fabric_reset_seen = 1'b0;
+
+  bit read_data_phase = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    if (fabric_reset_seen && fabric_in_reset) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0)
+        fail($sformatf("AHB outputs in fabric reset: hreadyout %b hresp %b hrdata %h", ahb_hreadyout, ahb_hresp, ahb_hrdata));
+    end else if (fabric_reset_seen && !read_data_phase && ahb_hrdata !== '0) begin
+      fail($sformatf("ahb_hrdata %h outside the data phase of a read", ahb_hrdata));
+    end
+    fabric_in_reset = !fabric_sync_view[1];
+    if (fabric_in_reset) fabric_reset_seen = 1'b1;
+    if (!(read_data_phase && ahb_hreadyout === 1'b0))
+      read_data_phase = !fabric_in_reset && ahb_hsel && ahb_hready && ahb_htrans[1] && !ahb_hwrite;
+    fabric_sync_view = {fabric_sync_view[0], fabric_rst_n};
+  end
+
+  // Inputs change a little after the rising edge and outputs are sampled at
+  // the edge. Verilator lets the design see, at the same edge, a nonblocking
+  // assignment made by a process that resumes on that edge.
+  task automatic core_step();
+    @(posedge core_clk);
+    #(0.2 * core_period);
+  endtask
+
+  task automatic fabric_step();
+    @(posedge fabric_clk);
+    #(FABRIC_HOLD);
+  endtask
+
+  // stream driver
+  task automatic drive_word(bit valid, bit first, logic [127:0] data);
+    in_valid <= valid;
+    in_first <= first;
+    in_data <= data;
+    core_step();
+  endtask
+
+  function automatic logic [127:0] garbage();
+    logic [127:0] value;
+    for (int i = 0; i < 4; i++) value[32 * i +: 32] = rng.next32();
+    return value;
+  endfunction
+
+  // idle runs between words
+  function automatic void make_gaps(int spacing, output int gaps [65]);
+    int budget;
+    int run;
+    int position;
+    for (int i = 0; i < 65; i++) gaps[i] = 0;
+    budget = spacing - 64;
+    while (budget > 0) begin
+      run = 1 + rng.next32() % 4;
+      if (run > budget) run = budget;
+      position = 1 + rng.next32() % 64;
+      gaps[position] += run;
+      budget -= run;
+    end
+  endfunction
+
+  task automatic send_tile(int spacing);
+    logic [127:0] words [64];
+    int gaps [65];
+    encoder.next_tile(words);
+    if (ber_ppm > 0) void'(channel.corrupt(words));
+    plan.apply(tiles_sent, words);
+    make_gaps(spacing, gaps);
+    tiles_started = tiles_sent + 1;
+    for (int w = 0; w < 64; w++) begin
+      repeat (gaps[w]) drive_word(1'b0, 1'b0, garbage());
+      drive_word(1'b1, w == 0, words[w]);
+    end
+    for (int w = 0; w < 64; w++) sent_words.push_back(words[w]);
+    tiles_sent++;
+    repeat (gaps[64]) drive_word(1'b0, 1'b0, garbage());
+  endtask
+
+  task automatic send_tiles(int count, int spacing_min, int spacing_max);
+    for (int t = 0; t < count; t++) send_tile(spacing_min + rng.next32() % (spacing_max - spacing_min + 1));
+    in_valid <= 1'b0;
+    in_first <= 1'b0;
+  endtask
+
+  function automatic void set_error_rate(int unsigned ppm);
+    ber_ppm = ppm;
+    channel = new(64'(seed) * 7919 + 64'(ppm), ppm);
+  endfunction
+
+  function automatic void start_epoch();
+    sent_words.delete();
+    received_words.delete();
+    received_in_tile = 0;
+    tiles_sent = 0;
+    tiles_started = 0;
+    enable_change_tile.delete();
+    enable_change_value.delete();
+    enable_change_tile.push_back(0);
+    enable_change_value.push_back(control_value);
+    probe_kind.delete();
+    probe_tile.delete();
+    probe_index.delete();
+    probe_bank.delete();
+    probe_value.delete();
+    plan.clear();
+    encoder.reset();
+  endfunction
+
+  // releases a pin between edges, then offers a tile start at the first two
+  // edges, which the domain must ignore
+  task automatic release_core_reset();
+    #(0.4 * core_period);
+    core_rst_n = 1'b1;
+    drive_word(1'b1, 1'b1, garbage());
+    drive_word(1'b1, 1'b1, garbage());
+    core_releases++;
+  endtask
+
+  // core reset in mid-tile
+  task automatic core_reset_in_tile(int words_before, int hold_cycles);
+    logic [127:0] words [64];
+    encoder.next_tile(words);
+    for (int w = 0; w < words_before; w++) drive_word(1'b1, w == 0, words[w]);
+    #(0.4 * core_period);
+    core_rst_n = 1'b0;
+    for (int w = words_before; w < 64; w++) drive_word(1'b1, 1'b0, words[w]);
+    check_epoch(1'b1);
+    $display("core reset: epoch closed after %0d input tiles", tiles_sent);
+    start_epoch();
+    for (int c = 0; c < hold_cycles; c++) begin
+      bit valid;
+      bit first;
+      valid = 1'(rng.next32() % 2);
+      first = 1'(rng.next32() % 2);
+      drive_word(valid, first, garbage());
+    end
+    release_core_reset();
+  endtask
+
+  function automatic bit enable_of(int tile);
+    bit value;
+    value = 1'b1;
+    foreach (enable_change_tile[i]) if (enable_change_tile[i] <= tile) value = enable_change_value[i];
+    return value;
+  endfunction
+
+  function automatic void add_probe(int kind, int tile, int index, int bank, int value);
+    probe_kind.push_back(kind);
+    probe_tile.push_back(tile);
+    probe_index.push_back(index);
+    probe_bank.push_back(bank);
+    probe_value.push_back(value);
+  endfunction
+
+  // Stage R passes four deltas a bank each cycle, and the banks go in
+  // parallel, so every index with more holds the pipeline. Indices past 71
+  // are left out because their holds can fall after the end of the sweep.
+  function automatic void count_holds();
+    int sweep_holds;
+    sweep_holds = 0;
+    for (int i = 0; i < 72; i++) begin
+      int most;
+      most = 0;
+      for (int b = 0; b < 4; b++) if ((model.deltas_at(i, b) + 3) / 4 - 1 > most) most = (model.deltas_at(i, b) + 3) / 4 - 1;
+      sweep_holds += most;
+    end
+    minimum_stalls += sweep_holds;
+    if (80 + sweep_holds > minimum_sweep_max) minimum_sweep_max = 80 + sweep_holds;
+  endfunction
+
+  // planned events in the model
+  function automatic void check_probes(int tile);
+    foreach (probe_tile[i]) begin
+      int seen;
+      string what;
+      if (probe_tile[i] != tile) continue;
+      case (probe_kind[i])
+        PROBE_DELTAS: begin
+          seen = model.deltas_at(probe_index[i], probe_bank[i]);
+          what = $sformatf("deltas to bank %0d at index %0d", probe_bank[i], probe_index[i]);
+        end
+        PROBE_FLIPS: begin
+          seen = model.flips_at(probe_index[i]);
+          what = $sformatf("flips at index %0d", probe_index[i]);
+        end
+        default: begin
+          seen = int'(model.failed_decodes);
+          what = "failed decodes so far";
+        end
+      endcase
+      if (seen != probe_value[i])
+        fail($sformatf("stimulus: the model's sweep of tile %0d has %0d %s, %0d planned", tile, seen, what, probe_value[i]));
+    end
+  endfunction
+
+  function automatic bit tile_equal(int received, int expected);
+    if (expected < 0 || 64 * expected + 63 >= expected_words.size()) return 1'b0;
+    for (int w = 0; w < 64; w++) if (received_words[64 * received + w] !== expected_words[64 * expected + w]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void compare_tile(int tile, int count);
+    int wrong;
+    wrong = 0;
+    for (int w = 0; w < count; w++) begin
+      logic [127:0] got;
+      logic [127:0] expected;
+      logic [127:0] difference;
+      got = received_words[64 * tile + w];
+      expected = expected_words[64 * tile + w];
+      difference = got ^ expected;
+      if (difference !== '0) begin
+        int first_bit;
+        first_bit = -1;
+        for (int b = 127; b >= 0; b--) if (difference[b] !== 1'b0) first_bit = b;
+        fail_data($sformatf("output tile %0d word %0d bit %0d (row %0d column %0d): %0d bits differ, got %h expected %h",
+                            tile, w, first_bit, first_bit % 64, 2 * w + first_bit / 64, $countones(difference), got, expected));
+        wrong++;
+      end
+    end
+    if (wrong > 0 && count == 64) begin
+      if (tile_equal(tile, tile - 1)) fail($sformatf("output tile %0d equals the model's tile %0d", tile, tile - 1));
+      if (tile_equal(tile, tile + 1)) fail($sformatf("output tile %0d equals the model's tile %0d", tile, tile + 1));
+    end
+  endfunction
+
+  // model run over the epoch
+  function automatic void check_epoch(bit cut);
+    logic [127:0] words [64];
+    int complete;
+    int partial;
+    int needed;
+    int limit;
+    longint unsigned failed_before;
+    complete = received_words.size() / 64;
+    partial = received_in_tile;
+    needed = complete + (partial > 0 ? 1 : 0);
+    limit = tiles_sent > WINDOW ? tiles_sent - WINDOW : 0;
+    if (!cut && (complete != limit || partial != 0))
+      fail($sformatf("%0d output tiles and %0d words seen after %0d input tiles, %0d tiles expected", complete, partial, tiles_sent, limit));
+    if (needed > limit) begin
+      fail($sformatf("%0d output tiles seen after %0d input tiles", needed, tiles_sent));
+      needed = limit;
+      if (complete > limit) complete = limit;
+    end
+
+    model.reset();
+    minimum_stalls = 0;
+    minimum_sweep_max = 80;
+    for (int t = 0; t < tiles_sent; t++) begin
+      if (cut && model.output_pending() >= needed) break;
+      for (int w = 0; w < 64; w++) words[w] = sent_words[64 * t + w];
+      failed_before = model.failed_decodes;
+      model.push_tile(words, enable_of(t));
+      check_probes(t);
+      count_holds();
+      if (expect_rejection_at_enable && t > 0 && enable_of(t) && !enable_of(t - 1)) begin
+        if (model.failed_decodes == failed_before)
+          fail($sformatf("stimulus: the first enabled sweep (tile %0d) rejects nothing", t));
+        else
+          $display("first enabled sweep, tile %0d: %0d decodes fail or are rejected", t, model.failed_decodes - failed_before);
+      end
+    end
+
+    expected_words.delete();
+    while (model.pop_output(words)) for (int w = 0; w < 64; w++) expected_words.push_back(words[w]);
+    if (expected_words.size() < 64 * needed) fail($sformatf("model has %0d output tiles, %0d needed", expected_words.size() / 64, needed));
+    for (int k = 0; k < needed && 64 * k < expected_words.size(); k++) compare_tile(k, k < complete ? 64 : partial);
+  endfunction
+
+  // AHB-Lite master
+  task automatic ahb_transfer(input logic [7:0] address, input bit write, input logic [31:0] data,
+                              input logic [2:0] size, input logic [1:0] trans,
+                              output logic [31:0] read_data, output bit error);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= trans;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    @(posedge fabric_clk);
+    if (ahb_hready !== 1'b1) fail($sformatf("address phase at %h sampled with hready %b", address, ahb_hready));
+    #(FABRIC_HOLD);
+
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= IDLE;
+    ahb_hwrite <= 1'b0;
+    ahb_haddr <= 8'(bus_rng.next32());
+    ahb_hwdata <= write ? data : bus_rng.next32();
+    @(posedge fabric_clk);
+    read_data = ahb_hrdata;
+    error = 1'b0;
+    if (ahb_hreadyout === 1'b1) begin
+      if (ahb_hresp !== 1'b0) fail($sformatf("one-cycle response at %h with hresp %b", address, ahb_hresp));
+    end else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+      @(posedge fabric_clk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+        fail($sformatf("second ERROR cycle at %h: hreadyout %b hresp %b", address, ahb_hreadyout, ahb_hresp));
+      error = 1'b1;
+    end else begin
+      fail($sformatf("data phase at %h: hreadyout %b hresp %b, a wait state or unknown", address, ahb_hreadyout, ahb_hresp));
+      while (ahb_hreadyout !== 1'b1) @(posedge fabric_clk);
+    end
+    #(FABRIC_HOLD);
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+    bit error;
+    ahb_transfer(address, 1'b0, '0, 3'd2, NONSEQ, value, error);
+    if (error) fail($sformatf("read of %h gets ERROR", address));
+    if ($isunknown(value)) fail($sformatf("read of %h returns %h", address, value));
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit error;
+    ahb_transfer(address, 1'b1, value, 3'd2, NONSEQ, unused, error);
+    if (error) fail($sformatf("write of %h gets ERROR", address));
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    read_register(address, value);
+    if (value !== expected) fail($sformatf("register %h reads %h, expected %h", address, value, expected));
+  endtask
+
+  task automatic expect_error(input logic [7:0] address, input bit write, input logic [2:0] size);
+    logic [31:0] unused;
+    bit error;
+    ahb_transfer(address, write, 32'h0, size, NONSEQ, unused, error);
+    if (!error) fail($sformatf("%s at %h size %0d gets OKAY, ERROR expected", write ? "write" : "read", address, size));
+    expect_register(CONTROL_ADDRESS, {31'd0, control_value});
+  endtask
+
+  // pipelined reads
+  task automatic read_burst(input logic [7:0] addresses [], output logic [31:0] values []);
+    values = new[addresses.size()];
+    for (int i = 0; i <= addresses.size(); i++) begin
+      if (i < addresses.size()) begin
+        ahb_hsel <= 1'b1;
+        ahb_haddr <= addresses[i];
+        ahb_htrans <= (i == 0) ? NONSEQ : SEQ;
+        ahb_hwrite <= 1'b0;
+        ahb_hsize <= 3'd2;
+      end else begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= IDLE;
+      end
+      @(posedge fabric_clk);
+      if (i > 0) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("pipelined read of %h: hreadyout %b hresp %b", addresses[i - 1], ahb_hreadyout, ahb_hresp));
+        values[i - 1] = ahb_hrdata;
+      end
+      #(FABRIC_HOLD);
+    end
+  endtask
+
+  // read right after a write
+  task automatic write_then_read(input logic [7:0] address, input logic [31:0] value, input logic [31:0] expected);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= NONSEQ;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+    fabric_step();
+    ahb_hwdata <= value;
+    ahb_hwrite <= 1'b0;
+    @(posedge fabric_clk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail($sformatf("write of %h before a read: hreadyout %b hresp %b", address, ahb_hreadyout, ahb_hresp));
+    #(FABRIC_HOLD);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= IDLE;
+    @(posedge fabric_clk);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== expected)
+      fail($sformatf("read of %h right after its write: hreadyout %b hresp %b data %h, %h expected", address, ahb_hreadyout, ahb_hresp, ahb_hrdata, expected));
+    #(FABRIC_HOLD);
+  endtask
+
+  task automatic wait_fabric(int cycles);
+    repeat (cycles) fabric_step();
+  endtask
+
+  // enable history from ENABLE_TILE
+  task automatic resolve_enable(bit value);
+    logic [31:0] status;
+    logic [31:0] tile;
+    int polls;
+    polls = 0;
+    status = '0;
+    while (polls < 1000) begin
+      read_register(STATUS_ADDRESS, status);
+      if (status[0] == value && status[1]) break;
+      wait_fabric(1);
+      polls++;
+    end
+    if (status[0] != value || !status[1]) begin
+      fail($sformatf("ENABLE_ACTIVE stays %b after CONTROL %b", status[0], value));
+      return;
+    end
+    read_register(ENABLE_TILE_ADDRESS, tile);
+    if (int'(tile) < enable_change_tile[$] || int'(tile) > tiles_started)
+      fail($sformatf("ENABLE_TILE %0d outside tiles %0d to %0d", tile, enable_change_tile[$], tiles_started));
+    enable_change_tile.push_back(int'(tile[15:0]));
+    enable_change_value.push_back(value);
+    $display("enable %b from the sweep of tile %0d, while tile %0d arrives", value, tile, tiles_started - 1);
+  endtask
+
+  task automatic change_enable(bit value);
+    control_value = value;
+    write_register(CONTROL_ADDRESS, {31'd0, value});
+    resolve_enable(value);
+  endtask
+
+  task automatic wait_tile(int tile);
+    wait (tiles_started >= tile + 1);
+    fabric_step();
+  endtask
+
+  task automatic release_fabric_reset();
+    #(0.35 * FABRIC_PERIOD);
+    fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] value;
+    logic [31:0] stalls;
+    int expected;
+    int waited;
+    expected = tiles_sent > WINDOW ? tiles_sent - WINDOW : 0;
+    waited = 0;
+    while ((received_words.size() / 64 < expected || received_in_tile != 0) && waited < 40 * TILE_PERIOD) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (3 * TILE_PERIOD) @(posedge core_clk);
+    wait_fabric(60);
+    check_epoch(1'b0);
+
+    read_register(TILES_ADDRESS, value);
+    if (value !== 32'(tiles_sent)) fail($sformatf("TILES reads %0d, %0d tiles sent", value, tiles_sent));
+    if (longint'(value) != model.tiles) fail($sformatf("TILES reads %0d, model %0d", value, model.tiles));
+    read_register(CORRECTED_ADDRESS, value);
+    if (longint'(value) != saturate(model.corrected_bits))
+      fail($sformatf("CORRECTED_BITS reads %0d, model %0d", value, model.corrected_bits));
+    read_register(FAILED_ADDRESS, value);
+    if (longint'(value) != saturate(model.failed_decodes))
+      fail($sformatf("FAILED_DECODES reads %0d, model %0d", value, model.failed_decodes));
+    expect_register(ID_ADDRESS, ID_VALUE);
+    expect_register(CONTROL_ADDRESS, {31'd0, control_value});
+    read_register(STATUS_ADDRESS, value);
+    if (value[2]) fail("STATUS.OVERRUN is set, the decoder fell behind the stream");
+    if (value !== {29'd0, value[2], 1'b1, enable_of(tiles_sent - 1)}) fail($sformatf("STATUS reads %h at the end", value));
+    read_register(STALL_ADDRESS, stalls);
+    read_register(SWEEP_MAX_ADDRESS, value);
+    $display("tiles in %0d, out %0d, corrected bits %0d, failed decodes %0d, longest sweep %0d cycles, stall cycles %0d (%0d from deltas)",
+             tiles_sent, received_words.size() / 64, model.corrected_bits, model.failed_decodes, value, stalls, minimum_stalls);
+
+    // a sweep issues 80 indices, and only hold cycles lengthen it
+    if (stalls < minimum_stalls)
+      fail($sformatf("STALL_CYCLES %0d, the model's deltas alone hold %0d cycles", stalls, minimum_stalls));
+    if (tiles_sent > 0 && (value < minimum_sweep_max || value > 81 + stalls))
+      fail($sformatf("SWEEP_MAX %0d with STALL_CYCLES %0d, %0d or more expected", value, stalls, minimum_sweep_max));
+    if (test_name == "workload") begin
+      $display("FIGURE sweep_cycles_max %0d", value);
+      if (value > SWEEP_LIMIT) fail($sformatf("longest sweep %0d cycles, limit %0d", value, SWEEP_LIMIT));
+    end
+  endtask
+
+  function automatic longint unsigned saturate(longint unsigned count);
+    return count > 64'hFFFFFFFF ? 64'hFFFFFFFF : count;
+  endfunction
+
+  // counters never go back
+  task automatic workload_control(int tiles);
+    logic [31:0] value;
+    logic [31:0] last [3];
+    logic [7:0] addresses [3] = '{TILES_ADDRESS, SWEEP_MAX_ADDRESS, STALL_ADDRESS};
+    last = '{0, 0, 0};
+    while (tiles_sent < tiles) begin
+      wait_fabric(150);
+      for (int i = 0; i < 3; i++) begin
+        read_register(addresses[i], value);
+        if (value < last[i]) fail($sformatf("register %h goes back from %0d to %0d", addresses[i], last[i], value));
+        last[i] = value;
+      end
+    end
+  endtask
+
+  task automatic run_workload();
+    set_error_rate(THRESHOLD_PPM);
+    fork
+      send_tiles(50, TILE_PERIOD, TILE_PERIOD);
+      workload_control(50);
+    join
+  endtask
+
+  // Sixteen deltas go to one bank from one issue cycle, in each plane. The
+  // holds and drains that follow make a sweep far longer than 85 cycles, so
+  // the tiles come slower to keep the intake from an overrun.
+  task automatic run_bank_burst();
+    int events [4] = '{5, 10, 15, 20};
+    for (int e = 0; e < 4; e++) begin
+      plan.add_bank_burst(events[e], 0, e);
+      plan.add_bank_burst(events[e], 1, 3 - e);
+      add_probe(PROBE_DELTAS, events[e], 4, e, 16);
+      add_probe(PROBE_DELTAS, events[e], 12, 3 - e, 16);
+    end
+    fork
+      send_tiles(31, 140, 150);
+      begin
+        logic [31:0] stalls_first;
+        logic [31:0] stalls_last;
+        for (int e = 0; e < 4; e++) begin
+          wait_tile(events[e]);
+          read_register(STALL_ADDRESS, stalls_first);
+          wait_tile(events[e] + 2);
+          wait_fabric(40);
+          read_register(STALL_ADDRESS, stalls_last);
+          $display("sweep of tile %0d: STALL_CYCLES %0d to %0d", events[e], stalls_first, stalls_last);
+          if (stalls_last < stalls_first + 6) fail($sformatf("STALL_CYCLES grows by %0d over the burst of tile %0d, 6 or more expected", stalls_last - stalls_first, events[e]));
+        end
+      end
+    join
+  endtask
+
+  // flips into the half-columns of the tile under construction from ages 0 to 3
+  task automatic run_construction();
+    int events [4] = '{4, 10, 16, 22};
+    int indices [8] = '{6, 14, 20, 28, 37, 45, 55, 63};
+    for (int e = 0; e < 4; e++) begin
+      plan.add_construction(events[e], 0);
+      plan.add_construction(events[e], 1);
+      foreach (indices[i]) add_probe(PROBE_FLIPS, events[e], indices[i], 0, 2);
+    end
+    send_tiles(33, TILE_PERIOD, TILE_PERIOD);
+  endtask
+
+  // errors above the threshold with room between tiles: holds, drains, full buffers
+  task automatic run_overload();
+    set_error_rate(3 * THRESHOLD_PPM / 2);
+    send_tiles(14, 150, 160);
+    set_error_rate(THRESHOLD_PPM / 2);
+    send_tiles(12, 110, 120);
+  endtask
+
+  // frozen targets, the extended parity bit and the first locators of the half-columns
+  task automatic run_frozen();
+    plan.add_misdecode(0, 3, 170, -1, 40);
+    plan.add_misdecode(0, 44, 231, 60, 5);
+    plan.add_misdecode(1, 20, 163, -1, 77);
+    plan.add_misdecode(1, 40, 222, 100, 9);
+    plan.add_misdecode(2, 7, 192, -1, 50);
+    plan.add_misdecode(3, 63, 255, -1, 110);
+    add_probe(PROBE_FAILED, 0, 0, 0, 2);
+
+    plan.add(11, 31, 100);
+    plan.add(11, 31, 115);
+    plan.add(11, 31, 127);
+    plan.add(11, 37, 127);
+    plan.add(11, 37, 104);
+    plan.add(11, 37, 108);
+    plan.add(12, 0, 2);
+    plan.add(12, 0, 5);
+    plan.add(12, 0, 9);
+    plan.add(12, 45, 127);
+    plan.add(12, 50, 126);
+    add_probe(PROBE_FLIPS, 12, 13, 0, 1);
+    add_probe(PROBE_FLIPS, 12, 14, 0, 1);
+    add_probe(PROBE_FLIPS, 13, 4, 0, 2);
+    add_probe(PROBE_FLIPS, 13, 5, 0, 1);
+    add_probe(PROBE_FLIPS, 15, 4, 0, 1);
+    add_probe(PROBE_FLIPS, 15, 6, 0, 1);
+    add_probe(PROBE_FLIPS, 15, 7, 0, 1);
+    add_probe(PROBE_FLIPS, 15, 13, 0, 2);
+    add_probe(PROBE_FLIPS, 15, 15, 0, 1);
+
+    plan.add_scattered(18, 33, 5, rng);
+    expect_rejection_at_enable = 1'b1;
+    fork
+      send_tiles(44, TILE_PERIOD, TILE_PERIOD + 10);
+      begin
+        wait_tile(18);
+        change_enable(1'b0);
+        wait_tile(32);
+        change_enable(1'b1);
+      end
+    join
+  endtask
+
+  task automatic run_enable();
+    set_error_rate(THRESHOLD_PPM / 2);
+    fork
+      send_tiles(30, 90, 100);
+      begin
+        wait_tile(6);
+        change_enable(1'b0);
+        wait_tile(10);
+        change_enable(1'b1);
+        wait_tile(16);
+        change_enable(1'b0);
+        wait_tile(18);
+        change_enable(1'b1);
+      end
+    join
+  endtask
+
+  // A single enabled sweep between disabled ones leaves deltas for tiles
+  // that then leave the window unread, and their bank slots come back with
+  // tile t + 16.
+  task automatic run_stale();
+    int last;
+    for (int t = 0; t < 36; t++) plan.add_late_deltas(t);
+    fork
+      send_tiles(36, 100, 105);
+      begin
+        wait_tile(1);
+        change_enable(1'b0);
+        wait_tile(13);
+        change_enable(1'b1);
+        change_enable(1'b0);
+        last = enable_change_tile[$] - 1;
+        if (last != enable_change_tile[$ - 1])
+          fail($sformatf("stimulus: sweeps %0d to %0d enabled, one planned", enable_change_tile[$ - 1], last));
+        for (int i = 0; i < 3; i++) begin
+          add_probe(PROBE_DELTAS, last, 69 + i, 2, 1);
+          add_probe(PROBE_DELTAS, last, 77 + i, 2, 1);
+        end
+        $display("deltas for tile %0d wait for a read that the disabled sweeps skip", last - 8);
+        wait_tile(last + 4);
+        change_enable(1'b1);
+      end
+    join
+  endtask
+
+  // register reads all through the core reset, one of them right after it
+  task automatic core_reset_control();
+    logic [31:0] value;
+    bit ready_low_seen;
+    bit first_after_done;
+    ready_low_seen = 1'b0;
+    first_after_done = 1'b0;
+    fabric_step();
+    while (!(core_releases >= 2 && tiles_sent >= 16)) begin
+      if (core_releases >= 2 && !first_after_done) begin
+        expect_register(ID_ADDRESS, ID_VALUE);
+        first_after_done = 1'b1;
+      end
+      expect_register(ID_ADDRESS, ID_VALUE);
+      expect_register(CONTROL_ADDRESS, 32'h1);
+      read_register(STATUS_ADDRESS, value);
+      if (!value[1]) ready_low_seen = 1'b1;
+      if (core_in_reset) begin
+        read_register(TILES_ADDRESS, value);
+        if (core_in_reset && value < 12) fail($sformatf("TILES reads %0d in core reset, the last snapshot is lost", value));
+      end
+      wait_fabric(bus_rng.next32() % 4);
+    end
+    if (!ready_low_seen) fail("STATUS.CORE_READY never reads 0 in core reset");
+  endtask
+
+  task automatic run_core_reset();
+    set_error_rate(THRESHOLD_PPM / 2);
+    fork
+      begin
+        send_tiles(16, TILE_PERIOD, TILE_PERIOD + 8);
+        core_reset_in_tile(30, 60);
+        send_tiles(16, TILE_PERIOD, TILE_PERIOD + 8);
+      end
+      core_reset_control();
+    join
+  endtask
+
+  // fabric reset while the stream runs, with the block disabled beforehand
+  task automatic run_fabric_reset();
+    logic [31:0] value;
+    set_error_rate(THRESHOLD_PPM / 2);
+    fork
+      send_tiles(26, 90, 100);
+      begin
+        wait_tile(6);
+        change_enable(1'b0);
+        wait_tile(11);
+        read_register(TILES_ADDRESS, value);
+
+        // transfers keep coming while the pin is low and in the two edges after
+        #(0.35 * FABRIC_PERIOD);
+        fabric_rst_n = 1'b0;
+        for (int c = 0; c < 14; c++) begin
+          ahb_hsel <= 1'b1;
+          ahb_haddr <= CONTROL_ADDRESS;
+          ahb_htrans <= NONSEQ;
+          ahb_hwrite <= 1'b1;
+          ahb_hsize <= 3'd2;
+          ahb_hwdata <= '0;
+          fabric_step();
+        end
+        release_fabric_reset();
+        fabric_step();
+        fabric_step();
+        control_value = 1'b1;
+
+        // first cycle after the reset
+        ahb_hsel <= 1'b1;
+        ahb_haddr <= CONTROL_ADDRESS;
+        ahb_htrans <= NONSEQ;
+        ahb_hwrite <= 1'b0;
+        fabric_step();
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= IDLE;
+        @(posedge fabric_clk);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h1)
+          fail($sformatf("first read after the fabric reset: hreadyout %b hresp %b CONTROL %h", ahb_hreadyout, ahb_hresp, ahb_hrdata));
+        #(FABRIC_HOLD);
+
+        expect_register(ID_ADDRESS, ID_VALUE);
+        resolve_enable(1'b1);
+        read_register(TILES_ADDRESS, value);
+        if (value == 0 || value > tiles_started) fail($sformatf("TILES reads %0d after the fabric reset", value));
+      end
+    join
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [7:0] addresses [];
+    logic [31:0] values [];
+    bit error;
+    int polls;
+
+    // reset values
+    fabric_step();
+    expect_register(ID_ADDRESS, ID_VALUE);
+    expect_register(CONTROL_ADDRESS, 32'h1);
+    polls = 0;
+    read_register(STATUS_ADDRESS, value);
+    while (value !== 32'h3 && polls < 100) begin
+      wait_fabric(2);
+      read_register(STATUS_ADDRESS, value);
+      polls++;
+    end
+    if (value !== 32'h3) fail($sformatf("STATUS reads %h after reset, 3 expected", value));
+    expect_register(ENABLE_TILE_ADDRESS, 32'h0);
+    expect_register(TILES_ADDRESS, 32'h0);
+    expect_register(CORRECTED_ADDRESS, 32'h0);
+    expect_register(FAILED_ADDRESS, 32'h0);
+    expect_register(SWEEP_MAX_ADDRESS, 32'h0);
+    expect_register(STALL_ADDRESS, 32'h0);
+
+    // ERROR responses, none with an effect
+    expect_error(8'h24, 1'b0, 3'd2);
+    expect_error(8'h24, 1'b1, 3'd2);
+    expect_error(8'h80, 1'b1, 3'd2);
+    expect_error(8'hFC, 1'b0, 3'd2);
+    expect_error(8'h01, 1'b0, 3'd2);
+    expect_error(8'h06, 1'b0, 3'd2);
+    expect_error(8'h05, 1'b1, 3'd2);
+    expect_error(8'h07, 1'b1, 3'd2);
+    expect_error(ID_ADDRESS, 1'b0, 3'd0);
+    expect_error(STATUS_ADDRESS, 1'b0, 3'd1);
+    expect_error(CONTROL_ADDRESS, 1'b0, 3'd3);
+    expect_error(CONTROL_ADDRESS, 1'b1, 3'd0);
+    expect_error(CONTROL_ADDRESS, 1'b1, 3'd1);
+    expect_error(CONTROL_ADDRESS, 1'b1, 3'd3);
+    expect_error(CONTROL_ADDRESS, 1'b1, 3'd5);
+    for (logic [7:0] address = ID_ADDRESS; address <= STALL_ADDRESS; address += 4)
+      if (address != CONTROL_ADDRESS) expect_error(address, 1'b1, 3'd2);
+    expect_register(ID_ADDRESS, ID_VALUE);
+    expect_register(TILES_ADDRESS, 32'h0);
+
+    // IDLE, BUSY, no select and another slave's wait state have no effect
+    ahb_transfer(CONTROL_ADDRESS, 1'b1, 32'h0, 3'd2, IDLE, unused, error);
+    if (error) fail("IDLE gets ERROR");
+    ahb_transfer(CONTROL_ADDRESS, 1'b1, 32'h0, 3'd2, BUSY, unused, error);
+    if (error) fail("BUSY gets ERROR");
+    ahb_transfer(8'h24, 1'b1, 32'h0, 3'd2, BUSY, unused, error);
+    if (error) fail("BUSY to an unmapped address gets ERROR");
+    expect_register(CONTROL_ADDRESS, 32'h1);
+    ahb_hsel <= 1'b0;
+    ahb_haddr <= CONTROL_ADDRESS;
+    ahb_htrans <= NONSEQ;
+    ahb_hwrite <= 1'b1;
+    fabric_step();
+    ahb_htrans <= IDLE;
+    ahb_hwdata <= '0;
+    fabric_step();
+    expect_register(CONTROL_ADDRESS, 32'h1);
+    other_slave_wait <= 1'b1;
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= CONTROL_ADDRESS;
+    ahb_htrans <= NONSEQ;
+    ahb_hwrite <= 1'b1;
+    fabric_step();
+    other_slave_wait <= 1'b0;
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= IDLE;
+    ahb_hwdata <= '0;
+    fabric_step();
+    expect_register(CONTROL_ADDRESS, 32'h1);
+
+    // CONTROL keeps bit 0 only
+    write_register(CONTROL_ADDRESS, 32'hFFFF_FFFE);
+    expect_register(CONTROL_ADDRESS, 32'h0);
+    write_register(CONTROL_ADDRESS, 32'hFFFF_FFFF);
+    expect_register(CONTROL_ADDRESS, 32'h1);
+    write_then_read(CONTROL_ADDRESS, 32'h0, 32'h0);
+    write_then_read(CONTROL_ADDRESS, 32'h3, 32'h1);
+
+    // pipelined reads
+    addresses = new[9];
+    for (int i = 0; i < 9; i++) addresses[i] = 8'(4 * i);
+    read_burst(addresses, values);
+    if (values[0] !== ID_VALUE) fail($sformatf("pipelined ID reads %h", values[0]));
+    if (values[1] !== 32'h1) fail($sformatf("pipelined CONTROL reads %h", values[1]));
+    if (values[2] !== 32'h3) fail($sformatf("pipelined STATUS reads %h", values[2]));
+    for (int i = 3; i < 9; i++) if (values[i] !== 32'h0) fail($sformatf("pipelined read of %h gives %h", addresses[i], values[i]));
+
+    // reads and errors while the stream runs
+    set_error_rate(THRESHOLD_PPM / 3);
+    core_step();
+    fork
+      send_tiles(16, TILE_PERIOD, TILE_PERIOD + 20);
+      begin
+        fabric_step();
+        while (tiles_sent < 16) begin
+          addresses = new[4];
+          for (int i = 0; i < 4; i++) addresses[i] = 8'(4 * (bus_rng.next32() % 9));
+          read_burst(addresses, values);
+          foreach (addresses[i]) begin
+            if (addresses[i] == ID_ADDRESS && values[i] !== ID_VALUE) fail($sformatf("ID reads %h in traffic", values[i]));
+            if (addresses[i] == CONTROL_ADDRESS && values[i] !== 32'h1) fail($sformatf("CONTROL reads %h in traffic", values[i]));
+          end
+          if (bus_rng.next32() % 8 == 0) expect_error(8'h28, 1'(bus_rng.next32() % 2), 3'd2);
+          if (bus_rng.next32() % 8 == 0) write_register(CONTROL_ADDRESS, 32'h1);
+          wait_fabric(bus_rng.next32() % 8);
+        end
+      end
+    join
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    $display("test %s seed %0d", test_name, seed);
+    rng = new(64'(seed));
+    bus_rng = new(64'(seed) + 64'd1000003);
+    encoder = new(64'(seed) * 31 + 7);
+    model = new();
+    plan = new();
+    set_error_rate(0);
+    start_epoch();
+
+    // Both resets are held from time zero and released between edges. The
+    // first AHB address phase and the first tile word meet the third edge
+    // after each release, and the fabric goes first so that they do not wait
+    // for each other.
+    fork
+      begin
+        repeat (30) @(posedge core_clk);
+        release_core_reset();
+      end
+      begin
+        repeat (6) @(posedge fabric_clk);
+        release_fabric_reset();
+        fabric_step();
+        fabric_step();
+        expect_register(ID_ADDRESS, ID_VALUE);
+      end
+    join
+
+    case (test_name)
+      "workload": run_workload();
+      "bank_burst": run_bank_burst();
+      "construction": run_construction();
+      "overload": run_overload();
+      "frozen": run_frozen();
+      "enable": run_enable();
+      "stale": run_stale();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "ahb": run_ahb();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,165 @@
+`timescale 1ns/1ps
+
+package jfec_bench_pkg;
+
+  import jfec_model_pkg::*;
+
+  logic [7:0] alpha_table [255];
+  bit alpha_ready = 0;
+
+  function automatic void build_alpha_table();
+    logic [8:0] value;
+    if (alpha_ready) return;
+    value = 9'd1;
+    for (int e = 0; e < 255; e++) begin
+      alpha_table[e] = value[7:0];
+      value = {value[7:0], 1'b0};
+      if (value[8]) value = value ^ 9'h11D;
+    end
+    alpha_ready = 1;
+  endfunction
+
+  // {S3, S1} of one set bit, zero for bit 127
+  function automatic logic [15:0] single_bit_syndrome(int b);
+    int e;
+    build_alpha_table();
+    if (b == 127) return 16'd0;
+    e = (b < 127) ? b : b - 1;
+    return {alpha_table[(3 * e) % 255], alpha_table[e]};
+  endfunction
+
+  // sets bits 111 to 127 so that the word has the syndrome (0, 0, 0)
+  function automatic logic [255:0] complete_codeword(logic [255:0] word);
+    logic [15:0] target;
+    logic [16:0] equations [16];
+    logic [16:0] swap;
+    logic [15:0] column_syndrome [16];
+    int pivot;
+    word[127:111] = '0;
+    target = '0;
+    for (int b = 0; b < 256; b++) if (word[b]) target ^= single_bit_syndrome(b);
+
+    // one equation per syndrome bit, unknowns are parity bits 111 to 126
+    for (int i = 0; i < 16; i++) column_syndrome[i] = single_bit_syndrome(111 + i);
+    for (int s = 0; s < 16; s++) begin
+      for (int i = 0; i < 16; i++) equations[s][i] = column_syndrome[i][s];
+      equations[s][16] = target[s];
+    end
+
+    for (int column = 0; column < 16; column++) begin
+      pivot = -1;
+      for (int s = column; s < 16; s++) if (pivot < 0 && equations[s][column]) pivot = s;
+      swap = equations[column];
+      equations[column] = equations[pivot];
+      equations[pivot] = swap;
+      for (int s = 0; s < 16; s++) if (s != column && equations[s][column]) equations[s] ^= equations[column];
+    end
+
+    for (int i = 0; i < 16; i++) word[111 + i] = equations[i][16];
+    word[127] = ^word;
+    return word;
+  endfunction
+
+  class error_plan;
+    int error_tile [$];
+    int error_row [$];
+    int error_column [$];
+
+    function void clear();
+      error_tile.delete();
+      error_row.delete();
+      error_column.delete();
+    endfunction
+
+    function void add(int tile, int row, int column);
+      error_tile.push_back(tile);
+      error_row.push_back(row);
+      error_column.push_back(column);
+    endfunction
+
+    function void apply(int tile, ref logic [127:0] words [64]);
+      foreach (error_tile[i]) begin
+        if (error_tile[i] == tile) begin
+          int column;
+          column = error_column[i];
+          words[column / 2][64 * (column % 2) + error_row[i]] ^= 1'b1;
+        end
+      end
+    endfunction
+
+    // The age-0 rows 8q to 8q+7 of tile n each correct two half-column bits
+    // whose crossing rows all sit in one bank and in sixteen different words.
+    // Each crossing row carries two more errors so that it fails until then,
+    // and those are corrected by later rows of tile n.
+    function void add_bank_burst(int n, int plane, int bank);
+      for (int d = 0; d < 8; d++) begin
+        int k;
+        k = 1 + d / 2;
+        for (int e = 0; e < 2; e++) begin
+          int j;
+          int rank;
+          j = 16 * (d % 2) + 8 * e + 2 * bank;
+          rank = 4 * (k - 1) + 2 * (d % 2) + e;
+          add(n - k, 32 * plane + j, 32 * (k - 1) + d);
+          for (int x = 0; x < 2; x++) add(n - k, 32 * plane + j, 32 * (k - 1) + 8 + (2 * rank + x) % 24);
+        end
+      end
+    endfunction
+
+    // Rows of ages 0 to 3 in the sweep of tile n flip bits of the half-columns
+    // of tile n + 1, group k from the age k - 1 row. The older rows fail until
+    // a single error in a row of tile n is corrected at age 0.
+    function void add_construction(int n, int plane);
+      int base;
+      base = 32 * plane;
+      add(n, base + 20, 3);
+      add(n, base + 20, 17);
+      add(n - 1, base + 5, 1);
+      add(n - 1, base + 5, 34);
+      add(n - 1, base + 5, 61);
+      add(n - 2, base + 13, 41);
+      add(n - 2, base + 13, 71);
+      add(n - 2, base + 13, 82);
+      add(n - 3, base + 30, 90);
+      add(n - 3, base + 30, 107);
+      add(n - 3, base + 30, 127);
+    endfunction
+
+    // Own-row errors whose syndrome equals that of flips first and second
+    // (second < 0 for one flip), so the decode of (tile, row) proposes them.
+    function void add_misdecode(int tile, int row, int first, int second, int extra);
+      logic [255:0] word;
+      word = '0;
+      word[first] = 1'b1;
+      if (second >= 0) word[second] = 1'b1;
+      word[extra] = 1'b1;
+      word = complete_codeword(word);
+      word[first] = 1'b0;
+      if (second >= 0) word[second] = 1'b0;
+      for (int b = 0; b < 128; b++) if (word[b]) add(tile, row, b);
+    endfunction
+
+    // Row 5 of each plane carries three errors whose crossing rows, four
+    // tiles on, hold one each. In a sweep after disabled ones the row fails
+    // at age 8 and the crossing rows correct at age 4, which leaves deltas
+    // for an age-9 read. The columns follow the tile so that deltas left
+    // over for tile t would not cancel the errors of tile t + 16.
+    function void add_late_deltas(int tile);
+      for (int plane = 0; plane < 2; plane++)
+        for (int i = 0; i < 3; i++) add(tile, 32 * plane + 5, 96 + 10 + 8 * i + tile % 3);
+    endfunction
+
+    function void add_scattered(int first_tile, int last_tile, int per_tile, jfec_rng rng);
+      for (int t = first_tile; t <= last_tile; t++) begin
+        for (int i = 0; i < per_tile; i++) begin
+          int row;
+          int column;
+          row = rng.next32() % 64;
+          column = rng.next32() % 128;
+          add(t, row, column);
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
