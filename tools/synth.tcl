@@ -26,7 +26,11 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # the instantiated clock gates stay, the always-enabled ones too
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is. Those of an earlier
+# run go first, so that the folder holds one run only.
+set stages [file join [file dirname $netlist] stages]
+file delete -force $stages
+synthesize -stages $stages
 report_results
 report_cell_usage -flat
 report_design_area

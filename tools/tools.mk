@@ -4,3 +4,5 @@ SYNTHESIS := gatesyn $(SYNTH_SCRIPT)
 LAYOUT := laypnr -exit -no_init -threads 4
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
+
+include tools/equivalence.mk
