@@ -28,8 +28,10 @@ that covers the finding.
        reaches its syndrome when it enters the buffer. Every read merges the
        matching entries and its write-back retires them. Drains only while
        issue is held.
-     - ``+test=burst16`` (sixteen deltas to one bank at one index, bit-exact
-       with the model); latency assertion in the RTL.
+     - ``+test=bank_burst`` (sixteen deltas to one bank at issue indices 4
+       and 12, bit-exact with the model; position 0 is always clean after an
+       enabled sweep, so the case is built on the age-0 blocks); latency
+       assertion in the RTL.
    * - 2
      - serious
      - The single write port of a bank is double-booked. A merge that takes
@@ -40,7 +42,7 @@ that covers the finding.
        its syndromes from the intake and its write-back stores them, so the
        intake never writes a bank. Drains use the port only while the
        pipeline is held.
-     - Write-port assertion in the RTL; ``+test=stress`` (buffer drains under
+     - Write-port assertion in the RTL; ``+test=overload`` (buffer drains under
        hold); model statistics of reads per bank at the threshold.
    * - 3
      - serious
@@ -54,7 +56,7 @@ that covers the finding.
        through the same queue, so its read includes them. The router makes no
        delta for the tile under construction. The new tile's first block
        waits for its hand-off.
-     - ``+test=intake_flips``; intake request-order assertion in the RTL.
+     - ``+test=construction``; intake request-order assertion in the RTL.
    * - 4
      - serious
      - The ring's forwarding rule counted corrections twice once the tile was
@@ -62,7 +64,7 @@ that covers the finding.
        to live tile t row 10, and the ring, seeing that the intake had read
        that word, forwarded the same delta; the two cancel.
      - Only the router makes deltas. The ring never forwards.
-     - ``+test=workload`` bit-exact with the model; ``+test=intake_flips``.
+     - ``+test=workload`` bit-exact with the model; ``+test=construction``.
    * - 5
      - serious
      - Holding issue does not stop deltas already in flight. Seven deltas of
@@ -72,7 +74,7 @@ that covers the finding.
        transferred, and the router output keeps transferring four deltas per
        bank and cycle during the hold. Hold cycles are stalls and are not
        counted in the correction latency.
-     - ``+test=burst16`` and ``+test=stress`` (bit-exact, STALL_CYCLES
+     - ``+test=bank_burst`` and ``+test=overload`` (bit-exact, STALL_CYCLES
        grows); no-lost-delta assertion in the RTL.
    * - 6
      - minor
@@ -83,7 +85,7 @@ that covers the finding.
      - e = b up to bit 126 and e = b - 1 from bit 128; bit 127 is parity
        only, in the router's deltas and in the intake's syndromes alike.
      - Model self-test (every one- and two-error pattern);
-       ``+test=corner_bits`` (bits 127 and 255, and a column-127 half-column
+       ``+test=frozen`` (bits 127 and 255, and a column-127 half-column
        flip).
    * - 7
      - minor
@@ -94,7 +96,7 @@ that covers the finding.
        the previous start, and the previous sweep's end. Every write-back and
        delta lands within 7 pipeline cycles, under the 12-cycle minimum.
        The nine effective decodes are stated.
-     - Sweep-spacing assertion in the RTL; ``+test=stress``; model
+     - Sweep-spacing assertion in the RTL; ``+test=overload``; model
        statistics.
    * - 8
      - minor
@@ -145,8 +147,8 @@ per index, 28 per SRAM per sweep and 0.28 hold cycles per sweep.
        its first decode merges the stale delta and flips a good bit.
      - At each sweep start every pending entry of tile n - 10 is dropped.
        An assertion checks that no pending entry matches an age-0 read.
-     - ``+test=enable`` with disabled sweeps and errors in flight; RTL
-       assertion.
+     - ``+test=stale`` (one enabled sweep between disabled ones leaves
+       deltas for tiles that leave the window); RTL assertion.
    * - 11
      - serious
      - With five hold cycles early in a sweep, index 71 issues at cycle 76;

@@ -90,3 +90,7 @@ vt_share: build/$(PLACED_STAGE)/$(DESIGN).odb
 
 early: build/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early build/place/$(DESIGN).def --out build/signoff_early
+
+# layout picture of a stage's DEF
+image: build/$(PLACED_STAGE)/$(DESIGN).odb
+	IMAGE_DEF=build/$(PLACED_STAGE)/$(DESIGN).def IMAGE_PNG=build/$(PLACED_STAGE)/$(DESIGN).png $(PYTHON_EXE) scripts/layout_image.py

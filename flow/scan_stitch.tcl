@@ -158,3 +158,4 @@ global_connect
 
 write_db build/scan_stitch/$design.odb
 write_def build/scan_stitch/$design.def
+write_verilog build/scan_stitch/$design.v

@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is in ps at
+the slow corner (SS, 0.63 V, 100 C) with the ``func`` constraints, on
+``core_clk`` unless a group is named. Before the clock tree the clocks are
+ideal. Area is standard-cell area with taps, then macro area. The records
+beside this file give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial placement
+     - c392c5e
+     - detailed placement
+     - -5.6 (syndrome loop +50.3)
+     - -5.6
+     - +6.7
+     - not routed
+     - not routed
+     - 14,635 + 10,460
+     - trial-placement.rst
