@@ -677,7 +677,10 @@ Floorplan
 
 The outline is a 1.6:1 rectangle. It is sized at RTL freeze for 54%
 starting utilization, taken as standard-cell plus macro area over the core
-less the keep-out, and first estimated at 240 um by 150 um. The keep-out is
+less the keep-out, and first estimated at 240 um by 150 um. Until the
+freeze the floorplan stage derives it from the netlist. For the 90,782
+cells of the trial placement it gave 279.5 um by 174.7 um, because the cell
+count is well above the plan's. The keep-out is
 the north-east corner, 20% of the width by 30% of the height. It holds no
 cell, SRAM, power strap or pin, and carries block routing on M6 and M7
 only.

@@ -13,8 +13,8 @@ figure                                     value
 =========================================  ==========================================
 cells after synthesis                      90,782 (14,221 registers), 23,028 um2
 cells after placement                      103,114 with taps, 14,635 um2, macros 10,460 um2
-outline (54% over core less keep-out)      275.2 x 172.0 um
-SLVT share after placement                 about 11%
+outline (54% over core less keep-out)      279.5 x 174.7 um
+SLVT share after placement                 9.8% (10.1% after synthesis)
 scan chains                                8 core chains of about 1,750 flops, 1 fabric chain
 =========================================  ==========================================
 

@@ -9,27 +9,39 @@ takes a 128-bit stream of column pairs at 115.7 Gb/s coded and sends the
 corrected tiles out as the same stream ten tile periods later. Software
 controls it over a 32-bit AHB-Lite slave on a 500 MHz fabric clock.
 
-The block is not signed off. Its state is given in the table below.
-
 ## Targets and results
 
-| target | specification | measured | run |
+Figures from the trial placement at commit c392c5e (runs/trial-placement.rst)
+and the testbench at the same commit. Clocks are ideal before the clock
+tree, and nothing is routed yet.
+
+| target | specification | measured | state |
 |---|---|---|---|
-| core clock | 1.2 GHz (0.833 ns) | not yet placed | |
-| sweep length at the threshold error rate | at most 85 cycles | not yet measured | |
-| syndrome loop slack (own path group) | at least 0 ps routed | not yet routed | |
-| SLVT share | at most 35% of cells | not yet synthesized | |
-| static IR drop per rail | at most 2% | not yet routed | |
+| core clock at SS | 0.833 ns, slack at least 0 | -5.6 ps at placement (ideal clocks) | open, within 5% |
+| syndrome loop, own path group | slack at least 0, routed, both corners | +50.3 ps at placement | open until routed |
+| sweep length at 7,500 ppm | at most 85 cycles | workload falls behind the line | open |
+| SLVT share | at most 35% of cells | 9.8% after placement | met at placement |
+| utilization at the floorplan | 54% over core less keep-out | 54.3% (outline 279.5 x 174.7 um) | met |
+| static IR drop per rail | at most 2% | not analysed | open |
+| cells | about 50,000 planned | 90,782 after synthesis | plan corrected |
 
-## Layout
+The block is not signed off.
 
-Not yet placed.
+![placement](doc/images/trial-placement.png)
+
+The placement picture shows the ring SRAMs along the north edge and south of
+the north-east keep-out, the 2 x 2 bank cluster in the centre, and the
+cells, with the M8 and M9 power mesh over them.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make lint` | reads the RTL with the linter |
+| `make bench` | the testbench runs of the sign-off, against the reference model |
+| `make place` | synthesis, floorplan, power grid, scan, placement, each stage in build/ |
+| `make equivalence` | proves the scan-stitched netlist equal to the RTL |
+| `make early` | the sign-off's early checks on the placed layout |
 | `make ci` | the checks that CI runs (see below) |
 | `make signoff` | rebuilds every stage from a clean checkout and runs the whole sign-off |
 
