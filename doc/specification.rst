@@ -461,9 +461,14 @@ reports the room in each queue to the router.
 An intake or output read of word X must see every flip to X that was queued
 before the read was asked for. Such a read is therefore granted only while
 no entry of X's queue holds a flip to X, which the ring finds by comparing
-X with every entry. Flips to other words do not delay it. The queue serves
-flips in order, so a read never waits for more than the flips to its own
-word.
+X with every entry. Each SRAM has one comparator, which the output's word
+and the intake's words share in turn. A word found clear stays clear,
+because no new flip to it can arrive once it is asked for. Flips to other
+words delay the read only when they are queued ahead of the last flip to
+X, because the flip unit serves its queue in order.
+
+The intake asks for its four groups independently, each once, so a group
+that waits for a flip does not hold up the others.
 
 Tile intake
 ~~~~~~~~~~~
@@ -602,11 +607,13 @@ the line rate. The count is therefore 8.
 
 The plan estimated about 50,000 placed cells. The first synthesis of the
 full design gave 87,100 cells (13,918 registers, 22,354 um2 with the
-macros), so the planned size is corrected to about 88,000 cells. The
-pending-delta buffers (about 25,500 cells for four), the correction router
-(about 18,600, mostly the exponent tables of sixteen deltas per cycle), the
-intake (about 13,100) and the ring (about 12,300) are larger than planned;
-the eight decoders (about 12,400) are close to it. The design was neither
+macros), and the design with the ring read rule gives 95,131 cells (14,597
+registers, 23,570 um2), so the planned size is corrected to about 95,000
+cells. The pending-delta buffers (about 25,500 cells for four), the
+correction router (about 18,600, mostly the exponent tables of sixteen
+deltas per cycle), the intake (about 18,900) and the ring (about 17,100)
+are larger than planned; the eight decoders (about 12,400) are close to
+it. The design was neither
 padded nor cut to meet the estimate. The sign-off ceiling of 100,000 cells
 still holds.
 

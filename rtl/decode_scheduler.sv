@@ -337,6 +337,22 @@ module decode_scheduler (
 
   assign sweep_max = {16'h0000, sweep_longest};
 
+  // The ring slot is the true tile index mod 12, which the 16-bit index no
+  // longer gives after it wraps, because 65536 mod 12 is 4. The wraps are
+  // counted mod 3 for the check alone.
+  logic [1:0] wraps;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wraps <= '0;
+    end else if (sweep_start && tile_next == 16'hFFFF) begin
+      wraps <= wraps == 2'd2 ? 2'd0 : wraps + 2'd1;
+    end
+  end
+
+  ring_slot_of_true_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    32'(ring_slot_next) == (32'(tile_next) + 32'd4 * 32'(wraps)) % 32'd12);
+
   first_read_after_hand_off: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     acc_rd_en |-> tile_handed_off);
 

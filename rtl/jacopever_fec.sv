@@ -253,11 +253,13 @@ module jacopever_fec (
   logic         ring_return_valid;
   logic [4:0]   ring_return_word;
   logic [255:0] ring_return_data;
+  logic [5:0]   ring_read_want;
+  logic [5:0]   ring_read_want_address;
+  logic [5:0]   ring_read_clear;
   logic [5:0]   ring_read_soon;
   logic [5:0]   ring_read;
   logic [5:0]   ring_read_address;
   logic [255:0] ring_read_data;
-  logic [5:0]   ring_drained;
 
   tile_intake u_intake (
     .clk                  (core_clk),
@@ -291,49 +293,52 @@ module jacopever_fec (
   );
 
   tile_ring u_ring (
-    .clk                  (core_clk),
-    .rst_n                (core_rst_sync_n),
-    .scan_en              (scan_en),
-    .flip_valid           (flip_valid),
-    .flip_addr            (flip_addr),
-    .flip_bit             (flip_bit),
-    .flip_ready           (flip_ready),
-    .flips_done           (flips_done),
-    .ring_write_soon      (ring_write_soon),
-    .ring_write           (ring_write),
-    .ring_write_address   (ring_write_address),
-    .ring_write_data      (ring_write_data),
-    .ring_request         (ring_request),
-    .ring_request_sram    (ring_request_sram),
-    .ring_request_address (ring_request_address),
-    .ring_request_group   (ring_request_group),
-    .ring_return_valid    (ring_return_valid),
-    .ring_return_word     (ring_return_word),
-    .ring_return_data     (ring_return_data),
-    .ring_read_soon       (ring_read_soon),
-    .ring_read            (ring_read),
-    .ring_read_address    (ring_read_address),
-    .ring_read_data       (ring_read_data),
-    .ring_drained         (ring_drained)
+    .clk                    (core_clk),
+    .rst_n                  (core_rst_sync_n),
+    .scan_en                (scan_en),
+    .flip_valid             (flip_valid),
+    .flip_addr              (flip_addr),
+    .flip_bit               (flip_bit),
+    .flip_ready             (flip_ready),
+    .ring_write_soon        (ring_write_soon),
+    .ring_write             (ring_write),
+    .ring_write_address     (ring_write_address),
+    .ring_write_data        (ring_write_data),
+    .ring_request           (ring_request),
+    .ring_request_sram      (ring_request_sram),
+    .ring_request_address   (ring_request_address),
+    .ring_request_group     (ring_request_group),
+    .ring_return_valid      (ring_return_valid),
+    .ring_return_word       (ring_return_word),
+    .ring_return_data       (ring_return_data),
+    .ring_read_want         (ring_read_want),
+    .ring_read_want_address (ring_read_want_address),
+    .ring_read_clear        (ring_read_clear),
+    .ring_read_soon         (ring_read_soon),
+    .ring_read              (ring_read),
+    .ring_read_address      (ring_read_address),
+    .ring_read_data         (ring_read_data)
   );
 
   tile_output u_output (
-    .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
-    .scan_en           (scan_en),
-    .sweep_start       (sweep_start),
-    .sweep_started     (sweep_started),
-    .sweep_tile        (sweep_tile),
-    .flips_done        (flips_done),
-    .ring_write_soon   (ring_write_soon),
-    .out_valid         (out_valid),
-    .out_first         (out_first),
-    .out_data          (out_data),
-    .ring_read_soon    (ring_read_soon),
-    .ring_read         (ring_read),
-    .ring_read_address (ring_read_address),
-    .ring_read_data    (ring_read_data),
-    .ring_drained      (ring_drained)
+    .clk                    (core_clk),
+    .rst_n                  (core_rst_sync_n),
+    .scan_en                (scan_en),
+    .sweep_start            (sweep_start),
+    .sweep_started          (sweep_started),
+    .sweep_tile             (sweep_tile),
+    .flips_done             (flips_done),
+    .ring_write_soon        (ring_write_soon),
+    .out_valid              (out_valid),
+    .out_first              (out_first),
+    .out_data               (out_data),
+    .ring_read_want         (ring_read_want),
+    .ring_read_want_address (ring_read_want_address),
+    .ring_read_clear        (ring_read_clear),
+    .ring_read_soon         (ring_read_soon),
+    .ring_read              (ring_read),
+    .ring_read_address      (ring_read_address),
+    .ring_read_data         (ring_read_data)
   );
 
   // registers

@@ -2,16 +2,18 @@ module op_queue #(
   parameter int WIDTH = 14,
   parameter int ROWS = 8
 ) (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      scan_en,
-  input  logic [3:0]                insert_valid,
-  input  logic [3:0][WIDTH-1:0]     insert_data,
-  input  logic                      retire,
-  output logic [WIDTH-1:0]          head,
-  output logic                      empty,
-  output logic [$clog2(4 * ROWS):0] level_next,
-  output logic                      room
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic [3:0]                    insert_valid,
+  input  logic [3:0][WIDTH-1:0]         insert_data,
+  input  logic                          retire,
+  output logic [WIDTH-1:0]              head,
+  output logic                          empty,
+  output logic                          room,
+  output logic [4*ROWS-1:0][WIDTH-1:0]  entries,
+  output logic [4*ROWS-1:0]             occupied,
+  output logic [4*ROWS-1:0]             staying
 );
 
   // entries in four banks, so that the four inserts of a cycle land in four
@@ -22,6 +24,7 @@ module op_queue #(
   logic [POSITION_BITS-1:0] write_position;
   logic [POSITION_BITS-1:0] read_position;
   logic [POSITION_BITS:0]   level;
+  logic [POSITION_BITS:0]   level_next;
 
   logic [3:0][1:0] rank;
   logic [2:0]      inserted;
@@ -74,6 +77,32 @@ module op_queue #(
       end
 
       assign entry[bank][row] = stored;
+      assign entries[4 * row + bank] = stored;
+    end
+  end
+
+  // occupied positions; staying leaves out the head in the cycle of its retire
+  logic [DEPTH-1:0] inserting;
+  logic [DEPTH-1:0] retiring;
+
+  always_comb begin
+    inserting = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank_write[bank]) begin
+        inserting[{bank_row[bank], 2'(bank)}] = 1'b1;
+      end
+    end
+    retiring = '0;
+    retiring[read_position] = retire;
+  end
+
+  assign staying = occupied & ~retiring;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied <= '0;
+    end else begin
+      occupied <= staying | inserting;
     end
   end
 
@@ -101,5 +130,11 @@ module op_queue #(
 
   queue_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(retire && empty));
+
+  queue_head_occupied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    empty ? occupied == '0 : occupied[read_position]);
+
+  queue_insert_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(|(inserting & staying)));
 
 endmodule

@@ -255,14 +255,19 @@ module tile_intake (
   end
 
   // a returned word is added in the cycle after it arrives, to the
-  // accumulator of the tile asked for; a restart of that tile drops it
-  logic       asking;
-  logic       asking_acc;
-  logic [2:0] returns;
-  logic       dropping;
-  logic       take;
+  // accumulator of the tile asked for; a restart of that tile drops it.
+  // The groups are asked for independently, but each group number once.
+  logic [3:0]      asking;
+  logic [3:0]      asking_acc;
+  logic [3:0][2:0] returns;
+  logic [3:0]      dropping;
+  logic [1:0]      return_group;
+  logic            return_acc;
+  logic            take;
 
-  assign take = ring_return_valid && !dropping && !(start && start_acc == asking_acc);
+  assign return_group = ring_return_word[4:3];
+  assign return_acc = asking_acc[return_group];
+  assign take = ring_return_valid && !dropping[return_group] && !(start && start_acc == return_acc);
 
   logic [7:0][16:0] lane_value;
   logic [4:0]       lane_word;
@@ -282,8 +287,8 @@ module tile_intake (
   always_ff @(posedge lane_clock) begin
     lane_value <= lane_sum;
     lane_word <= ring_return_word;
-    lane_acc <= asking_acc;
-    lane_last <= returns == 3'd7;
+    lane_acc <= return_acc;
+    lane_last <= returns[return_group] == 3'd7;
   end
 
   assign lane_apply = lane_valid && !(start && start_acc == lane_acc);
@@ -386,7 +391,7 @@ module tile_intake (
 
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      group_want[group] = !asking && !lane_valid && held[group_acc] && !group_done[group_acc][group]
+      group_want[group] = !asking[group] && held[group_acc] && !group_done[group_acc][group]
                           && !(start && start_acc == group_acc)
                           && (current_open || (any_sweep && sweep_index >= GROUP_INDEX[group]));
     end
@@ -421,11 +426,18 @@ module tile_intake (
   end
 
   // tile and sweep bookkeeping; a group of tile U - k with U < k is zero
-  logic       last_return;
+  logic [3:0] finished;
   logic [2:0] start_tile;
   logic       release_current;
 
-  assign last_return = ring_return_valid && returns == 3'd7;
+  // a group is finished when its last word is added, or dropped
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      finished[group] = (ring_return_valid && !take && return_group == 2'(group) && returns[group] == 3'd7)
+                        || (lane_valid && lane_last && lane_word[4:3] == 2'(group));
+    end
+  end
+
   assign start_tile = restart ? word_tile : tiles;
   assign release_current = any_sweep && swept[sweep_acc] && sweep_index >= 7'd16;
 
@@ -477,10 +489,10 @@ module tile_intake (
       group_done <= '0;
       any_sweep <= 1'b0;
       sweep_acc <= 1'b0;
-      asking <= 1'b0;
-      asking_acc <= 1'b0;
+      asking <= '0;
+      asking_acc <= '0;
       returns <= '0;
-      dropping <= 1'b0;
+      dropping <= '0;
       lane_valid <= 1'b0;
       tile_ready <= 1'b0;
       tile_handed_off <= 1'b0;
@@ -508,15 +520,21 @@ module tile_intake (
       if (sweep_start) begin
         sweep_acc <= next_acc;
       end
-      asking <= |group_pick || (asking && !last_return);
-      if (|group_pick) begin
-        asking_acc <= group_acc;
+      for (int group = 0; group < 4; group++) begin
+        asking[group] <= group_pick[group] || (asking[group] && !finished[group]);
+        if (group_pick[group]) begin
+          asking_acc[group] <= group_acc;
+        end
+        if (ring_return_valid && return_group == 2'(group)) begin
+          returns[group] <= returns[group] + 3'd1;
+        end
+        dropping[group] <= asking[group] && !finished[group] && (dropping[group] || (start && start_acc == asking_acc[group]));
       end
-      returns <= returns + 3'(ring_return_valid);
       lane_valid <= take;
-      dropping <= (asking && !last_return && (dropping || (start && start_acc == asking_acc)));
       tile_ready <= !sweep_start && held[next_acc] && filled[next_acc] && &group_done[next_acc][2:0] && !swept[next_acc];
-      tile_handed_off <= !sweep_start && any_sweep && swept[sweep_acc] && filled[sweep_acc] && &group_done[sweep_acc];
+      // the sweep waits for the hand-off at index 4, so it is taken from the
+      // group flags as they are written
+      tile_handed_off <= !sweep_start && any_sweep && swept[sweep_acc] && filled[sweep_acc] && &done_next[sweep_acc];
       overrun <= overrun || (start && !restart && held[start_acc] && !(release_current && sweep_acc == start_acc));
     end
   end
@@ -595,7 +613,7 @@ module tile_intake (
     !(acc_rd_en && !tile_handed_off));
 
   intake_return_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(ring_return_valid && !asking));
+    !(ring_return_valid && !asking[return_group]));
 
   for (genvar group = 0; group < 4; group++) begin : g_check
     intake_request_after_its_flips: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -10,11 +10,13 @@ module tile_output (
   output logic         out_valid,
   output logic         out_first,
   output logic [127:0] out_data,
+  output logic [5:0]   ring_read_want,
+  output logic [5:0]   ring_read_want_address,
+  input  logic [5:0]   ring_read_clear,
   output logic [5:0]   ring_read_soon,
   output logic [5:0]   ring_read,
   output logic [5:0]   ring_read_address,
-  input  logic [255:0] ring_read_data,
-  input  logic [5:0]   ring_drained
+  input  logic [255:0] ring_read_data
 );
 
   // ring position of word 0 of tile n - 10 for the last sweep n, in slot
@@ -46,12 +48,13 @@ module tile_output (
 
   assign sweep_sends = tenth_seen || sweep_tile == 16'd10;
 
-  // a tile is read once every flip that the sweep before queued has been
-  // applied; a sweep that starts while a tile is still being read waits for
-  // it. The intake can already fill the slot being sent, behind the words
-  // read, and its write takes the port, so the read then moves one cycle
-  // later. The ring is told of a possible read from registers only, which
-  // keeps the path from the intake through here out of the ring's port logic.
+  // a tile is read once every flip of the sweep before is queued, and each
+  // word once its queue holds no flip to it. The word is named to the ring
+  // only from then on, because the ring keeps a word clear once it has found
+  // it clear. A sweep that starts while a tile is still being read waits for
+  // it. An intake write to the SRAM takes the port and moves the read one
+  // cycle later. The ring is told of a possible read from registers only,
+  // which keeps the path from the intake out of the ring's port logic.
   logic go;
   logic read_possible;
   logic read_next;
@@ -59,7 +62,7 @@ module tile_output (
   logic finish;
 
   assign go = sending && started;
-  assign read_possible = go && !spacing && !issued[5];
+  assign read_possible = go && !spacing && !issued[5] && |(ring_read_clear & send_sram);
   assign read_next = read_possible && !(|(ring_write_soon & send_sram));
   assign reading = sending && !issued[5];
   assign finish = sending && issued[5];
@@ -86,7 +89,7 @@ module tile_output (
         send_sram <= {send_sram[4:0], send_sram[5]};
         send_address <= send_address + 6'(send_sram[5]);
       end
-      started <= started || (sending && flips_seen && &ring_drained);
+      started <= started || (sending && flips_seen);
       if (pending) begin
         pending_flips_seen <= pending_flips_seen || flips_done;
       end else begin
@@ -127,6 +130,8 @@ module tile_output (
     end
   end
 
+  assign ring_read_want = go && !issued[5] ? send_sram : 6'd0;
+  assign ring_read_want_address = send_address;
   assign ring_read_soon = read_possible ? send_sram : 6'd0;
 
   logic read_first;

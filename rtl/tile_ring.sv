@@ -6,7 +6,6 @@ module tile_ring (
   input  logic [5:0][3:0][5:0] flip_addr,
   input  logic [5:0][3:0][7:0] flip_bit,
   output logic [5:0]           flip_ready,
-  input  logic                 flips_done,
   input  logic [5:0]           ring_write_soon,
   input  logic [5:0]           ring_write,
   input  logic [5:0]           ring_write_address,
@@ -18,25 +17,36 @@ module tile_ring (
   output logic                 ring_return_valid,
   output logic [4:0]           ring_return_word,
   output logic [255:0]         ring_return_data,
+  input  logic [5:0]           ring_read_want,
+  input  logic [5:0]           ring_read_want_address,
+  output logic [5:0]           ring_read_clear,
   input  logic [5:0]           ring_read_soon,
   input  logic [5:0]           ring_read,
   input  logic [5:0]           ring_read_address,
-  output logic [255:0]         ring_read_data,
-  output logic [5:0]           ring_drained
+  output logic [255:0]         ring_read_data
 );
 
   logic [5:0][255:0] sram_read_data;
   logic [5:0]        group_eligible;
   logic [5:0]        group_grant;
-  logic [5:0]        request_busy;
-  logic [1:0]        request_group;
-  logic [5:0][2:0]   request_word;
+  logic [5:0][4:0]   grant_word;
   logic [5:0]        flip_wanted;
   logic [5:0]        flip_read;
   logic [5:0]        flip_pending;
   logic [5:0][7:0]   head_bit;
   logic [2:0][255:0] pair_write_data;
   logic [5:0]        pair_bus_busy_next;
+
+  // a flip to the word is queued
+  function automatic logic holds_flip(input logic [31:0][13:0] entries, input logic [31:0] valid,
+                                      input logic [5:0] address);
+    logic found;
+    found = 1'b0;
+    for (int position = 0; position < 32; position++) begin
+      found = found | (valid[position] && entries[position][13:8] == address);
+    end
+    return found;
+  endfunction
 
   // one intake return per cycle, lowest SRAM first
   always_comb begin
@@ -50,10 +60,12 @@ module tile_ring (
   end
 
   for (genvar sram = 0; sram < 6; sram++) begin : g_sram
-    logic [13:0] head;
-    logic        empty;
-    logic [5:0]  level_next;
-    logic        flip_write;
+    logic [13:0]       head;
+    logic              empty;
+    logic              flip_write;
+    logic [31:0][13:0] queued;
+    logic [31:0]       occupied;
+    logic [31:0]       staying;
 
     // operation queue, flips only; entry is {word address, bit}
     logic [3:0][13:0] insert_data;
@@ -76,20 +88,28 @@ module tile_ring (
       .retire       (flip_write),
       .head         (head),
       .empty        (empty),
-      .level_next   (level_next),
-      .room         (flip_ready[sram])
+      .room         (flip_ready[sram]),
+      .entries      (queued),
+      .occupied     (occupied),
+      .staying      (staying)
     );
 
-    // intake read request, served once every flip queued before it is
-    // applied. The eight words of a group stripe over the six SRAMs from the
-    // base SRAM on, so this SRAM holds word j = (sram - base) mod 6, and word
-    // j + 6 as well when j is 0 or 1; its address steps by one when the
-    // stripe has wrapped past SRAM 5.
-    logic [5:0] request_ahead;
-    logic [5:0] request_address;
-    logic       request_second;
-    logic [2:0] offset;
-    logic       wrapped;
+    // intake read requests, one slot per group, so that a group can be asked
+    // for while earlier ones still wait for flips. The eight words of a group
+    // stripe over the six SRAMs from the base SRAM on, so this SRAM holds word
+    // j = (sram - base) mod 6, and word j + 6 as well when j is 0 or 1; its
+    // address steps by one when the stripe has wrapped past SRAM 5.
+    logic [3:0]      slot_busy;
+    logic [3:0][2:0] slot_word;
+    logic [3:0][5:0] slot_address;
+    logic [3:0]      slot_second;
+    logic [3:0]      slot_clear;
+    logic [3:0]      slot_waiting;
+    logic [3:0]      slot_eligible;
+    logic [1:0]      slot_granted;
+    logic [2:0]      offset;
+    logic            wrapped;
+    logic [5:0]      asked_address;
 
     always_comb begin
       offset = '0;
@@ -102,16 +122,68 @@ module tile_ring (
       end
     end
 
+    assign asked_address = ring_request_address + 6'(wrapped);
+    assign slot_waiting = slot_busy & ~slot_clear;
+    assign slot_eligible = slot_busy & slot_clear;
+
+    // the latest group first, since the sweep waits for group 4
+    always_comb begin
+      slot_granted = '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (slot_eligible[slot]) begin
+          slot_granted = 2'(slot);
+        end
+      end
+    end
+
+    assign grant_word[sram] = {slot_granted, slot_word[slot_granted]};
+
+    // One compare serves the output word and the slots. A word found clear
+    // stays clear, because no flip to it comes after it is asked for, so the
+    // words can take turns. A new request is compared in its own cycle.
+    logic       read_waiting;
+    logic       probe_read;
+    logic [1:0] probe_slot;
+    logic [1:0] probe_pointer;
+    logic       class_turn;
+    logic [5:0] probe_address;
+    logic       probe_hit;
+
+    assign read_waiting = ring_read_want[sram] && !ring_read_clear[sram];
+    assign probe_read = !ring_request && read_waiting && !(|slot_waiting && class_turn);
+
+    always_comb begin
+      probe_slot = probe_pointer;
+      for (int step = 3; step >= 0; step--) begin
+        if (slot_waiting[probe_pointer + 2'(step)]) begin
+          probe_slot = probe_pointer + 2'(step);
+        end
+      end
+    end
+
+    always_comb begin
+      if (ring_request) begin
+        probe_address = asked_address;
+      end else if (probe_read) begin
+        probe_address = ring_read_want_address;
+      end else begin
+        probe_address = slot_address[probe_slot];
+      end
+    end
+
+    assign probe_hit = holds_flip(queued, staying, probe_address);
+
     // port, in priority order: intake write, output read, flip write, intake
     // read, flip read; a flip read is issued only when the next cycle is free
-    // for its write, so the intake and output announce their cycles ahead
+    // for its write, so the intake and output announce their cycles ahead.
+    // An intake or output read waits while a flip to its word is queued.
     logic port_taken;
 
     assign port_taken = ring_write[sram] || ring_read[sram];
     assign head_bit[sram] = head[7:0];
 
     assign flip_write = flip_pending[sram];
-    assign group_eligible[sram] = request_busy[sram] && request_ahead == 6'd0 && !port_taken && !flip_pending[sram];
+    assign group_eligible[sram] = |slot_eligible && !port_taken && !flip_pending[sram];
     assign flip_wanted[sram] = !port_taken && !flip_pending[sram] && !group_grant[sram] && !empty
                                && !pair_bus_busy_next[sram] && !ring_read_soon[sram];
 
@@ -123,53 +195,47 @@ module tile_ring (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        request_busy[sram] <= 1'b0;
-        request_word[sram] <= '0;
-        request_address <= '0;
-        request_second <= 1'b0;
-        request_ahead <= '0;
-      end else if (ring_request) begin
-        request_busy[sram] <= 1'b1;
-        request_word[sram] <= offset;
-        request_address <= ring_request_address + 6'(wrapped);
-        request_second <= (offset < 3'd2);
-        request_ahead <= level_next;
-      end else begin
-        if (group_grant[sram]) begin
-          request_word[sram] <= request_word[sram] + 3'd6;
-          request_address <= request_address + 6'd1;
-          request_second <= 1'b0;
-          request_busy[sram] <= request_second;
-        end
-        if (flip_write && request_ahead != 6'd0) begin
-          request_ahead <= request_ahead - 6'd1;
+    // a clear flag is taken one cycle ahead from the entries that stay, and a
+    // word that has just changed waits for its own compare
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          slot_busy[slot] <= 1'b0;
+          slot_word[slot] <= '0;
+          slot_address[slot] <= '0;
+          slot_second[slot] <= 1'b0;
+          slot_clear[slot] <= 1'b0;
+        end else if (ring_request && ring_request_group == 2'(slot)) begin
+          slot_busy[slot] <= 1'b1;
+          slot_word[slot] <= offset;
+          slot_address[slot] <= asked_address;
+          slot_second[slot] <= (offset < 3'd2);
+          slot_clear[slot] <= !probe_hit;
+        end else if (group_grant[sram] && slot_granted == 2'(slot)) begin
+          slot_word[slot] <= slot_word[slot] + 3'd6;
+          slot_address[slot] <= slot_address[slot] + 6'd1;
+          slot_second[slot] <= 1'b0;
+          slot_busy[slot] <= slot_second[slot];
+          slot_clear[slot] <= 1'b0;
+        end else if (!ring_request && !probe_read && probe_slot == 2'(slot) && slot_waiting[slot]) begin
+          slot_clear[slot] <= !probe_hit;
         end
       end
     end
 
-    // flips queued up to the last flips_done
-    logic [5:0] drain_ahead;
-    logic [5:0] drain_ahead_next;
-
-    always_comb begin
-      if (flips_done) begin
-        drain_ahead_next = level_next;
-      end else if (flip_write && drain_ahead != 6'd0) begin
-        drain_ahead_next = drain_ahead - 6'd1;
-      end else begin
-        drain_ahead_next = drain_ahead;
-      end
-    end
-
+    // the output word changes only after its read, which moves the output to
+    // the next SRAM, or while no word is wanted
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        drain_ahead <= '0;
-        ring_drained[sram] <= 1'b0;
+        ring_read_clear[sram] <= 1'b0;
+        class_turn <= 1'b0;
+        probe_pointer <= '0;
       end else begin
-        drain_ahead <= drain_ahead_next;
-        ring_drained[sram] <= (drain_ahead_next == 6'd0);
+        ring_read_clear[sram] <= ring_read_want[sram] && (ring_read_clear[sram] || (probe_read && !probe_hit));
+        class_turn <= !class_turn;
+        if (!ring_request && !probe_read && |slot_waiting) begin
+          probe_pointer <= probe_slot + 2'd1;
+        end
       end
     end
 
@@ -182,7 +248,7 @@ module tile_ring (
       end else if (ring_read[sram]) begin
         sram_address = ring_read_address;
       end else if (group_grant[sram]) begin
-        sram_address = request_address;
+        sram_address = slot_address[slot_granted];
       end else begin
         sram_address = head[13:8];
       end
@@ -208,21 +274,33 @@ module tile_ring (
       !(|flip_valid[sram]) || flip_ready[sram]);
 
     ring_request_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(ring_request && request_busy[sram]));
+      !(ring_request && slot_busy[ring_request_group]));
+
+    // a read never passes a queued flip to its word, and no flip to a word
+    // comes after the word is asked for
+    ring_intake_read_after_flips: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(group_grant[sram] && holds_flip(queued, occupied, slot_address[slot_granted])));
+
+    ring_output_read_after_flips: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(ring_read[sram] && holds_flip(queued, occupied, ring_read_address)));
 
     for (genvar item = 0; item < 4; item++) begin : g_asked
-      ring_no_flip_to_asked_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(flip_valid[sram][item] && request_busy[sram]
-          && (flip_addr[sram][item] == request_address
-              || (request_second && flip_addr[sram][item] == request_address + 6'd1))));
-    end
-  end
+      logic [5:0] address;
+      logic       asked;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_group <= '0;
-    end else if (ring_request) begin
-      request_group <= ring_request_group;
+      assign address = flip_addr[sram][item];
+
+      always_comb begin
+        asked = ring_read_want[sram] && address == ring_read_want_address;
+        asked = asked || (ring_request && (address == asked_address || (offset < 3'd2 && address == asked_address + 6'd1)));
+        for (int slot = 0; slot < 4; slot++) begin
+          asked = asked || (slot_busy[slot] && (address == slot_address[slot]
+                                                || (slot_second[slot] && address == slot_address[slot] + 6'd1)));
+        end
+      end
+
+      ring_no_flip_to_asked_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(flip_valid[sram][item] && asked));
     end
   end
 
@@ -290,7 +368,7 @@ module tile_ring (
       ring_return_valid <= |group_grant;
       for (int sram = 0; sram < 6; sram++) begin
         if (group_grant[sram]) begin
-          ring_return_word <= {request_group, request_word[sram]};
+          ring_return_word <= grant_word[sram];
         end
       end
     end
