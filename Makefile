@@ -2,19 +2,20 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := place
 
+# the stage whose layout the checks read; the flow's rules take it at parse time
+PLACED_STAGE ?= place
+
 include tools/tools.mk
 include flow/flow.mk
-
-PLACED_STAGE ?= place
 .PHONY: lint bench equivalence ci signoff clean
 
 lint:
 	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(DESIGN) $(RTL_FILES) rtl/macros/*.sv tb/cells/*.sv
 
-# testbench, coverage-free part of sign-off
+# testbench and mutants, the part of sign-off that needs only the sources
 bench:
 	signoff lock
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff_bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff_bench
 
 # the last netlist of the placement flow, against the RTL
 equivalence: build/place/$(DESIGN).odb

@@ -30,3 +30,23 @@ beside this file give the paths, the diagnosis and the fix.
      - not routed
      - 14,635 + 10,460
      - trial-placement.rst
+   * - workload at line rate
+     - d46a4ca
+     - RTL simulation
+     - longest sweep 82 cycles
+     -
+     -
+     -
+     -
+     - 95,131 cells after synthesis
+     - workload-throughput.rst
+   * - placement after the read rule
+     - d46a4ca
+     - detailed placement
+     - -23.7 (syndrome loop +47.4)
+     - -100.6
+     - +6.7
+     - not routed
+     - not routed
+     - 15,183 + 10,460
+     - placement-d46a4ca.rst

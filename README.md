@@ -11,23 +11,23 @@ controls it over a 32-bit AHB-Lite slave on a 500 MHz fabric clock.
 
 ## Targets and results
 
-Figures from the trial placement at commit c392c5e (runs/trial-placement.rst)
+Figures from the placement at commit d46a4ca (runs/placement-d46a4ca.rst)
 and the testbench at the same commit. Clocks are ideal before the clock
 tree, and nothing is routed yet.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock at SS | 0.833 ns, slack at least 0 | -5.6 ps at placement (ideal clocks) | open, within 5% |
-| syndrome loop, own path group | slack at least 0, routed, both corners | +50.3 ps at placement | open until routed |
-| sweep length at 7,500 ppm | at most 85 cycles | workload falls behind the line | open |
-| SLVT share | at most 35% of cells | 9.8% after placement | met at placement |
-| utilization at the floorplan | 54% over core less keep-out | 54.3% (outline 279.5 x 174.7 um) | met |
+| core clock at SS | 0.833 ns, slack at least 0 | -23.7 ps at placement (ideal clocks), 7 endpoints | open, within 5% |
+| syndrome loop, own path group | slack at least 0, routed, both corners | +47.4 ps at placement | open until routed |
+| sweep length at 7,500 ppm | at most 85 cycles | 82 (testbench workload); 27 of 65,560 sweeps over 85 in a long run | met in the bench, tail open |
+| SLVT share | at most 35% of cells | 8.4% after placement | met at placement |
+| utilization at the floorplan | 54% over core less keep-out | 54.3% (outline 282.7 x 176.9 um) | met |
 | static IR drop per rail | at most 2% | not analysed | open |
-| cells | about 50,000 planned | 90,782 after synthesis | plan corrected |
+| cells | about 50,000 planned | 95,121 after synthesis | plan corrected |
 
-The block is not signed off.
+The block is not signed off. signoff/pending lists what is open.
 
-![placement](doc/images/trial-placement.png)
+![placement](doc/images/placement.png)
 
 The placement picture shows the ring SRAMs along the north edge and south of
 the north-east keep-out, the 2 x 2 bank cluster in the centre, and the
