@@ -296,14 +296,20 @@ which fall on scattered words of one tile, spread over the six flip units,
 and every SRAM takes about a sixth of the intake writes, output reads and
 intake reads.
 
-The ring is corrected in place. Each SRAM has a queue of pending operations
+The ring is corrected in place. Each SRAM has a queue of pending flips
 served in order by a read-modify-write flip unit. The port of each SRAM is
 granted in this priority:
 
 1. an intake write of the tile under construction,
 2. an output read,
-3. the head of the operation queue (a flip's read or write, or an intake
-   read).
+3. the write of a flip,
+4. an intake read,
+5. the read of a flip, issued only when the next cycle is free for its
+   write.
+
+The intake and the output announce their port cycles one cycle ahead. The
+SRAMs p and p + 3 face each other across a channel and share one write path,
+so their flip units take turns.
 
 Behavioural models
 ~~~~~~~~~~~~~~~~~~
@@ -496,8 +502,8 @@ n + 1 - k, which has age k - 1 in the sweep of tile n (positions 4k - 3 and
 n + 1, which are not decoded before its hand-off. The intake therefore asks
 for group k only in the sweep of tile n and only after that sweep has
 issued index 16k + 7 (23, 39, 55 and 71 for k = 1 to 4), or after that
-sweep has ended. By then every flip of group k has left stage R and is queued ahead of
-the request. This is why the router makes no delta for the tile under
+sweep has ended. By then every flip of group k has left stage R and is
+queued ahead of the request. This is why the router makes no delta for the tile under
 construction, and why the age-0 tile has no pending delta before its first
 read. An assertion in the RTL checks that no flip to an asked word reaches
 the ring.

@@ -36,3 +36,26 @@ allows (42 ps). It is the first candidate for a pipeline change if the
 routed timing does not close.
 
 Not covered: no clock tree, routing, hold repair or IR analysis.
+
+Sign-off excerpts
+-----------------
+
+From ``bash .ci/run`` at this commit, the source checks and the early
+checks on the placed layout::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 40 s
+  PASS  bench        14 of 14 items passed, 120 s
+  PASS  mutants      2 of 2 items passed, 452 s
+  SIGNOFF PARTIAL jacopever_fec (not signed off): 4 passed
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  placement    2 of 2 items passed, 28 s
+  PASS  exceptions   3 of 3 items passed, 519 s
+  PASS  constrained  19 of 19 items passed, 519 s
+  PASS  sdc          21 of 21 items passed, 520 s
+  figures: timed_endpoints=62836 exceptions=16 excepted_endpoints=736 max_delays_ns=2.833
+
+The equivalence check of the placed netlist against the RTL ended with
+"EQUIVALENT (exit 0)", registers free, scan_en and scan_mode held at 0, the
+ten SRAMs compared at their pins.
