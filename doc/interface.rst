@@ -63,7 +63,10 @@ cycles at error rates up to the threshold of the specification (Model
 statistics and sizing). At higher error rates, or after a stretch of
 disabled sweeps, its sweeps can take longer, and the source must then space
 the tiles further apart. STATUS.OVERRUN reports a schedule that fell behind,
-after which the output is not defined until a core reset. A word with ``in_first`` high that
+after which the output is not defined until a core reset. The spacing must
+cover the sweep length for as long as any tile received above the threshold
+is still in the window (ten tiles), not only while such tiles arrive. After
+an overrun the decoder can stop sending altogether until the core reset. A word with ``in_first`` high that
 arrives before the 64th word of the current tile starts a new tile, and the
 incomplete tile is dropped. After a core reset, words are ignored until a
 word with ``in_first``. The block's behaviour is not defined for a stream
