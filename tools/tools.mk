@@ -6,3 +6,4 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 include tools/equivalence.mk
+include tools/simulation.mk
