@@ -7,6 +7,8 @@ PLACED_STAGE ?= place
 
 include tools/tools.mk
 include flow/flow.mk
+include verification/checks.mk
+
 .PHONY: lint bench equivalence ci signoff clean
 
 lint:
@@ -23,6 +25,7 @@ equivalence: build/place/$(DESIGN).odb
 
 # the checks of every landing
 ci: bench
+	$(MAKE) coverage
 	$(MAKE) place check_floorplan vt_share
 	$(MAKE) equivalence
 	$(MAKE) early

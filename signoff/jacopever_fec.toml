@@ -47,3 +47,19 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["scan_mode ? rst_pin_n"]
+reason = "scan mode takes the reset from the pin, which only a scan test does; the scan shift simulation runs that path on the netlist"
+
+[[coverage.exclude]]
+module = "correction_router"
+text = ["sum[32] ? 32'hFFFF_FFFF"]
+reason = "the counters saturate only after 2^32 counted bits or decodes, far beyond any simulation"
+
+[[coverage.exclude]]
+module = "decode_scheduler"
+text = ["tile_next == 16'hFFFF", "wraps <= wraps == 2'd2"]
+reason = "the wrap count serves the ring slot assertion alone and first changes after 65,536 tiles, about 5.6 million core cycles"
