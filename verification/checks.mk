@@ -1,4 +1,31 @@
-.PHONY: coverage
+# the netlist of the last layout stage built, unless one is named
+LAYOUT_NETLIST ?= $(firstword $(wildcard build/final/$(DESIGN).v build/route/$(DESIGN).v build/cts/$(DESIGN).v) build/place/$(DESIGN).v)
+
+CELL_VIEWS := build/cells/asap7_L.v build/cells/asap7_SL.v
+MACRO_VIEWS := $(sort $(wildcard rtl/macros/*.sv))
+
+.PHONY: scan_shift coverage
+
+# The kit has functional views of its RVT cells only. The LVT and SLVT cells share their functions,
+# so the views are copied under those names for the run.
+build/cells/asap7_%.v:
+	@mkdir -p build/cells
+	set -o pipefail; cat $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v $(PLATFORM_DIR)/verilog/stdcell/empty.v \
+	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@.new
+	mv $@.new $@
+
+# chains traced in the netlist, then flushed in shift mode
+scan_shift: $(CELL_VIEWS)
+	@test -f $(LAYOUT_NETLIST) || { echo "error: netlist $(LAYOUT_NETLIST) is missing"; exit 1; }
+	@mkdir -p build/scan_shift
+	set -o pipefail; python3 scripts/scan_chains.py $(LAYOUT_NETLIST) --include build/scan_shift/chains.svh \
+	  --order build/scan_shift/order.txt | tee build/scan_shift/chains.rpt
+	printf '%s\n' +incdir+build/scan_shift $(CELL_VIEWS) $(MACRO_VIEWS) $(LAYOUT_NETLIST) \
+	  verification/scan_shift_tb.sv > build/scan_shift/files.f
+	$(call gate_simulation,build/scan_shift/files.f,scan_shift_tb,build/scan_shift/simulation.log)
+	@grep -E '^(pass|scan_)' build/scan_shift/simulation.log
+	@grep -qx 'SCAN SHIFT PASS' build/scan_shift/simulation.log || { tail -n 30 build/scan_shift/simulation.log; exit 1; }
+	@echo "SCAN SHIFT PASS on $(LAYOUT_NETLIST)"
 
 # line and branch coverage of the RTL over every run of the testbench, judged by sign-off
 coverage:
