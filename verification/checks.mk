@@ -4,7 +4,7 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard build/final/$(DESIGN).v build/route/$(D
 CELL_VIEWS := build/cells/asap7_L.v build/cells/asap7_SL.v
 MACRO_VIEWS := $(sort $(wildcard rtl/macros/*.sv))
 
-.PHONY: scan_shift coverage
+.PHONY: scan_shift xcheck coverage
 
 # The kit has functional views of its RVT cells only. The LVT and SLVT cells share their functions,
 # so the views are copied under those names for the run.
@@ -26,6 +26,16 @@ scan_shift: $(CELL_VIEWS)
 	@grep -E '^(pass|scan_)' build/scan_shift/simulation.log
 	@grep -qx 'SCAN SHIFT PASS' build/scan_shift/simulation.log || { tail -n 30 build/scan_shift/simulation.log; exit 1; }
 	@echo "SCAN SHIFT PASS on $(LAYOUT_NETLIST)"
+
+# control outputs after reset, from unknown registers
+xcheck: $(CELL_VIEWS)
+	@test -f $(LAYOUT_NETLIST) || { echo "error: netlist $(LAYOUT_NETLIST) is missing"; exit 1; }
+	@mkdir -p build/xcheck
+	printf '%s\n' $(CELL_VIEWS) $(MACRO_VIEWS) $(LAYOUT_NETLIST) verification/xcheck_tb.sv > build/xcheck/files.f
+	$(call gate_simulation,build/xcheck/files.f,xcheck_tb,build/xcheck/simulation.log)
+	@grep -qx 'XCHECK PASS' build/xcheck/simulation.log || { tail -n 40 build/xcheck/simulation.log; exit 1; }
+	@grep -E '^(read|scan outputs|[0-9]+ core)' build/xcheck/simulation.log
+	@echo "XCHECK PASS on $(LAYOUT_NETLIST)"
 
 # line and branch coverage of the RTL over every run of the testbench, judged by sign-off
 coverage:
