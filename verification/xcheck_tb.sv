@@ -108,6 +108,9 @@ module xcheck_tb;
       if ($isunknown(out_valid)) report($sformatf("out_valid is %b", out_valid));
       if ($isunknown(out_first)) report($sformatf("out_first is %b", out_first));
       if (out_valid === 1'b1 && $isunknown(out_data)) report($sformatf("out_data is %h with out_valid high", out_data));
+      if (out_valid === 1'b0 && (out_data !== '0 || out_first !== 1'b0)) begin
+        report($sformatf("out_first %b and out_data %h with out_valid low", out_first, out_data));
+      end
       if (!core_rst_n && core_high_edges == 0 && out_valid !== 1'b0) report("out_valid is not low in core reset");
     end
   end
@@ -118,6 +121,7 @@ module xcheck_tb;
       if ($isunknown(ahb_hreadyout)) report($sformatf("ahb_hreadyout is %b", ahb_hreadyout));
       if ($isunknown(ahb_hresp)) report($sformatf("ahb_hresp is %b", ahb_hresp));
       if (read_data_phase && $isunknown(ahb_hrdata)) report($sformatf("ahb_hrdata is %h in a read data phase", ahb_hrdata));
+      if (!read_data_phase && ahb_hrdata !== '0) report($sformatf("ahb_hrdata is %h outside a read data phase", ahb_hrdata));
       if (!fabric_rst_n && fabric_high_edges == 0) begin
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== '0) begin
           report($sformatf("fabric reset shows hreadyout %b hresp %b hrdata %h", ahb_hreadyout, ahb_hresp, ahb_hrdata));
