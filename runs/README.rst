@@ -50,3 +50,13 @@ beside this file give the paths, the diagnosis and the fix.
      - not routed
      - 15,183 + 10,460
      - placement-d46a4ca.rst
+   * - scan shift, four-state and coverage checks
+     - f7c4ba3
+     - gate-level simulation of a placed netlist; RTL coverage
+     - 9 chains pass; no unknown control output; lines 99.08%, branches 99.41%
+     -
+     -
+     -
+     -
+     - 14,250 scan flops
+     - scan-xcheck-coverage.rst

@@ -41,11 +41,16 @@ cells, with the M8 and M9 power mesh over them.
 | `make bench` | the testbench runs of the sign-off, against the reference model |
 | `make place` | synthesis, floorplan, power grid, scan, placement, each stage in build/ |
 | `make equivalence` | proves the scan-stitched netlist equal to the RTL |
+| `make scan_shift` | traces the scan chains in a layout netlist and shifts patterns through them in simulation |
+| `make xcheck` | simulates a layout netlist from unknown registers through both resets and checks that no control output stays unknown |
+| `make coverage` | line and branch coverage of the RTL over all testbench runs, with a breakdown by module |
 | `make early` | the sign-off's early checks on the placed layout |
 | `make ci` | the checks that CI runs (see below) |
 | `make signoff` | rebuilds every stage from a clean checkout and runs the whole sign-off |
 
 The test command that CI runs is `bash .ci/run`, which calls `make ci`.
+`make scan_shift` and `make xcheck` read the netlist of the last layout stage
+in build/, or the one given as `LAYOUT_NETLIST=FILE`.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, place-and-route, simulation and equivalence tools named
@@ -65,6 +70,7 @@ signoff/pending.
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | floorplan, power grid, scan and placement stages |
 | tools/ | everything that names the tools, with their versions |
-| scripts/ | own checks (floorplan, scan, Vt share) |
+| scripts/ | own checks (floorplan, scan chains, Vt share, coverage breakdown) |
+| verification/ | testbenches and make rules of the scan shift, four-state and coverage checks |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and run records |
