@@ -28,7 +28,10 @@ than one, when a flop is on no chain or on two, when a chain holds flops of
 both clocks (each flop's clock is traced back through buffers, inverters and
 clock gates to ``core_clk`` or ``fabric_clk``), when a chain ends on the
 first stage of a ``sync_cell`` or ``reset_sync``, or on a flop that samples a
-port or the other domain, and when a flop is not a scan flop.
+port or the other domain, and when a flop is not a scan flop. The first
+stages are found by their instance names (``stage1`` under an instance of
+either module in the RTL), so the trace also fails when no flop carries such
+a name.
 
 The lengths and polarities go to build/scan_shift/chains.svh, which the
 testbench verification/scan_shift_tb.sv includes. It holds ``scan_mode`` and
@@ -73,6 +76,8 @@ SE of flop 899 of chain 3 tied low                     trace passes; simulation:
 ``u_control.ahb_hresp`` moved to the end of chain 2    trace: chain 2 holds core_clk and fabric_clk
 ``u_control.u_core_ready_sync.stage1`` moved to the    trace: the fabric chain ends on the first
 end of the fabric chain                                stage of a synchronizer
+every ``stage1`` flop renamed                          trace: no flop is named as the first stage of
+                                                       a synchronizer
 =====================================================  =============================================
 
 Four-state check

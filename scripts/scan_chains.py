@@ -115,8 +115,14 @@ def main():
     if not sync_names:
         errors.append(f"no instance of {', '.join(SYNCHRONIZER_MODULES)} found in {args.rtl}")
 
+    first_stages = {flop for flop in flops
+                    if any(re.search(r"(^|\.)%s\.stage1\$" % re.escape(sync), flop) for sync in sync_names)}
+    # the names are the only way to see a synchronizer with a reset term, so a netlist without them fails
+    if sync_names and not first_stages:
+        errors.append("no flop is named as the first stage of a synchronizer")
+
     def samples_from_outside(flop):
-        if any(re.search(r"(^|\.)%s\.stage1\$" % re.escape(sync), flop) for sync in sync_names):
+        if flop in first_stages:
             return True
         net = cells[flop][1].get("D")
         for _ in range(64):
