@@ -129,12 +129,8 @@ Coverage
 the RTL with Verilator's line coverage, runs all ten testbench runs of
 design.json, merges them and requires 90% of lines and 90% of branches
 (every arm of if and ``?:``, and every case item). Its verdict is the
-target's. scripts/coverage_report.py then splits the figures by module from
-the same coverage files, with Verilator's per-line annotation for lines, and
-lists what no run reached, module by module, in build/coverage/modules.txt.
-The breakdown fails when it does not count the same lines and branches and
-cover the same branches as the sign-off, or when a run's coverage file is
-missing. ``make ci`` runs the target after the testbench runs.
+target's, and the target then prints the sign-off's own list of what no run
+reached. ``make ci`` runs the target after the testbench runs.
 
 Three exclusions stand in the sign-off configuration as
 ``[[coverage.exclude]]`` tables, each with its reason: the scan-mode reset
@@ -152,30 +148,6 @@ from the same check run before the exclusions were added.
 without exclusions     1,608 of 1,625, 98.95%     847 of 857, 98.83%
 with the exclusions    1,607 of 1,622, 99.08%     844 of 849, 99.41%
 =====================  =========================  =========================
-
-===================  ===============  ==============
-module               lines            branches
-===================  ===============  ==============
-component_decoder    57 of 57         8 of 8
-control_regs         72 of 72         30 of 30
-correction_router    144 of 144       28 of 29
-decode_scheduler     123 of 123       57 of 58
-field_inverse_cube   258 of 258       256 of 256
-locator_bit          258 of 258       256 of 256
-op_queue             41 of 41         8 of 8
-pending_buffer       158 of 158       15 of 15
-reset_sync           3 of 3           0 of 0
-sync_cell            7 of 7           2 of 2
-syndrome_bank        58 of 58         35 of 35
-tile_intake          230 of 230       84 of 84
-tile_output          69 of 84         24 of 27
-tile_ring            128 of 128       41 of 41
-===================  ===============  ==============
-
-The breakdown agrees with the sign-off in every total. It can differ in the
-number of lines run, because the sign-off does not list the lines it counts
-as run. That was seen once, by one line, on the scratch run with two runs,
-and is then printed as a note.
 
 Not reached by any run, and not excluded:
 

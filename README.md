@@ -43,7 +43,7 @@ cells, with the M8 and M9 power mesh over them.
 | `make equivalence` | proves the scan-stitched netlist equal to the RTL |
 | `make scan_shift` | traces the scan chains in a layout netlist and shifts patterns through them in simulation |
 | `make xcheck` | simulates a layout netlist from unknown registers through both resets and checks that no control output stays unknown |
-| `make coverage` | line and branch coverage of the RTL over all testbench runs, with a breakdown by module |
+| `make coverage` | line and branch coverage of the RTL over all testbench runs (the sign-off's check), and what no run reached |
 | `make early` | the sign-off's early checks on the placed layout |
 | `make ci` | the checks that CI runs (see below) |
 | `make signoff` | rebuilds every stage from a clean checkout and runs the whole sign-off |
@@ -70,7 +70,7 @@ signoff/pending.
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | floorplan, power grid, scan and placement stages |
 | tools/ | everything that names the tools, with their versions |
-| scripts/ | own checks (floorplan, scan chains, Vt share, coverage breakdown) |
+| scripts/ | own checks (floorplan, scan chains, Vt share) |
 | verification/ | testbenches and make rules of the scan shift, four-state and coverage checks |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and run records |
