@@ -10,6 +10,7 @@ package jfec_model_pkg;
   localparam int BANKS = 4;
   localparam int RING_SLOTS = 12;
   localparam int RING_SRAMS = 6;
+  localparam int SKIPPED_TILES = 4;
 
   // decode results other than a flip count
   localparam int DECODE_FAIL = 0;
@@ -481,12 +482,18 @@ package jfec_model_pkg;
       return cw;
     endfunction
 
-    function bit frozen(int tile, int age, int b);
+    function bit frozen(int age, int b);
       int k;
       if (b < 128)
         return 1'b0;
       k = 1 + (b - 128) / 32;
-      return (age + k >= WINDOW_TILES) || (tile - k < 0);
+      return age + k >= WINDOW_TILES;
+    endfunction
+
+    // The codewords of tiles 0 to 3 hold half-columns of tiles before the
+    // reset, which the far encoder filled but the decoder reads as zeros.
+    function bit skipped(int tile);
+      return tile < SKIPPED_TILES;
     endfunction
 
     function void flip_tile_bit(int tile, int row, int column);
@@ -547,14 +554,17 @@ package jfec_model_pkg;
       int flip0;
       int flip1;
 
+      row_clean[tile % HISTORY_TILES][row] = 1'b1;
+      if (skipped(tile))
+        return;
+
       sum = codeword_syndrome(codeword_bits(tile, row));
       count = decode(sum[7:0], sum[15:8], sum[16], flip0, flip1);
-      row_clean[tile % HISTORY_TILES][row] = 1'b1;
       index_decodes[index]++;
 
       if (count == DECODE_NONE)
         return;
-      if (count == DECODE_FAIL || frozen(tile, age, flip0) || (count == 2 && frozen(tile, age, flip1))) begin
+      if (count == DECODE_FAIL || frozen(age, flip0) || (count == 2 && frozen(age, flip1))) begin
         failed_decodes = saturate(failed_decodes + 1);
         return;
       end

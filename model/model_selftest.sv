@@ -205,15 +205,15 @@ module model_selftest;
   task automatic test_frozen();
     jfec_model model;
     model = new();
-    check(model.frozen(0, 0, 128) == 1'b1, "tile -1 is frozen");
-    check(model.frozen(3, 0, 255) == 1'b1, "tile -1 through k = 4 is frozen");
-    check(model.frozen(4, 0, 255) == 1'b0, "tile 0 through k = 4 is live");
-    check(model.frozen(20, 5, 255) == 1'b0, "age 9 through k = 4 is live");
-    check(model.frozen(20, 6, 255) == 1'b1, "age 10 through k = 4 is frozen");
-    check(model.frozen(20, 8, 159) == 1'b0, "age 9 through k = 1 is live");
-    check(model.frozen(20, 9, 128) == 1'b1, "age 10 through k = 1 is frozen");
-    check(model.frozen(20, 9, 127) == 1'b0, "own bits are never frozen");
-    check(model.frozen(0, 9, 0) == 1'b0, "own bit 0 is never frozen");
+    check(model.frozen(5, 255) == 1'b0, "age 9 through k = 4 is live");
+    check(model.frozen(6, 255) == 1'b1, "age 10 through k = 4 is frozen");
+    check(model.frozen(8, 159) == 1'b0, "age 9 through k = 1 is live");
+    check(model.frozen(9, 128) == 1'b1, "age 10 through k = 1 is frozen");
+    check(model.frozen(9, 127) == 1'b0, "own bits are never frozen");
+    check(model.frozen(9, 0) == 1'b0, "own bit 0 is never frozen");
+    check(model.frozen(0, 255) == 1'b0, "age 0 is live through every group");
+    for (int t = 0; t < 12; t++)
+      check(model.skipped(t) == (t < 4), $sformatf("tile %0d skipped only below tile 4", t));
   endtask
 
   // the sweep record agrees with itself
@@ -239,6 +239,19 @@ module model_selftest;
       check(age >= 0 && age < WINDOW_TILES, "delta to a window tile");
       check(model.sweep_deltas[d].bank == (model.sweep_deltas[d].row % 8) / 2, "delta to the row's bank");
     end
+  endfunction
+
+  // column c of tile t crosses the codeword of tile t + 1 + c div 32, and
+  // with its own row in a skipped tile as well the bit is never corrected
+  function automatic bit unprotected_equal(int tile, logic [127:0] decoded [64], logic [127:0] received [64]);
+    int column;
+    for (int w = 0; w < 64; w++)
+      for (int half = 0; half < 2; half++) begin
+        column = 2 * w + half;
+        if (tile + 1 + column / 32 < 4 && decoded[w][64 * half +: 64] != received[w][64 * half +: 64])
+          return 1'b0;
+      end
+    return 1'b1;
   endfunction
 
   task automatic test_stream(int unsigned ber_ppm, int disabled_tiles, int tile_count, int first_checked);
@@ -303,6 +316,9 @@ module model_selftest;
         flips = 0;
         for (int i = 0; i < 64; i++)
           flips += $countones(decoded[i] ^ sent[output_tile].words[i]);
+        if (output_tile < 4)
+          check(unprotected_equal(output_tile, decoded, received[output_tile].words),
+                $sformatf("tile %0d keeps the bits that no decoded codeword holds", output_tile));
         if (output_tile + 9 < disabled_tiles)
           check(decoded == received[output_tile].words, $sformatf("tile %0d passes a disabled window unchanged", output_tile));
         else if (output_tile >= first_checked) begin
@@ -374,29 +390,29 @@ module model_selftest;
     encoder = new(64'd6);
     model = new();
     output_tile = 0;
-    for (int t = 0; t < 20; t++) begin
+    for (int t = 0; t < 24; t++) begin
       encoder.next_tile(words);
       copy = new();
       copy.words = words;
       sent.push_back(copy);
 
-      // tile 3 row 10, columns 5, 40 and 70
-      if (t == 3) begin
+      // tile 7 row 10, columns 5, 40 and 70
+      if (t == 7) begin
         words[2][64 + 10] = ~words[2][64 + 10];
         words[20][10] = ~words[20][10];
         words[35][10] = ~words[35][10];
       end
 
       model.push_tile(words, 1'b1);
-      if (t == 3)
+      if (t == 7)
         check(model.failed_decodes == 1 && model.corrected_bits == 0, "three errors fail at age 0");
-      if (t == 4) begin
-        check(model.flips_at(4) == 1 && model.deltas_at(4, 1) == 1 && model.index_ring_flips[4][1] == 1,
-              "bit 138 of codeword (4, 5) flips tile 3 and sends a delta to bank 1");
-        check(model.flips_at(21) == 2 && model.index_ring_flips[21][4] == 1 && model.index_ring_flips[21][5] == 1 && model.sweep_deltas.size() == 1,
-              "codeword (3, 10) at age 1 fixes columns 40 and 70 without deltas");
-        check(model.sweep_deltas.size() == 1 && model.sweep_deltas[0].tile == 3 && model.sweep_deltas[0].row == 10,
-              "the delta goes to codeword (3, 10)");
+      if (t == 8) begin
+        check(model.flips_at(4) == 1 && model.deltas_at(4, 1) == 1 && model.index_ring_flips[4][3] == 1,
+              "bit 138 of codeword (8, 5) flips tile 7 and sends a delta to bank 1");
+        check(model.flips_at(21) == 2 && model.index_ring_flips[21][0] == 1 && model.index_ring_flips[21][1] == 1 && model.sweep_deltas.size() == 1,
+              "codeword (7, 10) at age 1 fixes columns 40 and 70 without deltas");
+        check(model.sweep_deltas.size() == 1 && model.sweep_deltas[0].tile == 7 && model.sweep_deltas[0].row == 10,
+              "the delta goes to codeword (7, 10)");
       end
       while (model.pop_output(decoded)) begin
         check(decoded == sent[output_tile].words, $sformatf("delta path tile %0d", output_tile));
@@ -404,6 +420,63 @@ module model_selftest;
       end
     end
     check(model.corrected_bits == 3 && model.failed_decodes == 1, "three corrected bits and one failure");
+  endtask
+
+  // A core reset while the far encoder runs on: tiles 0 to 3 were encoded
+  // with half-columns that the decoder reads as zeros. A clean stream must
+  // pass unchanged, and an error in tiles 0 to 3 is corrected only through a
+  // crossing codeword of tile 4 or later.
+  task automatic test_reset_mid_stream();
+    jfec_encoder encoder;
+    jfec_model model;
+    jfec_tile sent [$];
+    jfec_tile copy;
+    logic [127:0] words [64];
+    logic [127:0] decoded [64];
+    int output_tile;
+    int wrong;
+
+    for (int run = 0; run < 2; run++) begin
+      encoder = new(64'd8);
+      model = new();
+      for (int t = 0; t < 7; t++)
+        encoder.next_tile(words);
+      model.reset();
+      sent.delete();
+      output_tile = 0;
+      wrong = 0;
+      for (int t = 0; t < 24; t++) begin
+        encoder.next_tile(words);
+        copy = new();
+        copy.words = words;
+        sent.push_back(copy);
+
+        // tile 0 column 5 row 9 has no decoded codeword, tile 0 column 100
+        // row 40 is in codeword (4, 36), tile 3 column 0 row 2 in (4, 0)
+        if (run == 1 && t == 0) begin
+          words[2][64 + 9] = ~words[2][64 + 9];
+          words[50][40] = ~words[50][40];
+        end
+        if (run == 1 && t == 3)
+          words[0][2] = ~words[0][2];
+
+        model.push_tile(words, 1'b1);
+        while (model.pop_output(decoded)) begin
+          for (int i = 0; i < 64; i++)
+            wrong += $countones(decoded[i] ^ sent[output_tile].words[i]);
+          if (run == 1 && output_tile == 0)
+            check(decoded[2][64 + 9] != sent[0].words[2][64 + 9] && decoded[50][40] == sent[0].words[50][40],
+                  "tile 0 keeps its error at column 5 and loses the one at column 100");
+          output_tile++;
+        end
+      end
+      if (run == 0)
+        check(model.corrected_bits == 0 && model.failed_decodes == 0 && wrong == 0,
+              $sformatf("clean stream after a reset: %0d corrected, %0d failed, %0d output errors", model.corrected_bits, model.failed_decodes, wrong));
+      else
+        check(model.corrected_bits == 2 && model.failed_decodes == 0 && wrong == 1,
+              $sformatf("errors in tiles 0 and 3 after a reset: %0d corrected, %0d failed, %0d output errors", model.corrected_bits, model.failed_decodes, wrong));
+    end
   endtask
 
   initial begin
@@ -416,10 +489,11 @@ module model_selftest;
     test_decoder();
     test_frozen();
     test_stream(0, 0, 30, 0);
-    test_stream(1000, 0, 40, 0);
+    test_stream(1000, 0, 40, 4);
     test_stream(2000, 15, 40, 20);
     test_directed();
     test_delta_path();
+    test_reset_mid_stream();
 
     if (errors == 0) begin
       $display("PASS model_selftest, %0d checks", checks);
