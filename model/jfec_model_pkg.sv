@@ -518,6 +518,7 @@ package jfec_model_pkg;
       int ring_column;
       int sram;
       int bank;
+      bit kept;
       jfec_delta_t delta;
 
       own = (b < 128);
@@ -531,13 +532,14 @@ package jfec_model_pkg;
       ring_column = own ? b : 32 * (k - 1) + m;
       sram = ring_sram_of_bit(ring_tile, ring_column);
       bank = bank_of_row(cross_row);
+      kept = cross_tile <= sweep_tile && !skipped(cross_tile);
 
       flip_tile_bit(ring_tile, ring_row, ring_column);
       index_flips[index]++;
       index_ring_flips[index][sram]++;
 
-      // no delta and no flag for a tile that has not arrived
-      if (cross_tile <= sweep_tile) begin
+      // no delta and no flag for a tile that has not arrived or is skipped
+      if (kept) begin
         row_clean[cross_tile % HISTORY_TILES][cross_row] = 1'b0;
         index_deltas[index][bank]++;
         delta.index = index;

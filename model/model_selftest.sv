@@ -237,6 +237,7 @@ module model_selftest;
     foreach (model.sweep_deltas[d]) begin
       age = model.sweep_tile - model.sweep_deltas[d].tile;
       check(age >= 0 && age < WINDOW_TILES, "delta to a window tile");
+      check(!model.skipped(model.sweep_deltas[d].tile), "no delta to a skipped codeword");
       check(model.sweep_deltas[d].bank == (model.sweep_deltas[d].row % 8) / 2, "delta to the row's bank");
     end
   endfunction
