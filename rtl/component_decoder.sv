@@ -6,6 +6,7 @@ module component_decoder (
   input  logic            in_decode,
   input  logic [16:0]     in_syndrome,
   input  logic [3:0]      in_frozen,
+  input  logic            in_skip,
   output logic            out_attempt,
   output logic            out_accept,
   output logic [1:0]      out_flip_valid,
@@ -64,6 +65,7 @@ module component_decoder (
   logic       d1_s3_zero;
   logic [7:0] d1_inverse_cube;
   logic [3:0] d1_frozen;
+  logic       d1_skip;
   logic [7:0] inverse_cube;
 
   clock_gate u_d1_gate (
@@ -86,6 +88,7 @@ module component_decoder (
     d1_s3_zero <= in_s3 == 8'h00;
     d1_inverse_cube <= inverse_cube;
     d1_frozen <= in_frozen;
+    d1_skip <= in_skip;
   end
 
   // stage D2: c, trace and root
@@ -96,6 +99,7 @@ module component_decoder (
   logic       d2_flip_first;
   logic       d2_flip_second;
   logic [3:0] d2_frozen;
+  logic       d2_skip;
   logic [7:0] constant_term;
   logic       trace;
   logic [7:0] root;
@@ -129,6 +133,7 @@ module component_decoder (
     d2_flip_first <= success & (!d1_s1_zero | d1_parity);
     d2_flip_second <= success & !d1_s1_zero & !d1_parity;
     d2_frozen <= d1_frozen;
+    d2_skip <= d1_skip;
   end
 
   // stage D3: error locators
@@ -155,7 +160,7 @@ module component_decoder (
   always_ff @(posedge d3_clk) begin
     d3_locator_first <= locator_second ^ d2_s1;
     d3_locator_second <= locator_second;
-    d3_success <= d2_success;
+    d3_success <= d2_success && !d2_skip;
     d3_flip_first <= d2_flip_first;
     d3_flip_second <= d2_flip_second;
     d3_frozen <= d2_frozen;

@@ -7,11 +7,13 @@ module correction_router (
   input  logic [7:0]            decode_accept,
   input  logic [7:0][1:0]       decode_flip_valid,
   input  logic [7:0][1:0][7:0]  decode_flip_bit,
+  input  logic                  route_skip,
   input  logic                  route_half,
   input  logic [1:0]            route_quarter,
   input  logic [3:0][3:0]       route_tile_after,
   input  logic [3:0][3:0]       route_tile_before,
   input  logic [3:0]            route_live,
+  input  logic [3:0]            route_kept,
   input  logic [2:0]            route_own_offset,
   input  logic [5:0]            route_own_base,
   input  logic [1:0][3:0][5:0]  route_half_sram,
@@ -196,7 +198,7 @@ module correction_router (
       end
 
       assign routed_flip[2 * d + f] = decode_flip_valid[d][f];
-      assign routed_delta[2 * d + f] = decode_flip_valid[d][f] && (!own || route_live[group]);
+      assign routed_delta[2 * d + f] = decode_flip_valid[d][f] && (own ? route_live[group] : route_kept[group]);
     end
   end
 
@@ -373,7 +375,7 @@ module correction_router (
     failed_count = '0;
     for (int d = 0; d < 8; d++) begin
       corrected_count = corrected_count + {4'h0, decode_flip_valid[d][0]} + {4'h0, decode_flip_valid[d][1]};
-      failed_count = failed_count + {4'h0, decode_attempt[d] && !decode_accept[d]};
+      failed_count = failed_count + {4'h0, decode_attempt[d] && !decode_accept[d] && !route_skip};
     end
   end
 
@@ -396,6 +398,9 @@ module correction_router (
   // after its read
   correction_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     advance |-> !(|delta_left));
+
+  skipped_codeword_unchanged: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    route_skip |-> !(|decode_accept) && !(|decode_flip_valid));
 
   no_flip_dropped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     advance |-> !(|flip_left) && !(|lane_stuck));

@@ -22,11 +22,14 @@ module decode_scheduler (
   output logic                 acc_rd_half,
   output logic [1:0]           acc_rd_quarter,
   output logic [3:0]           decode_frozen,
+  output logic                 decode_skip,
+  output logic                 route_skip,
   output logic                 route_half,
   output logic [1:0]           route_quarter,
   output logic [3:0][3:0]      route_tile_after,
   output logic [3:0][3:0]      route_tile_before,
   output logic [3:0]           route_live,
+  output logic [3:0]           route_kept,
   output logic [2:0]           route_own_offset,
   output logic [5:0]           route_own_base,
   output logic [1:0][3:0][5:0] route_half_sram,
@@ -81,7 +84,7 @@ module decode_scheduler (
   end
 
   // tile of the sweep, its ring slot and the count of tiles up to 15 for
-  // the frozen test, each with the value for the next sweep ready
+  // the skip test, each with the value for the next sweep ready
   logic [15:0] tile;
   logic [15:0] tile_next;
   logic [3:0]  ring_slot;
@@ -141,6 +144,8 @@ module decode_scheduler (
     logic [3:0] tile16;
     logic [3:0] tile12;
     logic [3:0] frozen;
+    logic       skip;
+    logic [3:0] cross_skip;
   } fields_t;
 
   // positions 4s + 1 and 4s + 3 have age s, positions 4s and 4s + 2 age s + 5
@@ -153,7 +158,14 @@ module decode_scheduler (
     difference = {1'b0, base12} - {1'b0, fields.age};
     fields.tile12 = difference[4] ? difference[3:0] + 4'd12 : difference[3:0];
     for (int k = 1; k <= 4; k++) begin
-      fields.frozen[k - 1] = fields.age + 4'(k) >= 4'd10 || count < fields.age + 4'(k);
+      fields.frozen[k - 1] = fields.age + 4'(k) >= 4'd10;
+    end
+
+    // tiles 0 to 3 after a reset hold half-columns of tiles before it, so
+    // their codewords are not decoded and get no deltas
+    fields.skip = count < fields.age + 4'd4;
+    for (int k = 1; k <= 4; k++) begin
+      fields.cross_skip[k - 1] = {1'b0, count} < {1'b0, fields.age} + 5'(k + 4);
     end
     return fields;
   endfunction
@@ -201,6 +213,8 @@ module decode_scheduler (
     logic [1:0] quarter;
     logic [3:0] tile16;
     logic [3:0] tile12;
+    logic       skip;
+    logic [3:0] cross_skip;
   } block_t;
 
   typedef struct packed {
@@ -232,11 +246,14 @@ module decode_scheduler (
   );
 
   always_ff @(posedge stage_clock) begin
-    stage <= {stage[3:0], block_t'{tag_now, age, half, quarter, tile16, tile12}};
+    stage <= {stage[3:0], block_t'{tag_now, age, half, quarter, tile16, tile12, issue_fields.skip, issue_fields.cross_skip}};
     late <= {late[0], route_t'{stage[4].tag, stage[4].half, stage[4].quarter, stage[4].tile16}};
     frozen_m <= frozen;
     decode_frozen <= frozen_m;
+    route_skip <= stage[4].skip;
   end
+
+  assign decode_skip = stage[1].skip;
 
   // stage F values, made from stage D4 so that the router starts from flops;
   // ring word w of slot s is word (32 s + w) div 6 of SRAM (32 s + w) mod 6,
@@ -247,6 +264,7 @@ module decode_scheduler (
       route_tile_after[k] <= stage[4].tile16 + 4'(k + 1);
       route_tile_before[k] <= stage[4].tile16 - 4'(k + 1);
       route_live[k] <= stage[4].age > 4'(k);
+      route_kept[k] <= !stage[4].cross_skip[k];
     end
     route_own_offset <= 3'((32 * int'(stage[4].tile12)) % 6);
     route_own_base <= 6'((32 * int'(stage[4].tile12)) / 6);

@@ -79,6 +79,8 @@ module jacopever_fec (
 
   // decoders
   logic [3:0]           decode_frozen;
+  logic                 decode_skip;
+  logic                 route_skip;
   logic [7:0][16:0]     decode_syndrome;
   logic [7:0]           decode_enable;
   logic [7:0]           decode_attempt;
@@ -92,6 +94,7 @@ module jacopever_fec (
   logic [3:0][3:0]       route_tile_after;
   logic [3:0][3:0]       route_tile_before;
   logic [3:0]            route_live;
+  logic [3:0]            route_kept;
   logic [2:0]            route_own_offset;
   logic [5:0]            route_own_base;
   logic [1:0][3:0][5:0]  route_half_sram;
@@ -143,11 +146,14 @@ module jacopever_fec (
     .acc_rd_half        (acc_rd_half),
     .acc_rd_quarter     (acc_rd_quarter),
     .decode_frozen      (decode_frozen),
+    .decode_skip        (decode_skip),
+    .route_skip         (route_skip),
     .route_half         (route_half),
     .route_quarter      (route_quarter),
     .route_tile_after   (route_tile_after),
     .route_tile_before  (route_tile_before),
     .route_live         (route_live),
+    .route_kept         (route_kept),
     .route_own_offset   (route_own_offset),
     .route_own_base     (route_own_base),
     .route_half_sram    (route_half_sram),
@@ -200,6 +206,7 @@ module jacopever_fec (
       .in_decode      (decode_enable[d]),
       .in_syndrome    (decode_syndrome[d]),
       .in_frozen      (decode_frozen),
+      .in_skip        (decode_skip),
       .out_attempt    (decode_attempt[d]),
       .out_accept     (decode_accept[d]),
       .out_flip_valid (decode_flip_valid[d]),
@@ -216,11 +223,13 @@ module jacopever_fec (
     .decode_accept      (decode_accept),
     .decode_flip_valid  (decode_flip_valid),
     .decode_flip_bit    (decode_flip_bit),
+    .route_skip         (route_skip),
     .route_half         (route_half),
     .route_quarter      (route_quarter),
     .route_tile_after   (route_tile_after),
     .route_tile_before  (route_tile_before),
     .route_live         (route_live),
+    .route_kept         (route_kept),
     .route_own_offset   (route_own_offset),
     .route_own_base     (route_own_base),
     .route_half_sram    (route_half_sram),
