@@ -328,6 +328,10 @@ module correction_router (
 
     assign flip_valid[r] = lane_valid[r] & {4{flip_ready[r]}};
     assign lane_stuck[r] = |lane_valid[r] && !flip_ready[r];
+
+    // a lane is loaded again only in the cycle in which its queue takes its flips
+    flip_lanes_accepted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(load && |lane_valid[r] && !flip_ready[r]));
   end
 
   // what stays for the next cycles

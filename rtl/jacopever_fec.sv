@@ -298,7 +298,8 @@ module jacopever_fec (
     .ring_request_group   (ring_request_group),
     .ring_return_valid    (ring_return_valid),
     .ring_return_word     (ring_return_word),
-    .ring_return_data     (ring_return_data)
+    .ring_return_data     (ring_return_data),
+    .output_read          (ring_read)
   );
 
   tile_ring u_ring (

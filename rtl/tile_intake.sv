@@ -26,7 +26,8 @@ module tile_intake (
   output logic [1:0]         ring_request_group,
   input  logic               ring_return_valid,
   input  logic [4:0]         ring_return_word,
-  input  logic [255:0]       ring_return_data
+  input  logic [255:0]       ring_return_data,
+  input  logic [5:0]         output_read
 );
 
   // field arithmetic, GF(2^8) modulo x^8+x^4+x^3+x^2+1
@@ -535,7 +536,8 @@ module tile_intake (
       // the sweep waits for the hand-off at index 4, so it is taken from the
       // group flags as they are written
       tile_handed_off <= !sweep_start && any_sweep && swept[sweep_acc] && filled[sweep_acc] && &done_next[sweep_acc];
-      overrun <= overrun || (start && !restart && held[start_acc] && !(release_current && sweep_acc == start_acc));
+      overrun <= overrun || (start && !restart && held[start_acc] && !(release_current && sweep_acc == start_acc))
+                 || (|ring_write_soon && ring_full);
     end
   end
 
@@ -546,6 +548,25 @@ module tile_intake (
         group_sram[acc] <= {start_sram[1:0], start_sram[5:2]};
         group_base[acc] <= start_address - 6'd6 + 6'(!(start_sram[0] || start_sram[1]));
       end
+    end
+  end
+
+  // ring words written and not yet sent. The ring holds 384 words, so a
+  // write while all of them wait for the output overwrites one that has not
+  // been sent. The words of a dropped tile are taken off, because the new
+  // tile overwrites them in place.
+  logic [8:0] unsent;
+  logic       sent;
+  logic       ring_full;
+
+  assign sent = |output_read;
+  assign ring_full = unsent == 9'd384 && !sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unsent <= '0;
+    end else begin
+      unsent <= unsent + 9'(|ring_write_soon) - 9'(sent) - (restart ? 9'(word_count[6:1]) : 9'd0);
     end
   end
 
@@ -619,6 +640,9 @@ module tile_intake (
     intake_request_after_its_flips: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(group_pick[group] && !current_open && sweep_index < GROUP_INDEX[group]));
   end
+
+  intake_ring_holds_unsent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    overrun || unsent <= 9'd384);
 
   intake_first_sweep_tile_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(sweep_start && (sweep_started != any_sweep || (!sweep_started && sweep_tile != 16'd0))));
