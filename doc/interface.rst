@@ -84,6 +84,11 @@ bits, parity bits included. ``out_first`` and ``out_data`` are zero when
 
 The first tile after a core reset (tile 0) leaves during the sweep of tile
 10, so the stream must carry ten more tiles before a tile comes out. The
+codewords of tiles 0 to 3 are not decoded, because they hold half-columns of
+tiles sent before the reset. Columns 0 to 95 of tile 0, columns 0 to 63 of
+tile 1 and columns 0 to 31 of tile 2 therefore leave the block as they were
+received, and the other bits of tiles 0 to 3 are corrected only through
+codewords of tiles 4 to 7. The
 latency from a tile's last input word to its first output word is therefore
 about 10 tile periods, 850 to 900 cycles at full rate.
 
@@ -126,8 +131,10 @@ offset   name              access  reset         content
 0x0C     ENABLE_TILE       RO      0x00000000    bits 15:0 tile of the sweep at which ENABLE_ACTIVE last
                                                  took its value
 0x10     TILES             RO      0x00000000    tiles handed off since the core reset
-0x14     CORRECTED_BITS    RO      0x00000000    bits flipped by accepted corrections
-0x18     FAILED_DECODES    RO      0x00000000    decode attempts that failed or were rejected
+0x14     CORRECTED_BITS    RO      0x00000000    bits flipped by accepted corrections, skipped codewords
+                                                 excluded
+0x18     FAILED_DECODES    RO      0x00000000    decode attempts that failed or were rejected, skipped
+                                                 codewords excluded
 0x1C     SWEEP_MAX         RO      0x00000000    longest sweep since the core reset, in core cycles
 0x20     STALL_CYCLES      RO      0x00000000    hold cycles inside sweeps since the core reset
 =======  ================  ======  ============  =========================================================
@@ -141,14 +148,17 @@ the value taken at the last sweep start, and ENABLE_TILE the index (low 16
 bits) of the first sweep that took it. After a core reset ENABLE_ACTIVE is
 1 and ENABLE_TILE is 0 until the first sweep sets them. CORE_READY is 1 when
 the core is out of reset. OVERRUN is set when the decoder has fallen behind
-the line (specification, Tile intake) and is cleared only by a core reset.
+the line, so that a tile arrives before its syndrome accumulator is free or
+overwrites ring words that have not been sent (specification, Tile intake).
+It is cleared only by a core reset.
 
 The counters are kept in the core, are 32 bits wide and saturate at
 0xFFFFFFFF. A core reset clears them. CORRECTED_BITS adds 1 or 2 for each
 accepted correction, bit 127 included. FAILED_DECODES adds 1 for each
 decode of a dirty codeword that fails or whose correction is rejected
 because it would flip a frozen bit. A clean codeword is not decoded and is
-not counted. TILES counts hand-offs, so it is the index of the newest
+not counted. The codewords of tiles 0 to 3 after a core reset are skipped
+(specification, Skipped codewords) and add to neither counter. TILES counts hand-offs, so it is the index of the newest
 complete tile plus one. SWEEP_MAX and STALL_CYCLES are defined in the
 specification (Sweep start, Hold).
 

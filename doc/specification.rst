@@ -122,7 +122,8 @@ Every exponent from 0 to 254 names a bit of the codeword, so a located error
 can never fall outside the codeword at this full length. A success is then
 rejected, and counted as a failure, when any of its flips would change a
 frozen bit (see Frozen bits). An accepted correction changes the syndrome of
-its own codeword to (0, 0, 0).
+its own codeword to (0, 0, 0). The codewords of the first four tiles after a
+core reset are not decoded at all (see Skipped codewords).
 
 Decoding schedule
 -----------------
@@ -206,7 +207,8 @@ A codeword is dirty when it is new or when one of its bits has been flipped
 by another codeword's correction since its last decode. A decode makes its
 codeword clean, whether it succeeds or fails. The decode of a clean codeword
 is defined to do nothing and is not counted, so a failed codeword is tried
-again only after a correction changes it. The reference model keeps the
+again only after a correction changes it. The decode of a skipped codeword
+(see Skipped codewords) makes it clean in the same way. The reference model keeps the
 same flag per codeword.
 
 The design keeps a dirty state for each bank word (two codewords) in
@@ -221,12 +223,45 @@ a word it must decode.
 Frozen bits
 ~~~~~~~~~~~
 
-Tiles of age 10 and older are frozen, and so are tiles with a negative
-index, which are the four tiles before the first tile after a core reset and
-read as zeros. A correction that would flip a bit of a frozen tile is
-rejected whole. Own-row bits of a window codeword are never frozen. A
-half-column bit 128 + 32 (k - 1) + j of a codeword of age a is frozen when
-a + k >= 10 or when tile n - a - k is negative.
+Tiles of age 10 and older are frozen. A correction that would flip a bit of
+a frozen tile is rejected whole. Own-row bits of a window codeword are never
+frozen. A half-column bit 128 + 32 (k - 1) + j of a codeword of age a is
+frozen when a + k >= 10.
+
+Skipped codewords
+~~~~~~~~~~~~~~~~~
+
+The first tile after a core reset is tile 0. The far encoder is not reset
+with the core, so the codewords of tiles 0 to 3 were encoded with
+half-columns of tiles sent before the reset, which the decoder does not
+hold. A word of such a tile (negative index) is read as zero, so those
+codewords have unknown syndromes even on an error-free line. A codeword of
+tile t is therefore skipped when t < 4, which is exactly when it holds a
+half-column bit of a negative tile. The rule applies after every core
+reset, the first after power-up included.
+
+The read of a skipped codeword follows the clean and dirty rules like any
+other, and then
+
+* makes no correction, no flip and no delta, and is counted neither in
+  CORRECTED_BITS nor in FAILED_DECODES,
+* is written back with its merged syndrome and its clean flag set, as a
+  failure is.
+
+A half-column flip of a codeword of tile 4 or later whose crossing codeword
+is skipped makes no delta (see Correction router), so once a read has made a
+skipped codeword clean it is not read again. A codeword whose age-0 read
+fell in a disabled sweep stays dirty and is skipped at its first read in an
+enabled sweep.
+
+The bits of tiles 0 to 3 are still corrected through the codewords of tiles
+4 to 7 that they cross. Column c of tile t lies in the codeword of tile
+t + 1 + c div 32, so a bit of tile t < 4 is in a decoded codeword only when
+t + 1 + c div 32 >= 4. Columns 0 to 95 of tile 0, columns 0 to 63 of tile 1
+and columns 0 to 31 of tile 2 are in no decoded codeword and leave the
+block as received. The half-column bits of tiles 0 to 3 that a codeword of
+tile 4 to 7 holds have only that codeword to correct them, so the first
+sweeps after a reset carry more corrections than the steady state.
 
 Enable
 ~~~~~~
@@ -449,7 +484,8 @@ codeword:
   (0, 0, 1).
 
 Every flip goes to the ring. The delta goes to the crossing codeword's bank
-when its age is 0 or more. No delta is made for a crossing codeword of
+when its age is 0 or more and it is not skipped (tile T - k below 4, see
+Skipped codewords). No delta is made for a crossing codeword of
 negative age, which is in the tile under construction or a later one,
 because the intake asks for those ring words only after every flip to them
 has been queued (see Tile intake), so its read includes the flip.
@@ -461,8 +497,16 @@ Tile ring operations
 
 Each SRAM's flip queue holds 32 entries and takes up to four flips per
 cycle from stage R. A flip entry is {word address, bit in the word}. The
-flip unit reads the word, inverts the bit and writes it back. The ring
-reports the room in each queue to the router.
+flip unit reads the word, inverts the bit and writes it back.
+
+The router moves up to four flips for each SRAM from stage R into a
+register of four lanes, and the lanes enter the queue in the next cycle. The
+queue reports room when it holds at most 28 entries after the inserts and
+the retire of the current cycle, so a full set of lanes always fits. The
+lanes are loaded again only in a cycle in which the queue takes them, and
+lanes that wait for room raise hold. A burst of flips to one SRAM therefore
+only stalls the sweep. An inverted input word is the worst case: its 128
+flips fall on one ring word and take about two cycles each.
 
 An intake or output read of word X must see every flip to X that was queued
 before the read was asked for. Such a read is therefore granted only while
@@ -513,12 +557,23 @@ contribution is added and all 32 half-column words are in. The tile's sweep
 may start before that, once the words and groups 1 to 3 are in, and waits
 at index 4 for the hand-off (see Sweep start).
 
-If the first word of tile n + 2 arrives while the accumulator it needs
-still holds tile n, because the sweep of tile n has not read it yet, the
-schedule has fallen behind the line. The intake sets the sticky status bit
-OVERRUN and goes on, and the output is then not defined until a core reset.
-Under the input rules and a sweep length of at most 85 cycles this does not
-happen. The tile's first
+The schedule has fallen behind the line when either of two limits is
+reached:
+
+* the first word of tile n + 2 arrives while the accumulator it needs still
+  holds tile n, because the sweep of tile n has not read it yet,
+* the intake writes a ring word while all 384 ring words hold data that the
+  output has not sent yet, so that the write overwrites a word of an unsent
+  tile.
+
+The intake then sets the sticky status bit OVERRUN and goes on, and the
+output is not defined until a core reset. For the second limit the intake
+counts the ring words that are written and not yet sent. It adds one for
+every ring write, takes one off for every output read, and takes off the
+words of a dropped tile, which the restarted tile overwrites in place. The
+output can fall behind the intake by the flips queued ahead of its reads, so
+the first limit alone does not cover the ring. Under the input rules and a
+sweep length of at most 85 cycles neither limit is reached. The tile's first
 decode (age 0, positions 1 and 3) takes its syndromes from the intake
 accumulator in stage M, with the matching buffer entries merged, and its
 write-back stores them in the bank. The intake therefore never writes a
@@ -533,9 +588,9 @@ the previous sweep. The output starts once every flip of the previous sweep has
 left stage R (the scheduler's flips_done pulse), so that every flip to tile
 n - 10 is queued. Each of its reads is then granted as the Tile ring
 operations section says. It reads one ring word every second cycle when
-its SRAM is free and sends each as two 128-bit words. The output has
-sent the whole tile before the intake can overwrite its ring slot, which is
-the slot of tile n + 2.
+its SRAM is free and sends each as two 128-bit words. The ring slot of tile
+n - 10 is the slot of tile n + 2. A write of tile n + 2 to a word that the
+output has not read yet sets OVERRUN (see Tile intake).
 
 Scheduler
 ~~~~~~~~~
@@ -615,7 +670,9 @@ The plan estimated about 50,000 placed cells. The first synthesis of the
 full design gave 87,100 cells (13,918 registers, 22,354 um2 with the
 macros), and the design with the ring read rule gives 95,131 cells (14,597
 registers, 23,570 um2), so the planned size is corrected to about 95,000
-cells. The pending-delta buffers (about 25,500 cells for four), the
+cells. The skipped codewords and the count of unsent ring words add 61
+registers, and synthesis of commit bef7003 gives 96,199 cells (14,658
+registers, 23,673 um2). The pending-delta buffers (about 25,500 cells for four), the
 correction router (about 18,600, mostly the exponent tables of sixteen
 deltas per cycle), the intake (about 18,900) and the ring (about 17,100)
 are larger than planned; the eight decoders (about 12,400) are close to
@@ -665,8 +722,11 @@ buffers, queues, accumulators and counters. The ring and bank contents are
 not cleared and are never read before they are written again. While the
 core is in reset the input stream is not accepted and ``out_valid`` is low.
 After the reset the intake waits for a word with ``in_first``, and the first
-tile after reset is tile 0, with tiles -1 to -4 frozen as zeros. The first
-output tile leaves in the sweep of tile 10. The fabric keeps running. Its
+tile after reset is tile 0. Tiles -1 to -4 read as zeros, and the codewords
+of tiles 0 to 3, which hold their half-columns, are skipped (see Skipped
+codewords). An error-free stream therefore leaves the block unchanged
+although the far encoder kept running through the reset. The first output
+tile leaves in the sweep of tile 10. The fabric keeps running. Its
 register reads stay valid and show the snapshot taken before the reset until
 the core sends its first snapshot after it.
 
@@ -736,4 +796,8 @@ register and gives the activity for power.
 Assertions in the RTL check the correction latency, that no bank write port
 takes two writes in a cycle, that no delta is lost at the router, that no
 pending entry matches an age-0 read, and that a sweep starts only after the
-previous one has ended.
+previous one has ended. For the ring they check that a flip lane of stage R
+is loaded again only when its queue takes its flips, that no flip queue
+takes a flip beyond its 32 entries, and that the ring never holds more than
+384 unsent words unless OVERRUN is set. A skipped codeword is checked to
+make no flip.
