@@ -626,7 +626,10 @@ tiles after the window leave the model with no output error. It is 7,500
 ppm, and 8,000 ppm fails. Longer runs of 2,000 tiles at 7,500 ppm left 3, 0
 and 0 output bit errors for seeds 1 to 3, an output error rate below 2e-7,
 so the threshold is a working figure for the throughput test, not a quality
-target.
+target. The runs were repeated with the model that skips the codewords of
+tiles 0 to 3 (commit 5be3321). The threshold and the output errors did not
+change, and the three figures marked in the table rose in the first sweeps
+after the start.
 
 .. list-table:: Load at 7,500 ppm (2,000 tiles, seeds 1 to 3)
    :header-rows: 1
@@ -634,7 +637,7 @@ target.
    * - figure
      - value
    * - codewords decoded per sweep, mean and peak
-     - 75.9, 105
+     - 75.9, 116 (105 before the skip)
    * - bank reads per bank per sweep, ages 1 to 9, mean and peak
      - 2.9, 12 (the age-0 tile adds 8 reads per bank)
    * - reads at positions 0 and 2
@@ -642,9 +645,9 @@ target.
    * - deltas per bank per sweep, mean and peak
      - 4.5, 21
    * - deltas to one bank in one issue index, peak
-     - 5 (more than 4 about once in 2,000 sweeps)
+     - 6 (more than 4 about once in 2,000 sweeps, 5 before the skip)
    * - pending-delta buffer, peak of distinct words
-     - 11 (buffer 16, hold at 12)
+     - 13 (buffer 16, hold at 12, 11 before the skip)
    * - ring flips per SRAM per sweep, mean and peak
      - 11.3, 31
    * - flips to one SRAM in one issue index, peak
