@@ -426,6 +426,8 @@ its deltas and flips in one cycle (more than four deltas for one bank, more
 than four flips for one ring SRAM's queue, or a queue or buffer without
 room), and while a bank drains its buffer. Stage R keeps transferring during
 hold, up to four items per bank and per queue each cycle, until it is empty.
+A flip queue without room gains it at up to four entries of one word every
+two cycles (see Tile ring operations).
 Hold cycles inside a sweep are stalls. They are counted in STALL_CYCLES and
 in the sweep's length, and they are not counted in the correction latency.
 A read issued in the cycle before a hold keeps its merged data in a skid
@@ -497,16 +499,35 @@ Tile ring operations
 
 Each SRAM's flip queue holds 32 entries and takes up to four flips per
 cycle from stage R. A flip entry is {word address, bit in the word}. The
-flip unit reads the word, inverts the bit and writes it back.
+flip unit takes the head entry together with the entries behind it, in
+queue order, up to four in all, and stops at the first entry whose word
+address differs from the head's. It reads the word, inverts the bits of
+those entries and writes the word back in the next cycle, and the entries
+retire together. Two entries for the same bit of the word cancel, which is
+the right result because each is a correction that stands. The queue is
+built in four banks of eight entries, with consecutive entries in
+consecutive banks, so the four oldest entries take one 8-to-1 select per
+bank and a rotation. The count and the bits of the merged entries are
+registered with the read. Entries that cancel are dropped there, so the write
+cycle only ORs the decoded bits into its mask.
 
 The router moves up to four flips for each SRAM from stage R into a
 register of four lanes, and the lanes enter the queue in the next cycle. The
 queue reports room when it holds at most 28 entries after the inserts and
-the retire of the current cycle, so a full set of lanes always fits. The
-lanes are loaded again only in a cycle in which the queue takes them, and
-lanes that wait for room raise hold. A burst of flips to one SRAM therefore
-only stalls the sweep. An inverted input word is the worst case: its 128
-flips fall on one ring word and take about two cycles each.
+the retire of the current cycle (up to four entries), so a full set of lanes
+always fits. The lanes are loaded again only in a cycle in which the queue
+takes them, and lanes that wait for room raise hold. A burst of flips to one
+SRAM therefore only stalls the sweep.
+
+An inverted input word (every bit of one 128-bit ``in_data`` word flipped,
+which a cycle slip on the line can cause) is the worst case. The age-0
+decodes of its tile correct two bits in every row, and all 128 flips fall
+on one ring word of one SRAM, 16 in each of the eight age-0 issue indices.
+Written four at a time they take 64 port cycles (256 with one flip per
+write), and the sweep of that tile takes about 131 cycles. One such tile at
+the line rate is made up by the sweeps after it without OVERRUN. Two in
+consecutive tiles at the line rate leave a lag of about 100 cycles, which
+sets OVERRUN.
 
 An intake or output read of word X must see every flip to X that was queued
 before the read was asked for. Such a read is therefore granted only while
@@ -679,9 +700,12 @@ registers, 23,673 um2). The pending-delta buffers (about 25,500 cells for four),
 correction router (about 18,600, mostly the exponent tables of sixteen
 deltas per cycle), the intake (about 18,900) and the ring (about 17,100)
 are larger than planned; the eight decoders (about 12,400) are close to
-it. The design was neither
-padded nor cut to meet the estimate. The sign-off ceiling of 100,000 cells
-still holds.
+it. The flip units that write up to four flips at once add about 4,000
+cells, mostly the four-bit masks of the three shared write paths, and
+synthesis gives 100,213 cells (14,760 registers, 24,119 um2). This is
+above the sign-off ceiling of 100,000 cells, which the design must be
+brought back under before sign-off. The design was neither padded nor cut
+to meet the estimate.
 
 Clocks, resets and modes
 ------------------------
@@ -801,6 +825,8 @@ takes two writes in a cycle, that no delta is lost at the router, that no
 pending entry matches an age-0 read, and that a sweep starts only after the
 previous one has ended. For the ring they check that a flip lane of stage R
 is loaded again only when its queue takes its flips, that no flip queue
-takes a flip beyond its 32 entries, and that the ring never holds more than
+takes a flip beyond its 32 entries or retires more than it holds, that a flip
+write retires only entries of the word at its port and applies exactly the
+bits it retires, and that the ring never holds more than
 384 unsent words unless OVERRUN is set. A skipped codeword is checked to
 make no flip.

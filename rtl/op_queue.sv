@@ -7,8 +7,9 @@ module op_queue #(
   input  logic                          scan_en,
   input  logic [3:0]                    insert_valid,
   input  logic [3:0][WIDTH-1:0]         insert_data,
-  input  logic                          retire,
-  output logic [WIDTH-1:0]              head,
+  input  logic [2:0]                    retire_count,
+  output logic [3:0][WIDTH-1:0]         front,
+  output logic [3:0]                    front_valid,
   output logic                          empty,
   output logic                          room,
   output logic [4*ROWS-1:0][WIDTH-1:0]  entries,
@@ -81,7 +82,7 @@ module op_queue #(
     end
   end
 
-  // occupied positions; staying leaves out the head in the cycle of its retire
+  // occupied positions; staying leaves out the entries retired in the cycle
   logic [DEPTH-1:0] inserting;
   logic [DEPTH-1:0] retiring;
 
@@ -93,7 +94,11 @@ module op_queue #(
       end
     end
     retiring = '0;
-    retiring[read_position] = retire;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (3'(lane) < retire_count) begin
+        retiring[read_position + POSITION_BITS'(lane)] = 1'b1;
+      end
+    end
   end
 
   assign staying = occupied & ~retiring;
@@ -106,9 +111,22 @@ module op_queue #(
     end
   end
 
-  assign head = entry[read_position[1:0]][read_position[POSITION_BITS-1:2]];
+  // The four oldest entries lie in four banks, so each bank needs only a
+  // row select and the lanes a rotation.
+  logic [3:0][WIDTH-1:0] bank_front;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_front[bank] = entry[bank][read_position[POSITION_BITS-1:2] + (POSITION_BITS-2)'(2'(bank) < read_position[1:0])];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      front[lane] = bank_front[read_position[1:0] + 2'(lane)];
+      front_valid[lane] = (level > (POSITION_BITS+1)'(lane));
+    end
+  end
+
   assign empty = (level == '0);
-  assign level_next = level + (POSITION_BITS+1)'(inserted) - (POSITION_BITS+1)'(retire);
+  assign level_next = level + (POSITION_BITS+1)'(inserted) - (POSITION_BITS+1)'(retire_count);
 
   // pointers
   always_ff @(posedge clk) begin
@@ -119,17 +137,17 @@ module op_queue #(
       room <= 1'b0;
     end else begin
       write_position <= write_position + POSITION_BITS'(inserted);
-      read_position <= read_position + POSITION_BITS'(retire);
+      read_position <= read_position + POSITION_BITS'(retire_count);
       level <= level_next;
       room <= (level_next <= (POSITION_BITS+1)'(DEPTH - 4));
     end
   end
 
   queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    32'(level) + 32'(inserted) <= 32'(DEPTH) + 32'(retire));
+    32'(level) + 32'(inserted) <= 32'(DEPTH) + 32'(retire_count));
 
   queue_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(retire && empty));
+    32'(retire_count) <= 32'(level));
 
   queue_head_occupied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     empty ? occupied == '0 : occupied[read_position]);

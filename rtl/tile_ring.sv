@@ -33,7 +33,8 @@ module tile_ring (
   logic [5:0]        flip_wanted;
   logic [5:0]        flip_read;
   logic [5:0]        flip_pending;
-  logic [5:0][7:0]   head_bit;
+  logic [5:0][3:0][7:0] lane_bit;
+  logic [5:0][3:0]   lane_applied;
   logic [2:0][255:0] pair_write_data;
   logic [5:0]        pair_bus_busy_next;
 
@@ -48,6 +49,17 @@ module tile_ring (
     return found;
   endfunction
 
+  function automatic logic [255:0] entry_mask(input logic [3:0][13:0] front, input logic [2:0] count);
+    logic [255:0] mask;
+    mask = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (3'(lane) < count) begin
+        mask[front[lane][7:0]] = !mask[front[lane][7:0]];
+      end
+    end
+    return mask;
+  endfunction
+
   // one intake return per cycle, lowest SRAM first
   always_comb begin
     group_grant = '0;
@@ -60,9 +72,13 @@ module tile_ring (
   end
 
   for (genvar sram = 0; sram < 6; sram++) begin : g_sram
-    logic [13:0]       head;
+    logic [3:0][13:0]  front;
+    logic [3:0]        front_valid;
+    logic [5:0]        head_address;
     logic              empty;
     logic              flip_write;
+    logic [2:0]        merge_count;
+    logic [2:0]        flip_count;
     logic [31:0][13:0] queued;
     logic [31:0]       occupied;
     logic [31:0]       staying;
@@ -85,8 +101,9 @@ module tile_ring (
       .scan_en      (scan_en),
       .insert_valid (flip_valid[sram]),
       .insert_data  (insert_data),
-      .retire       (flip_write),
-      .head         (head),
+      .retire_count (flip_write ? flip_count : 3'd0),
+      .front        (front),
+      .front_valid  (front_valid),
       .empty        (empty),
       .room         (flip_ready[sram]),
       .entries      (queued),
@@ -180,7 +197,40 @@ module tile_ring (
     logic port_taken;
 
     assign port_taken = ring_write[sram] || ring_read[sram];
-    assign head_bit[sram] = head[7:0];
+    assign head_address = front[0][13:8];
+
+    // A flip write takes the head and the entries right behind it that flip
+    // the same word, up to four, and retires them together.
+    always_comb begin
+      logic same;
+      same = 1'b1;
+      merge_count = 3'd1;
+      for (int lane = 1; lane < 4; lane++) begin
+        same = same && front_valid[lane] && front[lane][13:8] == head_address;
+        merge_count = merge_count + 3'(same);
+      end
+    end
+
+    // Flips of one bit cancel in pairs. They are resolved here, so that the
+    // write cycle can OR the lanes' bits into its mask instead of XORing them.
+    always_comb begin
+      for (int lane = 0; lane < 4; lane++) begin
+        logic first;
+        logic odd;
+        first = 1'b1;
+        odd = 1'b1;
+        for (int other = 0; other < 4; other++) begin
+          if (other < lane && front[other][7:0] == front[lane][7:0]) begin
+            first = 1'b0;
+          end
+          if (other > lane && 3'(other) < merge_count && front[other][7:0] == front[lane][7:0]) begin
+            odd = !odd;
+          end
+        end
+        lane_bit[sram][lane] = front[lane][7:0];
+        lane_applied[sram][lane] = 3'(lane) < merge_count && first && odd;
+      end
+    end
 
     assign flip_write = flip_pending[sram];
     assign group_eligible[sram] = |slot_eligible && !port_taken && !flip_pending[sram];
@@ -190,8 +240,12 @@ module tile_ring (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         flip_pending[sram] <= 1'b0;
+        flip_count <= '0;
       end else begin
         flip_pending[sram] <= flip_read[sram];
+        if (flip_read[sram]) begin
+          flip_count <= merge_count;
+        end
       end
     end
 
@@ -250,7 +304,7 @@ module tile_ring (
       end else if (group_grant[sram]) begin
         sram_address = slot_address[slot_granted];
       end else begin
-        sram_address = head[13:8];
+        sram_address = head_address;
       end
     end
 
@@ -272,6 +326,14 @@ module tile_ring (
 
     ring_flips_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(|flip_valid[sram]) || flip_ready[sram]);
+
+    // the entries of a flip write hold one word, the one at the port
+    ring_merge_one_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      flip_write |-> flip_count >= 3'd1 && flip_count <= 3'd4
+                     && (flip_count < 3'd2 || (front_valid[1] && front[1][13:8] == sram_address))
+                     && (flip_count < 3'd3 || (front_valid[2] && front[2][13:8] == sram_address))
+                     && (flip_count < 3'd4 || (front_valid[3] && front[3][13:8] == sram_address))
+                     && head_address == sram_address);
 
     ring_request_when_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(ring_request && slot_busy[ring_request_group]));
@@ -311,7 +373,8 @@ module tile_ring (
     logic         turn;
     logic         second_writes;
     logic [255:0] flip_word;
-    logic [7:0]   flip_position;
+    logic [3:0][7:0] flip_position;
+    logic [3:0]   flip_lane;
     logic [255:0] flip_mask;
 
     assign pair_bus_busy_next[pair] = ring_write_soon[pair] || ring_write_soon[pair + 3];
@@ -329,12 +392,22 @@ module tile_ring (
       end
     end
 
-    // the bit to flip is taken with the read, off the queue's path to the write
+    // the bits to flip are taken with the read, off the queue's path to the write
     always_ff @(posedge clk) begin
       if (flip_read[pair]) begin
-        flip_position <= head_bit[pair];
+        flip_position <= lane_bit[pair];
       end else if (flip_read[pair + 3]) begin
-        flip_position <= head_bit[pair + 3];
+        flip_position <= lane_bit[pair + 3];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flip_lane <= '0;
+      end else if (flip_read[pair]) begin
+        flip_lane <= lane_applied[pair];
+      end else if (flip_read[pair + 3]) begin
+        flip_lane <= lane_applied[pair + 3];
       end
     end
 
@@ -342,11 +415,21 @@ module tile_ring (
     assign flip_word = second_writes ? sram_read_data[pair + 3] : sram_read_data[pair];
 
     always_comb begin
-      flip_mask = '0;
-      flip_mask[flip_position] = 1'b1;
+      for (int position = 0; position < 256; position++) begin
+        flip_mask[position] = (flip_lane[0] && flip_position[0] == 8'(position))
+                              || (flip_lane[1] && flip_position[1] == 8'(position))
+                              || (flip_lane[2] && flip_position[2] == 8'(position))
+                              || (flip_lane[3] && flip_position[3] == 8'(position));
+      end
     end
 
     assign pair_write_data[pair] = ring_write[pair] || ring_write[pair + 3] ? ring_write_data : flip_word ^ flip_mask;
+
+    // the mask of a flip write is the XOR of the bits it retires
+    ring_merge_mask: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      flip_pending[pair] |-> flip_mask == entry_mask(g_sram[pair].front, g_sram[pair].flip_count));
+    ring_merge_mask_second: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      flip_pending[pair + 3] |-> flip_mask == entry_mask(g_sram[pair + 3].front, g_sram[pair + 3].flip_count));
 
     ring_pair_one_writer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       32'(ring_write[pair]) + 32'(ring_write[pair + 3]) + 32'(flip_pending[pair]) + 32'(flip_pending[pair + 3]) <= 32'd1);
