@@ -135,7 +135,8 @@ offset   name              access  reset         content
                                                  excluded
 0x18     FAILED_DECODES    RO      0x00000000    decode attempts that failed or were rejected, skipped
                                                  codewords excluded
-0x1C     SWEEP_MAX         RO      0x00000000    longest sweep since the core reset, in core cycles
+0x1C     SWEEP_MAX         RO      0x00000000    longest sweep in core cycles, from the sweep of tile 17
+                                                 after the core reset on
 0x20     STALL_CYCLES      RO      0x00000000    hold cycles inside sweeps since the core reset
 =======  ================  ======  ============  =========================================================
 

@@ -195,10 +195,16 @@ intake. The start is not held to 85 cycles after the previous start, so
 that a sweep that started late is made up by the sweeps after it. The sweep
 length, start to end, therefore includes every wait that the decoder adds,
 and the line rate is kept when it stays at or below 85 cycles. Hold cycles
-(see Hold) stop issue and lengthen the sweep. The sweep length, from its start to its end
-in core cycles, must stay at or below 85 at the threshold error rate. The
-core keeps the longest sweep and the total of hold cycles for the registers
-SWEEP_MAX and STALL_CYCLES.
+(see Hold) stop issue and lengthen the sweep. The sweep length, from its
+start to its end in core cycles, must stay at or below 85 at the threshold
+error rate in steady state, which starts with the sweep of tile 17 after a
+core reset. The sweeps before it still decode codewords that cross the
+skipped codewords of tiles 0 to 3 (see Skipped codewords), whose crossing
+bits carry the errors that the skipped decodes left, and they may run
+longer. Their lag is made up by the sweeps after them, and a lag that is not
+made up sets OVERRUN (see Tile intake). The core keeps the longest sweep
+from the sweep of tile 17 on in SWEEP_MAX, and the total of hold cycles
+since the core reset in STALL_CYCLES.
 
 Clean and dirty
 ~~~~~~~~~~~~~~~

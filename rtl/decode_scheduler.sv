@@ -322,7 +322,10 @@ module decode_scheduler (
   end
 
   // register values
+  // The longest sweep is kept from the sweep of tile 17 on, the first whose
+  // window holds no codeword that crosses a skipped one.
   logic        tile_ready_seen;
+  logic        sweep_steady;
   logic [15:0] sweep_longest;
 
   always_ff @(posedge clk) begin
@@ -331,6 +334,7 @@ module decode_scheduler (
       enable_tile <= '0;
       tile_ready_seen <= 1'b0;
       tiles <= '0;
+      sweep_steady <= 1'b0;
       sweep_longest <= '0;
       stall_cycles <= '0;
     end else begin
@@ -344,7 +348,10 @@ module decode_scheduler (
       if (tile_ready && !tile_ready_seen && tiles != 32'hFFFF_FFFF) begin
         tiles <= tiles + 32'd1;
       end
-      if (issuing && last_index && since_start >= sweep_longest && since_start != 16'hFFFF) begin
+      if (sweep_start && tile_next == 16'd17) begin
+        sweep_steady <= 1'b1;
+      end
+      if (sweep_steady && issuing && last_index && since_start >= sweep_longest && since_start != 16'hFFFF) begin
         sweep_longest <= since_start + 16'd1;
       end
       if ((hold || waiting) && pending && stall_cycles != 32'hFFFF_FFFF) begin
