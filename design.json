@@ -67,7 +67,8 @@
       "+test=core_reset +seed=7",
       "+test=fabric_reset +seed=8",
       "+test=ahb +seed=9",
-      "+test=stale +seed=10"
+      "+test=stale +seed=10",
+      "+test=lag +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,6 +11,7 @@ module jacopever_fec_tb;
   localparam int TILE_PERIOD = 85;
   localparam int SWEEP_LIMIT = 85;
   localparam int WINDOW = 10;
+  localparam int LAG_TOLERANCE = 2;
   localparam real FABRIC_PERIOD = 2.0;
   localparam real FABRIC_HOLD = 0.3;
   localparam int WATCHDOG_CYCLES = 40000;
@@ -130,6 +131,13 @@ module jacopever_fec_tb;
   int minimum_stalls = 0;
   int minimum_sweep_max = 80;
 
+  // core cycles of each tile's last input word and first output word
+  longint core_cycle = 0;
+  longint last_word_cycle [$];
+  longint output_start_cycle [$];
+  int lag_events [$];
+  bit whole_tiles = 1'b0;
+
   // clocks
   initial begin
     int period_ps;
@@ -186,6 +194,7 @@ module jacopever_fec_tb;
 
   always @(posedge core_clk) begin
     check_output();
+    core_cycle++;
     core_in_reset = !core_sync_view[1];
     if (core_in_reset) core_reset_seen = 1'b1;
     core_sync_view = {core_sync_view[0], core_rst_n};
@@ -201,9 +210,11 @@ module jacopever_fec_tb;
         if (received_in_tile != 0) begin
           fail($sformatf("output tile %0d ended after %0d words", received_words.size() / 64, received_in_tile));
           repeat (received_in_tile) void'(received_words.pop_back());
+          void'(output_start_cycle.pop_back());
         end
         received_words.push_back(out_data);
         received_in_tile = 1;
+        output_start_cycle.push_back(core_cycle);
       end else if (out_first !== 1'b0) begin
         fail("out_first unknown while out_valid is high");
       end else if (received_in_tile == 0) begin
@@ -275,6 +286,10 @@ module jacopever_fec_tb;
     int position;
     for (int i = 0; i < 65; i++) gaps[i] = 0;
     budget = spacing - 64;
+    if (whole_tiles) begin
+      gaps[64] = budget;
+      budget = 0;
+    end
     while (budget > 0) begin
       run = 1 + rng.next32() % 4;
       if (run > budget) run = budget;
@@ -297,6 +312,7 @@ module jacopever_fec_tb;
       drive_word(1'b1, w == 0, words[w]);
     end
     for (int w = 0; w < 64; w++) sent_words.push_back(words[w]);
+    last_word_cycle.push_back(core_cycle);
     tiles_sent++;
     repeat (gaps[64]) drive_word(1'b0, 1'b0, garbage());
   endtask
@@ -316,6 +332,8 @@ module jacopever_fec_tb;
     sent_words.delete();
     received_words.delete();
     received_in_tile = 0;
+    last_word_cycle.delete();
+    output_start_cycle.delete();
     tiles_sent = 0;
     tiles_started = 0;
     enable_change_tile.delete();
@@ -748,6 +766,64 @@ module jacopever_fec_tb;
     join
   endtask
 
+  // Tiles come at the line rate, and one sweep in nine is stretched by a
+  // bank burst in one plane to about 108 cycles. Only the spare cycles of
+  // the sweeps that follow can make up the lag, and six bursts without that
+  // would add up to more than a tile period.
+  task automatic run_lag();
+    whole_tiles = 1'b1;
+    for (int e = 0; e < 6; e++) begin
+      lag_events.push_back(12 + 9 * e);
+      plan.add_bank_burst(lag_events[e], e % 2, e % 4);
+      add_probe(PROBE_DELTAS, lag_events[e], 4 + 8 * (e % 2), e % 4, 16);
+    end
+    send_tiles(67, TILE_PERIOD, TILE_PERIOD);
+  endtask
+
+  // The output of tile t starts in the sweep of tile t + 10, so the time
+  // from the last word of tile t + 10 to that start shows how late the
+  // sweep began. It must rise after each burst and be back at its floor by
+  // the sweep of the next burst.
+  function automatic int output_lag(int tile);
+    return int'(output_start_cycle[tile] - last_word_cycle[tile + WINDOW]);
+  endfunction
+
+  function automatic void check_lag();
+    int lowest;
+    int outputs;
+    outputs = output_start_cycle.size();
+    if (outputs == 0 || outputs + WINDOW > last_word_cycle.size()) begin
+      fail($sformatf("lag: %0d output tiles for %0d input tiles", outputs, last_word_cycle.size()));
+      return;
+    end
+    lowest = output_lag(0);
+    for (int t = 1; t < outputs; t++) if (output_lag(t) < lowest) lowest = output_lag(t);
+    foreach (lag_events[e]) begin
+      int first;
+      int last;
+      int peak;
+      first = lag_events[e] + 1 - WINDOW;
+      last = (e + 1 < lag_events.size()) ? lag_events[e + 1] - WINDOW : lag_events[e] + 9 - WINDOW;
+      if (last >= outputs) begin
+        fail($sformatf("lag after the burst in the sweep of tile %0d: no output tile %0d to measure it", lag_events[e], last));
+        continue;
+      end
+      peak = lowest;
+      for (int t = first; t < last; t++) begin
+        if (output_lag(t) > peak) peak = output_lag(t);
+        if (output_lag(t + 1) > output_lag(t))
+          fail($sformatf("lag grows from %0d to %0d cycles at the sweep of tile %0d, with no burst", output_lag(t), output_lag(t + 1), t + 1 + WINDOW));
+      end
+      $display("lag after the burst in the sweep of tile %0d: %0d cycles above the floor of %0d, then %0d at tile %0d",
+               lag_events[e], peak - lowest, lowest, output_lag(last) - lowest, last + WINDOW);
+      if (peak < lowest + 10)
+        fail($sformatf("stimulus: the burst in the sweep of tile %0d delays the next sweep by %0d cycles, 10 or more planned", lag_events[e], peak - lowest));
+      if (output_lag(last) > lowest + LAG_TOLERANCE)
+        fail($sformatf("lag not made up: the sweep of tile %0d starts %0d cycles after the floor, %0d tiles after a burst",
+                       last + WINDOW, output_lag(last) - lowest, last + WINDOW - lag_events[e]));
+    end
+  endfunction
+
   // flips into the half-columns of the tile under construction from ages 0 to 3
   task automatic run_construction();
     int events [4] = '{4, 10, 16, 22};
@@ -1098,6 +1174,7 @@ module jacopever_fec_tb;
       "bank_burst": run_bank_burst();
       "construction": run_construction();
       "overload": run_overload();
+      "lag": run_lag();
       "frozen": run_frozen();
       "enable": run_enable();
       "stale": run_stale();
@@ -1108,6 +1185,7 @@ module jacopever_fec_tb;
     endcase
 
     finish_run();
+    if (test_name == "lag") check_lag();
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
     $finish;
