@@ -68,7 +68,8 @@
       "+test=fabric_reset +seed=8",
       "+test=ahb +seed=9",
       "+test=stale +seed=10",
-      "+test=lag +seed=11"
+      "+test=lag +seed=11",
+      "+test=inverted +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,7 @@ module jacopever_fec_tb;
   localparam int SWEEP_LIMIT = 85;
   localparam int WINDOW = 10;
   localparam int LAG_TOLERANCE = 2;
+  localparam int INVERTED_SPACING = 300;
   localparam real FABRIC_PERIOD = 2.0;
   localparam real FABRIC_HOLD = 0.3;
   localparam int WATCHDOG_CYCLES = 40000;
@@ -112,6 +113,7 @@ module jacopever_fec_tb;
 
   // current core reset epoch
   logic [127:0] sent_words [$];
+  logic [127:0] clean_words [$];
   int tiles_sent = 0;
   int tiles_started = 0;
   logic [127:0] received_words [$];
@@ -303,6 +305,7 @@ module jacopever_fec_tb;
     logic [127:0] words [64];
     int gaps [65];
     encoder.next_tile(words);
+    for (int w = 0; w < 64; w++) clean_words.push_back(words[w]);
     if (ber_ppm > 0) void'(channel.corrupt(words));
     plan.apply(tiles_sent, words);
     make_gaps(spacing, gaps);
@@ -330,6 +333,7 @@ module jacopever_fec_tb;
 
   function automatic void start_epoch();
     sent_words.delete();
+    clean_words.delete();
     received_words.delete();
     received_in_tile = 0;
     last_word_cycle.delete();
@@ -703,6 +707,8 @@ module jacopever_fec_tb;
       fail($sformatf("STALL_CYCLES %0d, the model's deltas alone hold %0d cycles", stalls, minimum_stalls));
     if (tiles_sent > 0 && (value < minimum_sweep_max || value > 81 + stalls))
       fail($sformatf("SWEEP_MAX %0d with STALL_CYCLES %0d, %0d or more expected", value, stalls, minimum_sweep_max));
+    if (test_name == "inverted" && value > INVERTED_SPACING)
+      fail($sformatf("longest sweep %0d cycles, more than the tile spacing of %0d", value, INVERTED_SPACING));
     if (test_name == "workload") begin
       $display("FIGURE sweep_cycles_max %0d", value);
       if (value > SWEEP_LIMIT) fail($sformatf("longest sweep %0d cycles, limit %0d", value, SWEEP_LIMIT));
@@ -823,6 +829,52 @@ module jacopever_fec_tb;
                        last + WINDOW, output_lag(last) - lowest, last + WINDOW - lag_events[e]));
     end
   endfunction
+
+  // output tiles first to last against the encoder's words
+  function automatic void check_clean(int first, int last);
+    int wrong_tiles;
+    wrong_tiles = 0;
+    if (64 * (last + 1) > received_words.size() || 64 * (last + 1) > clean_words.size()) begin
+      fail($sformatf("clean data: output tiles %0d to %0d not all received", first, last));
+      return;
+    end
+    for (int t = first; t <= last; t++) begin
+      int wrong_bits;
+      wrong_bits = 0;
+      for (int w = 0; w < 64; w++) wrong_bits += $countones(received_words[64 * t + w] ^ clean_words[64 * t + w]);
+      if (wrong_bits > 0) begin
+        fail($sformatf("output tile %0d differs from the data sent in %0d bits", t, wrong_bits));
+        wrong_tiles++;
+      end
+    end
+    $display("output tiles %0d to %0d against the data sent: %0d differ", first, last, wrong_tiles);
+  endfunction
+
+  // An inverted input word puts two errors into every row of its tile. The
+  // age-0 decodes correct them all, sixteen flips a cycle to one ring word
+  // and no delta, because the crossing codewords have not arrived. Such a
+  // tile is far above the threshold, and its sweep takes about 280 cycles,
+  // so the tiles that come while it is in the window are spaced to cover it.
+  task automatic run_inverted();
+    int inverted_tiles [4] = '{14, 24, 25, 26};
+    int inverted_words [4] = '{20, 7, 45, 63};
+    foreach (inverted_tiles[e]) begin
+      plan.add_inverted_word(inverted_tiles[e], inverted_words[e]);
+      for (int i = 4; i < 16; i++) begin
+        if (i >= 8 && i < 12) continue;
+        add_probe(PROBE_FLIPS, inverted_tiles[e], i, 0, 16);
+        for (int b = 0; b < 4; b++) add_probe(PROBE_DELTAS, inverted_tiles[e], i, b, 0);
+      end
+    end
+    for (int t = 0; t < 40; t++) begin
+      int spacing;
+      spacing = TILE_PERIOD;
+      foreach (inverted_tiles[e]) if (t > inverted_tiles[e] && t <= inverted_tiles[e] + WINDOW) spacing = INVERTED_SPACING;
+      send_tile(spacing);
+    end
+    in_valid <= 1'b0;
+    in_first <= 1'b0;
+  endtask
 
   // flips into the half-columns of the tile under construction from ages 0 to 3
   task automatic run_construction();
@@ -1175,6 +1227,7 @@ module jacopever_fec_tb;
       "construction": run_construction();
       "overload": run_overload();
       "lag": run_lag();
+      "inverted": run_inverted();
       "frozen": run_frozen();
       "enable": run_enable();
       "stale": run_stale();
@@ -1186,6 +1239,7 @@ module jacopever_fec_tb;
 
     finish_run();
     if (test_name == "lag") check_lag();
+    if (test_name == "inverted") check_clean(0, tiles_sent - WINDOW - 1);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
     $finish;

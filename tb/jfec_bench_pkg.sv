@@ -149,6 +149,14 @@ package jfec_bench_pkg;
         for (int i = 0; i < 3; i++) add(tile, 32 * plane + 5, 96 + 10 + 8 * i + tile % 3);
     endfunction
 
+    // all 128 bits of input word (tile, word), two errors in every row
+    function void add_inverted_word(int tile, int word);
+      for (int row = 0; row < 64; row++) begin
+        add(tile, row, 2 * word);
+        add(tile, row, 2 * word + 1);
+      end
+    endfunction
+
     function void add_scattered(int first_tile, int last_tile, int per_tile, jfec_rng rng);
       for (int t = first_tile; t <= last_tile; t++) begin
         for (int i = 0; i < per_tile; i++) begin
