@@ -331,7 +331,7 @@ module jacopever_fec_tb;
     channel = new(64'(seed) * 7919 + 64'(ppm), ppm);
   endfunction
 
-  function automatic void start_epoch();
+  function automatic void start_epoch(bit restart_encoder = 1'b1);
     sent_words.delete();
     clean_words.delete();
     received_words.delete();
@@ -350,7 +350,7 @@ module jacopever_fec_tb;
     probe_bank.delete();
     probe_value.delete();
     plan.clear();
-    encoder.reset();
+    if (restart_encoder) encoder.reset();
   endfunction
 
   // releases a pin between edges, then offers a tile start at the first two
@@ -363,8 +363,9 @@ module jacopever_fec_tb;
     core_releases++;
   endtask
 
-  // core reset in mid-tile
-  task automatic core_reset_in_tile(int words_before, int hold_cycles);
+  // core reset in mid-tile; the far encoder goes on through it unless it is
+  // restarted with the decoder
+  task automatic core_reset_in_tile(int words_before, int hold_cycles, bit restart_encoder = 1'b1, bit clean_line = 1'b0);
     logic [127:0] words [64];
     encoder.next_tile(words);
     for (int w = 0; w < words_before; w++) drive_word(1'b1, w == 0, words[w]);
@@ -372,8 +373,10 @@ module jacopever_fec_tb;
     core_rst_n = 1'b0;
     for (int w = words_before; w < 64; w++) drive_word(1'b1, 1'b0, words[w]);
     check_epoch(1'b1);
-    $display("core reset: epoch closed after %0d input tiles", tiles_sent);
-    start_epoch();
+    if (clean_line) check_clean(0, received_words.size() / 64 - 1);
+    if (restart_encoder) $display("core reset: epoch closed after %0d input tiles, encoder restarted", tiles_sent);
+    else $display("core reset: epoch closed after %0d input tiles, encoder running on", tiles_sent);
+    start_epoch(restart_encoder);
     for (int c = 0; c < hold_cycles; c++) begin
       bit valid;
       bit first;
@@ -993,7 +996,7 @@ module jacopever_fec_tb;
     ready_low_seen = 1'b0;
     first_after_done = 1'b0;
     fabric_step();
-    while (!(core_releases >= 2 && tiles_sent >= 16)) begin
+    while (!(core_releases >= 4 && tiles_sent >= 16)) begin
       if (core_releases >= 2 && !first_after_done) begin
         expect_register(ID_ADDRESS, ID_VALUE);
         first_after_done = 1'b1;
@@ -1011,12 +1014,26 @@ module jacopever_fec_tb;
     if (!ready_low_seen) fail("STATUS.CORE_READY never reads 0 in core reset");
   endtask
 
+  // The first reset restarts the far encoder as well. The others leave it
+  // running, so that tiles 0 to 3 after them hold half-columns of tiles that
+  // the decoder never saw, first on an error-free line and then with errors.
   task automatic run_core_reset();
     set_error_rate(THRESHOLD_PPM / 2);
     fork
       begin
         send_tiles(16, TILE_PERIOD, TILE_PERIOD + 8);
         core_reset_in_tile(30, 60);
+        send_tiles(16, TILE_PERIOD, TILE_PERIOD + 8);
+        core_reset_in_tile(45, 40, 1'b0);
+        set_error_rate(0);
+        send_tiles(15, TILE_PERIOD, TILE_PERIOD + 8);
+        core_reset_in_tile(20, 30, 1'b0, 1'b1);
+        set_error_rate(THRESHOLD_PPM / 2);
+        plan.add(0, 7, 12);
+        plan.add(0, 40, 100);
+        plan.add(1, 33, 70);
+        plan.add(2, 2, 40);
+        plan.add(3, 60, 5);
         send_tiles(16, TILE_PERIOD, TILE_PERIOD + 8);
       end
       core_reset_control();
