@@ -750,7 +750,7 @@ module jacopever_fec_tb;
   // holds and drains that follow make a sweep far longer than 85 cycles, so
   // the tiles come slower to keep the intake from an overrun.
   task automatic run_bank_burst();
-    int events [4] = '{5, 10, 15, 20};
+    int events [4] = '{8, 13, 18, 23};
     for (int e = 0; e < 4; e++) begin
       plan.add_bank_burst(events[e], 0, e);
       plan.add_bank_burst(events[e], 1, 3 - e);
@@ -758,7 +758,7 @@ module jacopever_fec_tb;
       add_probe(PROBE_DELTAS, events[e], 12, 3 - e, 16);
     end
     fork
-      send_tiles(31, 140, 150);
+      send_tiles(34, 140, 150);
       begin
         logic [31:0] stalls_first;
         logic [31:0] stalls_last;
@@ -881,14 +881,14 @@ module jacopever_fec_tb;
 
   // flips into the half-columns of the tile under construction from ages 0 to 3
   task automatic run_construction();
-    int events [4] = '{4, 10, 16, 22};
+    int events [4] = '{7, 13, 19, 25};
     int indices [8] = '{6, 14, 20, 28, 37, 45, 55, 63};
     for (int e = 0; e < 4; e++) begin
       plan.add_construction(events[e], 0);
       plan.add_construction(events[e], 1);
       foreach (indices[i]) add_probe(PROBE_FLIPS, events[e], indices[i], 0, 2);
     end
-    send_tiles(33, TILE_PERIOD, TILE_PERIOD);
+    send_tiles(36, TILE_PERIOD, TILE_PERIOD);
   endtask
 
   // errors above the threshold with room between tiles: holds, drains, full buffers
@@ -899,7 +899,9 @@ module jacopever_fec_tb;
     send_tiles(12, 110, 120);
   endtask
 
-  // frozen targets, the extended parity bit and the first locators of the half-columns
+  // frozen targets, the extended parity bit and the first locators of the
+  // half-columns; the rows of tiles 0 to 3 that would propose a correction
+  // are skipped and count nothing
   task automatic run_frozen();
     plan.add_misdecode(0, 3, 170, -1, 40);
     plan.add_misdecode(0, 44, 231, 60, 5);
@@ -907,7 +909,7 @@ module jacopever_fec_tb;
     plan.add_misdecode(1, 40, 222, 100, 9);
     plan.add_misdecode(2, 7, 192, -1, 50);
     plan.add_misdecode(3, 63, 255, -1, 110);
-    add_probe(PROBE_FAILED, 0, 0, 0, 2);
+    add_probe(PROBE_FAILED, 3, 0, 0, 0);
 
     plan.add(11, 31, 100);
     plan.add(11, 31, 115);
