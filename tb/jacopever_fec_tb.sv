@@ -13,6 +13,7 @@ module jacopever_fec_tb;
   localparam int WINDOW = 10;
   localparam int LAG_TOLERANCE = 2;
   localparam int INVERTED_SPACING = 300;
+  localparam int OVERLOAD_SPACING = 200;
   localparam real FABRIC_PERIOD = 2.0;
   localparam real FABRIC_HOLD = 0.3;
   localparam int WATCHDOG_CYCLES = 40000;
@@ -710,6 +711,8 @@ module jacopever_fec_tb;
       fail($sformatf("STALL_CYCLES %0d, the model's deltas alone hold %0d cycles", stalls, minimum_stalls));
     if (tiles_sent > 0 && (value < minimum_sweep_max || value > 81 + stalls))
       fail($sformatf("SWEEP_MAX %0d with STALL_CYCLES %0d, %0d or more expected", value, stalls, minimum_sweep_max));
+    if (test_name == "overload" && value > OVERLOAD_SPACING)
+      fail($sformatf("longest sweep %0d cycles, more than the tile spacing of %0d", value, OVERLOAD_SPACING));
     if (test_name == "inverted" && value > INVERTED_SPACING)
       fail($sformatf("longest sweep %0d cycles, more than the tile spacing of %0d", value, INVERTED_SPACING));
     if (test_name == "workload") begin
@@ -891,11 +894,14 @@ module jacopever_fec_tb;
     send_tiles(36, TILE_PERIOD, TILE_PERIOD);
   endtask
 
-  // errors above the threshold with room between tiles: holds, drains, full buffers
+  // Errors above the threshold with room between tiles: holds, drains, full
+  // buffers. The room stays until the last tile above the threshold has left
+  // the window, and SWEEP_MAX is held below it.
   task automatic run_overload();
     set_error_rate(3 * THRESHOLD_PPM / 2);
-    send_tiles(14, 150, 160);
+    send_tiles(14, OVERLOAD_SPACING, OVERLOAD_SPACING + 10);
     set_error_rate(THRESHOLD_PPM / 2);
+    send_tiles(WINDOW, OVERLOAD_SPACING, OVERLOAD_SPACING + 10);
     send_tiles(12, 110, 120);
   endtask
 
