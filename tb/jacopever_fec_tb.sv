@@ -789,8 +789,27 @@ module jacopever_fec_tb;
       plan.add_bank_burst(lag_events[e], e % 2, e % 4);
       add_probe(PROBE_DELTAS, lag_events[e], 4 + 8 * (e % 2), e % 4, 16);
     end
+    add_purge_survivor(33);
     send_tiles(67, TILE_PERIOD, TILE_PERIOD);
   endtask
+
+  // At the start of the sweep of tile n, bank 2 holds a live delta for tile
+  // n - 2, and tile n - 10 takes a bank slot with bit 3 clear. Row 9 of tile
+  // n - 3 fails at ages 0 and 1 and corrects two bits at age 2, once row 17 of
+  // tile n - 1 has taken one of its three errors. One of them is bit 128 + 9
+  // of row 4 of tile n - 2, whose own two errors then decode at age 2 in the
+  // sweep of tile n. Were that delta dropped, row 4 would later decode the
+  // flipped bit again from a stale syndrome.
+  function automatic void add_purge_survivor(int n);
+    plan.add(n - 3, 9, 4);
+    plan.add(n - 3, 9, 49);
+    plan.add(n - 3, 9, 100);
+    plan.add(n - 2, 4, 100);
+    plan.add(n - 2, 4, 110);
+    add_probe(PROBE_FLIPS, n - 1, 6, 0, 1);
+    add_probe(PROBE_DELTAS, n - 1, 37, 2, 1);
+    add_probe(PROBE_FLIPS, n, 36, 0, 2);
+  endfunction
 
   // The output of tile t starts in the sweep of tile t + 10, so the time
   // from the last word of tile t + 10 to that start shows how late the
