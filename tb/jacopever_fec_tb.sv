@@ -11,6 +11,9 @@ module jacopever_fec_tb;
   localparam int TILE_PERIOD = 85;
   localparam int SWEEP_LIMIT = 85;
   localparam int WINDOW = 10;
+  localparam int LAG_TOLERANCE = 2;
+  localparam int INVERTED_SPACING = 300;
+  localparam int OVERLOAD_SPACING = 200;
   localparam real FABRIC_PERIOD = 2.0;
   localparam real FABRIC_HOLD = 0.3;
   localparam int WATCHDOG_CYCLES = 40000;
@@ -111,6 +114,7 @@ module jacopever_fec_tb;
 
   // current core reset epoch
   logic [127:0] sent_words [$];
+  logic [127:0] clean_words [$];
   int tiles_sent = 0;
   int tiles_started = 0;
   logic [127:0] received_words [$];
@@ -129,6 +133,13 @@ module jacopever_fec_tb;
   bit expect_rejection_at_enable = 1'b0;
   int minimum_stalls = 0;
   int minimum_sweep_max = 80;
+
+  // core cycles of each tile's last input word and first output word
+  longint core_cycle = 0;
+  longint last_word_cycle [$];
+  longint output_start_cycle [$];
+  int lag_events [$];
+  bit whole_tiles = 1'b0;
 
   // clocks
   initial begin
@@ -186,6 +197,7 @@ module jacopever_fec_tb;
 
   always @(posedge core_clk) begin
     check_output();
+    core_cycle++;
     core_in_reset = !core_sync_view[1];
     if (core_in_reset) core_reset_seen = 1'b1;
     core_sync_view = {core_sync_view[0], core_rst_n};
@@ -201,9 +213,11 @@ module jacopever_fec_tb;
         if (received_in_tile != 0) begin
           fail($sformatf("output tile %0d ended after %0d words", received_words.size() / 64, received_in_tile));
           repeat (received_in_tile) void'(received_words.pop_back());
+          void'(output_start_cycle.pop_back());
         end
         received_words.push_back(out_data);
         received_in_tile = 1;
+        output_start_cycle.push_back(core_cycle);
       end else if (out_first !== 1'b0) begin
         fail("out_first unknown while out_valid is high");
       end else if (received_in_tile == 0) begin
@@ -275,6 +289,10 @@ module jacopever_fec_tb;
     int position;
     for (int i = 0; i < 65; i++) gaps[i] = 0;
     budget = spacing - 64;
+    if (whole_tiles) begin
+      gaps[64] = budget;
+      budget = 0;
+    end
     while (budget > 0) begin
       run = 1 + rng.next32() % 4;
       if (run > budget) run = budget;
@@ -288,6 +306,7 @@ module jacopever_fec_tb;
     logic [127:0] words [64];
     int gaps [65];
     encoder.next_tile(words);
+    for (int w = 0; w < 64; w++) clean_words.push_back(words[w]);
     if (ber_ppm > 0) void'(channel.corrupt(words));
     plan.apply(tiles_sent, words);
     make_gaps(spacing, gaps);
@@ -297,6 +316,7 @@ module jacopever_fec_tb;
       drive_word(1'b1, w == 0, words[w]);
     end
     for (int w = 0; w < 64; w++) sent_words.push_back(words[w]);
+    last_word_cycle.push_back(core_cycle);
     tiles_sent++;
     repeat (gaps[64]) drive_word(1'b0, 1'b0, garbage());
   endtask
@@ -312,10 +332,13 @@ module jacopever_fec_tb;
     channel = new(64'(seed) * 7919 + 64'(ppm), ppm);
   endfunction
 
-  function automatic void start_epoch();
+  function automatic void start_epoch(bit restart_encoder = 1'b1);
     sent_words.delete();
+    clean_words.delete();
     received_words.delete();
     received_in_tile = 0;
+    last_word_cycle.delete();
+    output_start_cycle.delete();
     tiles_sent = 0;
     tiles_started = 0;
     enable_change_tile.delete();
@@ -328,7 +351,7 @@ module jacopever_fec_tb;
     probe_bank.delete();
     probe_value.delete();
     plan.clear();
-    encoder.reset();
+    if (restart_encoder) encoder.reset();
   endfunction
 
   // releases a pin between edges, then offers a tile start at the first two
@@ -341,8 +364,9 @@ module jacopever_fec_tb;
     core_releases++;
   endtask
 
-  // core reset in mid-tile
-  task automatic core_reset_in_tile(int words_before, int hold_cycles);
+  // core reset in mid-tile; the far encoder goes on through it unless it is
+  // restarted with the decoder
+  task automatic core_reset_in_tile(int words_before, int hold_cycles, bit restart_encoder = 1'b1, bit clean_line = 1'b0);
     logic [127:0] words [64];
     encoder.next_tile(words);
     for (int w = 0; w < words_before; w++) drive_word(1'b1, w == 0, words[w]);
@@ -350,8 +374,10 @@ module jacopever_fec_tb;
     core_rst_n = 1'b0;
     for (int w = words_before; w < 64; w++) drive_word(1'b1, 1'b0, words[w]);
     check_epoch(1'b1);
-    $display("core reset: epoch closed after %0d input tiles", tiles_sent);
-    start_epoch();
+    if (clean_line) check_clean(0, received_words.size() / 64 - 1);
+    if (restart_encoder) $display("core reset: epoch closed after %0d input tiles, encoder restarted", tiles_sent);
+    else $display("core reset: epoch closed after %0d input tiles, encoder running on", tiles_sent);
+    start_epoch(restart_encoder);
     for (int c = 0; c < hold_cycles; c++) begin
       bit valid;
       bit first;
@@ -685,6 +711,10 @@ module jacopever_fec_tb;
       fail($sformatf("STALL_CYCLES %0d, the model's deltas alone hold %0d cycles", stalls, minimum_stalls));
     if (tiles_sent > 0 && (value < minimum_sweep_max || value > 81 + stalls))
       fail($sformatf("SWEEP_MAX %0d with STALL_CYCLES %0d, %0d or more expected", value, stalls, minimum_sweep_max));
+    if (test_name == "overload" && value > OVERLOAD_SPACING)
+      fail($sformatf("longest sweep %0d cycles, more than the tile spacing of %0d", value, OVERLOAD_SPACING));
+    if (test_name == "inverted" && value > INVERTED_SPACING)
+      fail($sformatf("longest sweep %0d cycles, more than the tile spacing of %0d", value, INVERTED_SPACING));
     if (test_name == "workload") begin
       $display("FIGURE sweep_cycles_max %0d", value);
       if (value > SWEEP_LIMIT) fail($sformatf("longest sweep %0d cycles, limit %0d", value, SWEEP_LIMIT));
@@ -723,7 +753,7 @@ module jacopever_fec_tb;
   // holds and drains that follow make a sweep far longer than 85 cycles, so
   // the tiles come slower to keep the intake from an overrun.
   task automatic run_bank_burst();
-    int events [4] = '{5, 10, 15, 20};
+    int events [4] = '{8, 13, 18, 23};
     for (int e = 0; e < 4; e++) begin
       plan.add_bank_burst(events[e], 0, e);
       plan.add_bank_burst(events[e], 1, 3 - e);
@@ -731,7 +761,7 @@ module jacopever_fec_tb;
       add_probe(PROBE_DELTAS, events[e], 12, 3 - e, 16);
     end
     fork
-      send_tiles(31, 140, 150);
+      send_tiles(34, 140, 150);
       begin
         logic [31:0] stalls_first;
         logic [31:0] stalls_last;
@@ -748,27 +778,155 @@ module jacopever_fec_tb;
     join
   endtask
 
+  // Tiles come at the line rate, and one sweep in nine is stretched by a
+  // bank burst in one plane to about 108 cycles. Only the spare cycles of
+  // the sweeps that follow can make up the lag, and six bursts without that
+  // would add up to more than a tile period.
+  task automatic run_lag();
+    whole_tiles = 1'b1;
+    for (int e = 0; e < 6; e++) begin
+      lag_events.push_back(12 + 9 * e);
+      plan.add_bank_burst(lag_events[e], e % 2, e % 4);
+      add_probe(PROBE_DELTAS, lag_events[e], 4 + 8 * (e % 2), e % 4, 16);
+    end
+    add_purge_survivor(33);
+    send_tiles(67, TILE_PERIOD, TILE_PERIOD);
+  endtask
+
+  // At the start of the sweep of tile n, bank 2 holds a live delta for tile
+  // n - 2, and tile n - 10 takes a bank slot with bit 3 clear. Row 9 of tile
+  // n - 3 fails at ages 0 and 1 and corrects two bits at age 2, once row 17 of
+  // tile n - 1 has taken one of its three errors. One of them is bit 128 + 9
+  // of row 4 of tile n - 2, whose own two errors then decode at age 2 in the
+  // sweep of tile n. Were that delta dropped, row 4 would later decode the
+  // flipped bit again from a stale syndrome.
+  function automatic void add_purge_survivor(int n);
+    plan.add(n - 3, 9, 4);
+    plan.add(n - 3, 9, 49);
+    plan.add(n - 3, 9, 100);
+    plan.add(n - 2, 4, 100);
+    plan.add(n - 2, 4, 110);
+    add_probe(PROBE_FLIPS, n - 1, 6, 0, 1);
+    add_probe(PROBE_DELTAS, n - 1, 37, 2, 1);
+    add_probe(PROBE_FLIPS, n, 36, 0, 2);
+  endfunction
+
+  // The output of tile t starts in the sweep of tile t + 10, so the time
+  // from the last word of tile t + 10 to that start shows how late the
+  // sweep began. It must rise after each burst and be back at its floor by
+  // the sweep of the next burst.
+  function automatic int output_lag(int tile);
+    return int'(output_start_cycle[tile] - last_word_cycle[tile + WINDOW]);
+  endfunction
+
+  function automatic void check_lag();
+    int lowest;
+    int outputs;
+    outputs = output_start_cycle.size();
+    if (outputs == 0 || outputs + WINDOW > last_word_cycle.size()) begin
+      fail($sformatf("lag: %0d output tiles for %0d input tiles", outputs, last_word_cycle.size()));
+      return;
+    end
+    lowest = output_lag(0);
+    for (int t = 1; t < outputs; t++) if (output_lag(t) < lowest) lowest = output_lag(t);
+    foreach (lag_events[e]) begin
+      int first;
+      int last;
+      int peak;
+      first = lag_events[e] + 1 - WINDOW;
+      last = (e + 1 < lag_events.size()) ? lag_events[e + 1] - WINDOW : lag_events[e] + 9 - WINDOW;
+      if (last >= outputs) begin
+        fail($sformatf("lag after the burst in the sweep of tile %0d: no output tile %0d to measure it", lag_events[e], last));
+        continue;
+      end
+      peak = lowest;
+      for (int t = first; t < last; t++) begin
+        if (output_lag(t) > peak) peak = output_lag(t);
+        if (output_lag(t + 1) > output_lag(t))
+          fail($sformatf("lag grows from %0d to %0d cycles at the sweep of tile %0d, with no burst", output_lag(t), output_lag(t + 1), t + 1 + WINDOW));
+      end
+      $display("lag after the burst in the sweep of tile %0d: %0d cycles above the floor of %0d, then %0d at tile %0d",
+               lag_events[e], peak - lowest, lowest, output_lag(last) - lowest, last + WINDOW);
+      if (peak < lowest + 10)
+        fail($sformatf("stimulus: the burst in the sweep of tile %0d delays the next sweep by %0d cycles, 10 or more planned", lag_events[e], peak - lowest));
+      if (output_lag(last) > lowest + LAG_TOLERANCE)
+        fail($sformatf("lag not made up: the sweep of tile %0d starts %0d cycles after the floor, %0d tiles after a burst",
+                       last + WINDOW, output_lag(last) - lowest, last + WINDOW - lag_events[e]));
+    end
+  endfunction
+
+  // output tiles first to last against the encoder's words
+  function automatic void check_clean(int first, int last);
+    int wrong_tiles;
+    wrong_tiles = 0;
+    if (64 * (last + 1) > received_words.size() || 64 * (last + 1) > clean_words.size()) begin
+      fail($sformatf("clean data: output tiles %0d to %0d not all received", first, last));
+      return;
+    end
+    for (int t = first; t <= last; t++) begin
+      int wrong_bits;
+      wrong_bits = 0;
+      for (int w = 0; w < 64; w++) wrong_bits += $countones(received_words[64 * t + w] ^ clean_words[64 * t + w]);
+      if (wrong_bits > 0) begin
+        fail($sformatf("output tile %0d differs from the data sent in %0d bits", t, wrong_bits));
+        wrong_tiles++;
+      end
+    end
+    $display("output tiles %0d to %0d against the data sent: %0d differ", first, last, wrong_tiles);
+  endfunction
+
+  // An inverted input word puts two errors into every row of its tile. The
+  // age-0 decodes correct them all, sixteen flips a cycle to one ring word
+  // and no delta, because the crossing codewords have not arrived. Such a
+  // tile is far above the threshold, and its sweep takes about 280 cycles,
+  // so the tiles that come while it is in the window are spaced to cover it.
+  task automatic run_inverted();
+    int inverted_tiles [4] = '{14, 24, 25, 26};
+    int inverted_words [4] = '{20, 7, 45, 63};
+    foreach (inverted_tiles[e]) begin
+      plan.add_inverted_word(inverted_tiles[e], inverted_words[e]);
+      for (int i = 4; i < 16; i++) begin
+        if (i >= 8 && i < 12) continue;
+        add_probe(PROBE_FLIPS, inverted_tiles[e], i, 0, 16);
+        for (int b = 0; b < 4; b++) add_probe(PROBE_DELTAS, inverted_tiles[e], i, b, 0);
+      end
+    end
+    for (int t = 0; t < 40; t++) begin
+      int spacing;
+      spacing = TILE_PERIOD;
+      foreach (inverted_tiles[e]) if (t > inverted_tiles[e] && t <= inverted_tiles[e] + WINDOW) spacing = INVERTED_SPACING;
+      send_tile(spacing);
+    end
+    in_valid <= 1'b0;
+    in_first <= 1'b0;
+  endtask
+
   // flips into the half-columns of the tile under construction from ages 0 to 3
   task automatic run_construction();
-    int events [4] = '{4, 10, 16, 22};
+    int events [4] = '{7, 13, 19, 25};
     int indices [8] = '{6, 14, 20, 28, 37, 45, 55, 63};
     for (int e = 0; e < 4; e++) begin
       plan.add_construction(events[e], 0);
       plan.add_construction(events[e], 1);
       foreach (indices[i]) add_probe(PROBE_FLIPS, events[e], indices[i], 0, 2);
     end
-    send_tiles(33, TILE_PERIOD, TILE_PERIOD);
+    send_tiles(36, TILE_PERIOD, TILE_PERIOD);
   endtask
 
-  // errors above the threshold with room between tiles: holds, drains, full buffers
+  // Errors above the threshold with room between tiles: holds, drains, full
+  // buffers. The room stays until the last tile above the threshold has left
+  // the window, and SWEEP_MAX is held below it.
   task automatic run_overload();
     set_error_rate(3 * THRESHOLD_PPM / 2);
-    send_tiles(14, 150, 160);
+    send_tiles(14, OVERLOAD_SPACING, OVERLOAD_SPACING + 10);
     set_error_rate(THRESHOLD_PPM / 2);
+    send_tiles(WINDOW, OVERLOAD_SPACING, OVERLOAD_SPACING + 10);
     send_tiles(12, 110, 120);
   endtask
 
-  // frozen targets, the extended parity bit and the first locators of the half-columns
+  // frozen targets, the extended parity bit and the first locators of the
+  // half-columns; the rows of tiles 0 to 3 that would propose a correction
+  // are skipped and count nothing
   task automatic run_frozen();
     plan.add_misdecode(0, 3, 170, -1, 40);
     plan.add_misdecode(0, 44, 231, 60, 5);
@@ -776,7 +934,7 @@ module jacopever_fec_tb;
     plan.add_misdecode(1, 40, 222, 100, 9);
     plan.add_misdecode(2, 7, 192, -1, 50);
     plan.add_misdecode(3, 63, 255, -1, 110);
-    add_probe(PROBE_FAILED, 0, 0, 0, 2);
+    add_probe(PROBE_FAILED, 3, 0, 0, 0);
 
     plan.add(11, 31, 100);
     plan.add(11, 31, 115);
@@ -865,7 +1023,7 @@ module jacopever_fec_tb;
     ready_low_seen = 1'b0;
     first_after_done = 1'b0;
     fabric_step();
-    while (!(core_releases >= 2 && tiles_sent >= 16)) begin
+    while (!(core_releases >= 4 && tiles_sent >= 16)) begin
       if (core_releases >= 2 && !first_after_done) begin
         expect_register(ID_ADDRESS, ID_VALUE);
         first_after_done = 1'b1;
@@ -883,12 +1041,26 @@ module jacopever_fec_tb;
     if (!ready_low_seen) fail("STATUS.CORE_READY never reads 0 in core reset");
   endtask
 
+  // The first reset restarts the far encoder as well. The others leave it
+  // running, so that tiles 0 to 3 after them hold half-columns of tiles that
+  // the decoder never saw, first on an error-free line and then with errors.
   task automatic run_core_reset();
     set_error_rate(THRESHOLD_PPM / 2);
     fork
       begin
         send_tiles(16, TILE_PERIOD, TILE_PERIOD + 8);
         core_reset_in_tile(30, 60);
+        send_tiles(16, TILE_PERIOD, TILE_PERIOD + 8);
+        core_reset_in_tile(45, 40, 1'b0);
+        set_error_rate(0);
+        send_tiles(15, TILE_PERIOD, TILE_PERIOD + 8);
+        core_reset_in_tile(20, 30, 1'b0, 1'b1);
+        set_error_rate(THRESHOLD_PPM / 2);
+        plan.add(0, 7, 12);
+        plan.add(0, 40, 100);
+        plan.add(1, 33, 70);
+        plan.add(2, 2, 40);
+        plan.add(3, 60, 5);
         send_tiles(16, TILE_PERIOD, TILE_PERIOD + 8);
       end
       core_reset_control();
@@ -1098,6 +1270,8 @@ module jacopever_fec_tb;
       "bank_burst": run_bank_burst();
       "construction": run_construction();
       "overload": run_overload();
+      "lag": run_lag();
+      "inverted": run_inverted();
       "frozen": run_frozen();
       "enable": run_enable();
       "stale": run_stale();
@@ -1108,6 +1282,8 @@ module jacopever_fec_tb;
     endcase
 
     finish_run();
+    if (test_name == "lag") check_lag();
+    if (test_name == "inverted") check_clean(0, tiles_sent - WINDOW - 1);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
     $finish;
