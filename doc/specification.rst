@@ -781,12 +781,17 @@ stitched.
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle. It is sized at RTL freeze for 54%
-starting utilization, taken as standard-cell plus macro area over the core
-less the keep-out, and first estimated at 240 um by 150 um. Until the
-freeze the floorplan stage derives it from the netlist. For the 90,782
-cells of the trial placement it gave 279.5 um by 174.7 um, because the cell
-count is well above the plan's. The keep-out is
+The outline is a 1.6:1 rectangle, sized at RTL freeze for 54% starting
+utilization, taken as standard-cell plus macro area over the core less the
+keep-out. The plan estimated it at 240 um by 150 um. The RTL was frozen at
+commit cf2cf44. Its synthesis gives 99,742 cells with 14,977 um2 of
+standard cells, counted at the size of the scan flip-flops that replace the
+flops, and 10,460 um2 of SRAMs (four fakeregfile_128x64 and six
+fakeram7_64x256). That fixes the die at 285.822 um by 178.740 um, with a
+core of 283.662 um by 176.580 um inside a 1.08 um margin, and 54.0%
+utilization of the core less the keep-out. The floorplan stage takes this
+outline as given from then on. A later RTL change needs a reason from a
+report, a review or a failing test. The keep-out is
 the north-east corner, 20% of the width by 30% of the height. It holds no
 cell, SRAM, power strap or pin, and carries block routing on M6 and M7
 only.

@@ -4,7 +4,7 @@ set design jacopever_fec
 set utilization 0.54
 set aspect_ratio 1.6
 # die width and height in um once the outline is frozen; empty derives them from the netlist
-set die_size {}
+set die_size {285.822 178.740}
 set core_margin 1.08
 set keepout_width_share 0.2
 set keepout_height_share 0.3
