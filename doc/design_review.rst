@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work against the statement of work
 alone, in three parts: ordinary operation, limits and mode changes, and
 budgets. Each finding below was shown with a concrete failing case. The
-fixes are part of the specification (doc/specification.rst). The last
+fixes are part of the Jacopever-FEC specification. The last
 column names the testbench run (``+test=NAME``), RTL assertion or flow run
 that covers the finding.
 
@@ -190,3 +190,65 @@ per index, 28 per SRAM per sweep and 0.28 hold cycles per sweep.
        requirement 9 in non-hold cycles is recorded as an open item in
        signoff/pending until the customer confirms it.
      - Latency assertion in the RTL (non-hold cycles).
+
+Cases on sweep lag, flip queues and the core reset
+--------------------------------------------------
+
+Three more cases were raised by reading the plan and the statement of work,
+without a run. Each was checked on the design with a directed run or an
+assertion, and all three held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 28 28 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 15
+     - serious
+     - With a start held to 85 cycles after the previous start, a sweep
+       that overruns by a few cycles leaves a lag that no later sweep makes
+       up. After enough overruns the intake writes tile n + 2 into the ring
+       slot of tile n - 10 before the output has sent it, and nothing flags
+       it.
+     - The start floor was already gone (finding 13). The overrun rule now
+       also covers the ring: the intake counts the ring words written and
+       not yet sent, and sets OVERRUN on a write while all 384 are unsent.
+     - ``+test=lag`` (a long sweep every nine tiles at the line rate; the
+       lag must fall back to its floor before the next one; seen failing
+       with a start floor planted in a copy of the RTL); RTL assertion on
+       the unsent count.
+   * - 16
+     - serious
+     - One inverted input word puts two errors into every row of its tile.
+       The age-0 decodes make 128 flips to one ring word of one SRAM, up to
+       sixteen a cycle. A flip queue without hold would overflow and lose
+       corrections silently.
+     - Hold on queue room was already part of the design, so no flip is
+       lost, but one flip per read-modify-write made a sweep of about 280
+       cycles and set OVERRUN at the line rate. The flip unit now applies up
+       to four queued flips to one word in one read-modify-write. One
+       inverted word at the line rate is made up by the following sweeps.
+       Two inverted words in consecutive tiles still set OVERRUN (listed
+       as open).
+     - ``+test=inverted``; RTL assertions on queue overflow, lane
+       acceptance and the merged write mask.
+   * - 17
+     - serious
+     - After a core reset alone the far encoder keeps running, so tiles 0
+       to 3 were encoded with half-columns that the decoder reads as zeros.
+       Their codewords have random syndromes and about 6% of their rows
+       miscorrect an error-free line. A model that reads the same zeros
+       agrees, so a bit-exact test passes.
+     - The codewords of tiles 0 to 3 after a core reset are skipped: no
+       correction, no flip and no delta, and neither counter counts them,
+       in the model and the RTL. The start-up sweeps that follow carry more
+       corrections, so SWEEP_MAX counts from the sweep of tile 17.
+     - ``+test=core_reset`` (resets with the encoder running on; with an
+       error-free line the output must equal the data sent, seen failing
+       before the fix with 17, 21, 13 and 17 wrong bits in output tiles 0
+       to 3); model self-test; RTL assertion that a skipped codeword makes
+       no flip.

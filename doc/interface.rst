@@ -3,7 +3,7 @@ Jacopever-FEC interface
 
 This page specifies what is seen at the ports and registers of
 ``jacopever_fec``, enough to verify the block from. The code, the decoding
-order and the units are in the specification (doc/specification.rst).
+order and the units are in the Jacopever-FEC specification.
 
 Ports
 -----

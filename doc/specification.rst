@@ -8,8 +8,8 @@ BCH(256,239) code correcting two errors. The block is one flat design named
 and ten SRAMs. This document is the plan of record. It fixes the code, the
 decoding order, the memories and their address maps, the units and the
 timing rules between them, the clocks, resets and modes, and the floorplan.
-What is seen at the ports and registers is specified in the interface
-specification (doc/interface.rst).
+What is seen at the ports and registers is specified in the Jacopever-FEC
+interface.
 
 .. contents::
    :local:
@@ -826,8 +826,8 @@ stream, adds errors at a seeded rate, and decodes sequentially in the order
 above, so that the RTL is bit-exact with it at the output stream and the
 counters. The top-level testbench (tb/) drives the block from this
 specification, compares every output word and the registers with the model,
-and has a watchdog. Its runs are listed with the review table
-(doc/design_review.rst). One run is the sustained workload at the threshold
+and has a watchdog. Its runs are listed with the review table in the
+Jacopever-FEC design review. One run is the sustained workload at the threshold
 error rate, which prints ``FIGURE sweep_cycles_max N`` from the SWEEP_MAX
 register and gives the activity for power.
 
