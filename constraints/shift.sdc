@@ -50,3 +50,10 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_max_delay 833 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# resets
+# Every flop takes its scan input while scan_en is high, so a reset pin reaches no captured input in
+# shift and the tester holds it steady. Its paths, which the bypass makes direct into both domains,
+# are bounded to one shift period and have no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
