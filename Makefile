@@ -9,7 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include verification/checks.mk
 
-.PHONY: lint bench equivalence ci signoff clean
+.PHONY: lint bench equivalence ci ci_source ci_layout signoff clean
 
 lint:
 	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(DESIGN) $(RTL_FILES) rtl/macros/*.sv tb/cells/*.sv
@@ -23,10 +23,17 @@ bench:
 equivalence: build/place/$(DESIGN).odb
 	$(call equivalence_check,build/place/$(DESIGN).v)
 
-# the checks of every landing
-ci: bench
+# the checks of every landing, the source checks beside the layout ones
+ci:
+	$(MAKE) -j2 ci_source ci_layout
+
+ci_source:
+	$(MAKE) bench
 	$(MAKE) coverage
-	$(MAKE) place check_floorplan vt_share
+
+ci_layout:
+	$(MAKE) place
+	$(MAKE) check_floorplan vt_share scan_shift xcheck
 	$(MAKE) equivalence
 	$(MAKE) early
 
