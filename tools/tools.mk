@@ -1,7 +1,8 @@
 # synthesis, layout, simulation and equivalence
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTHESIS := gatesyn $(SYNTH_SCRIPT)
-LAYOUT := laypnr -exit -no_init -threads 4
+# layout stages run on 8 threads
+LAYOUT := laypnr -exit -no_init -threads 8
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
