@@ -11,6 +11,8 @@ slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 export SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT)
+# fast corner, for hold
+export FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 export MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
 export LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -20,6 +22,7 @@ export LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 export RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl
+CORNER_SETTINGS := flow/settings.tcl flow/route_settings.tcl flow/corners.tcl
 
 # run a layout stage: script, log
 define layout_stage
@@ -44,8 +47,10 @@ $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,global_place,flow/global_place.tcl constraints/func.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl flow/report_timing.tcl constraints/func.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,repair,flow/repair.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_arrival.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 
-.PHONY: synth floorplan power_grid scan_swap global_place scan_stitch place check_floorplan vt_share early FORCE
+.PHONY: synth floorplan power_grid scan_swap global_place scan_stitch place cts repair check_floorplan vt_share early FORCE
 
 FORCE:
 
@@ -80,6 +85,15 @@ build/place/$(DESIGN).odb: build/scan_stitch/$(DESIGN).odb build/stamps/place.su
 	$(call layout_stage,flow/place.tcl,build/place/place.log)
 	cat build/place/timing.rpt
 
+cts: build/cts/$(DESIGN).odb
+build/cts/$(DESIGN).odb: build/place/$(DESIGN).odb build/stamps/cts.sum
+	$(call layout_stage,flow/cts.tcl,build/cts/cts.log)
+
+repair: build/repair/$(DESIGN).odb
+build/repair/$(DESIGN).odb: build/cts/$(DESIGN).odb build/stamps/repair.sum
+	$(call layout_stage,flow/repair.tcl,build/repair/repair.log)
+	cat build/repair/timing.rpt
+
 check_floorplan: build/power_grid/$(DESIGN).odb build/$(PLACED_STAGE)/$(DESIGN).odb
 	CHECK_STAGE=floorplan CHECK_DEF=build/power_grid/$(DESIGN).def openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DEF=build/$(PLACED_STAGE)/$(DESIGN).def openroad -exit -no_init scripts/check_floorplan.tcl
@@ -94,3 +108,8 @@ early: build/place/$(DESIGN).odb
 # layout picture of a stage's DEF
 image: build/$(PLACED_STAGE)/$(DESIGN).odb
 	IMAGE_DEF=build/$(PLACED_STAGE)/$(DESIGN).def IMAGE_PNG=build/$(PLACED_STAGE)/$(DESIGN).png $(PYTHON_EXE) scripts/layout_image.py
+
+# clock tree figures of a stage's DEF, by clock and corner
+clock_report: build/$(PLACED_STAGE)/$(DESIGN).odb
+	CLOCK_DEF=build/$(PLACED_STAGE)/$(DESIGN).def CLOCK_REPORT=build/$(PLACED_STAGE)/clock.rpt $(LAYOUT) scripts/clock_report.tcl > build/$(PLACED_STAGE)/clock_report.log 2>&1 || { tail -n 20 build/$(PLACED_STAGE)/clock_report.log; exit 1; }
+	cat build/$(PLACED_STAGE)/clock.rpt

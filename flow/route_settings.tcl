@@ -1,0 +1,17 @@
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_max_slew 60
+# every SRAM clock must lead the flops that drive its inputs by this much at FF
+set sram_hold_lead 60
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_limit 6
+
+# repair
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
