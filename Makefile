@@ -27,5 +27,15 @@ ci: bench
 	$(MAKE) equivalence
 	$(MAKE) early
 
+# the project's own checks of the final layout, beside the sign-off command
+# (the scan shift simulation and the four-state reset check join this list)
+FINAL_CHECKS := check_floorplan vt_share clock_report
+
+# from a clean checkout: every stage to GDS, the whole sign-off, then the own checks on the final layout
+signoff: build/final/$(DESIGN).gds
+	signoff run signoff/$(DESIGN).toml; verdict=$$?; \
+	$(MAKE) $(FINAL_CHECKS) PLACED_STAGE=final || verdict=1; \
+	exit $$verdict
+
 clean:
 	rm -rf build/*

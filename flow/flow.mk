@@ -48,9 +48,14 @@ $(eval $(call content_stamp,global_place,flow/global_place.tcl constraints/func.
 $(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl flow/report_timing.tcl constraints/func.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,repair,flow/repair.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,global_route,flow/global_route.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,detail_route,flow/detail_route.tcl $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,finish,flow/finish.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,gds,scripts/write_gds.py))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_arrival.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 
-.PHONY: synth floorplan power_grid scan_swap global_place scan_stitch place cts repair check_floorplan vt_share early FORCE
+.PHONY: clock_report synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco gds check_floorplan vt_share early FORCE
 
 FORCE:
 
@@ -94,6 +99,30 @@ build/repair/$(DESIGN).odb: build/cts/$(DESIGN).odb build/stamps/repair.sum
 	$(call layout_stage,flow/repair.tcl,build/repair/repair.log)
 	cat build/repair/timing.rpt
 
+global_route: build/global_route/$(DESIGN).odb
+build/global_route/$(DESIGN).odb: build/repair/$(DESIGN).odb build/stamps/global_route.sum
+	$(call layout_stage,flow/global_route.tcl,build/global_route/global_route.log)
+	cat build/global_route/timing.rpt
+
+detail_route: build/detail_route/$(DESIGN).odb
+build/detail_route/$(DESIGN).odb: build/global_route/$(DESIGN).odb build/stamps/detail_route.sum
+	$(call layout_stage,flow/detail_route.tcl,build/detail_route/detail_route.log)
+
+finish: build/finish/$(DESIGN).odb
+build/finish/$(DESIGN).odb: build/detail_route/$(DESIGN).odb build/stamps/finish.sum
+	$(call layout_stage,flow/finish.tcl,build/finish/finish.log)
+	cat build/finish/timing.rpt
+
+# fixes of the last misses on the routed layout, or a copy where none is left
+eco: build/final/$(DESIGN).odb
+build/final/$(DESIGN).odb: build/finish/$(DESIGN).odb build/stamps/eco.sum
+	$(call layout_stage,flow/eco.tcl,build/final/eco.log)
+	cat build/final/timing.rpt
+
+gds: build/final/$(DESIGN).gds
+build/final/$(DESIGN).gds: build/final/$(DESIGN).odb build/stamps/gds.sum
+	GDS_DEF=build/final/$(DESIGN).def GDS_OUT=$@ $(PYTHON_EXE) scripts/write_gds.py
+
 check_floorplan: build/power_grid/$(DESIGN).odb build/$(PLACED_STAGE)/$(DESIGN).odb
 	CHECK_STAGE=floorplan CHECK_DEF=build/power_grid/$(DESIGN).def openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DEF=build/$(PLACED_STAGE)/$(DESIGN).def openroad -exit -no_init scripts/check_floorplan.tcl
@@ -110,6 +139,7 @@ image: build/$(PLACED_STAGE)/$(DESIGN).odb
 	IMAGE_DEF=build/$(PLACED_STAGE)/$(DESIGN).def IMAGE_PNG=build/$(PLACED_STAGE)/$(DESIGN).png $(PYTHON_EXE) scripts/layout_image.py
 
 # clock tree figures of a stage's DEF, by clock and corner
+# with extracted parasitics where the stage has them
 clock_report: build/$(PLACED_STAGE)/$(DESIGN).odb
-	CLOCK_DEF=build/$(PLACED_STAGE)/$(DESIGN).def CLOCK_REPORT=build/$(PLACED_STAGE)/clock.rpt $(LAYOUT) scripts/clock_report.tcl > build/$(PLACED_STAGE)/clock_report.log 2>&1 || { tail -n 20 build/$(PLACED_STAGE)/clock_report.log; exit 1; }
+	CLOCK_DEF=build/$(PLACED_STAGE)/$(DESIGN).def $(if $(wildcard build/$(PLACED_STAGE)/$(DESIGN).spef),CLOCK_SPEF=build/$(PLACED_STAGE)/$(DESIGN).spef) CLOCK_REPORT=build/$(PLACED_STAGE)/clock.rpt $(LAYOUT) scripts/clock_report.tcl > build/$(PLACED_STAGE)/clock_report.log 2>&1 || { tail -n 20 build/$(PLACED_STAGE)/clock_report.log; exit 1; }
 	cat build/$(PLACED_STAGE)/clock.rpt

@@ -8,9 +8,9 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(CLOCK_SPEF_SLOW)]} {
-  read_spef -corner slow $::env(CLOCK_SPEF_SLOW)
-  read_spef -corner fast $::env(CLOCK_SPEF_FAST)
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef -corner slow $::env(CLOCK_SPEF)
+  read_spef -corner fast $::env(CLOCK_SPEF)
   set parasitics extracted
 } else {
   set_wire_rc -clock -layer $clock_wire_layer

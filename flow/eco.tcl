@@ -1,0 +1,87 @@
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/corners.tcl
+
+read_db build/finish/$design.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use $layout_dont_use
+foreach corner $corners {
+  read_spef -corner $corner build/finish/$design.spef
+}
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# what is left to fix
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set limit_misses [regexp -all -line {VIOLATED} $limits]
+set markers [regexp -all -line {^\s*violation type:} [read [set file [open build/detail_route/drc.rpt]]]]
+close $file
+puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d limit misses, %d routing markers" $setup $hold $limit_misses $markers]
+
+set block [ord::get_db_block]
+if {$setup < 0 || $hold < 0 || $limit_misses > 0 || $markers > 0} {
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  repair_timing -hold -hold_margin 0
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+
+  # The router keeps the wires of nets whose pins stayed, so every net on a new, moved or resized
+  # cell loses its wire and is routed again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc build/final/drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+} else {
+  puts "ECO: nothing to fix, the finished layout is final"
+}
+
+write_db build/final/$design.odb
+write_def build/final/$design.def
+write_verilog build/final/$design.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef build/final/$design.spef
+foreach corner $corners {
+  read_spef -corner $corner build/final/$design.spef
+}
+set report_file build/final/timing.rpt
+set paths_file build/final/paths.rpt
+source flow/report_corners.tcl
