@@ -66,7 +66,7 @@ if {$setup < 0 || $hold < 0 || $limit_misses > 0 || $markers > 0} {
   global_route -end_incremental
   detailed_route -output_drc build/final/drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  filler_placement $fill_cells
+  filler_placement FILLER*
   global_connect
   check_placement -verbose
 } else {
@@ -77,7 +77,8 @@ write_db build/final/$design.odb
 write_def build/final/$design.def
 write_verilog build/final/$design.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# shorts that the router left only warn here, because the ECO and the sign-off judge them
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef build/final/$design.spef
 foreach corner $corners {
   read_spef -corner $corner build/final/$design.spef

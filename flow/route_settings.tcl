@@ -12,6 +12,3 @@ set clock_delay_limit 6
 # repair
 set setup_margin 10
 set hold_margin 10
-
-# routing
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

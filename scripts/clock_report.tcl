@@ -75,7 +75,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set cell [get_cells [$inst getName]]
   set clock_pins {}
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[sta::is_clock $pin]} {
+    if {[get_property $pin is_clock]} {
       lappend clock_pins $pin
     }
   }
