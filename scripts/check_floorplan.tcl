@@ -52,23 +52,30 @@ proc clock_port_of {iterm} {
   return ""
 }
 
-# scan inputs and ports that a net reaches through buffers
+# scan inputs and ports that a net reaches through buffers, and through inverters in pairs
+# Repair can move a scan input onto an inverter pair that already copies the flop's output.
 proc scan_loads {net} {
   set loads {}
   set ports {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach bterm [$net getBTerms] {
-      lappend ports [$bterm getName]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    if {!$inverted} {
+      foreach bterm [$net getBTerms] {
+        lappend ports [$bterm getName]
+      }
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI" && !$inverted} {
         lappend loads $iterm
-      } elseif {$pin eq "A" && [string match {BUF*} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {$pin eq "A" && [string match {BUF*} $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] $inverted]
+      } elseif {$pin eq "A" && [string match {INV*} $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
       }
     }
   }
@@ -128,13 +135,57 @@ set blocked [lsort -unique $blocked]
 set closed [expr {[llength [lsearch -all -inline $blocked {M[1-5]}]] == 5 && "M6" ni $blocked && "M7" ni $blocked}]
 verdict keepout_routing $closed "blocked on $blocked"
 
+# wire segments of a routed net as {layer box}, vias left out
+proc wire_segments {wire} {
+  set segments {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set previous {}
+  while {1} {
+    set opcode [$decoder next]
+    switch -- $opcode {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set previous {}
+      }
+      4 - 5 {
+        set point [$decoder getPoint]
+        if {[llength $previous] && $layer ne "NULL"} {
+          lassign $previous x0 y0
+          lassign $point x1 y1
+          lappend segments [list $layer [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]]
+        }
+        set previous [lrange $point 0 1]
+      }
+      6 - 7 {
+        set layer [$decoder getLayer]
+      }
+      8 {
+        # a patch, taken at the point that it hangs on
+        if {[llength $previous]} {
+          lassign $previous x y
+          lappend segments [list $layer [list $x $y $x $y]]
+        }
+      }
+      12 {
+        break
+      }
+    }
+  }
+  return $segments
+}
+
 set signal_wires 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [odb::getWireShapes [$net getWire]] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] <= 5 && [overlaps [$shape getBox] $corner]} {
+  foreach segment [wire_segments [$net getWire]] {
+    lassign $segment layer box
+    lassign $box x0 y0 x1 y1
+    if {[$layer getRoutingLevel] <= 5 && $x0 < [lindex $corner 2] && $x1 > [lindex $corner 0] &&
+        $y0 < [lindex $corner 3] && $y1 > [lindex $corner 1]} {
       incr signal_wires
     }
   }
@@ -270,8 +321,8 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [odb::getWireShapes [$net getWire]] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+  foreach segment [wire_segments [$net getWire]] {
+    if {[[lindex $segment 0] getRoutingLevel] > 7} {
       incr high_wires
     }
   }
