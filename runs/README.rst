@@ -50,3 +50,23 @@ beside this file give the paths, the diagnosis and the fix.
      - not routed
      - 15,183 + 10,460
      - placement-d46a4ca.rst
+   * - clock tree and repair
+     - c6905ae
+     - repair at both corners
+     - +31.9 (syndrome loop +63.6)
+     - 0
+     - +9.2 (FF)
+     - not routed
+     - not routed
+     - 112,062 cells
+     - routing-first.rst
+   * - first route
+     - c6905ae
+     - GDS after ECO
+     - +24.4 (syndrome loop +61.2)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 738
+     - utilization 54.3% at the floorplan
+     - routing-first.rst
