@@ -16,7 +16,7 @@ set dbu [$block getDefUnits]
 
 # srams off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, balanced apart from the flops.
-# Their clock pins are cut loose here and hung on early taps of the flop tree once it stands.
+# Their clock pins are cut loose here and get a tree of their own once the flop tree stands.
 set clock_of_port {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -108,9 +108,8 @@ set delay_master [$db findMaster $clock_delay_buffer]
 set leads [sram_leads]
 set added 0
 while {[tcl::mathfunc::min {*}[dict values $leads]] < $sram_hold_lead && $added < $clock_delay_limit} {
-  dict for {name entry} $srams {
-    set port [lindex $entry 0]
-  }
+  # every SRAM is on the core clock
+  set port [lindex [dict values $srams] 0 0]
   set port_net [[$block findBTerm $port] getNet]
   foreach iterm [$port_net getITerms] {
     if {[[$iterm getInst] getName] ne "${port}_sram_root"} {
@@ -137,18 +136,20 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-set flop_pins [flop_clock_pins [get_clocks core_clk]]
-puts [format "%-40s %10s %10s" sram lead_ss lead_ff]
-dict for {name lead} [sram_leads] {
-  set entry [dict get $srams $name]
-  set clock [dict get $clock_of_port [lindex $entry 0]]
+set flop_mean {}
+foreach clock [all_clocks] {
   set sum 0.0
-  foreach pin [flop_clock_pins [get_clocks $clock]] {
+  set pins [flop_clock_pins $clock]
+  foreach pin $pins {
     set sum [expr {$sum + [lindex [clock_arrival $pin slow] 1]}]
   }
-  set mean [expr {$sum / [llength $flop_pins]}]
-  set sram_slow [lindex [clock_arrival [get_pins $name/[lindex $entry 1 0]] slow] 1]
-  puts [format "%-40s %10.1f %10.1f" $name [expr {$mean - $sram_slow}] $lead]
+  dict set flop_mean [get_name $clock] [expr {$sum / [llength $pins]}]
+}
+puts [format "%-40s %10s %10s" sram lead_ss lead_ff]
+dict for {name lead} [sram_leads] {
+  lassign [dict get $srams $name] port pins
+  set sram_slow [lindex [clock_arrival [get_pins $name/[lindex $pins 0]] slow] 1]
+  puts [format "%-40s %10.1f %10.1f" $name [expr {[dict get $flop_mean [dict get $clock_of_port $port]] - $sram_slow}] $lead]
 }
 
 write_db build/cts/$design.odb
