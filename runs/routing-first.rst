@@ -76,7 +76,7 @@ itself::
 
 Each bank has over 200 pins on M4 along one 33.6 um edge, and the west and
 east pairs face outward, so every pin is reached from a narrow strip beside
-the bank. The ECO rerouted the 326 nets that its hold repair touched and
+the bank, between the bank's M4 supply bars. The ECO rerouted the 326 nets that its hold repair touched and
 left 738 violations. The next run widens the strip at each bank's pin edge
 (a placement blockage beside the pin edge, in the floorplan) and keeps the
 cluster's halo clear of cells.
@@ -107,5 +107,23 @@ signal wire below M6 over the keep-out and none above M7, nine whole scan
 chains), once it could read routed wires and trace scan inputs that repair
 moved onto inverter pairs.
 
-Not run or not checked here: the routing, layout and decks groups of the
-sign-off, the static drop, and equivalence of the routed netlist.
+``signoff run signoff/jacopever_fec.toml --only routing --out
+build/signoff_routing`` (26 minutes) counted 759 router markers and 284
+shorts, with no open net and no wire above M7::
+
+  FAIL  routing      4 of 25 items passed, 1539 s
+        fail rules/Short/M4: 98 ... VDD and _016137_ at 118.861 59.088 um
+        fail rules/Metal_Spacing/M4: 188 ... VDD and _016136_ at ...
+        fail rules/Short/M6: 189 ... _010046_ and net8802 at 119. ...
+  figures: wire_length_um=1.1552e+06 vias=1368123 router_violations=759
+
+Most M4 markers lie at x = 118.861 um, on the west edge of the west banks,
+between signal wires and the banks' own VDD and VSS pins. Those pins are M4
+bars across the whole macro, from 0.048 um off its edge, between the
+signal pins, so a signal pin reached on M4 meets a supply bar at its end.
+The M6 markers lie over the cluster. The next run reaches the bank pins from
+M5 above them and keeps the cells back from the pin edges, as said above.
+
+Not run or not checked here: the layout and decks groups of the sign-off
+(placement, grid, power, static drop, DRC, LVS), and equivalence of the
+routed netlist.
