@@ -11,6 +11,8 @@ slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
 export SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT)
+# fast corner, for hold
+export FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
 export MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
 export LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -20,6 +22,7 @@ export LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 export RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl
+CORNER_SETTINGS := flow/settings.tcl flow/route_settings.tcl flow/corners.tcl
 
 # run a layout stage: script, log
 define layout_stage
@@ -44,8 +47,15 @@ $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,global_place,flow/global_place.tcl constraints/func.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl flow/report_timing.tcl constraints/func.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,repair,flow/repair.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,global_route,flow/global_route.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,detail_route,flow/detail_route.tcl $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,finish,flow/finish.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,gds,scripts/write_gds.py))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_arrival.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 
-.PHONY: synth floorplan power_grid scan_swap global_place scan_stitch place check_floorplan vt_share early FORCE
+.PHONY: clock_report synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco gds check_floorplan vt_share early FORCE
 
 FORCE:
 
@@ -80,6 +90,39 @@ build/place/$(DESIGN).odb: build/scan_stitch/$(DESIGN).odb build/stamps/place.su
 	$(call layout_stage,flow/place.tcl,build/place/place.log)
 	cat build/place/timing.rpt
 
+cts: build/cts/$(DESIGN).odb
+build/cts/$(DESIGN).odb: build/place/$(DESIGN).odb build/stamps/cts.sum
+	$(call layout_stage,flow/cts.tcl,build/cts/cts.log)
+
+repair: build/repair/$(DESIGN).odb
+build/repair/$(DESIGN).odb: build/cts/$(DESIGN).odb build/stamps/repair.sum
+	$(call layout_stage,flow/repair.tcl,build/repair/repair.log)
+	cat build/repair/timing.rpt
+
+global_route: build/global_route/$(DESIGN).odb
+build/global_route/$(DESIGN).odb: build/repair/$(DESIGN).odb build/stamps/global_route.sum
+	$(call layout_stage,flow/global_route.tcl,build/global_route/global_route.log)
+	cat build/global_route/timing.rpt
+
+detail_route: build/detail_route/$(DESIGN).odb
+build/detail_route/$(DESIGN).odb: build/global_route/$(DESIGN).odb build/stamps/detail_route.sum
+	$(call layout_stage,flow/detail_route.tcl,build/detail_route/detail_route.log)
+
+finish: build/finish/$(DESIGN).odb
+build/finish/$(DESIGN).odb: build/detail_route/$(DESIGN).odb build/stamps/finish.sum
+	$(call layout_stage,flow/finish.tcl,build/finish/finish.log)
+	cat build/finish/timing.rpt
+
+# fixes of the last misses on the routed layout, or a copy where none is left
+eco: build/final/$(DESIGN).odb
+build/final/$(DESIGN).odb: build/finish/$(DESIGN).odb build/stamps/eco.sum
+	$(call layout_stage,flow/eco.tcl,build/final/eco.log)
+	cat build/final/timing.rpt
+
+gds: build/final/$(DESIGN).gds
+build/final/$(DESIGN).gds: build/final/$(DESIGN).odb build/stamps/gds.sum
+	GDS_DEF=build/final/$(DESIGN).def GDS_OUT=$@ $(PYTHON_EXE) scripts/write_gds.py
+
 check_floorplan: build/power_grid/$(DESIGN).odb build/$(PLACED_STAGE)/$(DESIGN).odb
 	CHECK_STAGE=floorplan CHECK_DEF=build/power_grid/$(DESIGN).def openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_STAGE=placed CHECK_DEF=build/$(PLACED_STAGE)/$(DESIGN).def openroad -exit -no_init scripts/check_floorplan.tcl
@@ -94,3 +137,9 @@ early: build/place/$(DESIGN).odb
 # layout picture of a stage's DEF
 image: build/$(PLACED_STAGE)/$(DESIGN).odb
 	IMAGE_DEF=build/$(PLACED_STAGE)/$(DESIGN).def IMAGE_PNG=build/$(PLACED_STAGE)/$(DESIGN).png $(PYTHON_EXE) scripts/layout_image.py
+
+# clock tree figures of a stage's DEF, by clock and corner
+# with extracted parasitics where the stage has them
+clock_report: build/$(PLACED_STAGE)/$(DESIGN).odb
+	CLOCK_DEF=build/$(PLACED_STAGE)/$(DESIGN).def $(if $(wildcard build/$(PLACED_STAGE)/$(DESIGN).spef),CLOCK_SPEF=build/$(PLACED_STAGE)/$(DESIGN).spef) CLOCK_REPORT=build/$(PLACED_STAGE)/clock.rpt $(LAYOUT) scripts/clock_report.tcl > build/$(PLACED_STAGE)/clock_report.log 2>&1 || { tail -n 20 build/$(PLACED_STAGE)/clock_report.log; exit 1; }
+	cat build/$(PLACED_STAGE)/clock.rpt
