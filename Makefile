@@ -38,8 +38,7 @@ ci_layout:
 	$(MAKE) early
 
 # the project's own checks of the final layout, beside the sign-off command
-# (the scan shift simulation and the four-state reset check join this list)
-FINAL_CHECKS := check_floorplan vt_share clock_report
+FINAL_CHECKS := check_floorplan vt_share clock_report scan_shift xcheck
 
 # from a clean checkout: every stage to GDS, the whole sign-off, then the own checks on the final layout
 signoff: build/final/$(DESIGN).gds
