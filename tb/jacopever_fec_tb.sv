@@ -10,6 +10,7 @@ module jacopever_fec_tb;
 
   localparam int TILE_PERIOD = 85;
   localparam int SWEEP_LIMIT = 85;
+  localparam int STEADY_TILE = 17;
   localparam int WINDOW = 10;
   localparam int LAG_TOLERANCE = 2;
   localparam int INVERTED_SPACING = 300;
@@ -124,6 +125,7 @@ module jacopever_fec_tb;
   bit enable_change_value [$];
   bit control_value = 1'b1;
   int core_releases = 0;
+  longint release_cycle = 0;
 
   int probe_kind [$];
   int probe_tile [$];
@@ -132,7 +134,7 @@ module jacopever_fec_tb;
   int probe_value [$];
   bit expect_rejection_at_enable = 1'b0;
   int minimum_stalls = 0;
-  int minimum_sweep_max = 80;
+  int minimum_sweep_max = 0;
 
   // core cycles of each tile's last input word and first output word
   longint core_cycle = 0;
@@ -362,6 +364,7 @@ module jacopever_fec_tb;
     drive_word(1'b1, 1'b1, garbage());
     drive_word(1'b1, 1'b1, garbage());
     core_releases++;
+    release_cycle = core_cycle;
   endtask
 
   // core reset in mid-tile; the far encoder goes on through it unless it is
@@ -406,7 +409,8 @@ module jacopever_fec_tb;
   // Stage R passes four deltas a bank each cycle, and the banks go in
   // parallel, so every index with more holds the pipeline. Indices past 71
   // are left out because their holds can fall after the end of the sweep.
-  function automatic void count_holds();
+  // SWEEP_MAX takes only the sweeps from tile 17 on.
+  function automatic void count_holds(int tile);
     int sweep_holds;
     sweep_holds = 0;
     for (int i = 0; i < 72; i++) begin
@@ -416,7 +420,7 @@ module jacopever_fec_tb;
       sweep_holds += most;
     end
     minimum_stalls += sweep_holds;
-    if (80 + sweep_holds > minimum_sweep_max) minimum_sweep_max = 80 + sweep_holds;
+    if (tile >= STEADY_TILE && 80 + sweep_holds > minimum_sweep_max) minimum_sweep_max = 80 + sweep_holds;
   endfunction
 
   // planned events in the model
@@ -497,14 +501,14 @@ module jacopever_fec_tb;
 
     model.reset();
     minimum_stalls = 0;
-    minimum_sweep_max = 80;
+    minimum_sweep_max = 0;
     for (int t = 0; t < tiles_sent; t++) begin
       if (cut && model.output_pending() >= needed) break;
       for (int w = 0; w < 64; w++) words[w] = sent_words[64 * t + w];
       failed_before = model.failed_decodes;
       model.push_tile(words, enable_of(t));
       check_probes(t);
-      count_holds();
+      count_holds(t);
       if (expect_rejection_at_enable && t > 0 && enable_of(t) && !enable_of(t - 1)) begin
         if (model.failed_decodes == failed_before)
           fail($sformatf("stimulus: the first enabled sweep (tile %0d) rejects nothing", t));
@@ -709,7 +713,9 @@ module jacopever_fec_tb;
     // a sweep issues 80 indices, and only hold cycles lengthen it
     if (stalls < minimum_stalls)
       fail($sformatf("STALL_CYCLES %0d, the model's deltas alone hold %0d cycles", stalls, minimum_stalls));
-    if (tiles_sent > 0 && (value < minimum_sweep_max || value > 81 + stalls))
+    if (tiles_sent <= STEADY_TILE && value != 0)
+      fail($sformatf("SWEEP_MAX %0d after %0d tiles, 0 until the sweep of tile %0d", value, tiles_sent, STEADY_TILE));
+    if (tiles_sent > STEADY_TILE && (value < minimum_sweep_max || value > 81 + stalls))
       fail($sformatf("SWEEP_MAX %0d with STALL_CYCLES %0d, %0d or more expected", value, stalls, minimum_sweep_max));
     if (test_name == "overload" && value > OVERLOAD_SPACING)
       fail($sformatf("longest sweep %0d cycles, more than the tile spacing of %0d", value, OVERLOAD_SPACING));
@@ -725,6 +731,39 @@ module jacopever_fec_tb;
     return count > 64'hFFFFFFFF ? 64'hFFFFFFFF : count;
   endfunction
 
+  // What SWEEP_MAX must read in traffic: 0 until tile 17 is complete, and 80
+  // or more once the output of tile 8, which runs in the sweep of tile 18,
+  // started long enough ago for a snapshot. The margin after a core release
+  // covers the first snapshot and a copy that was under way at the reset.
+  localparam int SNAPSHOT_MARGIN = 100;
+  localparam int SWEEP_MAX_FREE = 0;
+  localparam int SWEEP_MAX_ZERO = 1;
+  localparam int SWEEP_MAX_SET = 2;
+  int sweep_max_checked [3] = '{0, 0, 0};
+
+  function automatic int sweep_max_rule();
+    if (core_rst_n !== 1'b1 || core_in_reset || core_cycle < release_cycle + 2 * SNAPSHOT_MARGIN) return SWEEP_MAX_FREE;
+    if (tiles_sent <= STEADY_TILE) return SWEEP_MAX_ZERO;
+    if (output_start_cycle.size() > STEADY_TILE + 1 - WINDOW && core_cycle > output_start_cycle[STEADY_TILE + 1 - WINDOW] + SNAPSHOT_MARGIN)
+      return SWEEP_MAX_SET;
+    return SWEEP_MAX_FREE;
+  endfunction
+
+  function automatic void check_sweep_max(int rule, logic [31:0] value);
+    sweep_max_checked[rule]++;
+    if (rule == SWEEP_MAX_ZERO && value !== 32'd0)
+      fail($sformatf("SWEEP_MAX reads %0d with %0d tiles in, 0 until the sweep of tile %0d", value, tiles_sent, STEADY_TILE));
+    if (rule == SWEEP_MAX_SET && value < 80)
+      fail($sformatf("SWEEP_MAX reads %0d after the sweep of tile %0d", value, STEADY_TILE));
+  endfunction
+
+  task automatic read_sweep_max(output logic [31:0] value);
+    int rule;
+    rule = sweep_max_rule();
+    read_register(SWEEP_MAX_ADDRESS, value);
+    check_sweep_max(rule, value);
+  endtask
+
   // counters never go back
   task automatic workload_control(int tiles);
     logic [31:0] value;
@@ -734,7 +773,8 @@ module jacopever_fec_tb;
     while (tiles_sent < tiles) begin
       wait_fabric(150);
       for (int i = 0; i < 3; i++) begin
-        read_register(addresses[i], value);
+        if (addresses[i] == SWEEP_MAX_ADDRESS) read_sweep_max(value);
+        else read_register(addresses[i], value);
         if (value < last[i]) fail($sformatf("register %h goes back from %0d to %0d", addresses[i], last[i], value));
         last[i] = value;
       end
@@ -747,6 +787,8 @@ module jacopever_fec_tb;
       send_tiles(50, TILE_PERIOD, TILE_PERIOD);
       workload_control(50);
     join
+    if (sweep_max_checked[SWEEP_MAX_ZERO] == 0 || sweep_max_checked[SWEEP_MAX_SET] == 0)
+      fail($sformatf("stimulus: SWEEP_MAX read %0d times before tile %0d and %0d times after its sweep", sweep_max_checked[SWEEP_MAX_ZERO], STEADY_TILE, sweep_max_checked[SWEEP_MAX_SET]));
   endtask
 
   // Sixteen deltas go to one bank from one issue cycle, in each plane. The
@@ -1036,19 +1078,24 @@ module jacopever_fec_tb;
         read_register(TILES_ADDRESS, value);
         if (core_in_reset && value < 12) fail($sformatf("TILES reads %0d in core reset, the last snapshot is lost", value));
       end
+      read_sweep_max(value);
       wait_fabric(bus_rng.next32() % 4);
     end
     if (!ready_low_seen) fail("STATUS.CORE_READY never reads 0 in core reset");
+    if (sweep_max_checked[SWEEP_MAX_ZERO] == 0 || sweep_max_checked[SWEEP_MAX_SET] == 0)
+      fail($sformatf("stimulus: SWEEP_MAX read %0d times before tile %0d and %0d times after its sweep", sweep_max_checked[SWEEP_MAX_ZERO], STEADY_TILE, sweep_max_checked[SWEEP_MAX_SET]));
   endtask
 
   // The first reset restarts the far encoder as well. The others leave it
   // running, so that tiles 0 to 3 after them hold half-columns of tiles that
   // the decoder never saw, first on an error-free line and then with errors.
+  // The first stretch runs past the sweep of tile 17, so that the reset has a
+  // SWEEP_MAX to clear, and the last one ends before it.
   task automatic run_core_reset();
     set_error_rate(THRESHOLD_PPM / 2);
     fork
       begin
-        send_tiles(16, TILE_PERIOD, TILE_PERIOD + 8);
+        send_tiles(21, TILE_PERIOD, TILE_PERIOD + 8);
         core_reset_in_tile(30, 60);
         send_tiles(16, TILE_PERIOD, TILE_PERIOD + 8);
         core_reset_in_tile(45, 40, 1'b0);
@@ -1216,14 +1263,17 @@ module jacopever_fec_tb;
     set_error_rate(THRESHOLD_PPM / 3);
     core_step();
     fork
-      send_tiles(16, TILE_PERIOD, TILE_PERIOD + 20);
+      send_tiles(STEADY_TILE, TILE_PERIOD, TILE_PERIOD + 20);
       begin
         fabric_step();
-        while (tiles_sent < 16) begin
+        while (tiles_sent < STEADY_TILE) begin
+          int rule;
           addresses = new[4];
           for (int i = 0; i < 4; i++) addresses[i] = 8'(4 * (bus_rng.next32() % 9));
+          rule = sweep_max_rule();
           read_burst(addresses, values);
           foreach (addresses[i]) begin
+            if (addresses[i] == SWEEP_MAX_ADDRESS) check_sweep_max(rule, values[i]);
             if (addresses[i] == ID_ADDRESS && values[i] !== ID_VALUE) fail($sformatf("ID reads %h in traffic", values[i]));
             if (addresses[i] == CONTROL_ADDRESS && values[i] !== 32'h1) fail($sformatf("CONTROL reads %h in traffic", values[i]));
           end
@@ -1233,6 +1283,17 @@ module jacopever_fec_tb;
         end
       end
     join
+
+    // The sweep of tile 16 ends with the output of tile 6 and leaves
+    // SWEEP_MAX at 0. Tile 17 then comes alone, and finish_run expects its
+    // sweep in SWEEP_MAX.
+    wait (received_words.size() >= 64 * (STEADY_TILE - WINDOW));
+    repeat (2 * TILE_PERIOD) @(posedge core_clk);
+    wait_fabric(40);
+    read_sweep_max(value);
+    if (sweep_max_checked[SWEEP_MAX_ZERO] == 0) fail("stimulus: SWEEP_MAX not read with tile 16 in");
+    core_step();
+    send_tiles(1, TILE_PERIOD, TILE_PERIOD);
   endtask
 
   initial begin
