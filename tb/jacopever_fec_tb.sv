@@ -13,7 +13,7 @@ module jacopever_fec_tb;
   localparam int STEADY_TILE = 17;
   localparam int WINDOW = 10;
   localparam int LAG_TOLERANCE = 2;
-  localparam int INVERTED_SPACING = 300;
+  localparam int INVERTED_SPACING = 150;
   localparam int OVERLOAD_SPACING = 200;
   localparam real FABRIC_PERIOD = 2.0;
   localparam real FABRIC_HOLD = 0.3;
@@ -919,12 +919,17 @@ module jacopever_fec_tb;
 
   // An inverted input word puts two errors into every row of its tile. The
   // age-0 decodes correct them all, sixteen flips a cycle to one ring word
-  // and no delta, because the crossing codewords have not arrived. Such a
-  // tile is far above the threshold, and its sweep takes about 280 cycles,
-  // so the tiles that come while it is in the window are spaced to cover it.
+  // and no delta, because the crossing codewords have not arrived. The flip
+  // unit writes them four at a time, and the sweep takes about 130 cycles.
+  // One such tile at the line rate is made up by the sweeps after it. Three
+  // in a row are far above the threshold, and the tiles that come while they
+  // are in the window are spaced to cover that sweep length.
+  localparam int INVERTED_ALONE = 18;
+
   task automatic run_inverted();
-    int inverted_tiles [4] = '{14, 24, 25, 26};
+    int inverted_tiles [4] = '{INVERTED_ALONE, 34, 35, 36};
     int inverted_words [4] = '{20, 7, 45, 63};
+    whole_tiles = 1'b1;
     foreach (inverted_tiles[e]) begin
       plan.add_inverted_word(inverted_tiles[e], inverted_words[e]);
       for (int i = 4; i < 16; i++) begin
@@ -933,15 +938,42 @@ module jacopever_fec_tb;
         for (int b = 0; b < 4; b++) add_probe(PROBE_DELTAS, inverted_tiles[e], i, b, 0);
       end
     end
-    for (int t = 0; t < 40; t++) begin
+    for (int t = 0; t < 48; t++) begin
       int spacing;
       spacing = TILE_PERIOD;
-      foreach (inverted_tiles[e]) if (t > inverted_tiles[e] && t <= inverted_tiles[e] + WINDOW) spacing = INVERTED_SPACING;
+      foreach (inverted_tiles[e]) if (e > 0 && t > inverted_tiles[e] && t <= inverted_tiles[e] + WINDOW) spacing = INVERTED_SPACING;
       send_tile(spacing);
     end
     in_valid <= 1'b0;
     in_first <= 1'b0;
   endtask
+
+  // The long sweep of the lone inverted tile delays the start of the next
+  // sweep, which shows in the output of tile INVERTED_ALONE - 9. The delay
+  // must shrink with every sweep after it and be gone thirteen tiles later,
+  // since a sweep of 81 cycles makes up 4 of about 50.
+  function automatic void check_inverted_lag();
+    int lowest;
+    int first;
+    int last;
+    first = INVERTED_ALONE + 1 - WINDOW;
+    last = INVERTED_ALONE + 13 - WINDOW;
+    if (output_start_cycle.size() <= last) begin
+      fail($sformatf("inverted: %0d output tiles, the lag is measured up to tile %0d", output_start_cycle.size(), last));
+      return;
+    end
+    lowest = output_lag(0);
+    for (int t = 1; t < first; t++) if (output_lag(t) < lowest) lowest = output_lag(t);
+    $display("lag after the inverted word of tile %0d: %0d cycles above the floor of %0d, then %0d at tile %0d",
+             INVERTED_ALONE, output_lag(first) - lowest, lowest, output_lag(last) - lowest, last + WINDOW);
+    if (output_lag(first) < lowest + 30)
+      fail($sformatf("stimulus: the inverted word of tile %0d delays the next sweep by %0d cycles, 30 or more planned", INVERTED_ALONE, output_lag(first) - lowest));
+    for (int t = first; t < last; t++)
+      if (output_lag(t + 1) > output_lag(t))
+        fail($sformatf("lag grows from %0d to %0d cycles at the sweep of tile %0d", output_lag(t), output_lag(t + 1), t + 1 + WINDOW));
+    if (output_lag(last) > lowest + LAG_TOLERANCE)
+      fail($sformatf("lag not made up: the sweep of tile %0d starts %0d cycles after the floor", last + WINDOW, output_lag(last) - lowest));
+  endfunction
 
   // flips into the half-columns of the tile under construction from ages 0 to 3
   task automatic run_construction();
@@ -1344,7 +1376,10 @@ module jacopever_fec_tb;
 
     finish_run();
     if (test_name == "lag") check_lag();
-    if (test_name == "inverted") check_clean(0, tiles_sent - WINDOW - 1);
+    if (test_name == "inverted") begin
+      check_clean(0, tiles_sent - WINDOW - 1);
+      check_inverted_lag();
+    end
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
     $finish;
