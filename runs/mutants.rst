@@ -1,53 +1,77 @@
 Mutants
 =======
 
-The sign-off's mutation check (``--only mutants``) was run at commit
-d46a4ca against the ten testbench runs. It took 479 s and passed the bars:
-26 of 30 mutants over all modules and 14 of 20 in control logic must be
-caught, and 14 drawn mutants were set aside by the check's own rule (they
-change only a RAM's idle pins, unused reads, the order of words or scan
-mode) and redrawn.
+The sign-off's mutation check (``signoff run signoff/jacopever_fec.toml
+--only mutants``) was run at commit 45f1867 against the twelve testbench
+runs. It took 468 s and passed both bars:
+
+=========  ========  ======  =====  =========
+draw       mutants   caught  bar    survivors
+=========  ========  ======  =====  =========
+all        30        28      26     21, 24
+control    20        17      14     92, 106, 107
+=========  ========  ======  =====  =========
+
+Fourteen drawn mutants were set aside by the check's own rule (they change
+only a RAM's idle pins, unused reads, the order of words or scan mode) and
+redrawn. The earlier run at commit d46a4ca caught 26 of 30 and 14 of 20,
+with survivors 21, 23, 30, 92, 98, 99, 106 and 107.
+
+Changes since that run
+----------------------
+
+Mutant 23 of that run is number 24 in this draw, and mutant 30 of that run
+(``matched[0]`` stuck at 1 in the hit term of ``pending_buffer.sv``) is no
+longer drawn. Mutants 98 (``|slot_waiting`` stuck at 1 in the ring's read
+probe) and 99 (``late[7]`` inverted in the scheduler) are now caught by the
+``inverted`` run, whose lone inverted word at the line rate leaves a long
+flip backlog and a late sweep start.
+
+The draw holds three mutants in the queue code that the merged flips
+changed (3, 23, 102, all in ``op_queue.sv``) and one in the SWEEP_MAX shadow
+(7), and all are caught. No mutant was drawn in the merge and cancel logic
+of ``tile_ring.sv`` or in the steady-state flag of ``decode_scheduler.sv``.
+These were mutated by hand in scratch copies of the RTL, built without
+assertions where an assertion would have hidden the bench's own verdict:
+
+========================================================  =========================================
+change                                                    result
+========================================================  =========================================
+steady state from the sweep of tile 16                    ``ahb`` fails (SWEEP_MAX 80 with 17 tiles)
+steady state from the sweep of tile 18                    ``ahb`` fails (SWEEP_MAX 0 after tile 17)
+SWEEP_MAX kept from the first sweep                       ``workload``, ``ahb``, ``core_reset`` fail
+one flip per write (merge count held at 1)                ``inverted`` fails, output stops at tile 24
+two flips of one bit in a merge no longer cancel          ``workload`` fails, one bit of output tile 34
+========================================================  =========================================
+
+The last row shows that the workload at seed 1 already merges two flips of
+one bit of a ring word, so no separate pattern was written for it. That is
+a property of this seed and error rate, and not a planned case.
 
 Survivors
 ---------
 
-=====  ========  ==================================================================
-no.    draw      mutant
-=====  ========  ==================================================================
-21     all       pending_buffer.sv:225, bit 9 of the drain pick's priority term
-                 stuck at 0
-23     all       pending_buffer.sv:218, bit 3 of the purge slot stuck at 1 in the
-                 compare of an entry's tile slot
-30     all       pending_buffer.sv:195, ``matched[0]`` stuck at 1 in the hit term
-92     control   pending_buffer.sv:371, reset value of ``delta_accept`` inverted
-98     control   tile_ring.sv:153, ``|slot_waiting`` stuck at 1 in the read probe
-99     control   decode_scheduler.sv:234, ``late[7]`` inverted
-106    control   tile_ring.sv:216, bit 0 of a request slot's address step stuck
-                 at 1
-107    control   tile_ring.sv:236, ``|slot_waiting`` inverted in the probe pointer
-=====  ========  ==================================================================
-
-The drain pick (21) and the ring's probe order (98, 107) choose which of
+The drain pick (21) and the ring's probe pointer (107) choose which of
 several waiting items goes first. Any order gives the same output, so these
 mutants can change only the sweep length, which the testbench bounds but
 does not predict cycle by cycle.
 
-Mutant 23 sits in bank 2 alone. There it keeps the entries that the purge
-should drop when the slot of tile n - 10 has bit 3 clear, and the ``stale``
-run leaves exactly such entries in bank 2 (tile 5). They are never merged
-into a decode, because the first read of the tile that takes the slot next
-(tile 21, at age 0) comes from the intake and drops them, so the output
-stays right and only the RTL assertion ``age0_read_finds_no_entry`` sees
-them. The mutation check runs without assertions. The same mutant forced in
-all four banks fails six runs, because the purge then hits live entries of
-tile n - 2. A test that catches mutant 23 needs live pending entries of
-tile n - 2 in bank 2 at a sweep start whose tile n - 10 slot has bit 3
-clear. Seeds 1 to 16 of the existing runs did not produce that.
+Mutant 24 sits in bank 2 alone. There it keeps the entries that the purge
+should drop when the slot of tile n - 10 has bit 3 clear. The ``lag`` run
+plants a live bank-2 delta of tile n - 2 at such a sweep start, and the
+model confirms that delta, but the mutant still survives. The entries that
+it keeps are never merged into a decode, because the first read of the tile
+that takes the slot next comes from the intake and drops them, so only the
+RTL assertion ``age0_read_finds_no_entry`` sees them, and the mutation
+check runs without assertions. The same mutant forced in all four banks
+fails six runs.
 
-Mutant 99 (``late[7]``) moves the cycle in which the previous sweep's flips
-count as queued for the output. It can let the output start one or two
-cycles early or late. Whether the early case can reach a word of tile
-n - 10 before its last flip was not settled.
+Mutant 92 starts one bank's ``delta_accept`` at 0 after the reset, and
+mutant 106 forces bit 0 of the second address of a ring request slot in one
+SRAM. Whether either can change an output was not analysed at this commit.
 
-The others were not analysed further. No test was added for any survivor at
-this commit.
+Not run
+-------
+
+Seeds other than the check's default draw were not tried. No test was added
+for 21, 24, 92, 106 or 107 at this commit.
