@@ -114,14 +114,18 @@ set ring_span [expr {ceil(double([$ring_master getWidth]) / $dbu / $site_width) 
 set ring_height [expr {double([$ring_master getHeight]) / $dbu}]
 set channel_span [expr {ceil($ring_channel / $site_width) * $site_width}]
 set pair_width [expr {2 * $ring_span + $channel_span}]
+# pairs stand back to back, one M4 spacing apart at least, since the SRAMs obstruct M4 up to their edges
+set m4_spacing [expr {double([[$tech findLayer M4] getSpacing]) / $dbu}]
+set pair_gap [expr {ceil($m4_spacing / $site_width) * $site_width}]
+set pair_pitch [expr {$pair_width + $pair_gap}]
 set pair_count [expr {[llength $rings] / 2}]
-set north_pairs [expr {min($pair_count, int(($keepout_x - $macro_halo - $core_left) / $pair_width))}]
+set north_pairs [expr {min($pair_count, int(($keepout_x - $macro_halo - $core_left + $pair_gap) / $pair_pitch))}]
 set north_y [expr {$core_bottom + floor(($core_top - $ring_height - $core_bottom) / $row_height) * $row_height}]
-set north_end [expr {$core_left + $north_pairs * $pair_width}]
+set north_end [expr {$core_left + $north_pairs * $pair_pitch - $pair_gap}]
 
 set pair_places {}
 for {set pair 0} {$pair < $north_pairs} {incr pair} {
-  lappend pair_places [list [expr {$core_left + $pair * $pair_width}] $north_y]
+  lappend pair_places [list [expr {$core_left + $pair * $pair_pitch}] $north_y]
 }
 set south_x $core_right
 set south_y $keepout_y
@@ -133,7 +137,7 @@ for {set pair $north_pairs} {$pair < $pair_count} {incr pair} {
   }
   set y [expr {$core_bottom + floor(($top - $ring_height - $core_bottom) / $row_height) * $row_height}]
   lappend pair_places [list $x $y]
-  set south_x $x
+  set south_x [expr {$x - $pair_gap}]
   set south_y [expr {min($south_y, $y)}]
 }
 
@@ -158,6 +162,39 @@ set cluster_x [expr {$core_left + round(($centre_x - $bank_width - $core_left) /
 set cluster_y [expr {$core_bottom + round(($centre_y - $bank_height - $core_bottom) / $row_height) * $row_height}]
 set middle_x [expr {$cluster_x + ceil($bank_width / $site_width) * $site_width}]
 set middle_y [expr {$cluster_y + ceil($bank_height / $row_height) * $row_height}]
+
+# bank pin edges
+# A bank's supply bars on M4 start 0.048 um inside its pin edge. Where a pin centre lies right under an
+# M5 track, the router enters the pin with a via whose M4 area patch reaches into the bar. The cluster
+# therefore moves by whole sites until the pin centres of both columns lie between M5 tracks.
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set track_origin [lindex $m5_tracks 0]
+set track_pitch [expr {[lindex $m5_tracks 1] - $track_origin}]
+foreach mterm [$bank_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [$mterm getBBox]
+    break
+  }
+}
+set pin_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set best_clearance -1
+foreach shift {0 -1 1 -2 2 -3 3 -4 4} {
+  set west_pin [expr {round(($cluster_x + $shift * $site_width) * $dbu) + $pin_centre}]
+  set east_pin [expr {round(($middle_x + $shift * $site_width) * $dbu) + [$bank_master getWidth] - $pin_centre}]
+  set clearance $track_pitch
+  foreach pin [list $west_pin $east_pin] {
+    set offset [expr {($pin - $track_origin) % $track_pitch}]
+    set clearance [expr {min($clearance, $offset, $track_pitch - $offset)}]
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set best_shift $shift
+  }
+}
+set cluster_x [expr {$cluster_x + $best_shift * $site_width}]
+set middle_x [expr {$middle_x + $best_shift * $site_width}]
+puts [format "bank cluster moved by %d sites, pin centres %.3f um from the nearest M5 track" \
+  $best_shift [expr {double($best_clearance) / $dbu}]]
 
 foreach name $banks place [list \
     [list $cluster_x $middle_y R0] [list $middle_x $middle_y MY] \
