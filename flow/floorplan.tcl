@@ -98,6 +98,8 @@ foreach layer {M1 M2 M3 M4 M5} {
 # ring srams
 # Facing pairs: the west one is mirrored so that both pin edges face the channel between them.
 # Pairs run along the north edge up to the keep-out, and the rest continue along its south side.
+# The two SRAMs of a pair are those that share a write bus and its flip unit, found by the net on
+# their first write data pin.
 set rings {}
 set banks {}
 foreach inst [$block getInsts] {
@@ -109,14 +111,33 @@ foreach inst [$block getInsts] {
 set rings [lsort -dictionary $rings]
 set banks [lsort -dictionary $banks]
 
+set pairs {}
+foreach ring $rings {
+  if {[lsearch -exact $pairs $ring] >= 0} {
+    continue
+  }
+  set partner ""
+  foreach iterm [[[[$block findInst $ring] findITerm {wd_in[0]}] getNet] getITerms] {
+    set other [[$iterm getInst] getName]
+    if {$other ne $ring && [lsearch -exact $rings $other] >= 0} {
+      set partner $other
+    }
+  }
+  if {$partner eq ""} {
+    error "$ring shares its write bus with no other ring SRAM"
+  }
+  lappend pairs $ring $partner
+}
+
 set ring_master [$db findMaster fakeram7_64x256]
 set ring_span [expr {ceil(double([$ring_master getWidth]) / $dbu / $site_width) * $site_width}]
 set ring_height [expr {double([$ring_master getHeight]) / $dbu}]
 set channel_span [expr {ceil($ring_channel / $site_width) * $site_width}]
 set pair_width [expr {2 * $ring_span + $channel_span}]
-# pairs stand back to back, one M4 spacing apart at least, since the SRAMs obstruct M4 up to their edges
-set m4_spacing [expr {double([[$tech findLayer M4] getSpacing]) / $dbu}]
-set pair_gap [expr {ceil($m4_spacing / $site_width) * $site_width}]
+# Pairs stand back to back. The SRAMs obstruct M4 up to their edges, so the gap between pairs keeps
+# the wide-metal spacing of M4.
+set wide_spacing [[$tech findLayer M4] getSpacing [$ring_master getWidth] [$ring_master getHeight]]
+set pair_gap [expr {ceil(double($wide_spacing) / $dbu / $site_width) * $site_width}]
 set pair_pitch [expr {$pair_width + $pair_gap}]
 set pair_count [expr {[llength $rings] / 2}]
 set north_pairs [expr {min($pair_count, int(($keepout_x - $macro_halo - $core_left + $pair_gap) / $pair_pitch))}]
@@ -141,7 +162,7 @@ for {set pair $north_pairs} {$pair < $pair_count} {incr pair} {
   set south_y [expr {min($south_y, $y)}]
 }
 
-foreach {west east} $rings place $pair_places {
+foreach {west east} $pairs place $pair_places {
   lassign $place x y
   place_macro -macro_name $west -location [list $x $y] -orientation MY
   place_macro -macro_name $east -location [list [expr {$x + $ring_span + $channel_span}] $y] -orientation R0
@@ -160,7 +181,9 @@ set centre_x [expr {($west_area * ($core_left + $south_x) / 2 + $east_area * ($s
 set centre_y [expr {($west_area * ($core_bottom + $free_top) / 2 + $east_area * ($core_bottom + $south_y - $macro_halo) / 2) / ($west_area + $east_area)}]
 set cluster_x [expr {$core_left + round(($centre_x - $bank_width - $core_left) / $site_width) * $site_width}]
 set cluster_y [expr {$core_bottom + round(($centre_y - $bank_height - $core_bottom) / $row_height) * $row_height}]
-set middle_x [expr {$cluster_x + ceil($bank_width / $site_width) * $site_width}]
+# the banks obstruct M1 to M3 up to their edges, so their backs keep the spacing of M3
+set back_gap [expr {double([[$tech findLayer M3] getSpacing]) / $dbu}]
+set middle_x [expr {$cluster_x + ceil(($bank_width + $back_gap) / $site_width) * $site_width}]
 set middle_y [expr {$cluster_y + ceil($bank_height / $row_height) * $row_height}]
 
 # bank pin edges
