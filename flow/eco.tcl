@@ -31,6 +31,9 @@ if {$setup < 0 || $hold < 0 || $limit_misses > 0 || $markers > 0} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
   repair_design

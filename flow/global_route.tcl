@@ -10,6 +10,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $layout_dont_use
 
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
 global_route -congestion_report_file build/global_route/congestion.rpt -verbose
 
 # antennas

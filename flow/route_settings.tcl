@@ -12,3 +12,10 @@ set clock_delay_limit 6
 # repair
 set setup_margin 10
 set hold_margin 10
+
+# global routing
+# Over a macro M6 is the only horizontal layer below the supply straps, which take about 8% of it. The
+# detailed router closed where routes filled up to 77% of its tracks there and left shorts from 80% on,
+# while over the cells M6 is a third full. A fifth of M6 is therefore held back from global routing,
+# which binds over the macros only.
+set route_adjustments {M6 0.2}
