@@ -80,3 +80,23 @@ beside this file give the paths, the diagnosis and the fix.
      - 738
      - utilization 54.3% at the floorplan
      - routing-first.rst
+   * - bank pins between M5 tracks
+     - 584efa7
+     - detailed routing
+     - +31.4 at global route (syndrome loop +69.9)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 354
+     - 119,472 cells
+     - routing-clean.rst
+   * - write-bus pairs, M6 held back over the macros
+     - 9026cf1
+     - GDS, ECO found nothing to fix
+     - +43.3 (syndrome loop +82.6)
+     - 0
+     - +7.8 (FF)
+     - 46 over the adjusted capacity, 0 over the tracks
+     - 0
+     - 117,752 cells, utilization 58.0%
+     - routing-clean.rst
