@@ -120,7 +120,7 @@ while {[tcl::mathfunc::min {*}[dict values $leads]] < $sram_hold_lead && $added 
   lassign [[$root_input getInst] getLocation] x y
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED
-  set delay_net [odb::dbNet_create $block ${port}_flop_delay_$added]
+  set delay_net [odb::dbNet_create $block ${port}_flop_delayed_$added]
   $delay_net setSigType CLOCK
   $root_input disconnect
   [$delay findITerm A] connect $port_net
