@@ -807,11 +807,22 @@ the centre of the remaining area, with each merge unit against its bank,
 the eight decoders around the cluster and the router between them. Control
 and the clock roots sit near the south-edge pins.
 
-Signals route on M1 to M7. M8 and M9 carry only the power grid, which is
-fed from bumps assumed on a 50 um pitch per rail. The static drop must stay
-within 2% per rail at full-load activity, with each 64x256 SRAM drawing
-3.0 mW and each 128x64 SRAM 1.5 mW. SLVT cells are at most 35% of cells,
-and LVT is unrestricted.
+Signals route on M1 to M7. M8 and M9 carry only the power grid, with a
+1.6 um strap of each rail every 25.2 um on both layers, above an M7 mesh on
+a 21.6 um pitch and M5 and M6 straps on 10.8 um. The grid is fed from bumps
+assumed on a 50 um square grid for each rail. The VDD bumps start over the
+first VDD strap of M9 from the west edge, 25 um from the south edge, and the
+VSS bumps over the next VSS strap east of it and 25 um further north, so that
+the two rails interleave. Each bump feeds its rail at one point on the M9
+strap under it. The keep-out has no strap and gets no bump, which leaves 22
+VDD and 16 VSS bumps, as the sign-off configuration lists them. The static
+drop must stay within 2% per rail at full-load activity, with each 64x256
+SRAM drawing 3.0 mW and each 128x64 SRAM 1.5 mW. On the routed layout of
+commit f80ce62 the workload draws 105 mW, and the worst drop is 15.3% on VDD
+(at the banks, 10.9% at the worst cell) and 11.2% on VSS. These figures are
+estimates, since the SRAM power is the assumed one, and the grid below M8
+does not yet meet the limit. SLVT cells are at most 35% of cells, and LVT is
+unrestricted.
 
 The SRAM clock pins are tapped ahead of the register leaves, at least 60 ps
 early at the fast corner and about 100 ps at the slow corner, so that the

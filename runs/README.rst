@@ -100,3 +100,13 @@ beside this file give the paths, the diagnosis and the fix.
      - 0
      - 117,752 cells, utilization 58.0%
      - routing-clean.rst
+   * - sign-off groups on the clean layout
+     - 9026cf1, f80ce62
+     - sign-off by group, no whole run
+     - +49.9 by sign-off (hold +7.9 at FF)
+     - 0
+     - +7.9 (FF)
+     - -
+     - 0 router markers, LVS pass; static drop 15.3% on VDD
+     - 105 mW
+     - signoff-groups.rst
