@@ -824,10 +824,13 @@ estimates, since the SRAM power is the assumed one, and the grid below M8
 does not yet meet the limit. SLVT cells are at most 35% of cells, and LVT is
 unrestricted.
 
-The SRAM clock pins are tapped ahead of the register leaves, at least 60 ps
-early at the fast corner and about 100 ps at the slow corner, so that the
-SRAMs' 50 ps input hold is met without a hold buffer on each of their
-inputs.
+The SRAM clock pins hang on a clock tree of their own from the clock port,
+and the flop tree is delayed behind it, so that each SRAM is clocked at
+least 60 ps before the flops that drive its inputs at the fast corner (64 to
+76 ps on the routed layout of commit b3b846c, 116 to 131 ps at the slow
+corner). The SRAMs' 50 ps input hold is then met without a hold buffer on
+each of their inputs, and the SRAM read paths keep the lead as setup
+margin, while the address and write paths give it up.
 
 Verification
 ------------
