@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow that decided something. Slack is in ps at
 the slow corner (SS, 0.63 V, 100 C) with the ``func`` constraints, on
 ``core_clk`` unless a group is named. Before the clock tree the clocks are
-ideal. Area is standard-cell area with taps, then macro area. The records
-beside this file give the paths, the diagnosis and the fix.
+ideal. Area is standard-cell area with taps, then macro area. The run records
+named in the last column give the paths, the diagnosis and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ beside this file give the paths, the diagnosis and the fix.
      - not routed
      - not routed
      - 14,635 + 10,460
-     - trial-placement.rst
+     - Trial placement
    * - workload at line rate
      - d46a4ca
      - RTL simulation
@@ -39,7 +39,7 @@ beside this file give the paths, the diagnosis and the fix.
      -
      -
      - 95,131 cells after synthesis
-     - workload-throughput.rst
+     - Sustained workload and the ring read rule
    * - placement after the read rule
      - d46a4ca
      - detailed placement
@@ -49,7 +49,7 @@ beside this file give the paths, the diagnosis and the fix.
      - not routed
      - not routed
      - 15,183 + 10,460
-     - placement-d46a4ca.rst
+     - Placement after the ring read rule
    * - scan shift, four-state and coverage checks
      - f7c4ba3
      - gate-level simulation of a placed netlist; RTL coverage
@@ -59,7 +59,7 @@ beside this file give the paths, the diagnosis and the fix.
      -
      -
      - 14,250 scan flops
-     - scan-xcheck-coverage.rst
+     - Scan shift, four-state and coverage checks
    * - clock tree and repair
      - c6905ae
      - repair at both corners
@@ -69,7 +69,7 @@ beside this file give the paths, the diagnosis and the fix.
      - not routed
      - not routed
      - 112,062 cells
-     - routing-first.rst
+     - First routed layout
    * - first route
      - c6905ae
      - GDS after ECO
@@ -79,7 +79,7 @@ beside this file give the paths, the diagnosis and the fix.
      - 0
      - 738
      - utilization 54.3% at the floorplan
-     - routing-first.rst
+     - First routed layout
    * - bank pins between M5 tracks
      - 584efa7
      - detailed routing
@@ -89,7 +89,7 @@ beside this file give the paths, the diagnosis and the fix.
      - 0
      - 354
      - 119,472 cells
-     - routing-clean.rst
+     - Clean routed layout of the frozen netlist
    * - write-bus pairs, M6 held back over the macros
      - 9026cf1
      - GDS, ECO found nothing to fix
@@ -99,7 +99,7 @@ beside this file give the paths, the diagnosis and the fix.
      - 46 over the adjusted capacity, 0 over the tracks
      - 0
      - 117,752 cells, utilization 58.0%
-     - routing-clean.rst
+     - Clean routed layout of the frozen netlist
    * - sign-off groups on the clean layout
      - 9026cf1, f80ce62
      - sign-off by group, no whole run
@@ -109,4 +109,4 @@ beside this file give the paths, the diagnosis and the fix.
      - -
      - 0 router markers, LVS pass; static drop 15.3% on VDD
      - 105 mW
-     - signoff-groups.rst
+     - Sign-off groups on the clean routed layout
