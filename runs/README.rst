@@ -110,3 +110,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 router markers, LVS pass; static drop 15.3% on VDD
      - 105 mW
      - Sign-off groups on the clean routed layout
+   * - whole sign-off of the first full pass
+     - b3b846c
+     - GDS; whole sign-off stopped after 95 minutes in its timing audit
+     - +49.9 by sign-off (hold +7.9 at FF)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass; static drop 15.3% on VDD
+     - 117,752 cells, 104.5 mW
+     - Whole sign-off of the first full pass
