@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 placed cells; this is the ceiling at twice that
+# planned cells, corrected after the first synthesis of the full design;
+# the size check allows half as many again
 cells = 100000
 
 [limits]
@@ -13,6 +14,8 @@ ir_drop_pct = 2
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# requirement 7: each SRAM draws exactly this in the drop analysis; sign-off adds
+# it to the macro's own Liberty power, so the macros' views must carry none
 [power]
 macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeregfile_128x64 = 1.5
@@ -76,3 +79,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_sweep_cycles_max"
 max = 85
+
+# outline fixed at RTL freeze: 285.822 x 178.740 um, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 51088
