@@ -6,10 +6,11 @@ SHELL := /bin/bash
 PLACED_STAGE ?= place
 
 include tools/tools.mk
+include tools/views.mk
 include flow/flow.mk
 include verification/checks.mk
 
-.PHONY: lint bench equivalence ci ci_source ci_layout signoff clean
+.PHONY: lint bench equivalence ci ci_source ci_layout signoff handoff clean
 
 lint:
 	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(DESIGN) $(RTL_FILES) rtl/macros/*.sv tb/cells/*.sv
@@ -45,6 +46,11 @@ signoff: build/final/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml; verdict=$$?; \
 	$(MAKE) $(FINAL_CHECKS) PLACED_STAGE=final || verdict=1; \
 	exit $$verdict
+
+# views for chip integration from the final layout, their check and the manifest
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) check_views
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK)/check_views.log
 
 clean:
 	rm -rf build/*

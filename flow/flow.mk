@@ -13,6 +13,8 @@ slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 export SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT)
 # fast corner, for hold
 export FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+# typical corner, for the typical timing view
+export TYPICAL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS))
 export MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
 export LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -55,7 +57,7 @@ $(eval $(call content_stamp,eco,flow/eco.tcl flow/report_corners.tcl constraints
 $(eval $(call content_stamp,gds,scripts/write_gds.py))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_arrival.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 
-.PHONY: clock_report synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco gds check_floorplan vt_share early FORCE
+.PHONY: clock_report synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco gds check_floorplan vt_share early check_views FORCE
 
 FORCE:
 
@@ -143,3 +145,56 @@ image: build/$(PLACED_STAGE)/$(DESIGN).odb
 clock_report: build/$(PLACED_STAGE)/$(DESIGN).odb
 	CLOCK_DEF=build/$(PLACED_STAGE)/$(DESIGN).def $(if $(wildcard build/$(PLACED_STAGE)/$(DESIGN).spef),CLOCK_SPEF=build/$(PLACED_STAGE)/$(DESIGN).spef) CLOCK_REPORT=build/$(PLACED_STAGE)/clock.rpt $(LAYOUT) scripts/clock_report.tcl > build/$(PLACED_STAGE)/clock_report.log 2>&1 || { tail -n 20 build/$(PLACED_STAGE)/clock_report.log; exit 1; }
 	cat build/$(PLACED_STAGE)/clock.rpt
+
+# hand-off views of the final layout
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
+  $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v \
+  $(foreach corner,ss ff tt,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+# the SS timing view that the check reads
+CHECK_LIBERTY ?= $(HANDOFF)/$(DESIGN)_ss.lib
+
+$(eval $(call content_stamp,handoff_layout,flow/handoff_layout.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,handoff_sdc,flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,handoff_timing,flow/handoff_timing.tcl flow/settings.tcl))
+
+# run a hand-off session: environment, script, log
+define view_session
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) $(1) $(LAYOUT_VIEWS) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+endef
+
+# The GDS and the extraction are the final ones, linked. ASAP7 has one set of extraction rules, so the
+# three corners' SPEF files are the same nominal extraction.
+$(HANDOFF)/$(DESIGN).gds: build/final/$(DESIGN).gds
+	@mkdir -p $(HANDOFF)
+	ln -f $< $@
+
+$(HANDOFF)/$(DESIGN)_%.spef: build/final/$(DESIGN).odb
+	@mkdir -p $(HANDOFF)
+	ln -f build/final/$(DESIGN).spef $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v &: build/final/$(DESIGN).odb build/stamps/handoff_layout.sum
+	$(call view_session,,flow/handoff_layout.tcl,$(HANDOFF_WORK)/layout.log)
+
+$(HANDOFF)/$(DESIGN)_%.sdc: build/final/$(DESIGN).odb build/stamps/handoff_sdc.sum
+	$(call view_session,HANDOFF_MODE=$*,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
+
+# The timing views are written from the functional constraints less their input drivers, which the
+# model would otherwise count into every arc of the clock and data pins.
+$(HANDOFF_WORK)/views.sdc: $(HANDOFF)/$(DESIGN)_func.sdc
+	sed '/^set_driving_cell/d' $< > $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_WORK)/views.sdc build/stamps/handoff_timing.sum
+	$(call view_session,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_LIBERTY=$@,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$*.log)
+
+# port budgets of the SS timing view against the netlist with its SPEF
+check_views: $(HANDOFF_VIEWS)
+	$(call view_session,HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc,scripts/port_budgets.tcl,$(HANDOFF_WORK)/port_budgets.log)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) CHECK_LIBERTY=$(CHECK_LIBERTY) \
+	  $(LAYOUT_VIEWS) scripts/check_views.tcl > $(HANDOFF_WORK)/check_views.log 2>&1; verdict=$$?; \
+	  if grep -q '^VIEWS ' $(HANDOFF_WORK)/check_views.log; then sed -n '/^setup slack/,$$p' $(HANDOFF_WORK)/check_views.log; \
+	  else tail -n 30 $(HANDOFF_WORK)/check_views.log; verdict=1; fi; \
+	  exit $$verdict

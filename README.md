@@ -63,6 +63,7 @@ passed on their own at commit bc7322c. Its figures are in runs/signoff.csv.
 | `make xcheck` | simulates a layout netlist from unknown registers through both resets and checks that no control output stays unknown |
 | `make early` | the sign-off's early checks on the placed layout |
 | `make image PLACED_STAGE=final` | the layout picture of a stage |
+| `make handoff` | the views for chip integration from the final layout into build/handoff: GDS, LEF abstract, timing views at SS, FF and TT, netlists, SPEF and SDC by mode, with a manifest; then checks the SS timing view's port budgets against the netlist with its SPEF |
 | `make ci` | the checks that CI runs |
 | `make signoff` | rebuilds every stage from a clean checkout, runs the whole sign-off, then the project's own checks of the final layout |
 
@@ -116,9 +117,9 @@ Open, with their figures in signoff/pending:
 | model/ | reference model, its self-test and statistics |
 | tb/ | top-level testbench |
 | constraints/ | SDC by mode (`func`, `shift`) |
-| flow/ | floorplan, power grid, scan, placement, clock tree, repair, routing, finishing and ECO stages |
+| flow/ | floorplan, power grid, scan, placement, clock tree, repair, routing, finishing, ECO and hand-off stages |
 | tools/ | everything that names the tools, with their versions |
-| scripts/ | own checks (floorplan, scan chains, Vt share, clock tree report), the GDS writer, the bump map and the picture |
+| scripts/ | own checks (floorplan, scan chains, Vt share, clock tree report, hand-off views), the GDS writer, the bump map, the hand-off manifest and the picture |
 | verification/ | testbenches and make rules of the scan shift, four-state and coverage checks |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table, run records and the sign-off figures |
