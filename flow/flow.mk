@@ -57,7 +57,7 @@ $(eval $(call content_stamp,eco,flow/eco.tcl flow/report_corners.tcl constraints
 $(eval $(call content_stamp,gds,scripts/write_gds.py))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_arrival.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 
-.PHONY: clock_report synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco gds check_floorplan vt_share early check_views FORCE
+.PHONY: clock_report synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco gds check_floorplan vt_share early check_views pin_table FORCE
 
 FORCE:
 
@@ -198,3 +198,7 @@ check_views: $(HANDOFF_VIEWS)
 	  if grep -q '^VIEWS ' $(HANDOFF_WORK)/check_views.log; then sed -n '/^setup slack/,$$p' $(HANDOFF_WORK)/check_views.log; \
 	  else tail -n 30 $(HANDOFF_WORK)/check_views.log; verdict=1; fi; \
 	  exit $$verdict
+
+# pin order table of the integration notes, from the final DEF
+pin_table: build/final/$(DESIGN).odb
+	python3 scripts/pin_table.py build/final/$(DESIGN).def doc/integration.rst

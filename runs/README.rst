@@ -120,3 +120,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 router markers; DRC and LVS pass; static drop 15.3% on VDD
      - 117,752 cells, 104.5 mW
      - Whole sign-off of the first full pass
+   * - hand-off views and their check
+     - 0f6aa05 (layout of 33d761f)
+     - hand-off views; SS timing view against the netlist with its SPEF
+     - port slack at SS: ``out_data`` +81.4, ``in_data`` +195.4; view within 1.9 of the netlist
+     -
+     -
+     -
+     -
+     -
+     - Hand-off views and their check

@@ -1,0 +1,98 @@
+Hand-off views and their check
+==============================
+
+``make handoff`` at commit 0f6aa05 wrote the views for chip integration from
+the final layout of commit 33d761f and checked them. The hand-off stage
+changes nothing before it. The layout was rebuilt in the hand-off worktree
+with the same netlists, DEF and SPEF, byte for byte, and a GDS that differs
+only in the time stamps of its records (398 bytes). The manifest of the run::
+
+  commit    0f6aa05
+  run       make handoff at 2026-12-20 11:14:22 UTC, from build/final/jacopever_fec.odb of 2026-12-20 10:57:25 UTC
+  check     VIEWS PASS: every timed port within 5.0 ps (make check_views, SS model against the netlist with its SPEF)
+
+The check times the routed netlist with its SPEF at SS under the functional
+constraints less their input drivers, then a wrapper of the SS timing view,
+and compares each port's setup slack. Every port with a path came within
+2 ps (``ahb_haddr[1]``, -1.9 ps). Worst bit of each port, in ps:
+
+=================  =======  =======  ==========  ===============
+ports              netlist  model    difference  untimed bits
+=================  =======  =======  ==========  ===============
+``in_data``        195.4    195.4    0.0
+``in_first``       238.3    238.3    0.0
+``in_valid``       203.8    203.8    0.0
+``out_data``       81.4     81.4     1.0
+``out_first``      122.5    122.4    -0.1
+``out_valid``      99.9     100.0    0.2
+``ahb_haddr``      473.0    472.8    -1.9
+``ahb_hwdata``     705.6    705.6    0.0         31 not read
+``ahb_htrans``     499.8    499.1    -0.7        1 not read
+``ahb_hrdata``     743.3    743.2    -0.2
+``scan_core_in``   238.3    238.3    0.0
+``scan_core_out``  190.6    191.0    0.4
+``core_rst_n``     711.7    711.7    0.0         bound set aside
+``fabric_rst_n``   1874.9   1874.9   0.0         bound set aside
+=================  =======  =======  ==========  ===============
+
+The other AHB and scan ports lie within 0.6 ps. ``core_clk``,
+``fabric_clk``, ``scan_en`` and ``scan_mode`` (held by case analysis) have
+no path in either.
+
+The first version of the check failed on both reset pins, by 279.8 ps
+(``core_rst_n``) and 112.2 ps (``fabric_rst_n``). Their paths are bounded
+by a maximum delay that ignores clock latency, and the model folds the
+capture clock's insertion into its setup arc, so under the bound it reads
+the insertion better than the netlist. The check now sets the two bounds
+aside in both sessions and compares the reset pins as setup checks against
+their clock, which passes. A parent must therefore judge the reset bound on
+its own side of the pin.
+
+The model's clock-to-output arcs carry no derate. In a trial on the
+repaired layout before routing (build/repair, placement parasitics), the
+outputs came out 12 to 33 ps optimistic without the constraints' derates
+applied to the model, and within 1 ps with them. The check applies them, as
+a parent does.
+
+Bad views
+---------
+
+Each was given to ``make check_views CHECK_LIBERTY=FILE`` on the same
+netlist, which exited 2 on every failure.
+
+==========================================================  ======  ======  ==================
+SS timing view                                              result  faults  largest difference
+==========================================================  ======  ======  ==================
+written by the flow, without input drivers                  pass    0       1.9 ps
+written by the flow, with the constraints' input drivers    pass    0       1.9 ps
+OpenROAD's writer, with the input drivers                   fail    285     47.2 ps
+OpenROAD's writer, without input drivers                    fail    283     26.7 ps
+the flow's FF view in place of the SS one                   fail    329     242.5 ps
+==========================================================  ======  ======  ==================
+
+The flow's timing model leaves the input drivers out by itself: the view
+written with the ``set_driving_cell`` lines was the same file, byte for
+byte, as the one written without them, so the check had nothing to find
+there. OpenROAD's writer, run on the final DEF, counts them in. With the
+drivers its clock-to-output arcs came 10 to 28 ps pessimistic, where they
+were within 6.4 ps without them (``out_data`` aside), which is the clock
+driver counted into every output arc::
+
+  ahb_hreadyout    output fabric_clk     808.5     780.7      -27.8
+  out_first        output core_clk       122.5     109.6      -12.9
+  ahb_haddr        input  fabric_clk     473.0     520.2       47.2
+  VIEWS FAIL: 285 faults, tolerance 5.0 ps
+
+Without the drivers OpenROAD's view still gave the inputs 10 to 27 ps more
+slack than the netlist, so it is not used for the views.
+
+Not checked
+-----------
+
+The FF and TT views were not compared with the netlist, and no view was
+checked for hold or against the shift constraints. The check reads the
+abstract's pin names only: the keep-out and the obstructions rest on the
+floorplan check of the final layout (``make check_floorplan
+PLACED_STAGE=final``, all ten checks passed) and on the stage script. The
+GDS is the final one, linked, and was not read. The three SPEF files are
+one nominal extraction, since the kit has a single RC corner.

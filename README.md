@@ -64,6 +64,7 @@ passed on their own at commit bc7322c. Its figures are in runs/signoff.csv.
 | `make early` | the sign-off's early checks on the placed layout |
 | `make image PLACED_STAGE=final` | the layout picture of a stage |
 | `make handoff` | the views for chip integration from the final layout into build/handoff: GDS, LEF abstract, timing views at SS, FF and TT, netlists, SPEF and SDC by mode, with a manifest; then checks the SS timing view's port budgets against the netlist with its SPEF |
+| `make pin_table` | writes the pin order table of the integration notes from the final DEF |
 | `make ci` | the checks that CI runs |
 | `make signoff` | rebuilds every stage from a clean checkout, runs the whole sign-off, then the project's own checks of the final layout |
 
@@ -112,7 +113,7 @@ Open, with their figures in signoff/pending:
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface, design review, layout picture |
+| doc/ | specification, interface, design review, integration notes, layout picture |
 | rtl/ | RTL, one module per file; rtl/macros/ holds the SRAM models |
 | model/ | reference model, its self-test and statistics |
 | tb/ | top-level testbench |
