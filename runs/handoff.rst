@@ -57,8 +57,8 @@ a parent does.
 Bad views
 ---------
 
-Each was given to ``make check_views CHECK_LIBERTY=FILE`` on the same
-netlist, which exited 2 on every failure.
+Each was given to ``make check_views CHECK_LIBERTY=FILE`` at commit 0f6aa05
+on the same netlist, and make exited 2 on every failure.
 
 ==========================================================  ======  ======  ==================
 SS timing view                                              result  faults  largest difference
