@@ -50,7 +50,7 @@ signoff: build/final/$(DESIGN).gds
 # views for chip integration from the final layout, their check and the manifest
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) check_views
-	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK)/check_views.log
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK)/check_views_ss.log $(HANDOFF_WORK)/check_views_ff.log
 
 clean:
 	rm -rf build/*

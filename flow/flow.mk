@@ -153,8 +153,9 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef \
   $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v \
   $(foreach corner,ss ff tt,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc)
-# the SS timing view that the check reads
+# the timing views that the check reads for setup and for hold
 CHECK_LIBERTY ?= $(HANDOFF)/$(DESIGN)_ss.lib
+HOLD_LIBERTY ?= $(HANDOFF)/$(DESIGN)_ff.lib
 
 $(eval $(call content_stamp,handoff_layout,flow/handoff_layout.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,handoff_sdc,flow/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc $(CORNER_SETTINGS)))
@@ -190,14 +191,20 @@ $(HANDOFF_WORK)/views.sdc: $(HANDOFF)/$(DESIGN)_func.sdc
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_WORK)/views.sdc build/stamps/handoff_timing.sum
 	$(call view_session,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_LIBERTY=$@,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$*.log)
 
-# port budgets of the SS timing view against the netlist with its SPEF
-check_views: $(HANDOFF_VIEWS)
-	$(call view_session,HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc,scripts/port_budgets.tcl,$(HANDOFF_WORK)/port_budgets.log)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) CHECK_LIBERTY=$(CHECK_LIBERTY) \
-	  $(LAYOUT_VIEWS) scripts/check_views.tcl > $(HANDOFF_WORK)/check_views.log 2>&1; verdict=$$?; \
-	  if grep -q '^VIEWS ' $(HANDOFF_WORK)/check_views.log; then sed -n '/^setup slack/,$$p' $(HANDOFF_WORK)/check_views.log; \
-	  else tail -n 30 $(HANDOFF_WORK)/check_views.log; verdict=1; fi; \
+# port slack of a timing view against the netlist with its SPEF: corner, view
+define check_view
+	$(call view_session,CHECK_CORNER=$(1) HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc,scripts/port_budgets.tcl,$(HANDOFF_WORK)/port_budgets_$(1).log)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) CHECK_CORNER=$(1) CHECK_LIBERTY=$(2) \
+	  $(LAYOUT_VIEWS) scripts/check_views.tcl > $(HANDOFF_WORK)/check_views_$(1).log 2>&1; verdict=$$?; \
+	  if grep -q '^VIEWS ' $(HANDOFF_WORK)/check_views_$(1).log; then sed -n '/slack at/,$$p' $(HANDOFF_WORK)/check_views_$(1).log; \
+	  else tail -n 30 $(HANDOFF_WORK)/check_views_$(1).log; verdict=1; fi; \
 	  exit $$verdict
+endef
+
+# setup at SS and hold at FF
+check_views: $(HANDOFF_VIEWS)
+	$(call check_view,ss,$(CHECK_LIBERTY))
+	$(call check_view,ff,$(HOLD_LIBERTY))
 
 # pin order table of the integration notes, from the final DEF
 pin_table: build/final/$(DESIGN).odb

@@ -2,6 +2,9 @@ source flow/settings.tcl
 set views $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 set liberty $::env(CHECK_LIBERTY)
+set corner $::env(CHECK_CORNER)
+set delay [dict get {ss max ff min} $corner]
+set check [dict get {ss setup ff hold} $corner]
 set tolerance 5.0
 
 read_lef [lindex $::env(LEF_FILES) 0]
@@ -51,22 +54,42 @@ foreach command [split $text \n] {
 }
 
 set rows {}
-set file [open $work/budgets_netlist.txt]
+set file [open $work/budgets_netlist_$corner.txt]
 while {[gets $file line] >= 0} {
-  lassign $line name direction clock slack boundary loads bounded
-  if {$clock eq "-"} {
-    lappend rows [list $name $direction - - $loads 0]
-    continue
-  }
-  set period [get_property [get_clocks $clock] period]
-  if {$direction eq "input"} {
-    set_input_delay -clock $clock $boundary [get_ports $name]
-  } else {
-    set_output_delay -clock $clock [expr {$period - $boundary}] [get_ports $name]
-  }
-  lappend rows [list $name $direction $clock $slack - $bounded]
+  lappend rows $line
 }
 close $file
+
+# An output's delay is what moves the required time from where a zero delay puts it to the netlist's.
+proc ends_at {port} {
+  if {[get_property $port direction] eq "input"} {
+    find_timing_paths -from $port -path_delay $::delay -group_path_count 1 -endpoint_path_count 1
+  } else {
+    find_timing_paths -to $port -path_delay $::delay -group_path_count 1 -endpoint_path_count 1
+  }
+}
+foreach row $rows {
+  lassign $row name direction clock slack boundary
+  if {$clock eq "-"} {
+    continue
+  }
+  if {$direction eq "input"} {
+    set_input_delay -$delay -clock $clock $boundary [get_ports $name]
+  } else {
+    set_output_delay -$delay -clock $clock 0 [get_ports $name]
+  }
+}
+foreach row $rows {
+  lassign $row name direction clock slack boundary
+  if {$clock eq "-" || $direction eq "input"} {
+    continue
+  }
+  set ends [ends_at [get_ports $name]]
+  if {[llength $ends]} {
+    set zero [expr {[[lindex $ends 0] data_required_time] * 1e12}]
+    set_output_delay -$delay -clock $clock [expr {$zero - $boundary}] [get_ports $name]
+  }
+}
 
 # budgets of the model against the netlist's
 # Each port of a bus adds its worst slacks, its largest difference and the count of its untimed bits.
@@ -93,15 +116,11 @@ proc add_bit {group direction clock slack model difference note} {
 }
 
 set groups {}
-set report [open $work/budgets.rpt w]
+set report [open $work/budgets_$corner.rpt w]
 puts $report [format "%-18s %-6s %-10s %9s %9s %10s" port dir clock netlist model difference]
 foreach row $rows {
-  lassign $row name direction clock slack loads bounded
-  if {$direction eq "input"} {
-    set ends [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 1 -endpoint_path_count 1]
-  } else {
-    set ends [find_timing_paths -to [get_ports $name] -path_delay max -group_path_count 1 -endpoint_path_count 1]
-  }
+  lassign $row name direction clock slack boundary loads exemption
+  set ends [ends_at [get_ports $name]]
   set group [regsub {\[[0-9]+\]$} $name {}]
   if {$clock eq "-"} {
     if {[llength $ends]} {
@@ -113,6 +132,8 @@ foreach row $rows {
       set note "held constant"
     } elseif {$direction eq "input" && $loads == 0} {
       set note "not read"
+    } elseif {$exemption eq "unheld"} {
+      set note "no hold check"
     } else {
       set note "no path"
       lappend failures "$name has no path in the netlist"
@@ -134,13 +155,13 @@ foreach row $rows {
     lappend failures [format "%s: model %.1f ps, netlist %.1f ps" $name $model $slack]
   }
   add_bit $group $direction $clock $slack $model $difference ""
-  if {$bounded} {
+  if {$exemption eq "bounded"} {
     add_bit $group $direction $clock $slack $model $difference "without its bound"
   }
 }
 close $report
 
-puts "setup slack at SS in ps, worst bit of each port: netlist with SPEF, and [file tail $liberty]"
+puts "$check slack at [string toupper $corner] in ps, worst bit of each port: netlist with SPEF, and [file tail $liberty]"
 puts [format "%-16s %-6s %-10s %9s %9s %10s  %s" port dir clock netlist model difference notes]
 dict for {group values} $groups {
   lassign $values direction clock slack model difference notes
@@ -154,10 +175,10 @@ dict for {group values} $groups {
   }
 }
 if {[llength $failures]} {
-  puts "VIEWS FAIL: [llength $failures] faults, tolerance $tolerance ps"
+  puts "VIEWS FAIL: $check at [string toupper $corner], [llength $failures] faults, tolerance $tolerance ps"
   foreach failure [lrange $failures 0 19] {
     puts "  $failure"
   }
   exit 1
 }
-puts "VIEWS PASS: every timed port within $tolerance ps"
+puts "VIEWS PASS: $check at [string toupper $corner], every timed port within $tolerance ps"

@@ -4,7 +4,8 @@ import os
 import subprocess
 import sys
 
-views, check_log = sys.argv[1:3]
+views = sys.argv[1]
+check_logs = sys.argv[2:]
 design = "jacopever_fec"
 
 # view, what it is, what wrote it
@@ -42,16 +43,20 @@ now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M:%S U
 database = "build/final/" + design + ".odb"
 database_time = datetime.datetime.fromtimestamp(os.path.getmtime(database), datetime.timezone.utc)
 
-verdict = [line.strip() for line in open(check_log) if line.startswith("VIEWS ")]
-if not verdict:
-    sys.exit(f"error: no verdict in {check_log}")
+verdicts = []
+for check_log in check_logs:
+    found = [line.strip() for line in open(check_log) if line.startswith("VIEWS ")]
+    if not found:
+        sys.exit(f"error: no verdict in {check_log}")
+    verdicts.append(found[-1])
 
 lines = [
     f"{design} hand-off views",
     "",
     f"commit    {commit}",
     f"run       make handoff at {now}, from {database} of {database_time:%Y-%m-%d %H:%M:%S} UTC",
-    f"check     {verdict[-1]} (make check_views, SS model against the netlist with its SPEF)",
+    *[f"check     {verdict}" for verdict in verdicts],
+    "          (make check_views: each timing view against the netlist with its SPEF at the same corner)",
     "",
     f"{'file':<28} {'bytes':>11}  {'sha1':<40}  {'written by':<24}  content",
 ]

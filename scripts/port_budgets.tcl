@@ -1,6 +1,10 @@
 source flow/settings.tcl
 
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+# setup at SS, hold at FF
+set corner $::env(CHECK_CORNER)
+set libraries [dict get {ss SLOW_LIBS ff FAST_LIBS} $corner]
+set delay [dict get {ss max ff min} $corner]
+foreach lib [concat $::env($libraries) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
 set views $::env(HANDOFF_DIR)
@@ -16,11 +20,17 @@ set file [open $::env(HANDOFF_SDC)]
 set commands [split [string map [list "\\\n" " "] [read $file]] \n]
 close $file
 set bounded {}
+set unheld {}
 set kept {}
 foreach command $commands {
   if {[regexp {^set_max_delay .*-from \[get_ports \{?([^\]\}]+)\}?\]} $command -> port]} {
     lappend bounded $port
     continue
+  }
+  if {[regexp {^set_false_path -hold .*-from} $command]} {
+    foreach {match port} [regexp -all -inline {get_ports \{?([^\]\}]+)\}?\]} $command] {
+      lappend unheld $port
+    }
   }
   lappend kept $command
 }
@@ -28,24 +38,24 @@ set file [open $work/budgets.sdc w]
 puts $file [join $kept \n]
 close $file
 read_sdc $work/budgets.sdc
-read_spef $views/${design}_ss.spef
+read_spef $views/${design}_$corner.spef
 
-# setup slack of every port at SS
-# An input is given the arrival at its pin and an output the required time at its pin before the
-# clock uncertainty, both in ps from the launching edge, so that the model can be held to the same
-# boundary.
-set table [open $work/budgets_netlist.txt w]
+# slack of every port
+# An input is given the arrival at its pin and an output the required time at its pin, both in ps from
+# the launching edge, so that the model can be held to the same boundary.
+set table [open $work/budgets_netlist_$corner.txt w]
 foreach port [get_ports *] {
   set name [get_full_name $port]
   set direction [get_property $port direction]
   if {$direction eq "input"} {
-    set ends [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    set ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
   } else {
-    set ends [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    set ends [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
   }
   if {![llength $ends]} {
     set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $port]]]
-    puts $table [list $name $direction - - - $loads 0]
+    set note [expr {$delay eq "min" && $name in $unheld ? "unheld" : "-"}]
+    puts $table [list $name $direction - - - $loads $note]
     continue
   }
   set end [lindex $ends 0]
@@ -54,10 +64,11 @@ foreach port [get_ports *] {
     set boundary [[[$end path] start_path] arrival]
   } else {
     set clock [get_name [$end endpoint_clock]]
-    set boundary [expr {[$end target_clk_arrival] + [$end crpr] - [$end margin]}]
+    set boundary [$end data_required_time]
   }
+  set note [expr {$name in $bounded ? "bounded" : "-"}]
   puts $table [list $name $direction $clock [format %.3f [expr {[$end slack] * 1e12}]] \
-    [format %.3f [expr {$boundary * 1e12}]] - [expr {$name in $bounded}]]
+    [format %.3f [expr {$boundary * 1e12}]] - $note]
 }
 close $table
 
