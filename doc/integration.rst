@@ -12,7 +12,7 @@ gives what the parent needs beyond them.
 
 Layout figures below come from the final layout of commit 33d761f, built by
 ``make build/final/jacopever_fec.gds``, and port figures from ``make
-handoff`` on the same layout at commit 0f6aa05. The block is not signed
+handoff`` on the same layout at commit c586ccf. The block is not signed
 off (see Open items).
 
 Outline and keep-out
@@ -192,30 +192,31 @@ delay from the pin that ignores clock latency and has no hold check,
 because the reset pins are asynchronous. In shift the reset pins also have
 an input delay of 4,000 ps, and both clocks run at 10 ns.
 
-The setup slack that each port leaves at SS, on the routed netlist with its
-SPEF and the functional constraints without their input drivers, as the
-timing views see the ports (``make handoff``, commit 0f6aa05), in ps:
+The slack that each port leaves, setup at SS and hold at FF, on the routed
+netlist with its SPEF and the functional constraints without their input
+drivers, as the timing views see the ports (``make handoff``, commit
+c586ccf), in ps, for the worst bit of each port:
 
-====================  ======  =====================  ======
-input                 slack   output                 slack
-====================  ======  =====================  ======
-``in_data``           195.4   ``out_data``           81.4
-``in_valid``          203.8   ``out_valid``          99.9
-``in_first``          238.3   ``out_first``          122.5
-``ahb_haddr``         473.0   ``ahb_hrdata``         743.3
-``ahb_hsize``         505.0   ``ahb_hresp``          806.0
-``ahb_htrans[1]``     499.8   ``ahb_hreadyout``      808.5
-``ahb_hwdata[0]``     705.6   ``scan_core_out``      190.6
-``ahb_hsel``          509.4   ``scan_fabric_out``    926.4
-``ahb_hready``        514.7
-``ahb_hwrite``        507.0
-``scan_core_in``      238.3
-``scan_fabric_in``    1003.8
-====================  ======  =====================  ======
+=====================  ======  =====  =====================  ======  =====
+input                  setup   hold   output                 setup   hold
+=====================  ======  =====  =====================  ======  =====
+``in_data``            195.4   33.3   ``out_data``           81.4    63.8
+``in_valid``           203.8   32.9   ``out_valid``          99.9    85.1
+``in_first``           238.3   28.5   ``out_first``          122.5   67.1
+``ahb_haddr``          473.0   22.6   ``ahb_hrdata``         743.3   37.7
+``ahb_hsize``          505.0   30.1   ``ahb_hresp``          806.0   36.0
+``ahb_htrans[1]``      499.8   21.3   ``ahb_hreadyout``      808.5   34.9
+``ahb_hwdata[0]``      705.6   12.4   ``scan_core_out``      190.6   43.1
+``ahb_hsel``           509.4   19.1   ``scan_fabric_out``    926.4   73.1
+``ahb_hready``         514.7   18.3
+``ahb_hwrite``         507.0   34.5
+``scan_core_in``       238.3   19.2
+``scan_fabric_in``     1003.8  20.3
+=====================  ======  =====  =====================  ======  =====
 
-A parent that leaves each port exactly its budget sees these slacks at
-SS. The reset pins leave 711.7 ps (``core_rst_n``) and 1874.9 ps
-(``fabric_rst_n``) as setup checks against their clock, without the bound.
+A parent that gives each port exactly its budgets sees these slacks. The reset pins leave 711.7 ps (``core_rst_n``)
+and 1874.9 ps (``fabric_rst_n``) of setup against their clock, without the
+bound, and have no hold check.
 
 Scan
 ----
@@ -297,18 +298,20 @@ The views' clock-to-output arcs carry no derate: a parent applies its own
 5% to the block as to any cell, and the check does so. The SRAMs have typical views
 only, so the block's timing views rest on abstract SRAM models.
 
-``make check_views`` reads the views together. It times the routed netlist
-with its SPEF at SS, then a wrapper of the SS timing view with the tech
-LEF and the abstract, whose pins must match the view's. Each port of the
-view is given the arrival or required time that the netlist had at the
-pin, and its setup slack must come within 5 ps of the netlist's. Ports
-without a path (the clocks, ``scan_en`` and ``scan_mode`` under case
-analysis, and the unread AHB inputs) must have none in the view either.
-The reset pins' bounds are set aside there, because a model folds the
-clock insertion into its setup arc and cannot carry a bound that ignores
-clock latency. On the final layout every port came within 2 ps. The record
-"Hand-off views and their check" gives the run and a view that failed it.
-This check is the project's own and is not part of sign-off.
+``make check_views`` reads the views together, for setup at SS and for hold
+at FF. At each corner it times the routed netlist with its SPEF, then a
+wrapper of that corner's timing view with the tech LEF and the abstract,
+whose pins must match the view's. Each port of the view is given the
+arrival or required time that the netlist had at the pin, and its slack
+must come within 5 ps of the netlist's. Ports without a path (the clocks,
+``scan_en`` and ``scan_mode`` under case analysis, the unread AHB inputs,
+and the reset pins for hold) must have none in the view either. The reset
+pins' bounds are set aside there, because a model folds the clock
+insertion into its setup arc and cannot carry a bound that ignores clock
+latency. On the final layout every port came within 2 ps at SS and within
+0.3 ps at FF. The record "Hand-off views and their check" gives the run
+and the views that failed it. This check is the project's own and is not
+part of sign-off.
 
 ``make pin_table`` writes the table of Pin order below from the final DEF.
 
@@ -328,8 +331,8 @@ The block is not signed off. The items open in signoff/pending:
   OVERRUN.
 * Five mutants survive the mutation check, within its bars.
 
-Not checked for the hand-off: the FF and TT timing views against the
-netlist, hold at the ports, and any timing view against the shift
+Not checked for the hand-off: the TT timing view against the netlist, setup
+at FF and hold at SS at the ports, and any timing view against the shift
 constraints.
 
 Pin order

@@ -121,11 +121,11 @@ named in the last column give the paths, the diagnosis and the fix.
      - 117,752 cells, 104.5 mW
      - Whole sign-off of the first full pass
    * - hand-off views and their check
-     - 0f6aa05 (layout of 33d761f)
-     - hand-off views; SS timing view against the netlist with its SPEF
-     - port slack at SS: ``out_data`` +81.4, ``in_data`` +195.4; view within 1.9 of the netlist
+     - 0f6aa05, c586ccf (layout of 33d761f)
+     - hand-off views; SS and FF timing views against the netlist with its SPEF
+     - port slack at SS: ``out_data`` +81.4, ``in_data`` +195.4; views within 1.9 of the netlist
      -
-     -
+     - +12.4 at the ports (FF)
      -
      -
      -

@@ -13,7 +13,8 @@ only in the time stamps of its records (398 bytes). The manifest of the run::
 
 The check times the routed netlist with its SPEF at SS under the functional
 constraints less their input drivers, then a wrapper of the SS timing view,
-and compares each port's setup slack. Every port with a path came within
+and compares each port's setup slack. From commit c586ccf it also compares
+hold at FF with the FF view in the same way. Every port with a path came within
 2 ps (``ahb_haddr[1]``, -1.9 ps). Worst bit of each port, in ps:
 
 =================  =======  =======  ==========  ===============
@@ -37,7 +38,13 @@ ports              netlist  model    difference  untimed bits
 
 The other AHB and scan ports lie within 0.6 ps. ``core_clk``,
 ``fabric_clk``, ``scan_en`` and ``scan_mode`` (held by case analysis) have
-no path in either.
+no path in either. At FF (``make handoff`` at commit c586ccf) every port's
+hold slack came within 0.3 ps of the netlist's; the least were
+``ahb_hwdata[0]`` (12.4 ps), ``ahb_hready`` (18.3 ps) and
+``scan_core_in`` (19.2 ps). The reset pins have no hold check in either::
+
+  check     VIEWS PASS: setup at SS, every timed port within 5.0 ps
+  check     VIEWS PASS: hold at FF, every timed port within 5.0 ps
 
 The first version of the check failed on both reset pins, by 279.8 ps
 (``core_rst_n``) and 112.2 ps (``fabric_rst_n``). Their paths are bounded
@@ -57,8 +64,9 @@ a parent does.
 Bad views
 ---------
 
-Each was given to ``make check_views CHECK_LIBERTY=FILE`` at commit 0f6aa05
-on the same netlist, and make exited 2 on every failure.
+Each SS view was given to ``make check_views CHECK_LIBERTY=FILE`` at commit
+0f6aa05, and each FF view to ``make check_views HOLD_LIBERTY=FILE`` at
+commit c586ccf, on the same netlist. make exited 2 on every failure.
 
 ==========================================================  ======  ======  ==================
 SS timing view                                              result  faults  largest difference
@@ -68,6 +76,14 @@ written by the flow, with the constraints' input drivers    pass    0       1.9 
 OpenROAD's writer, with the input drivers                   fail    285     47.2 ps
 OpenROAD's writer, without input drivers                    fail    283     26.7 ps
 the flow's FF view in place of the SS one                   fail    329     242.5 ps
+==========================================================  ======  ======  ==================
+
+==========================================================  ======  ======  ==================
+FF timing view, hold                                        result  faults  largest difference
+==========================================================  ======  ======  ==================
+written by the flow, one corner loaded                      pass    0       0.3 ps
+written by the flow with both corners loaded                pass    0       0.3 ps
+the flow's SS view in place of the FF one                   fail    326     197.5 ps
 ==========================================================  ======  ======  ==================
 
 The flow's timing model leaves the input drivers out by itself: the view
@@ -86,11 +102,17 @@ driver counted into every output arc::
 Without the drivers OpenROAD's view still gave the inputs 10 to 27 ps more
 slack than the netlist, so it is not used for the views.
 
+The FF view written with both corners loaded, as the layout stages load
+them, differed from the one-corner view only in the minimum period of each
+clock, which took the SS figure (789.7 ps in place of 574.9 ps for
+``core_clk``). Its port arcs were the same, so the check passed it. The
+views are written one corner a session all the same.
+
 Not checked
 -----------
 
-The FF and TT views were not compared with the netlist, and no view was
-checked for hold or against the shift constraints. The check reads the
+The TT view was not compared with the netlist, setup was not compared at FF
+nor hold at SS, and no view was checked against the shift constraints. The check reads the
 abstract's pin names only: the keep-out and the obstructions rest on the
 floorplan check of the final layout (``make check_floorplan
 PLACED_STAGE=final``, all ten checks passed) and on the stage script. The
