@@ -183,8 +183,8 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v 
 $(HANDOFF)/$(DESIGN)_%.sdc: build/final/$(DESIGN).odb build/stamps/handoff_sdc.sum
 	$(call view_session,HANDOFF_MODE=$*,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log)
 
-# The timing views are written from the functional constraints less their input drivers, which the
-# model would otherwise count into every arc of the clock and data pins.
+# The timing views are written from the functional constraints less their input drivers, which a
+# model can count into every arc of the clock and data pins.
 $(HANDOFF_WORK)/views.sdc: $(HANDOFF)/$(DESIGN)_func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
