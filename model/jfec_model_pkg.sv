@@ -284,8 +284,15 @@ package jfec_model_pkg;
     longint unsigned corrected_bits;
     longint unsigned failed_decodes;
     longint unsigned tiles;
+    longint unsigned restarts;
     bit enable_active;
     int unsigned enable_tile;
+
+    // window restarts of the block: tile R and the first index that the
+    // sweep of tile R - 1 did not issue
+    int restart_tile [$];
+    int restart_index [$];
+    int window_start;
 
     // last sweep
     int sweep_tile;
@@ -312,6 +319,10 @@ package jfec_model_pkg;
       corrected_bits = 0;
       failed_decodes = 0;
       tiles = 0;
+      restarts = 0;
+      restart_tile.delete();
+      restart_index.delete();
+      window_start = 0;
       enable_active = 1'b1;
       enable_tile = 0;
       next_tile_index = 0;
@@ -332,6 +343,7 @@ package jfec_model_pkg;
     function void push_tile(input logic [127:0] words [64], input bit enable);
       int n;
       int slot;
+      bit restarted;
       jfec_tile finished;
 
       n = next_tile_index;
@@ -351,6 +363,11 @@ package jfec_model_pkg;
         enable_active = enable;
         enable_tile = n % 65536;
       end
+      restarted = 1'b0;
+      foreach (restart_tile[i])
+        restarted = restarted || restart_tile[i] == n;
+      window_start = restarted ? n : window_start;
+      restarts = restarted ? saturate(restarts + 1) : restarts;
 
       run_sweep(n, enable);
 
@@ -374,6 +391,23 @@ package jfec_model_pkg;
       finished = output_queue.pop_front();
       words = finished.words;
       return 1'b1;
+    endfunction
+
+    // The block ended the sweep of tile - 1 before index cut_index and
+    // restarted its window at tile; cut_index 80 means the sweep was whole.
+    // Restarts are given before the tiles are pushed, in tile order.
+    function void add_restart(int tile, int cut_index);
+      restart_tile.push_back(tile);
+      restart_index.push_back(cut_index);
+    endfunction
+
+    function int cut_of_sweep(int n);
+      int cut;
+      cut = SWEEP_INDICES;
+      foreach (restart_tile[i])
+        if (restart_tile[i] == n + 1)
+          cut = restart_index[i];
+      return cut;
     endfunction
 
     function int unsigned output_pending();
@@ -492,8 +526,9 @@ package jfec_model_pkg;
 
     // The codewords of tiles 0 to 3 hold half-columns of tiles before the
     // reset, which the far encoder filled but the decoder reads as zeros.
+    // After a restart at tile R, tiles before R + 4 are skipped alike.
     function bit skipped(int tile);
-      return tile < SKIPPED_TILES;
+      return tile < window_start + SKIPPED_TILES;
     endfunction
 
     function void flip_tile_bit(int tile, int row, int column);
@@ -584,21 +619,23 @@ package jfec_model_pkg;
       int index;
       int row;
       int slot;
+      int cut;
 
       clear_sweep_record();
       sweep_tile = n;
       sweep_enable = enable;
+      cut = cut_of_sweep(n);
       if (!enable)
         return;
 
-      for (int position = 0; position < SWEEP_POSITIONS; position++) begin
+      for (int position = 0; position < SWEEP_POSITIONS && 4 * position < cut; position++) begin
         plane = block_plane(position);
         age = block_age(position);
         tile = n - age;
         if (tile < 0)
           continue;
         slot = tile % HISTORY_TILES;
-        for (int q = 0; q < 4; q++) begin
+        for (int q = 0; q < 4 && 4 * position + q < cut; q++) begin
           index = 4 * position + q;
           for (int b = 0; b < BANKS; b++) begin
             row = 32 * plane + 8 * q + 2 * b;

@@ -333,6 +333,64 @@ module model_stats;
     end
   endtask
 
+  // A restart at tile R that cut the sweep of tile R - 1 at index cut: output
+  // tiles against the data sent, and tiles from R on against a model reset at R
+  function automatic int run_restart(int unsigned ber_ppm, longint unsigned seed, int restart, int cut, int after);
+    jfec_encoder encoder;
+    jfec_channel channel;
+    jfec_model model;
+    jfec_model fresh;
+    logic [127:0] words [64];
+    logic [127:0] sent [$];
+    logic [127:0] decoded [64];
+    logic [127:0] restarted [64];
+    int total;
+    int output_tile;
+    int wrong;
+    int last_wrong;
+    int differ;
+    string line;
+
+    encoder = new(seed);
+    channel = new(seed + 64'd1 + (64'(ber_ppm) << 20), ber_ppm);
+    model = new();
+    fresh = new();
+    model.add_restart(restart, cut);
+    total = restart + after + WINDOW_TILES - 1;
+    output_tile = 0;
+    last_wrong = -1;
+    differ = 0;
+    line = "";
+
+    for (int n = 0; n < total; n++) begin
+      encoder.next_tile(words);
+      for (int i = 0; i < 64; i++)
+        sent.push_back(words[i]);
+      void'(channel.corrupt(words));
+      model.push_tile(words, 1'b1);
+      if (n >= restart)
+        fresh.push_tile(words, 1'b1);
+      while (model.pop_output(decoded)) begin
+        wrong = 0;
+        for (int i = 0; i < 64; i++)
+          wrong += $countones(decoded[i] ^ sent[64 * output_tile + i]);
+        if (output_tile >= restart) begin
+          void'(fresh.pop_output(restarted));
+          for (int i = 0; i < 64; i++)
+            differ += $countones(decoded[i] ^ restarted[i]);
+        end
+        if (wrong > 0) begin
+          last_wrong = output_tile;
+          line = {line, $sformatf(" %0d:%0d", output_tile, wrong)};
+        end
+        output_tile++;
+      end
+    end
+    $display("RESTART ber_ppm %0d seed %0d tile %0d cut %0d: wrong bits by tile%s; last wrong tile R + %0d; bits from tile R on that differ from a model reset at R: %0d",
+             ber_ppm, seed, restart, cut, line, last_wrong - restart, differ);
+    return last_wrong - restart;
+  endfunction
+
   function automatic real mean(int sum);
     return (sweeps == 0) ? 0.0 : real'(sum) / real'(sweeps);
   endfunction
@@ -420,7 +478,20 @@ module model_stats;
     if (!$value$plusargs("scan_step=%d", scan_step))
       scan_step = 500;
 
-    if ($test$plusargs("scan")) begin
+    if ($test$plusargs("restart")) begin
+      int worst;
+      int seeds;
+      int last;
+      if (!$value$plusargs("seeds=%d", seeds))
+        seeds = 20;
+      worst = -WINDOW_TILES;
+      for (int s = 0; s < seeds; s++) begin
+        last = run_restart(ber_ppm, seed + longint'(s), 40, 20 + 7 * s % 60, tile_count);
+        worst = (last > worst) ? last : worst;
+      end
+      $display("RESTART SUMMARY ber_ppm %0d seeds %0d: the output equals the data sent from tile R + %0d on", ber_ppm, seeds, worst + 1);
+    end
+    else if ($test$plusargs("scan")) begin
       threshold = 0;
       first_failure = 0;
       failing = 0;
