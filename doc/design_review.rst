@@ -232,8 +232,8 @@ assertion, and all three held for the plan.
        cycles and set OVERRUN at the line rate. The flip unit now applies up
        to four queued flips to one word in one read-modify-write. One
        inverted word at the line rate is made up by the following sweeps.
-       Two inverted words in consecutive tiles still set OVERRUN (listed
-       as open).
+       Two inverted words in consecutive tiles still set OVERRUN, which
+       finding 18 removes.
      - ``+test=inverted``; RTL assertions on queue overflow, lane
        acceptance and the merged write mask.
    * - 17
@@ -252,3 +252,77 @@ assertion, and all three held for the plan.
        before the fix with 17, 21, 13 and 17 wrong bits in output tiles 0
        to 3); model self-test; RTL assertion that a skipped codeword makes
        no flip.
+
+Review of the window restart
+----------------------------
+
+The window restart (specification, Window restart) changes the schedule
+and the intake, so it was worked through against the specification alone,
+case by case, before its RTL was written. Finding 18 is the case that it
+fixes, and 19 to 22 are cases that the first form of the restart failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 28 28 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 18
+     - serious
+     - Inverted input words in tiles n and n + 1 at the line rate. The
+       sweep of tile n takes about 135 cycles, so the sweep of tile n + 1
+       starts about 50 cycles late and ends about 100 late, and the first
+       word of tile n + 4 finds the accumulator of tile n + 2 unread:
+       OVERRUN, and the lane stops until software resets the core.
+     - Window restart. At edge 60 after a tile's last word without its
+       sweep started, or edge 76 without index 15 issued, the running sweep
+       ends, tiles before R are no longer decoded, tiles R to R + 3 are
+       skipped as after a core reset and their sweeps issue nothing, and
+       the ring and the output run on. RESTARTS and RESTART_POINT tell the
+       testbench where the model must restart.
+     - ``+test=inverted`` (one inverted word, no restart); the testbench's
+       burst run (2, 4 and 8 inverted words in consecutive tiles at the line
+       rate, then the threshold rate); model statistics around a restart.
+   * - 19
+     - serious
+     - A threshold of "tile m complete while the sweep of tile m - 2 has
+       not ended" fires too late for gapped input. The last word of tile m
+       may come one cycle before the first word of tile m + 1, whose
+       accumulator is still held by tile m - 1, whose sweep has not started.
+     - The watch counts from the last word of each tile, and the margins
+       are taken against edge 86, the earliest first word of tile m + 2.
+       The skipped sweeps that follow issue nothing, so they free the
+       accumulators at once instead of after 16 issue cycles and holds.
+     - RTL assertions on the unsent ring words and the accumulator limit
+       (OVERRUN clear in every run).
+   * - 20
+     - serious
+     - A sweep ended at index 30 still has indices 23 to 29 in flight.
+       Deltas from age-5 to age-8 codewords reach tile n - 10 after the
+       next sweep start, where the drop of tile n - 10 used to happen, and
+       tile n + 6 merges them at its first read.
+     - The drop waits until every item of the previous sweep has left
+       stage R and no bank holds, and the next sweep waits for the drop.
+     - RTL assertions that no delta meets a dropped entry and that no
+       pending entry matches an age-0 read.
+   * - 21
+     - serious
+     - After a sweep ended early, "the sweep has ended" let the intake ask
+       for the half-column groups of tile R while flips of the ended sweep
+       to those words were still in the pipeline, against the ring's rule
+       that no flip reaches a word after it is asked for.
+     - No group of a skipped tile is asked for, and its syndromes are never
+       used. Requests made before the restart were made after their flips
+       and complete as before.
+     - Ring assertion that no flip reaches an asked word.
+   * - 22
+     - minor
+     - Sweeps that issue nothing can start faster than the output sends a
+       tile (64 cycles), and faster than the last items of the ended sweep
+       leave the pipeline, whose one-bit sweep tag would then alias.
+     - A sweep starts only with at most one output tile waiting and after
+       the previous drop, which follows every item of the sweep before.
+     - RTL assertions on the output backlog and on the sweep start.

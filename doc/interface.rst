@@ -61,12 +61,16 @@ The source must keep these rules:
 Words may have gaps between them. The block keeps up with a tile every 85
 cycles at error rates up to the threshold of the specification (Model
 statistics and sizing). At higher error rates, or after a stretch of
-disabled sweeps, its sweeps can take longer, and the source must then space
-the tiles further apart. STATUS.OVERRUN reports a schedule that fell behind,
-after which the output is not defined until a core reset. The spacing must
-cover the sweep length for as long as any tile received above the threshold
-is still in the window (ten tiles), not only while such tiles arrive. After
-an overrun the decoder can stop sending altogether until the core reset. A word with ``in_first`` high that
+disabled sweeps, its sweeps can take longer. A source that spaces the tiles
+to cover the sweep length, for as long as any tile received above the
+threshold is still in the window (ten tiles), gets every tile decoded. When
+the sweeps fall too far behind the tiles, the block restarts its decoding
+window (specification, Window restart) and goes on at the line rate: the
+tiles it had fallen behind on leave partly decoded, the next four are
+decoded only through the tiles after them, and decoding is bit-exact again
+from the restart on. STATUS.OVERRUN reports a schedule that fell behind in
+spite of a restart, after which the output is not defined and the decoder
+can stop sending altogether until a core reset. A word with ``in_first`` high that
 arrives before the 64th word of the current tile starts a new tile, and the
 incomplete tile is dropped. After a core reset, words are ignored until a
 word with ``in_first``. The block's behaviour is not defined for a stream
@@ -93,8 +97,12 @@ latency from a tile's last input word to its first output word is therefore
 about 10 tile periods, 850 to 900 cycles at full rate.
 
 Decoding is bit-exact with the reference model (model/): for the same input
-stream and the same enable history, the output words and the counters equal
-the model's.
+stream, the same enable history and the same window restarts (RESTART_POINT),
+the output words and the counters equal the model's. A restart keeps the
+output stream whole: every tile leaves once, in order, 64 words each, in the
+sweep of the tile ten after it. Output tiles from the restart tile R on equal
+those of a model reset before tile R. At the threshold error rate the
+output equals the data sent again from tile R + 16 on.
 
 AHB-Lite slave
 --------------
@@ -138,6 +146,9 @@ offset   name              access  reset         content
 0x1C     SWEEP_MAX         RO      0x00000000    longest sweep in core cycles, from the sweep of tile 17
                                                  after the core reset on
 0x20     STALL_CYCLES      RO      0x00000000    hold cycles inside sweeps since the core reset
+0x24     RESTARTS          RO      0x00000000    window restarts since the core reset
+0x28     RESTART_POINT     RO      0x00000000    bits 15:0 tile R of the last restart (low 16 bits), bits 22:16
+                                                 its cut index (0 to 80), bits 31:24 RESTARTS (low 8 bits)
 =======  ================  ======  ============  =========================================================
 
 The reset values of CONTROL and ID are set by the fabric reset. The other
@@ -151,7 +162,9 @@ bits) of the first sweep that took it. After a core reset ENABLE_ACTIVE is
 the core is out of reset. OVERRUN is set when the decoder has fallen behind
 the line, so that a tile arrives before its syndrome accumulator is free or
 overwrites ring words that have not been sent (specification, Tile intake).
-It is cleared only by a core reset.
+The window restart keeps the decoder from both, so OVERRUN reports a
+restart that came too late (specification, Window restart). It is cleared
+only by a core reset.
 
 The counters are kept in the core, are 32 bits wide and saturate at
 0xFFFFFFFF. A core reset clears them. CORRECTED_BITS adds 1 or 2 for each
@@ -161,7 +174,18 @@ because it would flip a frozen bit. A clean codeword is not decoded and is
 not counted. The codewords of tiles 0 to 3 after a core reset are skipped
 (specification, Skipped codewords) and add to neither counter. TILES counts hand-offs, so it is the index of the newest
 complete tile plus one. SWEEP_MAX and STALL_CYCLES are defined in the
-specification (Sweep start, Hold).
+specification (Sweep start, Hold). SWEEP_MAX takes only sweeps that issue
+all 80 indices, from the 17th sweep after the core reset or the last
+restart on.
+
+RESTARTS adds 1 for each window restart. RESTART_POINT holds the restart
+tile R and the cut index of the last restart: the sweep of tile R - 1 issued
+its indices below the cut index and no other, and 80 means that it was
+whole. Its top byte is the low byte of RESTARTS, so that one read tells
+whether a restart was missed. Two restarts are more than 318 core cycles
+apart, so reads of RESTART_POINT less than about 100 fabric cycles apart
+see each one, within the copy lag below. Both read zero until the first
+restart.
 
 The registers are copied from the core every few fabric cycles, so a value
 read can lag the core by up to about 20 fabric cycles. A read is never
@@ -170,7 +194,7 @@ its first snapshot, so that a copy in progress at the reset completes with
 the values from before it.
 
 ``ahb_hrdata`` is zero in every cycle that is not the data phase of a read.
-Offsets 0x24 to 0xFF give ERROR. ``ahb_htrans[0]`` is not decoded. A read
+Offsets 0x2C to 0xFF give ERROR. ``ahb_htrans[0]`` is not decoded. A read
 of CONTROL right after a write to it returns the new value. A transfer whose
 address phase was accepted before a fabric reset completes its data phase
 normally if the reset leaves that phase whole. A write to CONTROL whose data
@@ -186,8 +210,9 @@ Resets
 event              effect
 =================  =================================================================================
 core reset         decoder state cleared; input ignored and ``out_valid`` low while asserted; after
-                   it the intake waits for ``in_first`` and numbers the next tile 0; counters
-                   cleared; registers stay readable and keep the last snapshot until a new one
+                   it the intake waits for ``in_first`` and numbers the next tile 0; counters,
+                   RESTARTS and RESTART_POINT cleared; registers stay readable and keep the last
+                   snapshot until a new one
 fabric reset       CONTROL, STATUS and the shadows return to their reset values; no AHB transfer is
                    accepted while asserted; decoding goes on, and ENABLE at its reset value 1 takes
                    effect at the next sweep start

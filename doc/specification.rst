@@ -175,12 +175,20 @@ in this order.
 Sweep start
 ~~~~~~~~~~~
 
-The sweep of tile n starts at the later of two events:
+The sweep of tile n starts at the latest of these events:
 
 * the intake holds all 64 words of tile n and has added half-column groups
   1 to 3 (see Tile intake),
 * the end of the sweep of tile n - 1, which is the cycle after its index 79
-  was issued.
+  was issued,
+* the drop of the pending deltas of tile n - 11 (see Enable), which follows
+  the last item of the sweep of tile n - 2 out of stage R,
+* the output holds no tile that waits to be sent (see Tile output).
+
+A sweep never starts in the cycle of a window restart. In normal operation
+the last two events are long past when the first two come, and they matter
+only for the sweeps of skipped tiles, which issue nothing (see Skipped
+codewords).
 
 Index 4, the first read of tile n, then waits for the hand-off of tile n,
 which adds group 4. Group 4 can only be asked for late in the previous
@@ -197,14 +205,15 @@ length, start to end, therefore includes every wait that the decoder adds,
 and the line rate is kept when it stays at or below 85 cycles. Hold cycles
 (see Hold) stop issue and lengthen the sweep. The sweep length, from its
 start to its end in core cycles, must stay at or below 85 at the threshold
-error rate in steady state, which starts with the sweep of tile 17 after a
-core reset. The sweeps before it still decode codewords that cross the
-skipped codewords of tiles 0 to 3 (see Skipped codewords), whose crossing
-bits carry the errors that the skipped decodes left, and they may run
-longer. Their lag is made up by the sweeps after them, and a lag that is not
-made up sets OVERRUN (see Tile intake). The core keeps the longest sweep
-from the sweep of tile 17 on in SWEEP_MAX, and the total of hold cycles
-since the core reset in STALL_CYCLES.
+error rate in steady state, which starts with the sweep of tile W + 17,
+where W is the window start (tile 0 after a core reset, see Skipped
+codewords). The sweeps before it still decode codewords that cross the
+skipped codewords of tiles W to W + 3, whose crossing bits carry the errors
+that the skipped decodes left, and they may run longer. Their lag is made up
+by the sweeps after them, and a lag that grows too far causes a window
+restart (see Window restart). The core keeps the longest sweep that issued
+all 80 indices, from the sweep of tile W + 17 on, in SWEEP_MAX, and the
+total of hold cycles inside sweeps since the core reset in STALL_CYCLES.
 
 Clean and dirty
 ~~~~~~~~~~~~~~~
@@ -242,9 +251,22 @@ with the core, so the codewords of tiles 0 to 3 were encoded with
 half-columns of tiles sent before the reset, which the decoder does not
 hold. A word of such a tile (negative index) is read as zero, so those
 codewords have unknown syndromes even on an error-free line. A codeword of
-tile t is therefore skipped when t < 4, which is exactly when it holds a
-half-column bit of a negative tile. The rule applies after every core
-reset, the first after power-up included.
+tile t is therefore skipped when t < W + 4, where the window start W is 0
+after a core reset, which is exactly when it holds a half-column bit of a
+negative tile. The rule applies after every core reset, the first after
+power-up included. A window restart at tile R sets W to R (see Window
+restart), so that the tiles before R are no longer decoded and tiles R to
+R + 3 are skipped as tiles 0 to 3 are after a core reset. A tile is called
+skipped when its own codewords are.
+
+The sweep of a skipped tile issues no index. It starts as any sweep does,
+except that it needs only the 64 words of its tile, and it ends in its start
+cycle. It takes ENABLE, drops the pending deltas of tile n - 10 and starts
+the output of tile n - 10 as any sweep does, and it frees the tile's
+accumulator at once. The syndromes of a skipped tile never reach the banks,
+and the intake asks for none of its half-column groups. A word of a
+skipped tile's bank slot keeps the state that the slot's earlier tile left,
+so a later sweep can find it dirty and read it. That read is a skipped read.
 
 The read of a skipped codeword follows the clean and dirty rules like any
 other, and then
@@ -254,20 +276,19 @@ other, and then
 * is written back with its merged syndrome and its clean flag set, as a
   failure is.
 
-A half-column flip of a codeword of tile 4 or later whose crossing codeword
-is skipped makes no delta (see Correction router), so once a read has made a
-skipped codeword clean it is not read again. A codeword whose age-0 read
-fell in a disabled sweep stays dirty and is skipped at its first read in an
-enabled sweep.
+A half-column flip of a decoded codeword whose crossing codeword is skipped
+makes no delta (see Correction router), so once a read has made a skipped
+codeword clean it is not read again.
 
-The bits of tiles 0 to 3 are still corrected through the codewords of tiles
-4 to 7 that they cross. Column c of tile t lies in the codeword of tile
-t + 1 + c div 32, so a bit of tile t < 4 is in a decoded codeword only when
-t + 1 + c div 32 >= 4. Columns 0 to 95 of tile 0, columns 0 to 63 of tile 1
-and columns 0 to 31 of tile 2 are in no decoded codeword and leave the
-block as received. The half-column bits of tiles 0 to 3 that a codeword of
-tile 4 to 7 holds have only that codeword to correct them, so the first
-sweeps after a reset carry more corrections than the steady state.
+The bits of tiles W to W + 3 are still corrected through the codewords of
+tiles W + 4 to W + 7 that they cross. Column c of tile t lies in the codeword
+of tile t + 1 + c div 32, so a bit of tile t < W + 4 is in a decoded
+codeword only when t + 1 + c div 32 >= W + 4. Columns 0 to 95 of tile W,
+columns 0 to 63 of tile W + 1 and columns 0 to 31 of tile W + 2 are in no
+decoded codeword and leave the block as received. The half-column bits of
+tiles W to W + 3 that a codeword of tile W + 4 to W + 7 holds have only that
+codeword to correct them, so the first sweeps after a reset or a restart
+carry more corrections than the steady state.
 
 Enable
 ~~~~~~
@@ -284,13 +305,104 @@ with each issued index, like its tile and age, so that a decode issued at
 the end of an enabled sweep completes in the next sweep even if that one is
 disabled.
 
-A disabled sweep leaves pending deltas of tiles whose reads it skipped. At
-each sweep start every pending-delta entry of tile n - 10, which leaves the
-window and is never read again, is dropped, so that no stale delta reaches
-tile n + 6, which takes the same bank slot. When the block is
+A disabled sweep leaves pending deltas of tiles whose reads it skipped.
+After the start of the sweep of tile n, once every item issued by the sweep
+of tile n - 1 has left stage R and no bank raises hold, every pending-delta
+entry of tile n - 10, which has left the window and is never read again, is
+dropped in one cycle, so that no stale delta reaches tile n + 6, which takes
+the same bank slot. The drop waits for those items because a sweep ended by
+a window restart can leave deltas to tile n - 10 in flight, and for the
+banks because a delta can wait in a bank's input lanes while the bank holds.
+When the block is
 enabled again, every dirty codeword is decoded at its next slot. The model
 follows the same rule sweep by sweep, and the register ENABLE_TILE gives the
 tile of the sweep at which the current setting took effect.
+
+Window restart
+~~~~~~~~~~~~~~
+
+The sweeps keep pace with the line as long as the lag that a long sweep
+leaves is made up by the sweeps after it. Error patterns far above the
+threshold can make several consecutive sweeps long, for example an inverted
+input word in each of two or more consecutive tiles at the line rate (see
+Tile ring operations), and the lag would then reach the limits of the
+intake (see Tile intake). Before it does, the block restarts its decoding
+window. It gives up decoding the tiles it has fallen behind on, keeps the
+ring and the output running, and decodes the tiles after them as after a
+core reset.
+
+The intake watches every tile whose accumulator it holds. Edge 0 of tile m
+is the rising edge of ``core_clk`` that takes its last word. A restart is
+raised at edge 60 of tile m when the sweep of tile m has not started by
+then, and at edge 76 when that sweep has not issued index 15 by then, so
+that the accumulator is still held. A skipped tile raises no restart. The
+cycle after that edge is the restart cycle, in which
+
+* a sweep that is issuing issues no further index, and what it has issued
+  completes as usual, with its decodes, flips, deltas and write-backs. Its
+  first index not issued is the cut index, which is 80 when no sweep is
+  issuing,
+* the restart tile R is the tile after the last sweep started, so the sweep
+  that was ended, or the last whole sweep, is the sweep of tile R - 1,
+* the window start W becomes R, so the codewords of tiles R to R + 3 are
+  skipped and those of tiles below R are no longer decoded (see Skipped
+  codewords). The intake asks for no further half-column group of tiles R to
+  R + 3, and a request already made completes with its data unused,
+* no sweep starts,
+* RESTARTS counts the restart, and RESTART_POINT takes R and the cut index.
+
+The tile count, the ring, the intake's ring writes and the output go on
+unchanged, so every tile still leaves the block once, in order, in the sweep
+of the tile ten after it. The sweeps of tiles R to R + 3 issue nothing, so
+each starts as soon as its tile is in, and the sweep of tile R + 4, the first
+that decodes again, starts as in normal operation. Since a skipped tile
+raises no restart, the next restart is at tile R + 4 or later, at least four
+tile periods (more than 318 core cycles) after the last.
+
+The restarted window is the window of a core reset with tile R as its tile
+0, except that the half-column words of tiles R - 1 to R - 4 hold data
+instead of zeros, and only skipped codewords read them. Decoding from the
+restart cycle on is therefore bit-exact with a reference model that is
+reset before tile R and given tiles R on, and every output tile from R on
+equals that model's output tile. A tile below R leaves with the corrections
+of the decodes issued before the cut and none after. The reference model is
+told R and the cut index, and then gives the whole output and the counters
+(see Verification).
+
+A restart keeps the schedule off both limits of the intake. The first word
+of tile m + 2 is taken at edge 86 of tile m or later, because tile m + 1
+starts after edge 0 and first words are at least 85 cycles apart.
+
+* Accumulator. A restart at edge 76 frees the accumulator of tile m by edge
+  79, because its sweep ends in the restart cycle. A restart at edge 60 lets
+  the sweep of tile m, which is now skipped and issues nothing, start two
+  cycles later and free the accumulator at once.
+* Ring. The output of tile m - 10 starts in the sweep of tile m, once every
+  flip of the ended sweep has left stage R and the output has sent tile
+  m - 11. It must read its first ring word before tile m + 2 writes the first
+  word of the same ring slot, two cycles after edge 86, and then keeps ahead,
+  since both move one ring word every two cycles. After a restart at edge 60
+  this holds when the items in flight at the restart leave stage R within 16
+  cycles, seven pipeline cycles and nine hold cycles.
+
+OVERRUN is kept with both limits unchanged (see Tile intake). Sweep length
+alone can no longer set it. It now reports a restart whose items in flight
+took longer than that to leave stage R, after which the output is not
+defined until a core reset.
+
+At the threshold error rate the output carries errors for some tiles around
+a restart, as after a core reset. The reference model's statistics program
+(``model_stats +restart +ber_ppm=7500 +tiles=40 +seeds=200``, commit
+65443e5) restarts at tile 40 after cutting the sweep of tile 39 at an index
+between 20 and 79. In all 200 runs every output tile from R on equals the
+output of a model reset before tile R. Tiles R - 7 to R + 15 carry errors
+(up to about 70 bits in tiles R and R + 1, from the uncorrected columns of
+the skipped tiles and the partly decoded tiles before R), and from tile
+R + 16 on the output equals the data sent in 197 runs. The other three have
+1 to 3 wrong bits in one to three later tiles (R + 21 to R + 34), the
+residual errors of the threshold rate. The output therefore matches the
+data sent again from tile R + 16 on, 26 tile periods after the restart,
+since tile R + 16 leaves in the sweep of tile R + 26.
 
 Memories
 --------
@@ -530,10 +642,11 @@ which a cycle slip on the line can cause) is the worst case. The age-0
 decodes of its tile correct two bits in every row, and all 128 flips fall
 on one ring word of one SRAM, 16 in each of the eight age-0 issue indices.
 Written four at a time they take 64 port cycles (256 with one flip per
-write), and the sweep of that tile takes about 131 cycles. One such tile at
-the line rate is made up by the sweeps after it without OVERRUN. Two in
-consecutive tiles at the line rate leave a lag of about 100 cycles, which
-sets OVERRUN.
+write), and the sweep of that tile takes about 135 cycles. One such tile at
+the line rate is made up by the sweeps after it, with the next sweep
+starting about 50 cycles after its tile's last word. Two or more in
+consecutive tiles at the line rate would leave a lag of about 100 cycles,
+and the block restarts its window instead (see Window restart).
 
 An intake or output read of word X must see every flip to X that was queued
 before the read was asked for. Such a read is therefore granted only while
@@ -563,8 +676,9 @@ For each input word the intake
 
 It also asks the ring for the 32 half-column words of tiles n + 1 - k,
 k = 1 to 4 (ring words 8 (k - 1) to 8 (k - 1) + 7 of each), and adds their
-contributions. A word of a tile with a negative index is taken as zero
-without a read. A read is granted as the Tile ring operations section says,
+contributions. For a skipped tile (see Skipped codewords) it asks for no
+group, and takes all four as added, because the tile's syndromes are never
+used. This covers the words of negative tiles after a core reset. A read is granted as the Tile ring operations section says,
 so the data includes every flip queued before the request.
 
 The bits of group k are flipped only by the own-row decodes of tile
@@ -594,13 +708,16 @@ reached:
   tile.
 
 The intake then sets the sticky status bit OVERRUN and goes on, and the
-output is not defined until a core reset. For the second limit the intake
+output is not defined until a core reset. The window restart keeps the
+schedule off both limits (see Window restart), so OVERRUN reports only a
+restart that came too late. For the second limit the intake
 counts the ring words that are written and not yet sent. It adds one for
 every ring write, takes one off for every output read, and takes off the
 words of a dropped tile, which the restarted tile overwrites in place. The
 output can fall behind the intake by the flips queued ahead of its reads, so
 the first limit alone does not cover the ring. Under the input rules and a
-sweep length of at most 85 cycles neither limit is reached. The tile's first
+sweep length of at most 85 cycles neither limit is reached, and no restart
+is raised. The tile's first
 decode (age 0, positions 1 and 3) takes its syndromes from the intake
 accumulator in stage M, with the matching buffer entries merged, and its
 write-back stores them in the bank. The intake therefore never writes a
@@ -619,13 +736,22 @@ its SRAM is free and sends each as two 128-bit words. The ring slot of tile
 n - 10 is the slot of tile n + 2. A write of tile n + 2 to a word that the
 output has not read yet sets OVERRUN (see Tile intake).
 
+A sweep that starts while the output is still sending leaves its tile
+waiting, and the output sends it next. At most one tile waits, because no
+sweep starts while one does (see Sweep start). This matters only after a
+window restart, when the sweeps of skipped tiles follow each other at the
+pace of the input words.
+
 Scheduler
 ~~~~~~~~~
 
 The scheduler holds the sweep's tile index, the issue index, the hold
-logic and the start rule. It
-passes the block's tile, age and plane with each issued index, so that the
-decoders and the router use the ages of the sweep that issued the read.
+logic, the start rule and the window restart. It passes the block's tile,
+age and plane with each issued index, so that the decoders and the router
+use the ages of the sweep that issued the read. It counts the tiles from the
+window start up to 17, which gives the skip of each block and the start of
+SWEEP_MAX. The intake raises the restart, and the scheduler ends the sweep,
+sets the count to zero and keeps RESTARTS and RESTART_POINT.
 
 Correction latency
 ~~~~~~~~~~~~~~~~~~
@@ -751,7 +877,8 @@ Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 
 A core reset alone clears the whole decoder: tile count, dirty state,
-buffers, queues, accumulators and counters. The ring and bank contents are
+buffers, queues, accumulators, counters, RESTARTS and RESTART_POINT. A
+window restart, by contrast, clears nothing (see Window restart). The ring and bank contents are
 not cleared and are never read before they are written again. While the
 core is in reset the input stream is not accepted and ``out_valid`` is low.
 After the reset the intake waits for a word with ``in_first``, and the first
@@ -845,6 +972,16 @@ Jacopever-FEC design review. One run is the sustained workload at the threshold
 error rate, which prints ``FIGURE sweep_cycles_max N`` from the SWEEP_MAX
 register and gives the activity for power.
 
+A window restart depends on cycle timing that the model does not see, so
+the testbench reads RESTART_POINT, whose top byte counts the restarts, often
+enough to see each one (restarts are more than 318 core cycles apart). Before
+it runs the model over a core reset epoch it gives the model every restart
+of that epoch as R and the cut index, in order. The model then decodes the
+sweep of tile R - 1 only up to the index before the cut index, and sets the
+window start to R when it takes tile R. Everything after that is bit-exact,
+the output words and the counters included, and the model counts the
+restarts for RESTARTS.
+
 Assertions in the RTL check the correction latency, that no bank write port
 takes two writes in a cycle, that no delta is lost at the router, that no
 pending entry matches an age-0 read, and that a sweep starts only after the
@@ -854,4 +991,8 @@ takes a flip beyond its 32 entries or retires more than it holds, that a flip
 write retires only entries of the word at its port and applies exactly the
 bits it retires, and that the ring never holds more than
 384 unsent words unless OVERRUN is set. A skipped codeword is checked to
-make no flip.
+make no flip. For the window restart they check that the sweep of a skipped
+tile issues no index, that no index is issued in a restart cycle, that a
+sweep starts only with at most one output tile waiting and after the
+previous drop of pending deltas, and that no half-column group of a skipped
+tile is asked for.

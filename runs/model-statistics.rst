@@ -18,6 +18,11 @@ command                                                        result
 ``model_stats +scan +tiles=300 +seed=2..4`` (250 ppm steps)    8,250, 8,250 and 8,000 ppm
 ``model_stats +ber_ppm=7500 +tiles=2000 +seed=1..3``           3, 0 and 0 output bit errors
 ``model_stats +ber_ppm=6500 +tiles=2000 +seed=1..3``           0, 0 and 0 output bit errors
+``model_stats +restart +ber_ppm=7500 +tiles=40 +seeds=200``    restart at tile 40: output equals
+                                                               a model reset at R in 200 runs;
+                                                               equals the data sent from R + 16
+                                                               on in 197 (commit 65443e5, run
+                                                               with Verilator only)
 =============================================================  =================================
 
 The threshold is taken as 7,500 ppm, the lowest of the four scans.
