@@ -277,8 +277,8 @@ fixes, and 19 to 22 are cases that the first form of the restart failed.
        starts about 50 cycles late and ends about 100 late, and the first
        word of tile n + 4 finds the accumulator of tile n + 2 unread:
        OVERRUN, and the lane stops until software resets the core.
-     - Window restart. At edge 60 after a tile's last word without its
-       sweep started, or edge 76 without index 15 issued, the running sweep
+     - Window restart. At edge 60 after the next tile's first word without
+       its sweep started, or edge 76 without index 15 issued, the running sweep
        ends, tiles before R are no longer decoded, tiles R to R + 3 are
        skipped as after a core reset and their sweeps issue nothing, and
        the ring and the output run on. RESTARTS and RESTART_POINT tell the
@@ -292,8 +292,9 @@ fixes, and 19 to 22 are cases that the first form of the restart failed.
        not ended" fires too late for gapped input. The last word of tile m
        may come one cycle before the first word of tile m + 1, whose
        accumulator is still held by tile m - 1, whose sweep has not started.
-     - The watch counts from the last word of each tile, and the margins
-       are taken against edge 86, the earliest first word of tile m + 2.
+     - The watch on tile m counts from the first word of tile m + 1, and
+       the margins are taken against edge 85, the earliest first word of
+       tile m + 2. A slower line raises no restart.
        The skipped sweeps that follow issue nothing, so they free the
        accumulators at once instead of after 16 issue cycles and holds.
      - RTL assertions on the unsent ring words and the accumulator limit

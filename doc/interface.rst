@@ -182,7 +182,7 @@ RESTARTS adds 1 for each window restart. RESTART_POINT holds the restart
 tile R and the cut index of the last restart: the sweep of tile R - 1 issued
 its indices below the cut index and no other, and 80 means that it was
 whole. Its top byte is the low byte of RESTARTS, so that one read tells
-whether a restart was missed. Two restarts are more than 318 core cycles
+whether a restart was missed. Two restarts are at least 340 core cycles
 apart, so reads of RESTART_POINT less than about 100 fabric cycles apart
 see each one, within the copy lag below. Both read zero until the first
 restart.

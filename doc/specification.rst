@@ -331,12 +331,15 @@ window. It gives up decoding the tiles it has fallen behind on, keeps the
 ring and the output running, and decodes the tiles after them as after a
 core reset.
 
-The intake watches every tile whose accumulator it holds. Edge 0 of tile m
-is the rising edge of ``core_clk`` that takes its last word. A restart is
-raised at edge 60 of tile m when the sweep of tile m has not started by
-then, and at edge 76 when that sweep has not issued index 15 by then, so
-that the accumulator is still held. A skipped tile raises no restart. The
-cycle after that edge is the restart cycle, in which
+The intake watches every tile whose accumulator it holds once the next
+tile has begun. Edge 0 of tile m is the rising edge of ``core_clk`` that
+takes the first word of tile m + 1. A restart is raised at edge 60 of tile m
+when the sweep of tile m has not started by then, and at edge 76 when that
+sweep has not issued index 15 by then, so that the accumulator is still
+held. A skipped tile raises no restart, and no tile does before the next
+one begins, since only the first word of tile m + 2 can find the
+accumulator of tile m still held. The cycle after that edge is the restart
+cycle, in which
 
 * a sweep that is issuing issues no further index, and what it has issued
   completes as usual, with its decodes, flips, deltas and write-backs. Its
@@ -357,7 +360,7 @@ of the tile ten after it. The sweeps of tiles R to R + 3 issue nothing, so
 each starts as soon as its tile is in, and the sweep of tile R + 4, the first
 that decodes again, starts as in normal operation. Since a skipped tile
 raises no restart, the next restart is at tile R + 4 or later, at least four
-tile periods (more than 318 core cycles) after the last.
+tile periods (340 core cycles) after the last.
 
 The restarted window is the window of a core reset with tile R as its tile
 0, except that the half-column words of tiles R - 1 to R - 4 hold data
@@ -370,17 +373,17 @@ told R and the cut index, and then gives the whole output and the counters
 (see Verification).
 
 A restart keeps the schedule off both limits of the intake. The first word
-of tile m + 2 is taken at edge 86 of tile m or later, because tile m + 1
-starts after edge 0 and first words are at least 85 cycles apart.
+of tile m + 2 is taken at edge 85 of tile m or later, since first words are
+at least 85 cycles apart.
 
 * Accumulator. A restart at edge 76 frees the accumulator of tile m by edge
-  79, because its sweep ends in the restart cycle. A restart at edge 60 lets
+  78, because its sweep ends in the restart cycle. A restart at edge 60 lets
   the sweep of tile m, which is now skipped and issues nothing, start two
   cycles later and free the accumulator at once.
 * Ring. The output of tile m - 10 starts in the sweep of tile m, once every
   flip of the ended sweep has left stage R and the output has sent tile
   m - 11. It must read its first ring word before tile m + 2 writes the first
-  word of the same ring slot, two cycles after edge 86, and then keeps ahead,
+  word of the same ring slot, two cycles after edge 85, and then keeps ahead,
   since both move one ring word every two cycles. After a restart at edge 60
   this holds when the items in flight at the restart leave stage R within 16
   cycles, seven pipeline cycles and nine hold cycles.
@@ -974,7 +977,7 @@ register and gives the activity for power.
 
 A window restart depends on cycle timing that the model does not see, so
 the testbench reads RESTART_POINT, whose top byte counts the restarts, often
-enough to see each one (restarts are more than 318 core cycles apart). Before
+enough to see each one (restarts are at least 340 core cycles apart). Before
 it runs the model over a core reset epoch it gives the model every restart
 of that epoch as R and the cut index, in order. The model then decodes the
 sweep of tile R - 1 only up to the index before the cut index, and sets the
