@@ -22,7 +22,9 @@ module control_regs (
   input  logic [31:0] core_corrected_bits,
   input  logic [31:0] core_failed_decodes,
   input  logic [31:0] core_sweep_max,
-  input  logic [31:0] core_stall_cycles
+  input  logic [31:0] core_stall_cycles,
+  input  logic [31:0] core_restarts,
+  input  logic [22:0] core_restart_point
 );
 
   localparam logic [31:0] DESIGN_ID = 32'h4A46_4543;
@@ -36,6 +38,8 @@ module control_regs (
   localparam logic [5:0] WORD_FAILED_DECODES = 6'd6;
   localparam logic [5:0] WORD_SWEEP_MAX      = 6'd7;
   localparam logic [5:0] WORD_STALL_CYCLES   = 6'd8;
+  localparam logic [5:0] WORD_RESTARTS       = 6'd9;
+  localparam logic [5:0] WORD_RESTART_POINT  = 6'd10;
 
   // address phase
   logic       transfer;
@@ -47,7 +51,7 @@ module control_regs (
   assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
   assign word = ahb_haddr[7:2];
   assign bad_request = (ahb_haddr[1:0] != 2'b00)
-                     | (word > WORD_STALL_CYCLES)
+                     | (word > WORD_RESTART_POINT)
                      | (ahb_hsize != 3'b010)
                      | (ahb_hwrite & (word != WORD_CONTROL));
   assign read_request = transfer & !ahb_hwrite & !bad_request;
@@ -124,6 +128,8 @@ module control_regs (
   logic [31:0] snapshot_failed_decodes;
   logic [31:0] snapshot_sweep_max;
   logic [31:0] snapshot_stall_cycles;
+  logic [31:0] snapshot_restarts;
+  logic [22:0] snapshot_restart_point;
   logic        request_seen;
 
   sync_cell u_acknowledge_sync (
@@ -169,6 +175,8 @@ module control_regs (
     snapshot_failed_decodes <= core_failed_decodes;
     snapshot_sweep_max <= core_sweep_max;
     snapshot_stall_cycles <= core_stall_cycles;
+    snapshot_restarts <= core_restarts;
+    snapshot_restart_point <= core_restart_point;
   end
 
   // fabric shadows
@@ -184,6 +192,8 @@ module control_regs (
   logic [31:0] shadow_failed_decodes;
   logic [31:0] shadow_sweep_max;
   logic [31:0] shadow_stall_cycles;
+  logic [31:0] shadow_restarts;
+  logic [22:0] shadow_restart_point;
 
   sync_cell u_request_sync (
     .clk      (fabric_clk),
@@ -220,6 +230,8 @@ module control_regs (
     shadow_failed_decodes <= snapshot_failed_decodes;
     shadow_sweep_max <= snapshot_sweep_max;
     shadow_stall_cycles <= snapshot_stall_cycles;
+    shadow_restarts <= snapshot_restarts;
+    shadow_restart_point <= snapshot_restart_point;
   end
 
   // read data, registered in the address phase
@@ -239,6 +251,8 @@ module control_regs (
       WORD_FAILED_DECODES: read_value = shadow_failed_decodes & shadow_mask;
       WORD_SWEEP_MAX:      read_value = shadow_sweep_max & shadow_mask;
       WORD_STALL_CYCLES:   read_value = shadow_stall_cycles & shadow_mask;
+      WORD_RESTARTS:       read_value = shadow_restarts & shadow_mask;
+      WORD_RESTART_POINT:  read_value = {shadow_restarts[7:0], 1'b0, shadow_restart_point} & shadow_mask;
       default:             read_value = 32'd0;
     endcase
   end

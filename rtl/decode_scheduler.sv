@@ -8,6 +8,8 @@ module decode_scheduler (
   input  logic [3:0]           bank_hold,
   input  logic                 router_hold,
   input  logic                 router_flips_clear,
+  input  logic                 window_restart,
+  input  logic                 output_waiting,
   output logic                 advance,
   output logic                 sweep_start,
   output logic [15:0]          sweep_tile,
@@ -41,7 +43,9 @@ module decode_scheduler (
   output logic [15:0]          enable_tile,
   output logic [31:0]          tiles,
   output logic [31:0]          sweep_max,
-  output logic [31:0]          stall_cycles
+  output logic [31:0]          stall_cycles,
+  output logic [31:0]          restarts,
+  output logic [22:0]          restart_point
 );
 
   // hold
@@ -61,14 +65,20 @@ module decode_scheduler (
   logic        last_index;
   logic [6:0]  index_next;
   logic [15:0] since_start;
+  logic        purge_wait;
+  logic        next_skipped;
 
-  assign sweep_start = tile_ready && !active;
-  assign pending = active || sweep_start;
-  assign issue_valid = pending && !waiting;
+  // a sweep waits for the drop of the last one and for an idle output
+  // backlog, which only the sweeps of skipped tiles can reach
+  assign sweep_start = tile_ready && !active && !purge_wait && !output_waiting && !window_restart;
+
+  // the sweep of a skipped tile issues nothing and ends where it starts
+  assign pending = active || (sweep_start && !next_skipped);
+  assign issue_valid = pending && !waiting && !window_restart;
   assign issuing = issue_valid && advance;
   assign last_index = issue_index == 7'd79;
   assign index_next = last_index ? 7'd0 : issue_index + 7'd1;
-  assign active_next = pending && !(issuing && last_index);
+  assign active_next = pending && !(issuing && last_index) && !window_restart;
 
   // the first read of the new tile waits for its last half-column group;
   // the hand-off is taken a cycle late, and never from the previous sweep,
@@ -83,15 +93,18 @@ module decode_scheduler (
     end
   end
 
-  // tile of the sweep, its ring slot and the count of tiles up to 15 for
-  // the skip test, each with the value for the next sweep ready
+  // tile of the sweep, its ring slot and the count of tiles from the window
+  // start up to 17 for the skip test, each with the value for the next
+  // sweep ready
   logic [15:0] tile;
   logic [15:0] tile_next;
   logic [3:0]  ring_slot;
   logic [3:0]  ring_slot_next;
-  logic [3:0]  tile_count;
-  logic [3:0]  tile_count_next;
+  logic [4:0]  tile_count;
+  logic [4:0]  tile_count_next;
   logic        tag;
+
+  assign next_skipped = tile_count_next < 5'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,7 +121,9 @@ module decode_scheduler (
       tag <= 1'b0;
     end else begin
       active <= active_next;
-      if (issuing) begin
+      if (window_restart) begin
+        issue_index <= '0;
+      end else if (issuing) begin
         issue_index <= index_next;
       end
       if (sweep_start) begin
@@ -119,16 +134,19 @@ module decode_scheduler (
         ring_slot <= ring_slot_next;
         ring_slot_next <= ring_slot_next == 4'd11 ? 4'd0 : ring_slot_next + 4'd1;
         tile_count <= tile_count_next;
-        tile_count_next <= tile_count_next == 4'd15 ? 4'd15 : tile_count_next + 4'd1;
+        tile_count_next <= tile_count_next == 5'd17 ? 5'd17 : tile_count_next + 5'd1;
         tag <= !tag;
       end else if (since_start != 16'hFFFF) begin
         since_start <= since_start + 16'd1;
+      end
+      if (window_restart) begin
+        tile_count_next <= '0;
       end
     end
   end
 
   logic [3:0] ring_now;
-  logic [3:0] count_now;
+  logic [4:0] count_now;
   logic       tag_now;
 
   assign sweep_tile = sweep_start ? tile_next : tile;
@@ -150,7 +168,7 @@ module decode_scheduler (
 
   // positions 4s + 1 and 4s + 3 have age s, positions 4s and 4s + 2 age s + 5
   function automatic fields_t block_fields(input logic [2:0] step, input logic odd, input logic [3:0] base16,
-                                           input logic [3:0] base12, input logic [3:0] count);
+                                           input logic [3:0] base12, input logic [4:0] count);
     fields_t    fields;
     logic [4:0] difference;
     fields.age = odd ? {1'b0, step} : {1'b0, step} + 4'd5;
@@ -161,20 +179,31 @@ module decode_scheduler (
       fields.frozen[k - 1] = fields.age + 4'(k) >= 4'd10;
     end
 
-    // tiles 0 to 3 after a reset hold half-columns of tiles before it, so
-    // their codewords are not decoded and get no deltas
-    fields.skip = count < fields.age + 4'd4;
+    // tiles 0 to 3 after a reset or a restart hold half-columns of tiles
+    // that the window does not decode, so their codewords are not decoded
+    // and get no deltas, and neither are those of older tiles
+    fields.skip = count < {1'b0, fields.age} + 5'd4;
     for (int k = 1; k <= 4; k++) begin
-      fields.cross_skip[k - 1] = {1'b0, count} < {1'b0, fields.age} + 5'(k + 4);
+      fields.cross_skip[k - 1] = count < {1'b0, fields.age} + 5'(k + 4);
     end
     return fields;
   endfunction
 
   fields_t    issue_fields;
+  logic [3:0]  tile_after;
+  logic [3:0]  ring_slot_after;
+  logic [4:0]  tile_count_after;
+
+  // the sweep after a skipped one
+  assign tile_after = tile_next[3:0] + 4'd1;
+  assign ring_slot_after = ring_slot_next == 4'd11 ? 4'd0 : ring_slot_next + 4'd1;
+  assign tile_count_after = tile_count_next == 5'd17 ? 5'd17 : tile_count_next + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_fields <= block_fields(3'd0, 1'b0, 4'd0, 4'd0, 4'd0);
+      issue_fields <= block_fields(3'd0, 1'b0, 4'd0, 4'd0, 5'd0);
+    end else if (sweep_start && next_skipped) begin
+      issue_fields <= block_fields(3'd0, 1'b0, tile_after, ring_slot_after, tile_count_after);
     end else if (issuing) begin
       if (last_index) begin
         issue_fields <= block_fields(index_next[6:4], index_next[2], tile_next[3:0], ring_slot_next, tile_count_next);
@@ -284,23 +313,13 @@ module decode_scheduler (
   assign route_quarter = late[0].quarter;
   assign write_address = {late[1].tile16, late[1].half, late[1].quarter};
 
-  // the cycle after a sweep start, the pending deltas of tile n - 10 are
-  // dropped, since a disabled sweep can leave some that are never read
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      purge <= 1'b0;
-      purge_slot <= '0;
-    end else begin
-      purge <= sweep_start;
-      purge_slot <= tile_next[3:0] + 4'd6;
-    end
-  end
-
   // last flip of the previous sweep
   logic old_in_flight;
   logic old_in_router;
+  logic old_gone;
   logic flips_wait;
   logic flips_now;
+  logic purge_now;
 
   always_comb begin
     old_in_flight = stage_valid[5] && late[0].tag != tag_now;
@@ -321,9 +340,32 @@ module decode_scheduler (
     end
   end
 
+  // The pending deltas of tile n - 10 are dropped, since a disabled sweep can
+  // leave some that are never read. The drop waits until the last item of
+  // the previous sweep has left stage R and no bank holds, because a sweep
+  // ended by a restart can still have deltas to that tile in flight or in a
+  // bank's lanes.
+  assign old_gone = !old_in_flight && !(stage_valid[6] && late[1].tag != tag_now);
+  assign purge_now = (purge_wait || sweep_start) && old_gone && !(|bank_hold);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      purge_wait <= 1'b0;
+      purge <= 1'b0;
+      purge_slot <= '0;
+    end else begin
+      purge_wait <= (purge_wait || sweep_start) && !purge_now;
+      purge <= purge_now;
+      if (sweep_start) begin
+        purge_slot <= tile_next[3:0] + 4'd6;
+      end
+    end
+  end
+
   // register values
-  // The longest sweep is kept from the sweep of tile 17 on, the first whose
-  // window holds no codeword that crosses a skipped one.
+  // The longest sweep is kept from the 17th sweep after a reset or a
+  // restart on, the first whose window holds no codeword that crosses a
+  // skipped one.
   logic        tile_ready_seen;
   logic        sweep_steady;
   logic [15:0] sweep_longest;
@@ -348,7 +390,9 @@ module decode_scheduler (
       if (tile_ready && !tile_ready_seen && tiles != 32'hFFFF_FFFF) begin
         tiles <= tiles + 32'd1;
       end
-      if (sweep_start && tile_next == 16'd17) begin
+      if (window_restart) begin
+        sweep_steady <= 1'b0;
+      end else if (sweep_start && tile_count_next == 5'd17) begin
         sweep_steady <= 1'b1;
       end
       if (sweep_steady && issuing && last_index && since_start >= sweep_longest && since_start != 16'hFFFF) begin
@@ -361,6 +405,27 @@ module decode_scheduler (
   end
 
   assign sweep_max = {16'h0000, sweep_longest};
+
+  // window restarts: the restart tile is the next sweep's, and the cut index
+  // is the first index that the ended sweep did not issue
+  logic [15:0] restart_tile;
+  logic [6:0]  restart_cut;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restarts <= '0;
+      restart_tile <= '0;
+      restart_cut <= '0;
+    end else if (window_restart) begin
+      if (restarts != 32'hFFFF_FFFF) begin
+        restarts <= restarts + 32'd1;
+      end
+      restart_tile <= tile_next;
+      restart_cut <= active ? issue_index : 7'd80;
+    end
+  end
+
+  assign restart_point = {restart_cut, restart_tile};
 
   // The ring slot is the true tile index mod 12, which the 16-bit index no
   // longer gives after it wraps, because 65536 mod 12 is 4. The wraps are
@@ -386,5 +451,14 @@ module decode_scheduler (
 
   flips_done_before_next_sweep: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     sweep_start |-> !flips_wait);
+
+  skipped_sweep_issues_nothing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    issue_valid |-> count_now >= 5'd4);
+
+  no_issue_in_restart_cycle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    window_restart |-> !issue_valid && !sweep_start);
+
+  sweep_after_previous_drop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    sweep_start |-> !purge_wait && !output_waiting);
 
 endmodule

@@ -65,6 +65,8 @@ module jacopever_fec (
   logic        tile_ready;
   logic        tile_handed_off;
   logic        overrun;
+  logic        window_restart;
+  logic        output_waiting;
   logic        core_enable;
 
   // stage I
@@ -121,6 +123,8 @@ module jacopever_fec (
   logic [31:0] failed_decodes;
   logic [31:0] sweep_max;
   logic [31:0] stall_cycles;
+  logic [31:0] restarts;
+  logic [22:0] restart_point;
 
   decode_scheduler u_scheduler (
     .clk                (core_clk),
@@ -132,6 +136,8 @@ module jacopever_fec (
     .bank_hold          (bank_hold),
     .router_hold        (router_hold),
     .router_flips_clear (router_flips_clear),
+    .window_restart     (window_restart),
+    .output_waiting     (output_waiting),
     .advance            (advance),
     .sweep_start        (sweep_start),
     .sweep_tile         (sweep_tile),
@@ -165,7 +171,9 @@ module jacopever_fec (
     .enable_tile        (enable_tile),
     .tiles              (tiles),
     .sweep_max          (sweep_max),
-    .stall_cycles       (stall_cycles)
+    .stall_cycles       (stall_cycles),
+    .restarts           (restarts),
+    .restart_point      (restart_point)
   );
 
   // bank b holds rows 2b and 2b + 1 of every group of eight
@@ -284,6 +292,7 @@ module jacopever_fec (
     .tile_ready           (tile_ready),
     .tile_handed_off      (tile_handed_off),
     .overrun              (overrun),
+    .window_restart       (window_restart),
     .acc_rd_en            (acc_rd_en),
     .acc_rd_half          (acc_rd_half),
     .acc_rd_quarter       (acc_rd_quarter),
@@ -339,6 +348,7 @@ module jacopever_fec (
     .sweep_tile             (sweep_tile),
     .flips_done             (flips_done),
     .ring_write_soon        (ring_write_soon),
+    .tile_waiting           (output_waiting),
     .out_valid              (out_valid),
     .out_first              (out_first),
     .out_data               (out_data),
@@ -376,7 +386,9 @@ module jacopever_fec (
     .core_corrected_bits (corrected_bits),
     .core_failed_decodes (failed_decodes),
     .core_sweep_max      (sweep_max),
-    .core_stall_cycles   (stall_cycles)
+    .core_stall_cycles   (stall_cycles),
+    .core_restarts       (restarts),
+    .core_restart_point  (restart_point)
   );
 
 endmodule

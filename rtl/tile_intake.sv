@@ -12,6 +12,7 @@ module tile_intake (
   output logic               tile_ready,
   output logic               tile_handed_off,
   output logic               overrun,
+  output logic               window_restart,
   input  logic               acc_rd_en,
   input  logic               acc_rd_half,
   input  logic [1:0]         acc_rd_quarter,
@@ -89,6 +90,12 @@ module tile_intake (
   // 16k + 7 is issued, when those flips have left stage R
   localparam logic [3:0][6:0] GROUP_INDEX = {7'd71, 7'd55, 7'd39, 7'd23};
 
+  // lag watch, in cycles from the edge that takes the first word of the
+  // next tile: a tile's sweep must have started by the first and issued
+  // index 15 by the second
+  localparam int START_LIMIT = 60;
+  localparam int READ_LIMIT = 76;
+
   // input register
   logic         word_valid;
   logic         word_first;
@@ -123,8 +130,8 @@ module tile_intake (
   logic       word_acc;
   logic [6:0] word_count;
   logic       any_tile;
-  logic [2:0] tiles;
-  logic [2:0] word_tile;
+  logic [1:0] quiet;
+  logic [2:0] quiet_left;
   logic [1:0] held;
   logic [1:0] filled;
   logic [1:0] swept;
@@ -426,9 +433,10 @@ module tile_intake (
     end
   end
 
-  // tile and sweep bookkeeping; a group of tile U - k with U < k is zero
+  // tile and sweep bookkeeping; a skipped tile, which is quiet here, needs
+  // no group, and the next four tiles after a core reset are skipped
   logic [3:0] finished;
-  logic [2:0] start_tile;
+  logic       start_quiet;
   logic       release_current;
 
   // a group is finished when its last word is added, or dropped
@@ -439,13 +447,16 @@ module tile_intake (
     end
   end
 
-  assign start_tile = restart ? word_tile : tiles;
+  assign start_quiet = restart ? quiet[word_acc] : quiet_left != 3'd0;
   assign release_current = any_sweep && swept[sweep_acc] && sweep_index >= 7'd16;
 
   logic [1:0]      held_next;
   logic [1:0]      filled_next;
   logic [1:0]      swept_next;
   logic [1:0][3:0] done_next;
+  logic [1:0]      quiet_next;
+  logic [1:0]      unswept;
+  logic [2:0]      quiet_left_next;
 
   always_comb begin
     held_next = held;
@@ -466,13 +477,30 @@ module tile_intake (
     if (sweep_start) begin
       swept_next[next_acc] = 1'b1;
     end
+    quiet_next = quiet;
+    quiet_left_next = quiet_left;
     if (start) begin
       held_next[start_acc] = 1'b1;
       filled_next[start_acc] = 1'b0;
       swept_next[start_acc] = 1'b0;
-      for (int group = 0; group < 4; group++) begin
-        done_next[start_acc][group] = start_tile <= 3'(group);
+      done_next[start_acc] = {4{start_quiet}};
+      quiet_next[start_acc] = start_quiet;
+      if (!restart && quiet_left != 3'd0) begin
+        quiet_left_next = quiet_left - 3'd1;
       end
+    end
+
+    // a window restart skips the tiles not yet swept and the next ones up
+    // to four, and asks for no further group of them
+    unswept = held_next & ~swept_next;
+    if (window_restart) begin
+      for (int acc = 0; acc < 2; acc++) begin
+        if (unswept[acc]) begin
+          quiet_next[acc] = 1'b1;
+          done_next[acc] = 4'b1111;
+        end
+      end
+      quiet_left_next = 3'd4 - 3'(unswept[0]) - 3'(unswept[1]);
     end
   end
 
@@ -482,8 +510,8 @@ module tile_intake (
       word_acc <= 1'b0;
       word_count <= '0;
       any_tile <= 1'b0;
-      tiles <= '0;
-      word_tile <= '0;
+      quiet <= '0;
+      quiet_left <= 3'd4;
       held <= '0;
       filled <= '0;
       swept <= '0;
@@ -506,13 +534,11 @@ module tile_intake (
       if (start) begin
         word_acc <= start_acc;
         any_tile <= 1'b1;
-        word_tile <= start_tile;
-        if (!restart && tiles != 3'd4) begin
-          tiles <= tiles + 3'd1;
-        end
         newest_sram <= start_sram;
         newest_address <= start_address;
       end
+      quiet <= quiet_next;
+      quiet_left <= quiet_left_next;
       held <= held_next;
       filled <= filled_next;
       swept <= swept_next;
@@ -538,6 +564,43 @@ module tile_intake (
       tile_handed_off <= !sweep_start && any_sweep && swept[sweep_acc] && filled[sweep_acc] && &done_next[sweep_acc];
       overrun <= overrun || (start && !restart && held[start_acc] && !(release_current && sweep_acc == start_acc))
                  || (|ring_write_soon && ring_full);
+    end
+  end
+
+  // lag watch: an accumulator counts from the first word of the tile after
+  // its own while it is held, and a late tile raises a restart one cycle
+  // on, unless it is already skipped
+  logic [1:0][6:0] waited;
+  logic [1:0]      watched;
+  logic [1:0]      start_late;
+  logic [1:0]      read_late;
+
+  always_comb begin
+    for (int acc = 0; acc < 2; acc++) begin
+      start_late[acc] = held[acc] && watched[acc] && !quiet[acc] && !swept[acc] && !(sweep_start && next_acc == 1'(acc))
+                        && waited[acc] == 7'(START_LIMIT - 2);
+      read_late[acc] = held[acc] && watched[acc] && !quiet[acc] && !(release_current && sweep_acc == 1'(acc))
+                       && waited[acc] == 7'(READ_LIMIT - 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waited <= '0;
+      watched <= '0;
+      window_restart <= 1'b0;
+    end else begin
+      for (int acc = 0; acc < 2; acc++) begin
+        if (start) begin
+          watched[acc] <= start_acc != 1'(acc);
+        end
+        if (start && start_acc != 1'(acc)) begin
+          waited[acc] <= '0;
+        end else if (held[acc] && watched[acc] && waited[acc] != 7'd127) begin
+          waited[acc] <= waited[acc] + 7'd1;
+        end
+      end
+      window_restart <= (|start_late || |read_late) && !window_restart;
     end
   end
 
@@ -649,5 +712,8 @@ module tile_intake (
 
   intake_sweep_tile_parity: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(sweep_start && sweep_tile[0] != next_acc));
+
+  intake_no_group_of_skipped_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(|group_pick && quiet[group_acc]));
 
 endmodule

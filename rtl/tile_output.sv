@@ -7,6 +7,7 @@ module tile_output (
   input  logic [15:0]  sweep_tile,
   input  logic         flips_done,
   input  logic [5:0]   ring_write_soon,
+  output logic         tile_waiting,
   output logic         out_valid,
   output logic         out_first,
   output logic [127:0] out_data,
@@ -129,6 +130,8 @@ module tile_output (
       end
     end
   end
+
+  assign tile_waiting = pending;
 
   assign ring_read_want = go && !issued[5] ? send_sram : 6'd0;
   assign ring_read_want_address = send_address;
