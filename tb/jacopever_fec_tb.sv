@@ -28,6 +28,9 @@ module jacopever_fec_tb;
   localparam logic [7:0] FAILED_ADDRESS = 8'h18;
   localparam logic [7:0] SWEEP_MAX_ADDRESS = 8'h1C;
   localparam logic [7:0] STALL_ADDRESS = 8'h20;
+  localparam logic [7:0] RESTARTS_ADDRESS = 8'h24;
+  localparam logic [7:0] RESTART_POINT_ADDRESS = 8'h28;
+  localparam logic [7:0] UNMAPPED_ADDRESS = 8'h2C;
   localparam logic [31:0] ID_VALUE = 32'h4A464543;
 
   localparam logic [1:0] IDLE = 2'b00;
@@ -700,6 +703,9 @@ module jacopever_fec_tb;
     read_register(FAILED_ADDRESS, value);
     if (longint'(value) != saturate(model.failed_decodes))
       fail($sformatf("FAILED_DECODES reads %0d, model %0d", value, model.failed_decodes));
+    read_register(RESTARTS_ADDRESS, value);
+    if (longint'(value) != model.restarts)
+      fail($sformatf("RESTARTS reads %0d, model %0d", value, model.restarts));
     expect_register(ID_ADDRESS, ID_VALUE);
     expect_register(CONTROL_ADDRESS, {31'd0, control_value});
     read_register(STATUS_ADDRESS, value);
@@ -1222,10 +1228,12 @@ module jacopever_fec_tb;
     expect_register(FAILED_ADDRESS, 32'h0);
     expect_register(SWEEP_MAX_ADDRESS, 32'h0);
     expect_register(STALL_ADDRESS, 32'h0);
+    expect_register(RESTARTS_ADDRESS, 32'h0);
+    expect_register(RESTART_POINT_ADDRESS, 32'h0);
 
     // ERROR responses, none with an effect
-    expect_error(8'h24, 1'b0, 3'd2);
-    expect_error(8'h24, 1'b1, 3'd2);
+    expect_error(UNMAPPED_ADDRESS, 1'b0, 3'd2);
+    expect_error(UNMAPPED_ADDRESS, 1'b1, 3'd2);
     expect_error(8'h80, 1'b1, 3'd2);
     expect_error(8'hFC, 1'b0, 3'd2);
     expect_error(8'h01, 1'b0, 3'd2);
@@ -1239,7 +1247,7 @@ module jacopever_fec_tb;
     expect_error(CONTROL_ADDRESS, 1'b1, 3'd1);
     expect_error(CONTROL_ADDRESS, 1'b1, 3'd3);
     expect_error(CONTROL_ADDRESS, 1'b1, 3'd5);
-    for (logic [7:0] address = ID_ADDRESS; address <= STALL_ADDRESS; address += 4)
+    for (logic [7:0] address = ID_ADDRESS; address <= RESTART_POINT_ADDRESS; address += 4)
       if (address != CONTROL_ADDRESS) expect_error(address, 1'b1, 3'd2);
     expect_register(ID_ADDRESS, ID_VALUE);
     expect_register(TILES_ADDRESS, 32'h0);
@@ -1249,7 +1257,7 @@ module jacopever_fec_tb;
     if (error) fail("IDLE gets ERROR");
     ahb_transfer(CONTROL_ADDRESS, 1'b1, 32'h0, 3'd2, BUSY, unused, error);
     if (error) fail("BUSY gets ERROR");
-    ahb_transfer(8'h24, 1'b1, 32'h0, 3'd2, BUSY, unused, error);
+    ahb_transfer(UNMAPPED_ADDRESS, 1'b1, 32'h0, 3'd2, BUSY, unused, error);
     if (error) fail("BUSY to an unmapped address gets ERROR");
     expect_register(CONTROL_ADDRESS, 32'h1);
     ahb_hsel <= 1'b0;
@@ -1309,7 +1317,7 @@ module jacopever_fec_tb;
             if (addresses[i] == ID_ADDRESS && values[i] !== ID_VALUE) fail($sformatf("ID reads %h in traffic", values[i]));
             if (addresses[i] == CONTROL_ADDRESS && values[i] !== 32'h1) fail($sformatf("CONTROL reads %h in traffic", values[i]));
           end
-          if (bus_rng.next32() % 8 == 0) expect_error(8'h28, 1'(bus_rng.next32() % 2), 3'd2);
+          if (bus_rng.next32() % 8 == 0) expect_error(UNMAPPED_ADDRESS, 1'(bus_rng.next32() % 2), 3'd2);
           if (bus_rng.next32() % 8 == 0) write_register(CONTROL_ADDRESS, 32'h1);
           wait_fabric(bus_rng.next32() % 8);
         end
