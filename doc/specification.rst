@@ -840,7 +840,12 @@ cells, mostly the four-bit masks of the three shared write paths, and
 synthesis gives 100,213 cells (14,760 registers, 24,119 um2). This is
 above the sign-off ceiling of 100,000 cells, which the design must be
 brought back under before sign-off. The design was neither padded nor cut
-to meet the estimate.
+to meet the estimate. The window restart adds 184 registers, for the lag
+watch, the restart count and point and their copies in the fabric domain.
+Synthesis of commit d29f3fd gives 101,314 cells (14,945 registers,
+24,239 um2) against 99,752 cells (14,761 registers, 24,106 um2) for commit
+cd28da6 before it, with the same latest path (the output port) in both. The
+frozen outline is kept, which raises its utilization by about 0.3 points.
 
 Clocks, resets and modes
 ------------------------
