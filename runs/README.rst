@@ -120,3 +120,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 router markers; DRC and LVS pass; static drop 15.3% on VDD
      - 117,752 cells, 104.5 mW
      - Whole sign-off of the first full pass
+   * - inverted-word bursts with the window restart
+     - d29f3fd
+     - RTL simulation
+     - bit-exact through 2 to 4 restarts a run, OVERRUN clear
+     -
+     -
+     -
+     -
+     - 101,314 cells after synthesis
+     - Window restart on inverted-word bursts

@@ -1,0 +1,77 @@
+Window restart on inverted-word bursts
+======================================
+
+Two inverted input words in consecutive tiles at the line rate set OVERRUN
+at commit cd28da6, after which the output is not defined until a core
+reset. The window restart (specification, Window restart) was added at
+commit d29f3fd. These runs checked it in RTL simulation before the
+testbench has a burst run of its own.
+
+Runs
+----
+
+The burst runs used a copy of the testbench, kept outside the repository,
+with one added run: inverted words in tiles 20 and 21, 45 to 48 and 75 to 82
+(2, 4 and 8 in a row) in 110 tiles at one tile every 85 cycles. The copy
+read RESTART_POINT every 60 fabric cycles, gave every restart to the model
+and compared every output word and counter with it, as the specification's
+Verification section describes. All ran under Verilator with the RTL
+assertions on.
+
+==========================================  =======================================  =======
+run (seed 3 unless named)                   restarts as tile R : cut index           result
+==========================================  =======================================  =======
+error-free line, whole tiles                22:67, 47:75, 77:71, 83:60               pass
+error-free line, gaps between words         22:14, 47:14, 77:14, 83:14               pass
+7,500 ppm, gaps                             50:77, 84:69                             pass
+7,500 ppm, whole tiles                      51:65, 85:12                             pass
+7,500 ppm, gaps, seed 21                    53:12, 85:16                             pass
+2,000 ppm, gaps                             48:72, 77:76                             pass
+error-free, bursts from tiles 30, 50, 70    32:67, 52:70, 72:71, 78:60               pass
+==========================================  =======================================  =======
+
+Every run was bit-exact with the model at the output and the counters, and
+OVERRUN stayed clear. After each restart the sweeps of tiles R to R + 3
+issued nothing and started within a few cycles of their tiles' last words,
+and the sweep of tile R + 4 started as in normal operation. At the
+threshold rate the inverted tiles mostly fail their first decodes, so the
+long sweeps come a few tiles later than the burst.
+
+A failing first form
+--------------------
+
+The first form counted the lag watch from each tile's own last word. The
+testbench's ``+test=inverted`` then failed: its three inverted tiles 34 to
+36 come with 150 cycles between the later ones, enough to make up the
+lag, but the sweep of tile 35 had not issued index 15 by edge 76 after that
+tile's last word, and the block restarted.
+
+::
+
+  FAIL 4450000 output tile 35 word 45 bit 48 (row 48 column 90): 32 bits differ
+  FAIL 4450000 output tile 36 word 63 bit 0 (row 0 column 126): 124 bits differ
+  FAIL 4458000 CORRECTED_BITS reads 408, model 512
+
+Only the first word of tile m + 2 can find the accumulator of tile m
+unread, so the watch on tile m now counts from the first word of tile
+m + 1, and a slower line raises no restart. ``+test=inverted`` then passed
+with no restart, with the lag after its lone inverted word 48 cycles above
+the floor of 9, as before.
+
+Sign-off groups and synthesis
+-----------------------------
+
+=============================================  =================  =================
+figure                                         cd28da6            33e4979
+=============================================  =================  =================
+bench group (12 runs)                          pass               pass
+coverage, lines and branches                   not run            98.3%, 98.5%
+cells after synthesis                          99,752             101,314
+registers                                      14,761             14,945
+area (um2)                                     24,106             24,239
+latest path                                    ``out_data`` port  ``out_data`` port
+=============================================  =================  =================
+
+The restart branches are covered only by the burst runs above, which are not
+part of sign-off, so the uncovered lines of the coverage report are those
+branches and the output's waiting tile.
