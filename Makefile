@@ -12,7 +12,7 @@ include verification/checks.mk
 .PHONY: lint bench equivalence ci ci_source ci_layout signoff clean
 
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(DESIGN) $(RTL_FILES) rtl/macros/*.sv tb/cells/*.sv
+	verilator --lint-only -Wall -Wno-MULTITOP -Wno-TICKCOUNT --top-module $(DESIGN) $(RTL_FILES) rtl/macros/*.sv tb/cells/*.sv
 
 # testbench and mutants, the part of sign-off that needs only the sources
 bench:

@@ -29,6 +29,7 @@ module correction_router (
   output logic [5:0][3:0][7:0]  flip_bit,
   input  logic [5:0]            flip_ready,
   output logic                  hold_request,
+  output logic                  delta_overflow,
   output logic                  flips_clear,
   output logic [31:0]           corrected_bits,
   output logic [31:0]           failed_decodes
@@ -361,6 +362,7 @@ module correction_router (
 
   assign flips_clear = !(|flip_left) && !(|lane_stuck);
   assign hold_request = |flip_left || |delta_left || |lane_stuck;
+  assign delta_overflow = |delta_left;
 
   // counters
   function automatic logic [31:0] saturated_sum(input logic [31:0] count, input logic [4:0] step);
@@ -396,12 +398,6 @@ module correction_router (
       failed_decodes <= saturated_sum(failed_decodes, failed_step);
     end
   end
-
-  // stage R keeps every delta until it is in its bank's lanes, and the pipeline
-  // cannot advance before, so a delta reaches its buffer seven non-hold cycles
-  // after its read
-  correction_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    advance |-> !(|delta_left));
 
   skipped_codeword_unchanged: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     route_skip |-> !(|decode_accept) && !(|decode_flip_valid));

@@ -6,6 +6,7 @@ module decode_scheduler (
   input  logic                 tile_handed_off,
   input  logic                 core_enable,
   input  logic [3:0]           bank_hold,
+  input  logic [3:0]           bank_drain,
   input  logic                 router_hold,
   input  logic                 router_flips_clear,
   output logic                 advance,
@@ -44,11 +45,13 @@ module decode_scheduler (
   output logic [31:0]          stall_cycles
 );
 
-  // hold
+  // hold; a drain holds issue only, and the stages behind it keep moving
   logic hold;
+  logic drain;
 
   assign hold = |bank_hold || router_hold;
   assign advance = !hold;
+  assign drain = |bank_drain;
 
   // sweep start and issue index
   logic        active;
@@ -64,7 +67,7 @@ module decode_scheduler (
 
   assign sweep_start = tile_ready && !active;
   assign pending = active || sweep_start;
-  assign issue_valid = pending && !waiting;
+  assign issue_valid = pending && !waiting && !drain;
   assign issuing = issue_valid && advance;
   assign last_index = issue_index == 7'd79;
   assign index_next = last_index ? 7'd0 : issue_index + 7'd1;
@@ -354,7 +357,7 @@ module decode_scheduler (
       if (sweep_steady && issuing && last_index && since_start >= sweep_longest && since_start != 16'hFFFF) begin
         sweep_longest <= since_start + 16'd1;
       end
-      if ((hold || waiting) && pending && stall_cycles != 32'hFFFF_FFFF) begin
+      if ((hold || waiting || drain) && pending && stall_cycles != 32'hFFFF_FFFF) begin
         stall_cycles <= stall_cycles + 32'd1;
       end
     end

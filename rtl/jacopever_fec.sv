@@ -55,7 +55,9 @@ module jacopever_fec (
   // sweep and hold
   logic        advance;
   logic [3:0]  bank_hold;
+  logic [3:0]  bank_drain;
   logic        router_hold;
+  logic        delta_overflow;
   logic        router_flips_clear;
   logic        sweep_start;
   logic [15:0] sweep_tile;
@@ -130,6 +132,7 @@ module jacopever_fec (
     .tile_handed_off    (tile_handed_off),
     .core_enable        (core_enable),
     .bank_hold          (bank_hold),
+    .bank_drain         (bank_drain),
     .router_hold        (router_hold),
     .router_flips_clear (router_flips_clear),
     .advance            (advance),
@@ -175,6 +178,7 @@ module jacopever_fec (
       .rst_n           (core_rst_sync_n),
       .scan_en         (scan_en),
       .advance         (advance),
+      .delta_overflow  (delta_overflow),
       .issue_valid     (issue_valid),
       .issue_address   (issue_address),
       .issue_age0      (issue_age0),
@@ -193,6 +197,7 @@ module jacopever_fec (
       .delta_slot      (delta_slot[b]),
       .delta_value     (delta_value[b]),
       .delta_accept    (delta_accept[b]),
+      .drain_request   (bank_drain[b]),
       .hold_request    (bank_hold[b])
     );
   end
@@ -245,6 +250,7 @@ module jacopever_fec (
     .flip_bit           (flip_bit),
     .flip_ready         (flip_ready),
     .hold_request       (router_hold),
+    .delta_overflow     (delta_overflow),
     .flips_clear        (router_flips_clear),
     .corrected_bits     (corrected_bits),
     .failed_decodes     (failed_decodes)

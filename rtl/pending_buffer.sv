@@ -18,9 +18,15 @@ module pending_buffer (
   output logic [6:0]       taken_address,
   output logic             drain_read,
   output logic [6:0]       drain_address,
+  input  logic             advance,
+  input  logic             delta_overflow,
+  input  logic             write_back_next,
   output logic             drain_write,
+  output logic             drain_request,
   output logic             hold_request
 );
+
+  localparam int ENTRIES = 32;
 
   // the first four requests in index order, one one-hot select each
   function automatic logic [4:1] count_add(input logic [4:1] left, input logic [4:1] right);
@@ -73,13 +79,43 @@ module pending_buffer (
     return select;
   endfunction
 
-  // entry picked by a one-hot select, through a balanced tree of ors
-  function automatic logic [42:0] pick_entry(input logic [15:0] select, input logic [15:0][42:0] entry);
-    logic [15:0][42:0] word;
-    for (int e = 0; e < 16; e++) begin
-      word[e] = {43{select[e]}} & entry[e];
+  function automatic logic [4:1] count_of(input logic [15:0] request);
+    logic [15:0][4:1] level;
+    for (int i = 0; i < 16; i++) begin
+      level[i] = {3'b000, request[i]};
     end
     for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        level[i] = count_add(level[2 * i], level[2 * i + 1]);
+      end
+    end
+    return level[0];
+  endfunction
+
+  function automatic logic [3:0][31:0] first_four_wide(input logic [31:0] request);
+    logic [3:0][15:0] lower;
+    logic [3:0][15:0] upper;
+    logic [4:0]       below;
+    logic [3:0][31:0] select;
+    lower = first_four(request[15:0]);
+    upper = first_four(request[31:16]);
+    below = {count_of(request[15:0]), 1'b1};
+    for (int k = 0; k < 4; k++) begin
+      select[k] = {16'h0000, lower[k]};
+      for (int m = 0; m <= k; m++) begin
+        select[k][31:16] = select[k][31:16] | ({16{below[m] && !below[m + 1]}} & upper[k - m]);
+      end
+    end
+    return select;
+  endfunction
+
+  // entry picked by a one-hot select, through a balanced tree of ors
+  function automatic logic [42:0] pick_entry(input logic [ENTRIES - 1:0] select, input logic [ENTRIES - 1:0][42:0] entry);
+    logic [ENTRIES - 1:0][42:0] word;
+    for (int e = 0; e < ENTRIES; e++) begin
+      word[e] = {43{select[e]}} & entry[e];
+    end
+    for (int width = ENTRIES / 2; width >= 1; width = width / 2) begin
       for (int e = 0; e < width; e++) begin
         word[e] = word[2 * e] | word[2 * e + 1];
       end
@@ -87,12 +123,12 @@ module pending_buffer (
     return word[0];
   endfunction
 
-  function automatic logic [6:0] pick_address(input logic [15:0] select, input logic [15:0][6:0] address);
-    logic [15:0][6:0] word;
-    for (int e = 0; e < 16; e++) begin
+  function automatic logic [6:0] pick_address(input logic [ENTRIES - 1:0] select, input logic [ENTRIES - 1:0][6:0] address);
+    logic [ENTRIES - 1:0][6:0] word;
+    for (int e = 0; e < ENTRIES; e++) begin
       word[e] = {7{select[e]}} & address[e];
     end
-    for (int width = 8; width >= 1; width = width / 2) begin
+    for (int width = ENTRIES / 2; width >= 1; width = width / 2) begin
       for (int e = 0; e < width; e++) begin
         word[e] = word[2 * e] | word[2 * e + 1];
       end
@@ -129,20 +165,20 @@ module pending_buffer (
   end
 
   // entries
-  logic [15:0]            entry_valid;
-  logic [15:0][1:0]       entry_slot_valid;
-  logic [15:0][6:0]       entry_address;
-  logic [15:0][1:0][16:0] entry_delta;
-  logic [4:0]             occupancy;
-  logic                   draining;
+  logic [ENTRIES - 1:0]            entry_valid;
+  logic [ENTRIES - 1:0][1:0]       entry_slot_valid;
+  logic [ENTRIES - 1:0][6:0]       entry_address;
+  logic [ENTRIES - 1:0][1:0][16:0] entry_delta;
+  logic [5:0]                      occupancy;
+  logic                            draining;
 
   // address compare
-  logic [3:0][15:0] match;
+  logic [3:0][ENTRIES - 1:0] match;
   logic [3:0]       matched;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      for (int e = 0; e < 16; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         match[k][e] = entry_valid[e] && entry_address[e] == lane_address[k];
       end
       matched[k] = |match[k];
@@ -182,56 +218,59 @@ module pending_buffer (
   end
 
   // target entry of each leader: its word's entry or a free one
-  logic [3:0][15:0] free_pick;
+  logic [3:0][ENTRIES - 1:0] free_pick;
   logic [3:0]       allocate;
-  logic [3:0][15:0] hit;
+  logic [3:0][ENTRIES - 1:0] hit;
 
-  assign free_pick = first_four(~entry_valid);
+  assign free_pick = first_four_wide(~entry_valid);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       allocate[k] = leader[k] && !matched[k];
-      for (int e = 0; e < 16; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         hit[k][e] = leader[k] && (match[k][e] || (!matched[k] && free_pick[k][e]));
       end
     end
   end
 
   // taken entry: retired by an issued read or picked by the drain
-  logic [15:0] lookup_match;
-  logic [15:0] drain_last;
-  logic [15:0] drain_pickable;
-  logic [15:0] drain_pick;
-  logic [15:0] taken_select;
+  logic [ENTRIES - 1:0] lookup_match;
+  logic [ENTRIES - 1:0] drain_last;
+  logic [ENTRIES - 1:0] drain_pickable;
+  logic [ENTRIES - 1:0] drain_pick;
+  logic [ENTRIES - 1:0] taken_select;
 
   always_comb begin
-    for (int e = 0; e < 16; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       lookup_match[e] = entry_valid[e] && entry_address[e] == lookup_address;
     end
   end
 
   // entries of the tile that left the window
-  logic [15:0] purged;
+  logic [ENTRIES - 1:0] purged;
 
   always_comb begin
-    for (int e = 0; e < 16; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       purged[e] = purge && entry_valid[e] && entry_address[e][6:3] == purge_slot;
     end
   end
 
   // the word drained in the last cycle is being written now, so its entry
   // waits a cycle to avoid a read of the word under write
-  assign drain_pickable = entry_valid & ~purged & ~(drain_write ? drain_last : 16'h0000);
-  assign drain_pick = drain_pickable & (~drain_pickable + 16'h0001);
-  assign drain_read = draining && |drain_pickable;
-  assign lookup_hit = |lookup_match;
-  assign taken_select = (retire ? lookup_match : 16'h0000) | (drain_read ? drain_pick : 16'h0000);
+  assign drain_pickable = entry_valid & ~purged & ~(drain_write ? drain_last : '0);
+  assign drain_pick = drain_pickable & (~drain_pickable + 1'b1);
 
-  logic [15:0][42:0] entry_whole;
-  logic [42:0]       taken_entry;
+  // the pipeline keeps moving during a drain, and a drain write must not
+  // meet the write-back of the word at stage F, which follows an advance
+  assign drain_read = draining && |drain_pickable && !(advance && write_back_next);
+  assign lookup_hit = |lookup_match;
+  assign taken_select = (retire ? lookup_match : '0) | (drain_read ? drain_pick : '0);
+
+  logic [ENTRIES - 1:0][42:0] entry_whole;
+  logic [42:0]                taken_entry;
 
   always_comb begin
-    for (int e = 0; e < 16; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       entry_whole[e] = {entry_address[e], entry_slot_valid[e], entry_delta[e]};
     end
   end
@@ -239,15 +278,27 @@ module pending_buffer (
   assign taken_entry = pick_entry(taken_select, entry_whole);
   assign drain_address = pick_address(drain_pick, entry_address);
 
-  // entry update
-  logic [15:0]            touched;
-  logic [15:0][1:0]       kept;
-  logic [15:0][1:0]       added_valid;
-  logic [15:0][1:0][16:0] added_delta;
-  logic [15:0][6:0]       added_address;
+  // A free entry takes the address and deltas of the lane that picks it
+  // whether or not that lane finds its word elsewhere, and becomes valid only
+  // when the lane allocates it. The data path then waits only for the compare
+  // of its own entry, not for the search over all entries.
+  logic [3:0][ENTRIES - 1:0] steer;
 
   always_comb begin
-    for (int e = 0; e < 16; e++) begin
+    for (int k = 0; k < 4; k++) begin
+      steer[k] = (match[k] & {ENTRIES{leader[k]}}) | free_pick[k];
+    end
+  end
+
+  // entry update
+  logic [ENTRIES - 1:0]            touched;
+  logic [ENTRIES - 1:0][1:0]       kept;
+  logic [ENTRIES - 1:0][1:0]       added_valid;
+  logic [ENTRIES - 1:0][1:0][16:0] added_delta;
+  logic [ENTRIES - 1:0][6:0]       added_address;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
       touched[e] = 1'b0;
       added_address[e] = '0;
       for (int s = 0; s < 2; s++) begin
@@ -257,10 +308,10 @@ module pending_buffer (
       end
       for (int k = 0; k < 4; k++) begin
         touched[e] = touched[e] | hit[k][e];
-        added_address[e] = added_address[e] | (hit[k][e] ? lane_address[k] : 7'h00);
+        added_address[e] = added_address[e] | (steer[k][e] ? lane_address[k] : 7'h00);
         for (int s = 0; s < 2; s++) begin
           added_valid[e][s] = added_valid[e][s] | (hit[k][e] & group_valid[k][s]);
-          added_delta[e][s] = added_delta[e][s] | (hit[k][e] ? group_delta[k][s] : 17'h00000);
+          added_delta[e][s] = added_delta[e][s] | (steer[k][e] ? group_delta[k][s] : 17'h00000);
         end
       end
     end
@@ -268,18 +319,18 @@ module pending_buffer (
 
   // the lanes find their targets whether or not there is room, and the room
   // only gates the update at the end, so that the loop starts from flops
-  logic [15:0] stored;
+  logic [ENTRIES - 1:0] stored;
 
-  assign stored = touched & {16{delta_accept}};
+  assign stored = touched & {ENTRIES{delta_accept}};
 
   // the clock of an entry opens for every entry that a lane could reach,
   // which is known before the merge, and an entry left out rewrites its value
-  logic [15:0] reachable;
+  logic [ENTRIES - 1:0] reachable;
 
   always_comb begin
     reachable = '0;
     for (int k = 0; k < 4; k++) begin
-      reachable = reachable | (match[k] & {16{lane_valid[k]}}) | (free_pick[k] & {16{|lane_valid}});
+      reachable = reachable | (match[k] & {ENTRIES{lane_valid[k]}}) | (free_pick[k] & {ENTRIES{|lane_valid}});
     end
   end
 
@@ -289,13 +340,13 @@ module pending_buffer (
       entry_slot_valid <= '0;
     end else begin
       entry_valid <= (entry_valid & ~taken_select & ~purged) | stored;
-      for (int e = 0; e < 16; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         entry_slot_valid[e] <= kept[e] | (added_valid[e] & {2{delta_accept}});
       end
     end
   end
 
-  for (genvar e = 0; e < 16; e++) begin : g_entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic             entry_clock;
     logic [6:0]       address;
     logic [1:0][16:0] delta;
@@ -342,31 +393,46 @@ module pending_buffer (
 
   // occupancy, room and drain, kept in flops; the removal of a taken entry
   // comes late, through advance, so both outcomes are ready before it
-  logic [2:0]  allocations;
-  logic [4:0]  purges;
-  logic        removal;
-  logic [15:0] matched_entry;
-  logic [4:0]  occupancy_kept;
-  logic [4:0]  occupancy_less;
+  logic [2:0]           allocations;
+  logic [5:0]           purges;
+  logic                 removal;
+  logic [ENTRIES - 1:0] matched_entry;
+  logic [5:0]           occupancy_kept;
+  logic [5:0]           occupancy_less;
 
   always_comb begin
     allocations = '0;
     matched_entry = '0;
     for (int k = 0; k < 4; k++) begin
       allocations = allocations + {2'b00, allocate[k] && delta_accept};
-      matched_entry = matched_entry | (match[k] & {16{lane_valid[k] && delta_accept}});
+      matched_entry = matched_entry | (match[k] & {ENTRIES{lane_valid[k] && delta_accept}});
     end
     purges = '0;
-    for (int e = 0; e < 16; e++) begin
-      purges = purges + {4'h0, purged[e]};
+    for (int e = 0; e < ENTRIES; e++) begin
+      purges = purges + {5'h00, purged[e]};
     end
   end
 
   // a taken entry stays when a lane of this cycle matches it
   assign removal = |(taken_select & ~matched_entry);
-  assign occupancy_kept = occupancy + {2'b00, allocations} - purges;
-  assign occupancy_less = occupancy_kept - 5'd1;
 
+  // the purged entries leave the count a cycle late, which keeps their count
+  // off the path to the room and drain flags; the count is high for that cycle
+  logic [5:0] purged_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      purged_count <= '0;
+    end else begin
+      purged_count <= purges;
+    end
+  end
+
+  assign occupancy_kept = occupancy + {3'b000, allocations} - purged_count;
+  assign occupancy_less = occupancy_kept - 6'd1;
+
+  // Room is kept for a full set of lanes. A drain starts at 12 entries, so
+  // that the deltas still in the pipeline when issue stops find room.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= '0;
@@ -376,21 +442,22 @@ module pending_buffer (
     end else begin
       if (removal) begin
         occupancy <= occupancy_less;
-        delta_accept <= occupancy_less <= 5'd12;
-        draining <= occupancy_less >= 5'd12 || (draining && occupancy_less >= 5'd8);
+        delta_accept <= occupancy_less <= 6'(ENTRIES - 4);
+        draining <= occupancy_less >= 6'd12 || (draining && occupancy_less >= 6'd8);
       end else begin
         occupancy <= occupancy_kept;
-        delta_accept <= occupancy_kept <= 5'd12;
-        draining <= occupancy_kept >= 5'd12 || (draining && occupancy_kept >= 5'd8);
+        delta_accept <= occupancy_kept <= 6'(ENTRIES - 4);
+        draining <= occupancy_kept >= 6'd12 || (draining && occupancy_kept >= 6'd8);
       end
       drain_write <= drain_read;
     end
   end
 
-  assign hold_request = draining || drain_write || (|lane_valid && !delta_accept);
+  assign drain_request = draining || drain_write;
+  assign hold_request = |lane_valid && !delta_accept;
 
   occupancy_counts_entries: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    occupancy == 5'($countones(entry_valid)));
+    occupancy == 6'($countones(entry_valid)) + purged_count);
 
   allocation_finds_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     delta_accept |-> (allocate[0] -> |free_pick[0]) && (allocate[1] -> |free_pick[1])
@@ -400,12 +467,23 @@ module pending_buffer (
     delta_load && |lane_valid |-> delta_accept);
 
   open_clock_only_rewrites_free_entries: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    delta_accept |-> (reachable & entry_valid & ~touched) == 16'h0000);
+    delta_accept |-> (reachable & entry_valid & ~touched) == '0);
 
   no_delta_to_purged_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (purged & (touched | taken_select)) == 16'h0000);
+    (purged & (touched | taken_select)) == '0);
 
   one_entry_per_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $countones(lookup_match) <= 1);
+
+  // A delta leaves stage F at the seventh advance after its read and is merged
+  // from the lanes in a later cycle. Seven advances in the eleven cycles before
+  // the merge keep it within 11 core cycles of its read. Only the cycles in
+  // which stage R passes on deltas beyond the four that a bank takes per cycle
+  // are left out of the count.
+  correction_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    |lane_valid && delta_accept |-> $countones({$past(advance || delta_overflow, 1), $past(advance || delta_overflow, 2),
+      $past(advance || delta_overflow, 3), $past(advance || delta_overflow, 4), $past(advance || delta_overflow, 5),
+      $past(advance || delta_overflow, 6), $past(advance || delta_overflow, 7), $past(advance || delta_overflow, 8),
+      $past(advance || delta_overflow, 9), $past(advance || delta_overflow, 10), $past(advance || delta_overflow, 11)}) >= 7);
 
 endmodule

@@ -3,6 +3,7 @@ module syndrome_bank (
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             advance,
+  input  logic             delta_overflow,
   input  logic             issue_valid,
   input  logic [6:0]       issue_address,
   input  logic             issue_age0,
@@ -21,6 +22,7 @@ module syndrome_bank (
   input  logic [3:0]       delta_slot,
   input  logic [3:0][16:0] delta_value,
   output logic             delta_accept,
+  output logic             drain_request,
   output logic             hold_request
 );
 
@@ -44,29 +46,34 @@ module syndrome_bank (
   logic             drain_read;
   logic [6:0]       drain_address;
   logic             drain_write;
+  logic             write_back_next;
 
   pending_buffer u_pending (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .delta_load     (delta_load),
-    .delta_valid    (delta_valid),
-    .delta_address  (delta_address),
-    .delta_slot     (delta_slot),
-    .delta_value    (delta_value),
-    .delta_accept   (delta_accept),
-    .lookup_address (issue_address),
-    .lookup_hit     (lookup_hit),
-    .retire         (retire),
-    .purge          (purge),
-    .purge_slot     (purge_slot),
-    .taken_valid    (taken_valid),
-    .taken_delta    (taken_delta),
-    .taken_address  (taken_address),
-    .drain_read     (drain_read),
-    .drain_address  (drain_address),
-    .drain_write    (drain_write),
-    .hold_request   (hold_request)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .delta_load      (delta_load),
+    .delta_valid     (delta_valid),
+    .delta_address   (delta_address),
+    .delta_slot      (delta_slot),
+    .delta_value     (delta_value),
+    .delta_accept    (delta_accept),
+    .lookup_address  (issue_address),
+    .lookup_hit      (lookup_hit),
+    .retire          (retire),
+    .purge           (purge),
+    .purge_slot      (purge_slot),
+    .taken_valid     (taken_valid),
+    .taken_delta     (taken_delta),
+    .taken_address   (taken_address),
+    .drain_read      (drain_read),
+    .drain_address   (drain_address),
+    .advance         (advance),
+    .delta_overflow  (delta_overflow),
+    .write_back_next (write_back_next),
+    .drain_write     (drain_write),
+    .drain_request   (drain_request),
+    .hold_request    (hold_request)
   );
 
   // memory
@@ -191,6 +198,7 @@ module syndrome_bank (
   end
 
   assign decode_syndrome = chain_syndrome[0];
+  assign write_back_next = chain_valid[4];
 
   // stage F: value to write back
   logic             back_valid;
