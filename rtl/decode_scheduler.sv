@@ -6,6 +6,7 @@ module decode_scheduler (
   input  logic                 tile_handed_off,
   input  logic                 core_enable,
   input  logic [3:0]           bank_hold,
+  input  logic [3:0]           bank_drain,
   input  logic                 router_hold,
   input  logic                 router_flips_clear,
   input  logic                 window_restart,
@@ -48,11 +49,13 @@ module decode_scheduler (
   output logic [22:0]          restart_point
 );
 
-  // hold
+  // hold; a drain holds issue only, and the stages behind it keep moving
   logic hold;
+  logic drain;
 
   assign hold = |bank_hold || router_hold;
   assign advance = !hold;
+  assign drain = |bank_drain;
 
   // sweep start and issue index
   logic        active;
@@ -74,7 +77,7 @@ module decode_scheduler (
 
   // the sweep of a skipped tile issues nothing and ends where it starts
   assign pending = active || (sweep_start && !next_skipped);
-  assign issue_valid = pending && !waiting && !window_restart;
+  assign issue_valid = pending && !waiting && !drain && !window_restart;
   assign issuing = issue_valid && advance;
   assign last_index = issue_index == 7'd79;
   assign index_next = last_index ? 7'd0 : issue_index + 7'd1;
@@ -398,7 +401,7 @@ module decode_scheduler (
       if (sweep_steady && issuing && last_index && since_start >= sweep_longest && since_start != 16'hFFFF) begin
         sweep_longest <= since_start + 16'd1;
       end
-      if ((hold || waiting) && pending && stall_cycles != 32'hFFFF_FFFF) begin
+      if ((hold || waiting || drain) && pending && stall_cycles != 32'hFFFF_FFFF) begin
         stall_cycles <= stall_cycles + 32'd1;
       end
     end
