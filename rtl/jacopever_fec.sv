@@ -55,7 +55,9 @@ module jacopever_fec (
   // sweep and hold
   logic        advance;
   logic [3:0]  bank_hold;
+  logic [3:0]  bank_drain;
   logic        router_hold;
+  logic        delta_overflow;
   logic        router_flips_clear;
   logic        sweep_start;
   logic [15:0] sweep_tile;
@@ -65,6 +67,8 @@ module jacopever_fec (
   logic        tile_ready;
   logic        tile_handed_off;
   logic        overrun;
+  logic        window_restart;
+  logic        output_waiting;
   logic        core_enable;
 
   // stage I
@@ -121,6 +125,8 @@ module jacopever_fec (
   logic [31:0] failed_decodes;
   logic [31:0] sweep_max;
   logic [31:0] stall_cycles;
+  logic [31:0] restarts;
+  logic [22:0] restart_point;
 
   decode_scheduler u_scheduler (
     .clk                (core_clk),
@@ -130,8 +136,11 @@ module jacopever_fec (
     .tile_handed_off    (tile_handed_off),
     .core_enable        (core_enable),
     .bank_hold          (bank_hold),
+    .bank_drain         (bank_drain),
     .router_hold        (router_hold),
     .router_flips_clear (router_flips_clear),
+    .window_restart     (window_restart),
+    .output_waiting     (output_waiting),
     .advance            (advance),
     .sweep_start        (sweep_start),
     .sweep_tile         (sweep_tile),
@@ -165,7 +174,9 @@ module jacopever_fec (
     .enable_tile        (enable_tile),
     .tiles              (tiles),
     .sweep_max          (sweep_max),
-    .stall_cycles       (stall_cycles)
+    .stall_cycles       (stall_cycles),
+    .restarts           (restarts),
+    .restart_point      (restart_point)
   );
 
   // bank b holds rows 2b and 2b + 1 of every group of eight
@@ -175,6 +186,7 @@ module jacopever_fec (
       .rst_n           (core_rst_sync_n),
       .scan_en         (scan_en),
       .advance         (advance),
+      .delta_overflow  (delta_overflow),
       .issue_valid     (issue_valid),
       .issue_address   (issue_address),
       .issue_age0      (issue_age0),
@@ -193,6 +205,7 @@ module jacopever_fec (
       .delta_slot      (delta_slot[b]),
       .delta_value     (delta_value[b]),
       .delta_accept    (delta_accept[b]),
+      .drain_request   (bank_drain[b]),
       .hold_request    (bank_hold[b])
     );
   end
@@ -245,6 +258,7 @@ module jacopever_fec (
     .flip_bit           (flip_bit),
     .flip_ready         (flip_ready),
     .hold_request       (router_hold),
+    .delta_overflow     (delta_overflow),
     .flips_clear        (router_flips_clear),
     .corrected_bits     (corrected_bits),
     .failed_decodes     (failed_decodes)
@@ -284,6 +298,7 @@ module jacopever_fec (
     .tile_ready           (tile_ready),
     .tile_handed_off      (tile_handed_off),
     .overrun              (overrun),
+    .window_restart       (window_restart),
     .acc_rd_en            (acc_rd_en),
     .acc_rd_half          (acc_rd_half),
     .acc_rd_quarter       (acc_rd_quarter),
@@ -339,6 +354,7 @@ module jacopever_fec (
     .sweep_tile             (sweep_tile),
     .flips_done             (flips_done),
     .ring_write_soon        (ring_write_soon),
+    .tile_waiting           (output_waiting),
     .out_valid              (out_valid),
     .out_first              (out_first),
     .out_data               (out_data),
@@ -376,7 +392,9 @@ module jacopever_fec (
     .core_corrected_bits (corrected_bits),
     .core_failed_decodes (failed_decodes),
     .core_sweep_max      (sweep_max),
-    .core_stall_cycles   (stall_cycles)
+    .core_stall_cycles   (stall_cycles),
+    .core_restarts       (restarts),
+    .core_restart_point  (restart_point)
   );
 
 endmodule
