@@ -185,11 +185,10 @@ per index, 28 per SRAM per sweep and 0.28 hold cycles per sweep.
        that are not hold cycles. A bank holding 11 entries that receives 12
        deltas to new words in one index takes the last one about 15 real
        cycles after its read.
-     - No change. The decode that needs the delta is held with the
-       pipeline, so no decode reads a syndrome without it. The reading of
-       requirement 9 in non-hold cycles is recorded as an open item in
-       signoff/pending until the customer confirms it.
-     - Latency assertion in the RTL (non-hold cycles).
+     - First left unchanged, since the decode that needs the delta is held
+       with the pipeline. Requirement 9 counts every core cycle, and the
+       case was taken up again as finding 18.
+     - See finding 18.
 
 Cases on sweep lag, flip queues and the core reset
 --------------------------------------------------
@@ -252,3 +251,38 @@ assertion, and all three held for the plan.
        before the fix with 17, 21, 13 and 17 wrong bits in output tiles 0
        to 3); model self-test; RTL assertion that a skipped codeword makes
        no flip.
+
+Correction latency in core cycles
+---------------------------------
+
+Finding 14 was worked again against requirement 9, which counts every core
+cycle and is not eased by the hold that requirement 8 allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 28 28 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 18
+     - serious
+     - A drain froze the whole pipeline, so every delta in flight waited
+       through it. In the workload at 7,500 ppm a bank reaches 12 entries,
+       drains, and a delta of the read before the drain is merged more than
+       11 core cycles after its read.
+     - A drain holds issue only, and the stages behind it keep moving. A
+       drain read waits for a cycle whose write port no write-back needs.
+       The buffer holds 32 entries and takes deltas up to 28, so the deltas
+       in flight at a drain start find room. Consecutive indices that each
+       send more than four deltas to one bank still exceed 11 cycles (15 in
+       the bank burst), because the merge takes four per bank and cycle.
+       This is listed as open.
+     - Assertion ``correction_latency`` in the pending-delta buffer, on in
+       every testbench run (every core cycle counted except those in which
+       stage R passes on deltas beyond four per bank), seen failing in the
+       workload and overload runs with the drain holding the whole pipeline
+       again in a local copy of the RTL; ``+test=bank_burst`` and
+       ``+test=lag`` bit-exact at 15 cycles; ``+test=workload`` at 9 cycles.

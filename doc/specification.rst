@@ -166,11 +166,11 @@ and positions 0 and 2 are free read slots in every bank, except in the
 first enabled sweep after a disabled one (see Enable).
 
 A delta must reach its crossing syndrome before that syndrome is read again.
-With at least 12 issue cycles between dependent reads and a correction
-latency of at most 11 (see Correction latency), every decode sees every
-earlier correction that touches it. The hardware is therefore equal, bit for
-bit, to the reference model, which decodes the codewords one after another
-in this order.
+With at least 12 issue cycles between dependent reads, and every delta
+merged into its buffer within 8 pipeline advances of its read (see
+Correction latency), every decode sees every earlier correction that
+touches it. The hardware is therefore equal, bit for bit, to the reference
+model, which decodes the codewords one after another in this order.
 
 Sweep start
 ~~~~~~~~~~~
@@ -421,39 +421,47 @@ R      router output register: transfer to banks and ring; bank write-back
 The bank write-back of a word read in stage I happens in stage R, 7 pipeline
 cycles later. Its data is (0, 0, 0) with the clean flag set for an accepted
 correction, and the merged syndrome with the clean flag set for a failure or
-a clean slot. A delta enters its bank's buffer at the end of stage R, so the
-correction latency is 7 pipeline cycles (see Correction latency).
+a clean slot. Stage F moves up to four deltas per bank into the buffer's
+lanes, and they are merged into its entries at the end of stage R, so a
+delta reaches its buffer 7 cycles after its read when nothing holds (see
+Correction latency).
 
 Hold
 ~~~~
 
 Hold freezes stages I to R. It is raised when stage R cannot transfer all of
-its deltas and flips in one cycle (more than four deltas for one bank, more
+its deltas and flips in one cycle: more than four deltas for one bank, more
 than four flips for one ring SRAM's queue, or a queue or buffer without
-room), and while a bank drains its buffer. Stage R keeps transferring during
-hold, up to four items per bank and per queue each cycle, until it is empty.
-A flip queue without room gains it at up to four entries of one word every
-two cycles (see Tile ring operations).
-Hold cycles inside a sweep are stalls. They are counted in STALL_CYCLES and
-in the sweep's length, and they are not counted in the correction latency.
-A read issued in the cycle before a hold keeps its merged data in a skid
-register at the bank, because a drain may use the read port during the
+room. Stage R keeps transferring during hold, up to four items per bank and
+per queue each cycle, until it is empty. A flip queue without room gains it
+at up to four entries of one word every two cycles (see Tile ring
+operations).
+
+A drain (see Pending-delta buffer and merge) and the wait at index 4 for a
+hand-off hold issue only. The stages behind I keep advancing with empty
+stages, so a delta that is already in the pipeline never waits for a drain.
+
+Hold cycles and cycles in which issue alone is held are stalls when they
+fall inside a sweep. They are counted in STALL_CYCLES and in the sweep's
+length. A read issued in the cycle before a hold keeps its merged data in a
+skid register at the bank, because a drain may use the read port during the
 hold. The bank write-back of stage R happens in its first cycle, even when R
-then holds. The wait at index 4 for a hand-off blocks issue only. The
-pipeline keeps advancing with empty stages, and the waiting cycles count as
-stalls.
+then holds.
 
 Pending-delta buffer and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has a buffer of 16 entries. An entry holds a word address and one
+Each bank has a buffer of 32 entries. An entry holds a word address and one
 17-bit delta per slot, with a valid bit per slot. In one cycle the buffer
 takes up to four deltas. A delta whose word already has an entry is XORed
 into that entry's slot, and deltas to the same slot in one cycle are XORed
 together. Otherwise a free entry is taken. This insert-and-merge is the
 one-cycle loop of the statement of work, requirement 8: address compare,
 forward select, an XOR of up to four deltas and the write-data select. It
-has no exception and is reported as its own path group.
+has no exception and is reported as its own path group. A free entry takes
+the data of the lane that picks it in every cycle and becomes valid only
+when that lane allocates it, so the data path waits for the compare of its
+own entry and not for the search over all entries.
 
 When the scheduler issues the read of a word, every entry for that word is
 retired, and its deltas are XORed into the read data in stage M. A slot that
@@ -464,15 +472,32 @@ the word's read simply waits in a new entry for the next read.
 When a buffer holds 12 or more entries, the scheduler holds issue and the
 bank drains entries by read-modify-write (read the word, XOR the entry,
 clear the slot's clean flag, write it back, keep the word dirty) until it
-holds fewer than 8. Drains happen only in hold cycles and never take the
-entry drained in the cycle before, and the last drain write adds one hold
-cycle. The buffer takes deltas while it holds at most 12 entries. A delta
-that arrives in the cycle in which its word's entry is retired opens a new
-entry for the next read. By the schedule, no entry ever belongs to a word between
-its read and its write-back, so a drain cannot overtake a pipeline write. No
-entry ever belongs to the tile under construction or to the age-0 tile
-before its first read either (see Tile intake), so every entry can be
-drained.
+holds fewer than 8. The stages behind I keep moving, so the write port also
+serves the write-backs of the reads still in the pipeline. A drain read is
+made only when no write-back follows in the next cycle, that is, not in a
+cycle in which the pipeline advances with a read word of the bank at stage
+F. Drains never take the entry drained in the cycle before, and issue stays
+held for the cycle of the last drain write, so that no read meets a word
+under write. A delta that arrives in the cycle in which its word's entry is
+retired opens a new entry for the next read. By the schedule, no entry ever
+belongs to a word between its read and its write-back, so a drain cannot
+overtake a pipeline write. No entry ever belongs to the tile under
+construction or to the age-0 tile before its first read either (see Tile
+intake), so every entry can be drained. The entries of tile n - 10 that a
+sweep start drops (see Enable) leave the count of entries one cycle late,
+which can only start a drain or refuse deltas for that cycle.
+
+The buffer takes deltas while it holds at most 28 entries, so that a full
+set of four lanes always fits. Its size follows from the drain start. A drain
+starts with at most 15 entries (11 and a merge of four), and the
+deltas of the reads still in the pipeline then arrive without issue. The
+buffer takes at least 16 new words before it refuses deltas, more once
+drains have freed entries. That covers the worst single read, whose sixteen
+deltas to new words of one bank take four merge cycles. Refusal holds stage
+R and adds to the correction latency. It needs more than 16 new words for
+one bank from the indices in flight at a drain start, which the model
+statistics do not show at the threshold error rate, where a buffer peaks at
+13 words in all.
 
 Correction router
 ~~~~~~~~~~~~~~~~~
@@ -630,13 +655,52 @@ decoders and the router use the ages of the sweep that issued the read.
 Correction latency
 ~~~~~~~~~~~~~~~~~~
 
-The correction latency is counted in core cycles that are not hold cycles,
-from the cycle that issues a syndrome read (stage I) to the cycle in whose
-end the delta enters the crossing codeword's pending-delta buffer. It is 7
-cycles in this design against the bound of 11 in the statement of work,
-requirement 9. A delta that waits in stage R for room is held with the
-pipeline, so its wait is made of hold cycles. An assertion in the RTL
-checks the bound.
+The correction latency is counted in core cycles, hold cycles included, from
+the cycle that issues a syndrome read (stage I) to the cycle at whose end
+the delta is merged into an entry of its bank's pending-delta buffer, where
+the next read of its word finds it. The bound is 11 cycles (statement of
+work, requirement 9).
+
+Without a hold the latency is 7 cycles. A drain holds issue only and the
+buffer keeps room for the deltas in flight (see Pending-delta buffer and
+merge), so a drain adds nothing to it. The hold cycles of stage R add to the
+latency of every delta in the pipeline. An index with n deltas to one bank,
+or n flips to one ring SRAM whose queue has room, holds stage R for
+ceil(n / 4) - 1 cycles, at most 3 for n = 16, so its own deltas are merged
+within 10 cycles. A delta
+meets the bound when the holds of stage R for its own index and the six
+indices issued before it add up to at most 4 cycles.
+
+Consecutive indices that each send more than four deltas to one bank exceed
+the bound, because the merge takes four deltas per bank and cycle
+(requirement 8). Two indices of sixteen deltas to one bank need eight merge
+cycles, and the second index's last delta is merged 13 cycles after its read.
+A flip queue without room holds stage R for as long as it needs to make
+room, so the deltas behind a burst of flips to one SRAM wait as well. The
+measured worst cases at commit 1608edd are:
+
+============================================  =======================
+run                                           longest latency
+============================================  =======================
+``+test=workload``, seeds 1 to 8, 400 tiles   9 cycles
+``+test=bank_burst`` and ``+test=lag``        15 cycles
+every other testbench run                     8 cycles
+============================================  =======================
+
+In the bank burst four consecutive indices send up to sixteen deltas each to
+one bank. At the threshold error rate an index sends more than four deltas
+to one bank about once in 2,000 sweeps (see Model statistics and sizing).
+
+The latency does not decide bit-exactness. A hold of stage R holds issue as
+well, so every delta is merged within 8 pipeline advances of its read, before
+any read that depends on it, which comes 12 issue cycles or more later.
+
+The assertion ``correction_latency`` in the pending-delta buffer checks the
+bound at every merge. It counts every core cycle between the read and the
+merge except those in which stage R passes on deltas beyond the four that a
+bank takes per cycle (the router's ``delta_overflow``), its own index's
+included. Holds for flips, refused deltas and drains therefore count in
+full, and the limit of the merge's bandwidth is measured instead of checked.
 
 Model statistics and sizing
 ---------------------------
@@ -644,8 +708,8 @@ Model statistics and sizing
 The threshold error rate, and the bank and ring figures at that rate, come
 from the reference model's statistics program (model/model_stats.sv). The
 runs are recorded in the run record "Model statistics" (runs/). The figures
-assume ideal timing: a delta enters its buffer 7 issue cycles after its
-read and leaves at the word's next read, and every flip is queued in the
+assume ideal timing: a delta is merged into its buffer 7 issue cycles after
+its read and leaves at the word's next read, and every flip is queued in the
 cycle that makes it.
 
 The threshold is the highest error rate on a 500 ppm grid at which 300
@@ -674,7 +738,7 @@ after the start.
    * - deltas to one bank in one issue index, peak
      - 6 (more than 4 about once in 2,000 sweeps, 5 before the skip)
    * - pending-delta buffer, peak of distinct words
-     - 13 (buffer 16, hold at 12, 11 before the skip)
+     - 13 (drain at 12, 11 before the skip)
    * - ring flips per SRAM per sweep, mean and peak
      - 11.3, 31
    * - flips to one SRAM in one issue index, peak
@@ -712,6 +776,12 @@ synthesis gives 100,213 cells (14,760 registers, 24,119 um2). This is
 above the sign-off ceiling of 100,000 cells, which the design must be
 brought back under before sign-off. The design was neither padded nor cut
 to meet the estimate.
+
+Requirement 9 counts every core cycle (see Correction latency). The buffers
+of 32 entries that it needs bring synthesis to 124,655 cells (17,669
+registers, 27,544 um2) at commit 1608edd, 24,913 more than with buffers of
+16 entries. In the outline frozen for 99,742 cells that is 61.7% of the core
+less the keep-out at the floorplan, against 54.0%.
 
 Clocks, resets and modes
 ------------------------

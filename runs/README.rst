@@ -120,3 +120,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 router markers; DRC and LVS pass; static drop 15.3% on VDD
      - 117,752 cells, 104.5 mW
      - Whole sign-off of the first full pass
+   * - pending-delta buffers of 32 entries, drain holding issue only
+     - 1608edd
+     - detailed placement
+     - -81.4 (syndrome loop +19.3)
+     - -2,141.6
+     - +6.7
+     - not routed
+     - not routed
+     - 19,594 + 10,460
+     - Correction latency in core cycles

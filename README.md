@@ -99,8 +99,9 @@ Open, with their figures in signoff/pending:
 * Sweeps above 85 cycles: one sweep of 88 in 3,072 steady-state sweeps of
   longer runs, and start-up sweeps after a core reset up to 105 cycles,
   which SWEEP_MAX leaves out. OVERRUN stayed clear in every run.
-* Requirement 9 is read in cycles that are not hold cycles, awaiting
-  confirmation.
+* Requirement 9 is met in every core cycle except where consecutive issue
+  indices each send more than four deltas to one bank (15 cycles in the bank
+  burst), which the merge's four deltas per cycle limit.
 * Five mutants survive, within the bars. No test was built for survivor 24,
   which needs twelve full buffer entries and two new words in one cycle.
 * After a core reset, columns 0 to 95 of tile 0, 0 to 63 of tile 1 and 0 to
