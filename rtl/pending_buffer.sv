@@ -431,8 +431,9 @@ module pending_buffer (
   assign occupancy_kept = occupancy + {3'b000, allocations} - purged_count;
   assign occupancy_less = occupancy_kept - 6'd1;
 
-  // Room is kept for a full set of lanes. A drain starts at 12 entries, so
-  // that the deltas still in the pipeline when issue stops find room.
+  // Room is kept for a full set of lanes. A drain starts at 14 entries, so
+  // that the deltas still in the pipeline when issue stops find room, and
+  // stops below 12, since an entry left alone retires for free at its read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= '0;
@@ -443,11 +444,11 @@ module pending_buffer (
       if (removal) begin
         occupancy <= occupancy_less;
         delta_accept <= occupancy_less <= 6'(ENTRIES - 4);
-        draining <= occupancy_less >= 6'd12 || (draining && occupancy_less >= 6'd8);
+        draining <= occupancy_less >= 6'd14 || (draining && occupancy_less >= 6'd12);
       end else begin
         occupancy <= occupancy_kept;
         delta_accept <= occupancy_kept <= 6'(ENTRIES - 4);
-        draining <= occupancy_kept >= 6'd12 || (draining && occupancy_kept >= 6'd8);
+        draining <= occupancy_kept >= 6'd14 || (draining && occupancy_kept >= 6'd12);
       end
       drain_write <= drain_read;
     end
