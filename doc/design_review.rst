@@ -327,3 +327,38 @@ fixes, and 19 to 22 are cases that the first form of the restart failed.
      - A sweep starts only with at most one output tile waiting and after
        the previous drop, which follows every item of the sweep before.
      - RTL assertions on the output backlog and on the sweep start.
+
+Correction latency in core cycles
+---------------------------------
+
+Finding 14 was worked again against requirement 9, which counts every core
+cycle and is not eased by the hold that requirement 8 allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 28 28 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 23
+     - serious
+     - A drain froze the whole pipeline, so every delta in flight waited
+       through it. In the workload at 7,500 ppm a bank reaches 12 entries,
+       drains, and a delta of the read before the drain is merged more than
+       11 core cycles after its read.
+     - A drain holds issue only, and the stages behind it keep moving. A
+       drain read waits for a cycle whose write port no write-back needs.
+       The buffer holds 32 entries and takes deltas up to 28, so the deltas
+       in flight at a drain start find room. Consecutive indices that each
+       send more than four deltas to one bank still exceed 11 cycles (15 in
+       the bank burst), because the merge takes four per bank and cycle.
+       This is listed as open.
+     - Assertion ``correction_latency`` in the pending-delta buffer, on in
+       every testbench run (every core cycle counted except those in which
+       stage R passes on deltas beyond four per bank), seen failing in the
+       workload and overload runs with the drain holding the whole pipeline
+       again in a local copy of the RTL; ``+test=bank_burst`` and
+       ``+test=lag`` bit-exact at 15 cycles; ``+test=workload`` at 9 cycles.

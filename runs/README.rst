@@ -140,3 +140,13 @@ named in the last column give the paths, the diagnosis and the fix.
      -
      - 101,314 cells after synthesis
      - Window restart on inverted-word bursts
+   * - pending-delta buffers of 32 entries, drain holding issue only
+     - 1608edd
+     - detailed placement
+     - -81.4 (syndrome loop +19.3)
+     - -2,141.6
+     - +6.7
+     - not routed
+     - not routed
+     - 19,594 + 10,460
+     - Correction latency in core cycles
