@@ -4,7 +4,8 @@ EQUIVALENCE_JOB := tools/equivalence.yaml
 EQUIVALENCE_SCAN_OUTPUTS := scan_core_out scan_fabric_out
 # stages of synthesis, from the real build folder
 EQUIVALENCE_HINTS := synth/stages
-equivalence_libraries = $(SLOW_LIBS) $(MACRO_LIBS)
+# the SRAM views lie in the build folder, which may be a link that the checker refuses to follow
+equivalence_libraries = $(SLOW_LIBS) $(realpath $(MACRO_LIBS))
 
 empty :=
 space := $(empty) $(empty)
