@@ -15,7 +15,7 @@ lint:
 	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(DESIGN) $(RTL_FILES) rtl/macros/*.sv tb/cells/*.sv
 
 # testbench and mutants, the part of sign-off that needs only the sources
-bench:
+bench: $(MACRO_LIBS)
 	signoff lock
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff_bench
 

@@ -13,7 +13,9 @@ slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 export SLOW_LIBS := $(call slow_libs,LVT) $(call slow_libs,SLVT)
 # fast corner, for hold
 export FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
-export MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
+# SRAM timing views without power, since the drop analysis gives each SRAM its stated power
+SRAMS := fakeram7_64x256 fakeregfile_128x64
+export MACRO_LIBS := $(foreach sram,$(SRAMS),build/macros/$(sram).lib)
 export LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -21,8 +23,15 @@ export LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(LEF_DIR)/fakeregfile_128x64.lef
 export RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
-FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl
-CORNER_SETTINGS := flow/settings.tcl flow/route_settings.tcl flow/corners.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl $(MACRO_LIBS)
+CORNER_SETTINGS := flow/settings.tcl flow/route_settings.tcl flow/corners.tcl $(MACRO_LIBS)
+
+build/macros/%.lib: $(LIB_DIR)/%.lib scripts/macro_views.py
+	@mkdir -p build/macros
+	python3 scripts/macro_views.py $< $@.new
+	mv $@.new $@
+
+macro_views: $(MACRO_LIBS)
 
 # run a layout stage: script, log
 define layout_stage
@@ -40,7 +49,7 @@ build/stamps/$(1).sum: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk))
+$(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS)))
 $(eval $(call content_stamp,floorplan,flow/floorplan.tcl constraints/func.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,power_grid,flow/power_grid.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_SETTINGS)))
@@ -55,7 +64,10 @@ $(eval $(call content_stamp,eco,flow/eco.tcl flow/report_corners.tcl constraints
 $(eval $(call content_stamp,gds,scripts/write_gds.py))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_arrival.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 
-.PHONY: clock_report synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco gds check_floorplan vt_share early FORCE
+# every stamp that covers the SRAM views needs them built first
+$(foreach stage,synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco,build/stamps/$(stage).sum): $(MACRO_LIBS)
+
+.PHONY: macro_views clock_report synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco gds check_floorplan vt_share early FORCE
 
 FORCE:
 

@@ -38,7 +38,7 @@ xcheck: $(CELL_VIEWS)
 	@echo "XCHECK PASS on $(LAYOUT_NETLIST)"
 
 # line and branch coverage of the RTL over every run of the testbench, judged by sign-off
-coverage:
+coverage: $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN).toml --only coverage --out build/coverage
 	@echo "not reached by any run:"
 	@cat build/coverage/coverage/uncovered.txt
