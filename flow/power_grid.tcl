@@ -13,7 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pdngen draws no strap through an obstruction, so M6 to M9 are closed over the keep-out while the
 # grid is built and M6 and M7 are opened again afterwards for the routes that cross it.
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
+set db [ord::get_db]
+set tech [$db getTech]
 set keepout [[lindex [$block getObstructions] 0] getBBox]
 set closed {}
 foreach layer {M6 M7 M8 M9} {
@@ -28,8 +29,8 @@ add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -pitch $top_pitch -offset 4.0
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -pitch $top_pitch -offset 4.0
+add_pdn_stripe -grid core_grid -layer M8 -width $top_width -pitch $top_pitch -offset 4.0
+add_pdn_stripe -grid core_grid -layer M9 -width $top_width -pitch $top_pitch -offset 4.0
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
@@ -39,8 +40,25 @@ add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # sram grids
-define_pdn_grid -name sram_grid -voltage_domains CORE -macro -default -halo $macro_halo
-add_pdn_connect -grid sram_grid -layers {M4 M5}
+# M5 straps take the current off the M4 bars of each SRAM and M7 straps carry it up to M8, both
+# clear of the pin edge, where the router needs M5 to reach the pins.
+# The straps of each layer are centred on the SRAM, so that mirrored ones keep the same room.
+proc sram_straps {grid layer width pitch span} {
+  set count [expr {int(floor(($span - $width - $pitch / 2) / $pitch)) + 1}]
+  set offset [expr {($::sram_pin_clearance * 2 + $span - ($count - 1) * $pitch - $pitch / 2) / 2}]
+  add_pdn_stripe -grid $grid -layer $layer -width $width -pitch $pitch -offset $offset -number_of_straps $count
+}
+dict for {master pitches} $sram_pitches {
+  set grid [string map {fakeregfile_128x64 bank_grid fakeram7_64x256 ring_grid} $master]
+  set span [expr {double([[$db findMaster $master] getWidth]) / [$block getDefUnits] - 2 * $sram_pin_clearance}]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $master -halo $sram_grid_halo
+  sram_straps $grid M5 $sram_strap_width [lindex $pitches 0] $span
+  sram_straps $grid M7 0.544 [lindex $pitches 1] $span
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 pdngen
 

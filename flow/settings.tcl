@@ -17,8 +17,14 @@ set pin_layer_vertical M5
 # power grid
 set strap_pitch 10.8
 set mesh_pitch 21.6
-# each supply has an M8 and an M9 strap every 25.2 um, two to each 50 um bump pitch of a rail
-set top_pitch 25.2
+# each supply has three M8 and three M9 straps every 25.2 um, six to each 50 um bump pitch of a rail
+set top_pitch 8.4
+set top_width 2.0
+# macro grids: M5 and M7 pitch on each SRAM, and the room left free along its pin edge
+set sram_pitches {fakeregfile_128x64 {2.16 4.32} fakeram7_64x256 {4.32 8.64}}
+set sram_strap_width 0.6
+set sram_pin_clearance 1.2
+set sram_grid_halo 1.0
 
 # placement
 set place_density 0.65
