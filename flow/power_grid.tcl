@@ -26,9 +26,11 @@ foreach layer {M6 M7 M8 M9} {
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $rail_strap_pitch -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -pitch $mesh_pitch -offset 2.0
+# The two rails alternate at 1.15 um spacing within one pattern a layer. pdngen drops the straps of a
+# second pattern that come within about 2 um of the first, so the straps can't be laid as groups.
 add_pdn_stripe -grid core_grid -layer M8 -width $top_width -pitch $top_pitch -offset 4.0
 add_pdn_stripe -grid core_grid -layer M9 -width $top_width -pitch $top_pitch -offset 4.0
 add_pdn_connect -grid core_grid -layers {M1 M2}

@@ -15,10 +15,12 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # power grid
+# M5 takes the rails' current every 5.4 um, so that rows ending beside an SRAM stay short
+set rail_strap_pitch 5.4
 set strap_pitch 10.8
-set mesh_pitch 21.6
-# each supply has three M8 and three M9 straps every 25.2 um, six to each 50 um bump pitch of a rail
-set top_pitch 8.4
+set mesh_pitch 10.8
+# each supply has a 2.0 um M8 and M9 strap every 6.3 um, eight to each 50 um bump pitch of a rail
+set top_pitch 6.3
 set top_width 2.0
 # macro grids: M5 and M7 pitch on each SRAM, and the room left free along its pin edge
 set sram_pitches {fakeregfile_128x64 {2.16 4.32} fakeram7_64x256 {4.32 8.64}}
