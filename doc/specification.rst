@@ -469,35 +469,40 @@ receives a delta has its clean flag cleared there. Because the write-back
 stores the merged value, no delta is ever lost. A delta that arrives after
 the word's read simply waits in a new entry for the next read.
 
-When a buffer holds 12 or more entries, the scheduler holds issue and the
+When a buffer holds 14 or more entries, the scheduler holds issue and the
 bank drains entries by read-modify-write (read the word, XOR the entry,
 clear the slot's clean flag, write it back, keep the word dirty) until it
-holds fewer than 8. The stages behind I keep moving, so the write port also
-serves the write-backs of the reads still in the pipeline. A drain read is
-made only when no write-back follows in the next cycle, that is, not in a
-cycle in which the pipeline advances with a read word of the bank at stage
-F. Drains never take the entry drained in the cycle before, and issue stays
-held for the cycle of the last drain write, so that no read meets a word
-under write. A delta that arrives in the cycle in which its word's entry is
-retired opens a new entry for the next read. By the schedule, no entry ever
-belongs to a word between its read and its write-back, so a drain cannot
-overtake a pipeline write. No entry ever belongs to the tile under
-construction or to the age-0 tile before its first read either (see Tile
-intake), so every entry can be drained. The entries of tile n - 10 that a
-sweep start drops (see Enable) leave the count of entries one cycle late,
-which can only start a drain or refuse deltas for that cycle.
+holds fewer than 12. A drain stops early because an entry that is left alone
+retires without cost at its word's next read. The stages behind I keep
+moving, so the write port also serves the write-backs of the reads still in
+the pipeline. A drain read is made only when no write-back follows in the
+next cycle, that is, not in a cycle in which the pipeline advances with a
+read word of the bank at stage F. Drains never take the entry drained in the
+cycle before, and issue stays held for the cycle of the last drain write, so
+that no read meets a word under write. A delta that arrives in the cycle in
+which its word's entry is retired opens a new entry for the next read. By
+the schedule, no entry ever belongs to a word between its read and its
+write-back, so a drain cannot overtake a pipeline write. No entry ever
+belongs to the tile under construction or to the age-0 tile before its first
+read either (see Tile intake), so every entry can be drained. The entries of
+tile n - 10 that a sweep start drops (see Enable) leave the count of entries
+one cycle late, which can only start a drain or refuse deltas for that
+cycle.
 
 The buffer takes deltas while it holds at most 28 entries, so that a full
-set of four lanes always fits. Its size follows from the drain start. A drain
-starts with at most 15 entries (11 and a merge of four), and the
+set of four lanes always fits. Its size follows from the drain start. A
+drain starts with at most 17 entries (13 and a merge of four), and the
 deltas of the reads still in the pipeline then arrive without issue. The
-buffer takes at least 16 new words before it refuses deltas, more once
-drains have freed entries. That covers the worst single read, whose sixteen
-deltas to new words of one bank take four merge cycles. Refusal holds stage
-R and adds to the correction latency. It needs more than 16 new words for
-one bank from the indices in flight at a drain start, which the model
-statistics do not show at the threshold error rate, where a buffer peaks at
-13 words in all.
+buffer takes 12 new words in full sets of lanes before it refuses deltas,
+and one more for every entry drained. A drain can run in every hold
+cycle of stage R, where no write-back needs the port. The worst single read
+sends sixteen deltas to new words of one bank, which take four merge cycles
+and three hold cycles, and one drain in those three cycles makes room for
+its last four. Sixteen deltas that meet a buffer of 14 entries fit without a
+drain. Refusal holds stage R and adds to the correction latency. It needs
+more new words for one bank from the indices in flight at a drain start,
+which the model statistics do not show at the threshold error rate, where a
+buffer peaks at 13 words in all.
 
 Correction router
 ~~~~~~~~~~~~~~~~~
@@ -677,18 +682,20 @@ the bound, because the merge takes four deltas per bank and cycle
 cycles, and the second index's last delta is merged 13 cycles after its read.
 A flip queue without room holds stage R for as long as it needs to make
 room, so the deltas behind a burst of flips to one SRAM wait as well. The
-measured worst cases at commit 1608edd are:
+measured worst cases at commit c1357b2 are:
 
-============================================  =======================
-run                                           longest latency
-============================================  =======================
-``+test=workload``, seeds 1 to 8, 400 tiles   9 cycles
-``+test=bank_burst`` and ``+test=lag``        15 cycles
-every other testbench run                     8 cycles
-============================================  =======================
+=============================================  =======================
+run                                            longest latency
+=============================================  =======================
+``+test=workload``, seeds 1 to 8, 2,000 tiles  10 cycles
+``+test=bank_burst`` and ``+test=lag``         15 cycles
+every other testbench run                      8 cycles
+=============================================  =======================
 
-In the bank burst four consecutive indices send up to sixteen deltas each to
-one bank. At the threshold error rate an index sends more than four deltas
+The 2,000-tile runs are local runs of the testbench's workload with a
+longer stream (run record "Sweep tail: a drain in the steady state"). In the
+bank burst four consecutive indices send up to sixteen deltas each to one
+bank. At the threshold error rate an index sends more than four deltas
 to one bank about once in 2,000 sweeps (see Model statistics and sizing).
 
 The latency does not decide bit-exactness. A hold of stage R holds issue as
@@ -738,7 +745,7 @@ after the start.
    * - deltas to one bank in one issue index, peak
      - 6 (more than 4 about once in 2,000 sweeps, 5 before the skip)
    * - pending-delta buffer, peak of distinct words
-     - 13 (drain at 12, 11 before the skip)
+     - 13 (drain at 14, 11 before the skip)
    * - ring flips per SRAM per sweep, mean and peak
      - 11.3, 31
    * - flips to one SRAM in one issue index, peak
@@ -778,9 +785,9 @@ brought back under before sign-off. The design was neither padded nor cut
 to meet the estimate.
 
 Requirement 9 counts every core cycle (see Correction latency). The buffers
-of 32 entries that it needs bring synthesis to 124,655 cells (17,669
-registers, 27,544 um2) at commit 1608edd, 24,913 more than with buffers of
-16 entries. In the outline frozen for 99,742 cells that is 61.7% of the core
+of 32 entries that it needs bring synthesis to 124,389 cells (17,669
+registers, 27,461 um2) at commit c1357b2, 24,647 more than with buffers of
+16 entries. In the outline frozen for 99,742 cells that is 61.5% of the core
 less the keep-out at the floorplan, against 54.0%.
 
 Clocks, resets and modes

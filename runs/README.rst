@@ -130,3 +130,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - not routed
      - 19,594 + 10,460
      - Correction latency in core cycles
+   * - 2,000-tile workload with the drain from 14 entries
+     - c1357b2
+     - RTL simulation; detailed placement
+     - longest steady-state sweep 84 cycles; -80.4 (syndrome loop +17.2)
+     - -5,705.3
+     - +6.6
+     - not routed
+     - not routed
+     - 124,389 cells after synthesis
+     - Sweep tail: a drain in the steady state
