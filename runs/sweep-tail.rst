@@ -60,11 +60,24 @@ The remaining 84-cycle sweeps have no drain: tile 160 of seed 3 holds four
 cycles for flips to one SRAM, and tile 216 of seed 5 waits three cycles at
 index 4 for its hand-off and holds one for flips.
 
+A longer run
+------------
+
+One run of 20,000 tiles (seed 9) at c1357b2 matched the model on every
+output tile and kept OVERRUN clear. Two of its 19,984 steady-state sweeps
+exceeded 85 cycles, and neither had a drain::
+
+  SWEEP tile 1283 length 86 overflow 0 flips 0 room 0 drain 0 wait4 6 other 0
+  SWEEP tile 5164 length 91 overflow 0 flips 0 room 0 drain 0 wait4 11 other 0
+
+Both waited at index 4 for the tile's hand-off. The record "Sustained
+workload and the ring read rule" traced waits of this kind in its
+65,560-tile run to a group-4 word whose read waits behind an in-order flip
+queue. These two were not traced further, and the tail stays open in
+signoff/pending. Its longest correction latency was 9 cycles.
+
 Not covered
 -----------
 
-The 65,560-tile run of the record "Sustained workload and the ring read
-rule", whose longest sweep was 92 cycles, mostly from waits at index 4 for
-group-4 words behind a flip queue, was not repeated. Those waits are not
-drains, so this fix does not reach them. The testbench's own workload stays
-at 50 tiles.
+The 65,560-tile run was not repeated. The testbench's own workload stays at
+50 tiles.

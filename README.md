@@ -29,7 +29,7 @@ figures from the sign-off's bench and mutation checks at commit 45f1867.
 | setup, both modes, SS to FF | slack at least 0 | +49.9 ps at SS (`func`), by sign-off | met |
 | hold, both modes, SS to FF | slack at least 0 | +7.9 ps at FF, by sign-off | met |
 | syndrome loop, own path group | slack at least 0 | +82.6 ps at SS (flow, extracted) | met |
-| sweep length at 7,500 ppm, steady state | at most 85 cycles | 82 (bench workload); at most 84 in 15,864 sweeps of 2,000-tile runs at c1357b2 | met; longest runs not repeated |
+| sweep length at 7,500 ppm, steady state | at most 85 cycles | 82 (bench workload); 2 of 35,848 sweeps of longer runs above 85, at most 91, at c1357b2 | met in the bench, tail open |
 | SLVT share | at most 35% of cells | 16.6% after routing | met |
 | outline at RTL freeze | 54% over core less keep-out, 1.6:1 | 285.822 x 178.740 um at 54.0% | met |
 | utilization after routing | - | 58.0% | - |
@@ -96,11 +96,11 @@ Open, with their figures in signoff/pending:
   in the record "Power grid study on the routed layout".
 * Two input words inverted in consecutive tiles at the line rate set
   OVERRUN. One inverted word at the line rate is made up.
-* Sweeps above 85 cycles: none in 15,864 steady-state sweeps of 2,000-tile
-  runs at commit c1357b2, and start-up sweeps after a core reset up to 92
-  cycles, which SWEEP_MAX leaves out. A 65,560-tile run at commit d46a4ca
-  had steady-state sweeps up to 92 cycles and was not repeated. OVERRUN
-  stayed clear in every run.
+* Sweeps above 85 cycles: at commit c1357b2, none in 15,864 steady-state
+  sweeps of 2,000-tile runs and two (86 and 91, waits at index 4 for the
+  hand-off) in 19,984 of a 20,000-tile run, and start-up sweeps after a core
+  reset up to 92 cycles, which SWEEP_MAX leaves out. OVERRUN stayed clear in
+  every run.
 * Requirement 9 is met in every core cycle except where consecutive issue
   indices each send more than four deltas to one bank (15 cycles in the bank
   burst), which the merge's four deltas per cycle limit.
