@@ -486,7 +486,7 @@ module model_stats;
         seeds = 20;
       worst = -WINDOW_TILES;
       for (int s = 0; s < seeds; s++) begin
-        last = run_restart(ber_ppm, seed + longint'(s), 40, 20 + 7 * s % 60, tile_count);
+        last = run_restart(ber_ppm, seed + longint'(s), 40, 7 * s % 81, tile_count);
         worst = (last > worst) ? last : worst;
       end
       $display("RESTART SUMMARY ber_ppm %0d seeds %0d: the output equals the data sent from tile R + %0d on", ber_ppm, seeds, worst + 1);
