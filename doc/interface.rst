@@ -68,9 +68,10 @@ the sweeps fall too far behind the tiles, the block restarts its decoding
 window (specification, Window restart) and goes on at the line rate: the
 tiles it had fallen behind on leave partly decoded, the next four are
 decoded only through the tiles after them, and decoding is bit-exact again
-from the restart on. STATUS.OVERRUN reports a schedule that fell behind in
-spite of a restart, after which the output is not defined and the decoder
-can stop sending altogether until a core reset. A word with ``in_first`` high that
+from the restart on. STATUS.OVERRUN reports that the schedule reached a
+limit of the intake in spite of the restart (specification, Tile intake),
+after which the output is not defined and the decoder can stop sending
+altogether until a core reset. A word with ``in_first`` high that
 arrives before the 64th word of the current tile starts a new tile, and the
 incomplete tile is dropped. After a core reset, words are ignored until a
 word with ``in_first``. The block's behaviour is not defined for a stream
@@ -101,8 +102,9 @@ stream, the same enable history and the same window restarts (RESTART_POINT),
 the output words and the counters equal the model's. A restart keeps the
 output stream whole: every tile leaves once, in order, 64 words each, in the
 sweep of the tile ten after it. Output tiles from the restart tile R on equal
-those of a model reset before tile R. At the threshold error rate the
-output equals the data sent again from tile R + 16 on.
+those of a model reset before tile R. How soon the output equals the data
+sent again is a measured figure (specification, Restart statistics), not a
+rule.
 
 AHB-Lite slave
 --------------
@@ -143,12 +145,13 @@ offset   name              access  reset         content
                                                  excluded
 0x18     FAILED_DECODES    RO      0x00000000    decode attempts that failed or were rejected, skipped
                                                  codewords excluded
-0x1C     SWEEP_MAX         RO      0x00000000    longest sweep in core cycles, from the sweep of tile 17
-                                                 after the core reset on
+0x1C     SWEEP_MAX         RO      0x00000000    longest sweep in core cycles, from the sweep of tile
+                                                 W + 17 on (W = 0 after a core reset, R after a restart)
 0x20     STALL_CYCLES      RO      0x00000000    hold cycles inside sweeps since the core reset
 0x24     RESTARTS          RO      0x00000000    window restarts since the core reset
 0x28     RESTART_POINT     RO      0x00000000    bits 15:0 tile R of the last restart (low 16 bits), bits 22:16
-                                                 its cut index (0 to 80), bits 31:24 RESTARTS (low 8 bits)
+                                                 its cut index (0 to 80), bit 23 zero, bits 31:24 RESTARTS
+                                                 (low 8 bits)
 =======  ================  ======  ============  =========================================================
 
 The reset values of CONTROL and ID are set by the fabric reset. The other
@@ -162,30 +165,39 @@ bits) of the first sweep that took it. After a core reset ENABLE_ACTIVE is
 the core is out of reset. OVERRUN is set when the decoder has fallen behind
 the line, so that a tile arrives before its syndrome accumulator is free or
 overwrites ring words that have not been sent (specification, Tile intake).
-The window restart keeps the decoder from both, so OVERRUN reports a
-restart that came too late (specification, Window restart). It is cleared
-only by a core reset.
+OVERRUN is set by these two limits only. The window restart keeps the
+decoder from the first, and from the second within the ring budget of the
+specification (Ring budget). OVERRUN is cleared only by a core reset.
 
 The counters are kept in the core, are 32 bits wide and saturate at
 0xFFFFFFFF. A core reset clears them. CORRECTED_BITS adds 1 or 2 for each
 accepted correction, bit 127 included. FAILED_DECODES adds 1 for each
 decode of a dirty codeword that fails or whose correction is rejected
 because it would flip a frozen bit. A clean codeword is not decoded and is
-not counted. The codewords of tiles 0 to 3 after a core reset are skipped
-(specification, Skipped codewords) and add to neither counter. TILES counts hand-offs, so it is the index of the newest
-complete tile plus one. SWEEP_MAX and STALL_CYCLES are defined in the
-specification (Sweep start, Hold). SWEEP_MAX takes only sweeps that issue
-all 80 indices, from the 17th sweep after the core reset or the last
-restart on.
+not counted. The codewords of tiles W to W + 3 are skipped (specification,
+Skipped codewords), where W is tile 0 after a core reset and the restart
+tile R after a window restart, and add to neither counter, and neither do
+the codewords of tiles below W after a restart, which are no longer
+decoded. TILES counts each tile once its 64 words and its half-column
+groups 1 to 3 are in (a skipped tile needs its words only), so it is the
+index of the newest complete tile plus one. SWEEP_MAX and STALL_CYCLES are
+defined in the specification (Sweep start, Hold). SWEEP_MAX takes only
+sweeps that issue all 80 indices, from the sweep of tile W + 17 on.
+STALL_CYCLES counts hold cycles from a sweep's start to its last issue or
+to the restart cycle that ends it, and none between sweeps.
 
 RESTARTS adds 1 for each window restart. RESTART_POINT holds the restart
 tile R and the cut index of the last restart: the sweep of tile R - 1 issued
-its indices below the cut index and no other, and 80 means that it was
-whole. Its top byte is the low byte of RESTARTS, so that one read tells
+its indices below the cut index and no other. 80 means that no sweep was
+issuing at the restart, because the sweep of tile R - 1 had issued all 80
+indices or was the sweep of a skipped tile, which issues none. Its top byte is the low byte of RESTARTS, so that one read tells
 whether a restart was missed. Two restarts are at least 340 core cycles
 apart, so reads of RESTART_POINT less than about 100 fabric cycles apart
 see each one, within the copy lag below. Both read zero until the first
-restart.
+restart. A restart in the last 48 core cycles before a core reset may never
+be seen, because the core reset clears both before the next copy, so the
+output words sent and the values copied in those cycles are not compared
+with the model (specification, Restart before a core reset).
 
 The registers are copied from the core every few fabric cycles, so a value
 read can lag the core by up to about 20 fabric cycles. A read is never

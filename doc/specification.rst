@@ -213,7 +213,8 @@ that the skipped decodes left, and they may run longer. Their lag is made up
 by the sweeps after them, and a lag that grows too far causes a window
 restart (see Window restart). The core keeps the longest sweep that issued
 all 80 indices, from the sweep of tile W + 17 on, in SWEEP_MAX, and the
-total of hold cycles inside sweeps since the core reset in STALL_CYCLES.
+total of hold cycles inside sweeps since the core reset in STALL_CYCLES
+(see Hold).
 
 Clean and dirty
 ~~~~~~~~~~~~~~~
@@ -346,7 +347,8 @@ cycle, in which
   first index not issued is the cut index, which is 80 when no sweep is
   issuing,
 * the restart tile R is the tile after the last sweep started, so the sweep
-  that was ended, or the last whole sweep, is the sweep of tile R - 1,
+  that was ended, or the last whole or skipped sweep, is the sweep of tile
+  R - 1,
 * the window start W becomes R, so the codewords of tiles R to R + 3 are
   skipped and those of tiles below R are no longer decoded (see Skipped
   codewords). The intake asks for no further half-column group of tiles R to
@@ -354,13 +356,28 @@ cycle, in which
 * no sweep starts,
 * RESTARTS counts the restart, and RESTART_POINT takes R and the cut index.
 
+Each issued index carries the skip bit of its codewords and the skip bits
+of their crossing codewords, fixed in stage I from the window start of its
+sweep, as it carries its tile, age and enable. The items in flight at the
+cut are therefore decoded, routed and written back as they were issued, and
+the new window start acts only on indices issued after the restart.
+
+A half-column group of tile R - 1 that has not returned by the restart
+(group 4, when the cut sweep waits at index 4 for its hand-off) also
+completes with its data unused. Its accumulator is freed in the cycle after
+the restart cycle. TILES counted tile R - 1 when its words and groups 1 to 3
+were in, before its sweep started, so the restart does not change TILES.
+
 The tile count, the ring, the intake's ring writes and the output go on
 unchanged, so every tile still leaves the block once, in order, in the sweep
-of the tile ten after it. The sweeps of tiles R to R + 3 issue nothing, so
-each starts as soon as its tile is in, and the sweep of tile R + 4, the first
-that decodes again, starts as in normal operation. Since a skipped tile
-raises no restart, the next restart is at tile R + 4 or later, at least four
-tile periods (340 core cycles) after the last.
+of the tile ten after it. The sweeps of tiles R to R + 3 issue nothing and
+start by the start rule (see Sweep start). Their tiles need only their 64
+words, so each usually starts in the cycle after its last word, unless the
+output still has a tile waiting or the previous drop has not happened. The
+sweep of tile R + 4, the first that decodes again, starts as in normal
+operation. Since a skipped tile raises no restart, the next restart is at
+tile R + 4 or later, at least four tile periods (340 core cycles) after the
+last.
 
 The restarted window is the window of a core reset with tile R as its tile
 0, except that the half-column words of tiles R - 1 to R - 4 hold data
@@ -372,40 +389,109 @@ of the decodes issued before the cut and none after. The reference model is
 told R and the cut index, and then gives the whole output and the counters
 (see Verification).
 
-A restart keeps the schedule off both limits of the intake. The first word
-of tile m + 2 is taken at edge 85 of tile m or later, since first words are
-at least 85 cycles apart.
+The restart keeps the schedule off the accumulator limit of the intake by
+construction. The first word of tile m + 2 is taken at edge 85 of tile m or
+later, since first words are at least 85 cycles apart. A restart at edge 76
+frees the accumulator of tile m by edge 78, because its sweep ends in the
+restart cycle. A restart at edge 60 lets the sweep of tile m, which is now
+skipped and issues nothing, start two cycles later and free the accumulator
+at once.
 
-* Accumulator. A restart at edge 76 frees the accumulator of tile m by edge
-  78, because its sweep ends in the restart cycle. A restart at edge 60 lets
-  the sweep of tile m, which is now skipped and issues nothing, start two
-  cycles later and free the accumulator at once.
-* Ring. The output of tile m - 10 starts in the sweep of tile m, once every
-  flip of the ended sweep has left stage R and the output has sent tile
-  m - 11. It must read its first ring word before tile m + 2 writes the first
-  word of the same ring slot, two cycles after edge 85, and then keeps ahead,
-  since both move one ring word every two cycles. After a restart at edge 60
-  this holds when the items in flight at the restart leave stage R within 16
-  cycles, seven pipeline cycles and nine hold cycles.
+Ring budget
+~~~~~~~~~~~
 
-OVERRUN is kept with both limits unchanged (see Tile intake). Sweep length
-alone can no longer set it. It now reports a restart whose items in flight
-took longer than that to leave stage R, after which the output is not
-defined until a core reset.
+Tile m + 2 takes the ring slot of tile m - 10. The intake writes ring word
+w of that slot at edge 88 + 2w at the earliest (word 2w + 1 is taken at edge
+86 + 2w, and the write follows two cycles later). The output must therefore
+read word w of tile m - 10 at edge 87 + 2w at the latest. Both move one ring
+word every two cycles, so every cycle that the output loses after its first
+read comes off the slack of its first read.
+
+The output of tile m - 10 starts in the sweep of tile m, once every item of
+the sweep of tile m - 1 has left stage R and the output has sent tile
+m - 11. With or without a restart, the sweep of tile m - 1 issues its last
+index by edge 60 at the latest: either that sweep has ended and the sweep
+of tile m has started by edge 60, or the restart at edge 60 ends it. From
+that last issue the terms are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - cycles
+   * - stage I to the exit from stage R
+     - 7
+   * - hold cycles after the last issue, H (a drain from 16 entries adds
+       10, a flip lane waiting for queue room more)
+     - H
+   * - flips_done, output start, compare and announce, to the SRAM read
+     - 4
+   * - waits of the reads of tile m - 10, V (an intake write to the same
+       SRAM moves a read by one cycle, and a read waits until the last flip
+       to its word that is queued is written)
+     - V
+
+The first read of tile m - 10 is therefore made at edge 71 + H + V at the
+earliest, against edge 87, and the budget is
+
+  H + V <= 16 cycles,
+
+where V is the total wait of all 32 reads of the tile. The output of tile
+m - 11 must also have ended. Its start was set in the same way by the sweep
+of tile m - 2, which issued its last index by edge -26 because the sweep of
+tile m - 1 had started by edge -25. Its last read is then made at edge
+48 + H' + V', with H' and V' the same terms for that sweep and tile, and the
+first read of tile m - 10 can follow at edge 52 + H' + V', which leaves 35
+cycles for H' + V'. A tile m - 11 whose own start was late from tile m - 12 takes
+that delay off the same 35 cycles. The output regains about 17 cycles a
+tile (85 cycles a tile against 64 to send and 4 to start), so such a delay
+does not build up while the waits stay small.
+
+The flip unit serves its queue in order, and a flip to a word of tile
+m - 10 can be queued behind flips to other words. The wait of one read is
+then bounded only by the depth of its queue: up to 32 entries ahead, each a
+read-modify-write of two port cycles, taken in turns with the facing SRAM,
+about 128 cycles. The design does not bound V, so the ring budget is not
+held by construction. At the threshold error rate the flip queues peak at
+17 entries (Model statistics and sizing), and OVERRUN
+stayed clear in every testbench run and in every burst run of the run
+record "Window restart on inverted-word bursts". A restart at edge 60 whose cut items
+leave a long queue ahead of a word of tile m - 10 can still exceed it, and
+then sets OVERRUN.
+
+OVERRUN is set by the two limits of the intake and by nothing else (see
+Tile intake), and the output is not defined after it until a core reset.
+
+Restart statistics
+~~~~~~~~~~~~~~~~~~
 
 At the threshold error rate the output carries errors for some tiles around
 a restart, as after a core reset. The reference model's statistics program
 (``model_stats +restart +ber_ppm=7500 +tiles=40 +seeds=200``, commit
-65443e5) restarts at tile 40 after cutting the sweep of tile 39 at an index
-between 20 and 79. In all 200 runs every output tile from R on equals the
-output of a model reset before tile R. Tiles R - 7 to R + 15 carry errors
-(up to about 70 bits in tiles R and R + 1, from the uncorrected columns of
-the skipped tiles and the partly decoded tiles before R), and from tile
-R + 16 on the output equals the data sent in 197 runs. The other three have
-1 to 3 wrong bits in one to three later tiles (R + 21 to R + 34), the
-residual errors of the threshold rate. The output therefore matches the
-data sent again from tile R + 16 on, 26 tile periods after the restart,
-since tile R + 16 leaves in the sweep of tile R + 26.
+c3f0f53) restarts at tile 40 after cutting the sweep of tile 39 at index
+7s mod 81 in run s, so every cut index from 0 to 80 is taken at least twice.
+In all 200 runs every output tile from R on equals the output of a model
+reset before tile R. Tiles R - 10 to R + 15 carry errors, most of them in
+tiles R - 1 to R + 1 (up to 82 bits, in tile R - 1 after a cut at index 3),
+from the uncorrected columns of the skipped tiles and the partly decoded
+tiles before R. In 197 runs the output equals the data sent from tile R + 16
+on. The other three (cuts 13, 15 and 80) have 1 to 3 wrong bits in two or
+three later tiles (R + 21 to R + 34), the residual errors of the threshold
+rate. Of the 41 runs with a cut below 16, as the edge-76 trigger makes,
+39 equal the data sent from tile R + 16 on, and the worst tile has 82 bits.
+Tile R + 16 leaves in the
+sweep of tile R + 26. This is a measured figure, not a property of the
+design.
+
+Restart before a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears RESTARTS and RESTART_POINT. The registers lag the core
+by up to about 20 fabric cycles, about 48 core cycles, so a restart in the
+last 48 core cycles before a core reset may never be seen at the registers,
+and the model cannot be told of it. The output words sent and the register
+values copied in those 48 core cycles are therefore not defined for
+comparison with the model.
 
 Memories
 --------
@@ -551,6 +637,11 @@ A flip queue without room gains it at up to four entries of one word every
 two cycles (see Tile ring operations).
 Hold cycles inside a sweep are stalls. They are counted in STALL_CYCLES and
 in the sweep's length, and they are not counted in the correction latency.
+A sweep, for this count, runs from its start cycle to the cycle that issues
+its index 79, or to the restart cycle when a window restart ends it, both
+included. Hold cycles between the end of one sweep and the start of the
+next are not counted, and neither are those after a restart cycle or in
+the start cycle of a sweep that issues nothing.
 A read issued in the cycle before a hold keeps its merged data in a skid
 register at the bank, because a drain may use the read port during the
 hold. The bank write-back of stage R happens in its first cycle, even when R
@@ -607,8 +698,9 @@ codeword:
   (0, 0, 1).
 
 Every flip goes to the ring. The delta goes to the crossing codeword's bank
-when its age is 0 or more and it is not skipped (tile T - k below 4, see
-Skipped codewords). No delta is made for a crossing codeword of
+when its age is 0 or more and it is not skipped (tile T - k below W + 4,
+see Skipped codewords). Both tests use the skip bits that the index took at
+issue (see Window restart). No delta is made for a crossing codeword of
 negative age, which is in the tile under construction or a later one,
 because the intake asks for those ring words only after every flip to them
 has been queued (see Tile intake), so its read includes the flip.
@@ -711,16 +803,18 @@ reached:
   tile.
 
 The intake then sets the sticky status bit OVERRUN and goes on, and the
-output is not defined until a core reset. The window restart keeps the
-schedule off both limits (see Window restart), so OVERRUN reports only a
-restart that came too late. For the second limit the intake
+output is not defined until a core reset. OVERRUN is set by these two limits
+and by nothing else. The window restart keeps the schedule off the first
+limit, and off the second within the ring budget that Window restart
+derives. For the second limit the intake
 counts the ring words that are written and not yet sent. It adds one for
 every ring write, takes one off for every output read, and takes off the
 words of a dropped tile, which the restarted tile overwrites in place. The
 output can fall behind the intake by the flips queued ahead of its reads, so
-the first limit alone does not cover the ring. Under the input rules and a
-sweep length of at most 85 cycles neither limit is reached, and no restart
-is raised. The tile's first
+the first limit alone does not cover the ring. Under the input rules, a
+sweep length of at most 85 cycles and read waits within the ring budget
+(see Ring budget) neither limit is reached, and no restart is raised. The
+tile's first
 decode (age 0, positions 1 and 3) takes its syndromes from the intake
 accumulator in stage M, with the matching buffer entries merged, and its
 write-back stores them in the bank. The intake therefore never writes a
