@@ -327,3 +327,145 @@ fixes, and 19 to 22 are cases that the first form of the restart failed.
      - A sweep starts only with at most one output tile waiting and after
        the previous drop, which follows every item of the sweep before.
      - RTL assertions on the output backlog and on the sweep start.
+
+Review of the window restart text
+---------------------------------
+
+The specification of the window restart and the interface registers that
+go with it were read again against the requirements, case by case, with
+times counted in core-clock edges from edge 0 of tile m and the input at
+its spacing limit (the first word of tile m + 2 at edge 85). Finding 23 is
+open in the design: its text is fixed, and the read wait that it needs
+bounded is listed in the sign-off pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 28 28 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 23
+     - serious
+     - Restart at edge 60 with the sweep of tile m - 1 cut late. A flip of
+       an age-9 decode to ring word 0 of tile m - 10 leaves stage R at about
+       edge 67 and enters its flip queue behind a dozen flips to other
+       words. The queue is served in order at one read-modify-write every
+       two cycles, so the output's read of that word waits until about edge
+       92, while the intake writes word 0 of tile m + 2 into the same slot
+       at edge 88: an unsent word is overwritten. The end of the output of
+       tile m - 11, which the output also waits for, was not bounded either.
+     - The specification now derives the ring budget (Ring budget) from the
+       last issue of the sweep of tile m - 1, at edge 60 at the latest with
+       or without a restart: 7 pipeline cycles, the hold cycles H after the
+       last issue, 4 cycles to the first read and the reads' waits V must
+       fit in 16 cycles before edge 87, and the output of tile m - 11 leaves
+       35 cycles. The flip unit still serves its queue in order, so V is not
+       bounded by the design and the budget is not held by construction. A
+       case beyond it sets OVERRUN, which is defined. Serving the entries of
+       the word that the output asks for ahead of older entries (flips to
+       different words commute) is the fix that would bound V. It is not
+       built.
+     - Open. OVERRUN stayed clear in the bench and in the burst runs of the
+       run record "Window restart on inverted-word bursts"; the testbench's
+       burst run is still to come.
+   * - 24
+     - moderate
+     - The restart text said that the budget held when the cut items left
+       stage R within 16 cycles, seven pipeline and nine hold cycles, and
+       that OVERRUN then reported a restart whose items took longer. A bank
+       drain from 16 entries alone holds for 10 cycles, and such a drain can
+       still meet edge 88, while case 23 sets OVERRUN with no holds at all,
+       so the two definitions of OVERRUN disagreed.
+     - OVERRUN is set by the two limits of the intake and by nothing else.
+       The 16-cycle figure is now the derived slack of the ring budget, with
+       its terms.
+     - RTL assertion that the ring holds at most 384 unsent words unless
+       OVERRUN is set.
+   * - 25
+     - moderate
+     - The restart sets the window start W to R while the items of the cut
+       sweep are in flight. A design that took the skip test in D1 or F
+       from the current W would skip every in-flight codeword of tiles
+       R - 10 to R - 1, which then make no flips and differ from the model.
+       The router text still read "tile T - k below 4".
+     - Each issued index carries the skip bit of its codewords and the skip
+       bits of their crossing codewords from stage I, as it carries the
+       enable. The router text reads "below W + 4". The RTL already carried
+       both bits from issue.
+     - Burst runs of the run record "Window restart on inverted-word
+       bursts", bit-exact with the model at cuts from 12 to 77.
+   * - 26
+     - moderate
+     - The interface stated as a rule that the output equals the data sent
+       from tile R + 16 on, against 3 runs in 200 that did not, and the
+       statistics cut only at indices 20 to 79, while the edge-76 trigger
+       cuts below 16.
+     - Restart statistics rerun with every cut index 0 to 80 (commit
+       c3f0f53): 197 of 200 runs equal the data sent from tile R + 16 on,
+       41 runs cut below 16, worst tile 82 bits at R - 1. The interface
+       gives it as a measured figure.
+     - ``model_stats +restart +ber_ppm=7500 +tiles=40 +seeds=200`` (run
+       record "Model statistics").
+   * - 27
+     - moderate
+     - Restart at edge 60 and a core reset 30 core cycles later. The core
+       reset clears RESTART_POINT before the next copy, so the restart is
+       never reported, while the output of tile R - 10 has already sent
+       words that depend on the cut.
+     - The output words sent and the register values copied in the last 48
+       core cycles before a core reset are not compared with the model
+       (specification, Restart before a core reset).
+     - Not covered. No run has a core reset within 48 core cycles of a
+       restart.
+   * - 28
+     - moderate
+     - Hold cycles after a cut (cut items still in stage R, a drain) fall
+       outside any sweep, so "hold cycles inside sweeps" either dropped
+       them or counted them, and two designs could differ in STALL_CYCLES
+       by that run of holds at each restart.
+     - A sweep runs, for STALL_CYCLES, from its start cycle to its last
+       issue or to the restart cycle that ends it. Hold cycles after the
+       restart cycle and between sweeps are not counted. This is what the
+       scheduler counts.
+     - The bench checks STALL_CYCLES only against the holds that the
+       model's deltas force, in runs with no restart. The count around a
+       cut is not checked until the testbench's burst run.
+   * - 29
+     - minor
+     - The SWEEP_MAX row said "from the sweep of tile 17 after the core
+       reset" and the text "the 17th sweep after the core reset or the last
+       restart", one sweep earlier than the specification's sweep of tile
+       W + 17.
+     - Both documents say "from the sweep of tile W + 17 on", which the
+       scheduler implements.
+     - ``+test=workload`` (SWEEP_MAX reads zero until tile 17 is in, W = 0
+       only).
+   * - 30
+     - minor
+     - RESTART_POINT bit 23 was not stated. A cut index of 80 was said to
+       mean a whole sweep, although a skipped sweep of tile R - 1 issues
+       none. The counters exempted only tiles 0 to 3 after a core reset.
+       The skipped sweeps were said to start as soon as their tiles were
+       in, leaving out the output and drop conditions.
+     - Bit 23 reads zero. 80 means that no sweep was issuing. The counters
+       exempt tiles W to W + 3 and tiles below W. The skipped sweeps start
+       by the start rule.
+     - The testbench's register map check reads RESTARTS and
+       RESTART_POINT as zero in runs with no restart. Bit 23 under a
+       restart and a cut index of 80 are not checked: the bench has no
+       restart, and no burst run cut at 80.
+   * - 31
+     - minor
+     - A restart at edge 76 cuts the sweep of tile R - 1 at index 4 while
+       it waits for the hand-off, with the group-4 read of tile R - 1
+       outstanding. The text covered such reads of tiles R to R + 3 only,
+       and did not say when tile R - 1 counts in TILES.
+     - The group read of tile R - 1 completes with its data unused, and its
+       accumulator is freed in the cycle after the restart cycle. TILES
+       counted the tile when its words and groups 1 to 3 were in, before
+       its sweep, so the restart leaves TILES as it is.
+     - Not run. The burst runs cut the sweep at indices 12 to 77, none at
+       index 4.
