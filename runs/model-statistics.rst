@@ -18,14 +18,27 @@ command                                                        result
 ``model_stats +scan +tiles=300 +seed=2..4`` (250 ppm steps)    8,250, 8,250 and 8,000 ppm
 ``model_stats +ber_ppm=7500 +tiles=2000 +seed=1..3``           3, 0 and 0 output bit errors
 ``model_stats +ber_ppm=6500 +tiles=2000 +seed=1..3``           0, 0 and 0 output bit errors
-``model_stats +restart +ber_ppm=7500 +tiles=40 +seeds=200``    restart at tile 40: output equals
-                                                               a model reset at R in 200 runs;
-                                                               equals the data sent from R + 16
-                                                               on in 197 (commit 65443e5, run
-                                                               with Verilator only)
+``model_stats +restart +ber_ppm=7500 +tiles=40 +seeds=200``    restart at tile 40, cut at 20 to 79:
+                                                               output equals a model reset at R
+                                                               in 200 runs; equals the data sent
+                                                               from R + 16 on in 197 (commit
+                                                               65443e5, run with Verilator only)
+``model_stats +restart +ber_ppm=7500 +tiles=40 +seeds=200``    the same with every cut 0 to 80
+                                                               (7s mod 81): equals a model reset
+                                                               at R in 200 runs; from R + 16 on
+                                                               in 197; worst tile 82 bits at
+                                                               R - 1, cut 3 (commit c3f0f53,
+                                                               Verilator only)
 =============================================================  =================================
 
 The threshold is taken as 7,500 ppm, the lowest of the four scans.
+
+The first restart runs cut the sweep of tile R - 1 only at indices 20 to
+79, while the edge-76 trigger cuts below 16. Run with every cut, the 41
+runs that cut below 16 gave the same picture as the others: tiles R - 10 to
+R + 15 carry errors, up to 82 bits in one tile. Two of them (cuts 13 and
+15) and one whole cut sweep (cut 80) have 1 to 3 wrong bits in tiles R + 21
+to R + 34 as well, the residual errors of the rate.
 
 Load on the ring
 ----------------
