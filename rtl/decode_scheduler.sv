@@ -366,9 +366,8 @@ module decode_scheduler (
   end
 
   // register values
-  // The longest sweep is kept from the 17th sweep after a reset or a
-  // restart on, the first whose window holds no codeword that crosses a
-  // skipped one.
+  // The longest sweep is kept from the sweep of tile W + 17 on, the first
+  // whose window holds no codeword that crosses a skipped one.
   logic        tile_ready_seen;
   logic        sweep_steady;
   logic [15:0] sweep_longest;
