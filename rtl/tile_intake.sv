@@ -707,6 +707,13 @@ module tile_intake (
   intake_ring_holds_unsent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     overrun || unsent <= 9'd384);
 
+  // The output must read every word of a slot before the intake writes it
+  // again. After a restart at edge 60 only 16 cycles are left for holds and
+  // for reads waiting behind queued flips, and the design does not bound
+  // those waits, so a miss is flagged here rather than only in OVERRUN.
+  intake_ring_budget: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(|ring_write_soon && ring_full));
+
   intake_first_sweep_tile_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(sweep_start && (sweep_started != any_sweep || (!sweep_started && sweep_tile != 16'd0))));
 
