@@ -366,11 +366,16 @@ bounded is listed in the sign-off pending list.
        bounded by the design and the budget is not held by construction. A
        case beyond it sets OVERRUN, which is defined. Serving the entries of
        the word that the output asks for ahead of older entries (flips to
-       different words commute) is the fix that would bound V. It is not
-       built.
-     - Open. OVERRUN stayed clear in the bench and in the burst runs of the
-       run record "Window restart on inverted-word bursts"; the testbench's
-       burst run is still to come.
+       different words commute) would bound the wait of one read by the
+       flips to its own word, up to 32 entries or 8 read-modify-writes,
+       which can still exceed 16 cycles. A budget that holds by
+       construction therefore also needs a bound on the flips queued to
+       one word of tile m - 10. Neither is built.
+     - Open. RTL assertion on the ring budget (no intake write finds the
+       ring full of unsent words), seen to fire with the output's reads
+       blocked. OVERRUN stayed clear in the bench and in the burst runs of
+       the run record "Window restart on inverted-word bursts". The
+       testbench's burst run is still to come.
    * - 24
      - moderate
      - The restart text said that the budget held when the cut items left

@@ -457,7 +457,8 @@ held by construction. At the threshold error rate the flip queues peak at
 stayed clear in every testbench run and in every burst run of the run
 record "Window restart on inverted-word bursts". A restart at edge 60 whose cut items
 leave a long queue ahead of a word of tile m - 10 can still exceed it, and
-then sets OVERRUN.
+then sets OVERRUN. An assertion in the RTL flags every intake write that
+finds the ring full of unsent words.
 
 OVERRUN is set by the two limits of the intake and by nothing else (see
 Tile intake), and the output is not defined after it until a core reset.
@@ -1091,8 +1092,9 @@ previous one has ended. For the ring they check that a flip lane of stage R
 is loaded again only when its queue takes its flips, that no flip queue
 takes a flip beyond its 32 entries or retires more than it holds, that a flip
 write retires only entries of the word at its port and applies exactly the
-bits it retires, and that the ring never holds more than
-384 unsent words unless OVERRUN is set. A skipped codeword is checked to
+bits it retires, that the ring never holds more than
+384 unsent words unless OVERRUN is set, and that no intake write finds the
+ring full of unsent words, which is the ring budget of Window restart. A skipped codeword is checked to
 make no flip. For the window restart they check that the sweep of a skipped
 tile issues no index, that no index is issued in a restart cycle, that a
 sweep starts only with at most one output tile waiting and after the
