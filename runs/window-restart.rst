@@ -75,3 +75,29 @@ latest path                                    ``out_data`` port  ``out_data`` p
 The restart branches are covered only by the burst runs above, which are not
 part of sign-off, so the uncovered lines of the coverage report are those
 branches and the output's waiting tile.
+
+Ring budget assertion
+---------------------
+
+The ring budget of a restart at edge 60 (specification, Ring budget) is not
+held by construction, because a read of the output can wait behind flips
+to other words. The assertion ``intake_ring_budget`` (commit 800fe94)
+flags an intake write that finds the ring full of unsent words. It was
+seen to fire on a copy of the RTL, kept outside the repository, whose
+output never reads:
+
+::
+
+  [878000] %Error: tile_intake.sv:714: Assertion failed in jacopever_fec_tb.dut.u_intake.intake_ring_budget: 'assert' failed.
+
+and it stayed quiet in the bench group at commit 800fe94 (16 of 16 items
+passed, ``bench_sweep_cycles_max=82``). No run has yet built a restart that
+exceeds the budget.
+
+Synthesis of the RTL at commit dcc116d, which has the same logic as
+800fe94, gave 125,003 cells (10 of them SRAMs), 17,853 registers and
+27,566 um2, with the clock estimated to miss by 20 ps before layout. The
+RTL changed from commit 33e4979 (101,314 cells) only by the merge of
+commit 1608edd (drain holds issue only, pending-delta buffer of 32 entries)
+and a comment, so the rise of 23,689 cells is that merge's, though it was
+not synthesized on its own.
