@@ -941,6 +941,9 @@ Synthesis of commit d29f3fd gives 101,314 cells (14,945 registers,
 24,239 um2) against 99,752 cells (14,761 registers, 24,106 um2) for commit
 cd28da6 before it, with the same latest path (the output port) in both. The
 frozen outline is kept, which raises its utilization by about 0.3 points.
+With the pending-delta buffers of 32 entries and the drain that holds issue
+only (commit 1608edd), synthesis of commit dcc116d gives 125,003 cells
+(17,853 registers, 27,566 um2), further above the ceiling.
 
 Clocks, resets and modes
 ------------------------
