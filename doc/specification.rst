@@ -438,8 +438,8 @@ earliest, against edge 87, and the budget is
 
 where V is the total wait of all 32 reads of the tile. The output of tile
 m - 11 must also have ended. Its start was set in the same way by the sweep
-of tile m - 2, which issued its last index by edge -26 because the sweep of
-tile m - 1 had started by edge -25. Its last read is then made at edge
+of tile m - 2, which issued its last index by edge -25 because the sweep of
+tile m - 1 had started by then. Its last read is then made at edge
 48 + H' + V', with H' and V' the same terms for that sweep and tile, and the
 first read of tile m - 10 can follow at edge 52 + H' + V', which leaves 35
 cycles for H' + V'. A tile m - 11 whose own start was late from tile m - 12 takes
