@@ -67,7 +67,7 @@ $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_arrival.tcl constraints/
 # every stamp that covers the SRAM views needs them built first
 $(foreach stage,synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco,build/stamps/$(stage).sum): $(MACRO_LIBS)
 
-.PHONY: macro_views clock_report synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco gds check_floorplan vt_share early FORCE
+.PHONY: macro_views drop_maps drop_study clock_report synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco gds check_floorplan vt_share early FORCE
 
 FORCE:
 
@@ -149,6 +149,21 @@ early: build/place/$(DESIGN).odb
 # layout picture of a stage's DEF
 image: build/$(PLACED_STAGE)/$(DESIGN).odb
 	IMAGE_DEF=build/$(PLACED_STAGE)/$(DESIGN).def IMAGE_PNG=build/$(PLACED_STAGE)/$(DESIGN).png $(PYTHON_EXE) scripts/layout_image.py
+
+# drop maps of each rail from a sign-off drop run, such as --only power,ir --out build/sb_ir
+IR_RUN ?= build/sb_ir
+drop_maps:
+	python3 scripts/drop_map.py $(IR_RUN)/ir/VDD.voltage.csv VDD 0.7 doc/images/drop_vdd.png signoff/$(DESIGN).toml
+	python3 scripts/drop_map.py $(IR_RUN)/ir/VSS.voltage.csv VSS 0.7 doc/images/drop_vss.png signoff/$(DESIGN).toml
+
+# drop of one rail on the same layout and power, with the layers in IDEAL made ideal
+NET ?= VDD
+drop_study:
+	@mkdir -p build/drop_study
+	DROP_DEF=$(IR_RUN)/layout/final.def DROP_POWER=$(IR_RUN)/power/instances.tsv DROP_NET=$(NET) DROP_IDEAL="$(IDEAL)" \
+	  DROP_VOLTAGES=build/drop_study/$(NET).csv openroad -exit -no_init -threads 2 scripts/drop_by_layer.tcl \
+	  > build/drop_study/$(NET).log 2>&1 || { tail -n 20 build/drop_study/$(NET).log; exit 1; }
+	@grep -E '^(power|RESULT)' build/drop_study/$(NET).log
 
 # clock tree figures of a stage's DEF, by clock and corner
 # with extracted parasitics where the stage has them
