@@ -215,7 +215,11 @@ set measured [expr {100 * ($cell_area + $macro_area) / $usable}]
 set target [expr {100 * $utilization}]
 # placement may add up to this many points of buffers and repairs before the check fails
 set placement_growth 6.0
-set ceiling [expr {$stage eq "floorplan" ? $target + 0.5 : $target + $placement_growth}]
+# Once the outline is frozen, the netlist may still grow with changes after the freeze. The
+# outline then stays, and the figure at the floorplan is held to the highest that has routed.
+set frozen_ceiling 65.0
+set floorplan_ceiling [expr {[llength $die_size] ? $frozen_ceiling : $target + 0.5}]
+set ceiling [expr {$stage eq "floorplan" ? $floorplan_ceiling : $floorplan_ceiling + $placement_growth}]
 verdict utilization [expr {$measured >= $target - 0.5 && $measured <= $ceiling}] \
   [format "%.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2), allowed %.1f to %.1f" \
     $measured $cell_area $macro_area $usable [expr {$target - 0.5}] $ceiling]
