@@ -1101,7 +1101,11 @@ fakeram7_64x256). That fixes the die at 285.822 um by 178.740 um, with a
 core of 283.662 um by 176.580 um inside a 1.08 um margin, and 54.0%
 utilization of the core less the keep-out. The floorplan stage takes this
 outline as given from then on. A later RTL change needs a reason from a
-report, a review or a failing test. The keep-out is
+report, a review or a failing test. The window restart and the 32-entry
+pending-delta buffers raise the utilization at the floorplan to 62.1%
+(commit c4793c5) in the same outline. The floorplan check holds it to at
+most 65% once the outline is frozen, and the layout at 62.1% routes with
+no marker. The keep-out is
 the north-east corner, 20% of the width by 30% of the height. It holds no
 cell, SRAM, power strap or pin, and carries block routing on M6 and M7
 only.
