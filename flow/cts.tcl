@@ -103,11 +103,11 @@ proc sram_leads {} {
 
 # flop tree delay
 # The SRAM tree alone comes out too close to the flop tree, so buffers go in ahead of the flop tree's
-# root, one at a time, until every SRAM leads the flops that drive its inputs by the hold lead at FF.
+# root, one at a time, until every SRAM leads the flops that drive its inputs by the hold lead and its margin at FF.
 set delay_master [$db findMaster $clock_delay_buffer]
 set leads [sram_leads]
 set added 0
-while {[tcl::mathfunc::min {*}[dict values $leads]] < $sram_hold_lead && $added < $clock_delay_limit} {
+while {[tcl::mathfunc::min {*}[dict values $leads]] < $sram_hold_lead + $sram_lead_margin && $added < $clock_delay_limit} {
   # every SRAM is on the core clock
   set port [lindex [dict values $srams] 0 0]
   set port_net [[$block findBTerm $port] getNet]

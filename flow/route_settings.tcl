@@ -6,6 +6,8 @@ set clock_max_skew 30
 set clock_max_slew 60
 # every SRAM clock must lead the flops that drive its inputs by this much at FF
 set sram_hold_lead 60
+# the lead shrinks by up to 9 ps from the tree to the routed layout, so the tree is built for this much more
+set sram_lead_margin 10
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_limit 6
 
