@@ -807,22 +807,31 @@ the centre of the remaining area, with each merge unit against its bank,
 the eight decoders around the cluster and the router between them. Control
 and the clock roots sit near the south-edge pins.
 
-Signals route on M1 to M7. M8 and M9 carry only the power grid, with a
-1.6 um strap of each rail every 25.2 um on both layers, above an M7 mesh on
-a 21.6 um pitch and M5 and M6 straps on 10.8 um. The grid is fed from bumps
-assumed on a 50 um square grid for each rail. The VDD bumps start over the
-first VDD strap of M9 from the west edge, 25 um from the south edge, and the
-VSS bumps over the next VSS strap east of it and 25 um further north, so that
-the two rails interleave. Each bump feeds its rail at one point on the M9
-strap under it. The keep-out has no strap and gets no bump, which leaves 22
-VDD and 16 VSS bumps, as the sign-off configuration lists them. The static
-drop must stay within 2% per rail at full-load activity, with each 64x256
-SRAM drawing 3.0 mW and each 128x64 SRAM 1.5 mW. On the routed layout of
-commit f80ce62 the workload draws 105 mW, and the worst drop is 15.3% on VDD
-(at the banks, 10.9% at the worst cell) and 11.2% on VSS. These figures are
-estimates, since the SRAM power is the assumed one, and the grid below M8
-does not yet meet the limit. SLVT cells are at most 35% of cells, and LVT is
-unrestricted.
+Signals route on M1 to M7. M8 and M9 carry only the power grid. On both
+layers the two rails alternate in 2.0 um straps at 1.15 um spacing, so that
+each rail has a strap every 6.3 um. Below them each rail has an M7 strap
+every 10.8 um, an M6 strap every 10.8 um and an M5 strap every 5.4 um, the
+last so that rows ending beside an SRAM reach a strap within a few microns.
+Each SRAM has a grid of its own: M5 straps on its M4 supply bars and M7
+straps above them, both kept 1.2 um clear of the pin edge, where the router
+needs M5 to reach the pins. The grid is fed from bumps assumed on a 50 um
+square grid for each rail. The VDD bumps start over the first VDD strap of
+M9 from the west edge, 25 um from the south edge, and the VSS bumps over the
+next VSS strap east of it and 25 um further north, so that the two rails
+interleave. Each bump feeds its rail at one point on the M9 strap under it.
+The keep-out has no strap and gets no bump, which leaves 22 VDD and 17 VSS
+bumps, as the sign-off configuration lists them.
+
+The static drop must stay within 2% per rail at full-load activity, with
+each 64x256 SRAM drawing 3.0 mW and each 128x64 SRAM 1.5 mW. Sign-off adds
+these figures to the power of an SRAM's own Liberty view, so the flow and
+sign-off read views that make builds from the kit's Liberty files without
+their internal and leakage power. The ten SRAMs then draw 24 mW, plus the
+switching power of the nets that they drive, which is counted as for any
+cell. On the routed layout of commit cca2590 the workload draws 58.6 mW, of
+which the SRAMs draw 25.0 mW, and the worst drop is 1.39% on VDD and 1.14%
+on VSS, both at an SRAM clock buffer beside the bank cluster. These figures
+are estimates, since the SRAM power is the assumed one. SLVT cells are at most 35% of cells, and LVT is unrestricted.
 
 The SRAM clock pins hang on a clock tree of their own from the clock port,
 and the flop tree is delayed behind it, so that each SRAM is clocked at

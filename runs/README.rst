@@ -120,3 +120,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 router markers; DRC and LVS pass; static drop 15.3% on VDD
      - 117,752 cells, 104.5 mW
      - Whole sign-off of the first full pass
+   * - power grid to the drop limit
+     - cca2590
+     - GDS, ECO found nothing to fix; sign-off power, ir and drc
+     - +15.1 (syndrome loop +61.9)
+     - 0
+     - +8.2 (FF)
+     - 34 over the adjusted capacity, 0 over the tracks
+     - 0 router markers; DRC pass; static drop 1.39% on VDD, 1.14% on VSS
+     - 117,476 cells, 58.6 mW
+     - Power grid to the static drop limit

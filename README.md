@@ -33,7 +33,7 @@ figures from the sign-off's bench and mutation checks at commit 45f1867.
 | SLVT share | at most 35% of cells | 16.6% after routing | met |
 | outline at RTL freeze | 54% over core less keep-out, 1.6:1 | 285.822 x 178.740 um at 54.0% | met |
 | utilization after routing | - | 58.0% | - |
-| static IR drop per rail | at most 2% | VDD 15.3%, VSS 11.2% at 104.5 mW | open |
+| static IR drop per rail | at most 2% | VDD 1.39%, VSS 1.14% at 58.6 mW, by sign-off at commit cca2590 (run record "Power grid to the static drop limit") | met |
 | routing | no marker, open or short, M7 top | 0 markers, opens and shorts by sign-off | met |
 | clock skew at the flops | - | core_clk 28.5 ps at SS, 17.2 ps at FF (own clock report) | - |
 | SRAM clock lead at FF | at least 60 ps over launching flops | 64 to 76 ps | met |
@@ -63,6 +63,7 @@ passed on their own at commit bc7322c. Its figures are in runs/signoff.csv.
 | `make xcheck` | simulates a layout netlist from unknown registers through both resets and checks that no control output stays unknown |
 | `make early` | the sign-off's early checks on the placed layout |
 | `make image PLACED_STAGE=final` | the layout picture of a stage |
+| `make drop_maps IR_RUN=build/sb_ir` | pictures of the static drop of each rail from a sign-off drop run (`--only power,ir --out build/sb_ir`) |
 | `make ci` | the checks that CI runs |
 | `make signoff` | rebuilds every stage from a clean checkout, runs the whole sign-off, then the project's own checks of the final layout |
 
@@ -89,11 +90,6 @@ four-state reset check, coverage in CI and the RTL freeze.
 
 Open, with their figures in signoff/pending:
 
-* Static IR drop: 15.3% on VDD and 11.2% on VSS against 2%. Most of it is
-  in the M8 and M9 straps and the spreading from each bump point, the rest
-  in M6 and M7 over the bank cluster. The SRAMs are counted at their Liberty
-  power plus the stated 3.0 and 1.5 mW. Candidates for the next layout are
-  in the record "Power grid study on the routed layout".
 * Two input words inverted in consecutive tiles at the line rate set
   OVERRUN. One inverted word at the line rate is made up.
 * Sweeps above 85 cycles: one sweep of 88 in 3,072 steady-state sweeps of
