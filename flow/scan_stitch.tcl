@@ -35,8 +35,13 @@ proc clock_port_of {iterm} {
 }
 
 # a flop that samples another domain or a port, as the first stage of a synchronizer does
+# Buffers and inverters are followed, and one gate more, since a synchronizer's first stage with a
+# synchronous reset takes the other domain's flop through the reset gate.
 proc samples_from_outside {flop domain} {
-  set net [[$flop findITerm D] getNet]
+  return [net_from_outside [[$flop findITerm D] getNet] $domain 1]
+}
+
+proc net_from_outside {net domain gates} {
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
       return 1
@@ -49,10 +54,19 @@ proc samples_from_outside {flop domain} {
     if {[$inst findITerm SI] ne "NULL"} {
       return [expr {[clock_port_of [$inst findITerm CLK]] ne $domain}]
     }
-    if {![string match {[BI][UN][FV]*} [[$inst getMaster] getName]]} {
+    if {[string match {[BI][UN][FV]*} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    if {$gates == 0 || [$inst findITerm CLK] ne "NULL"} {
       return 0
     }
-    set net [[$inst findITerm A] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [net_from_outside [$iterm getNet] $domain [expr {$gates - 1}]]} {
+        return 1
+      }
+    }
+    return 0
   }
   return 0
 }
