@@ -42,8 +42,11 @@ ci_layout:
 FINAL_CHECKS := check_floorplan vt_share clock_report scan_shift xcheck
 
 # from a clean checkout: every stage to GDS, the whole sign-off, then the own checks on the final layout
+# six jobs keep the whole run within memory at this size
+SIGNOFF_JOBS ?= 6
+
 signoff: build/final/$(DESIGN).gds
-	signoff run signoff/$(DESIGN).toml; verdict=$$?; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --record; verdict=$$?; \
 	$(MAKE) $(FINAL_CHECKS) PLACED_STAGE=final || verdict=1; \
 	exit $$verdict
 
