@@ -793,7 +793,12 @@ module jacopever_fec_tb;
 
   // Sixteen deltas go to one bank from one issue cycle, in each plane. The
   // holds and drains that follow make a sweep far longer than 85 cycles, so
-  // the tiles come slower to keep the intake from an overrun.
+  // the tiles come slower to keep the intake from an overrun. The last burst
+  // leaves bank 2's entry 13 full of a delta for tile n - 2 when the sweep of
+  // tile n starts, and the slot of tile n - 10 has bit 3 clear there, so that
+  // the purge compare of every entry is tried against its neighbour slot.
+  localparam int CARRIED_BURST = 29;
+
   task automatic run_bank_burst();
     int events [4] = '{8, 13, 18, 23};
     for (int e = 0; e < 4; e++) begin
@@ -802,8 +807,12 @@ module jacopever_fec_tb;
       add_probe(PROBE_DELTAS, events[e], 4, e, 16);
       add_probe(PROBE_DELTAS, events[e], 12, 3 - e, 16);
     end
+    plan.add_carried_burst(CARRIED_BURST, 0);
+    add_probe(PROBE_DELTAS, CARRIED_BURST, 68, 2, 16);
+    add_probe(PROBE_FLIPS, CARRIED_BURST + 1, 36, 0, 2);
+    add_probe(PROBE_FLIPS, CARRIED_BURST + 1, 37, 0, 2);
     fork
-      send_tiles(34, 140, 150);
+      send_tiles(40, 140, 150);
       begin
         logic [31:0] stalls_first;
         logic [31:0] stalls_last;

@@ -106,6 +106,39 @@ package jfec_bench_pkg;
       end
     endfunction
 
+    // The age-4 rows 0 to 7 of a plane in the sweep of tile n each correct
+    // two own bits whose crossing rows sit in bank 2, sixteen words of tiles
+    // n - 3 to n, all read earlier in the sweep. The buffer takes them four a
+    // cycle into entries 0 to 15 and drains the lowest nine, so the deltas of
+    // decoder 6 (tile n - 1) stay in entries 12 and 13 until the next sweep
+    // starts. Each age-4 row fails until a lone error in a row of tile n
+    // corrects its third bit at age 0. Each crossing row carries two more
+    // errors whose own crossing rows arrive later, so it fails until then,
+    // and a lost delta leaves it with a stale syndrome.
+    function void add_carried_burst(int n, int plane);
+      int keys [8] = '{0, 1, 2, 3, 8, 9, 10, 11};
+      int next_combination;
+      next_combination = 0;
+      for (int d = 0; d < 8; d++) begin
+        add(n - 4, 32 * plane + d, 96 + keys[d]);
+        for (int f = 0; f < 2; f++) begin
+          int k;
+          int quarter;
+          if (d == 6) begin
+            k = 3;
+            quarter = f;
+          end else begin
+            if (next_combination == 8) next_combination = 10;
+            k = 1 + next_combination / 4;
+            quarter = next_combination % 4;
+            next_combination++;
+          end
+          add(n - 4, 32 * plane + d, 32 * (k - 1) + 8 * quarter + 4);
+          for (int x = 0; x < 2; x++) add(n - 4 + k, 32 * plane + 8 * quarter + 4, 96 + 2 * quarter + x);
+        end
+      end
+    endfunction
+
     // Rows of ages 0 to 3 in the sweep of tile n flip bits of the half-columns
     // of tile n + 1, group k from the age k - 1 row. The older rows fail until
     // a single error in a row of tile n is corrected at age 0.
