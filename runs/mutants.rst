@@ -2,76 +2,118 @@ Mutants
 =======
 
 The sign-off's mutation check (``signoff run signoff/jacopever_fec.toml
---only mutants``) was run at commit 45f1867 against the twelve testbench
-runs. It took 468 s and passed both bars:
+--only mutants``) was run at commit 0fc530e against the twelve testbench
+runs. It took 738 s and passed both bars:
 
-=========  ========  ======  =====  =========
+=========  ========  ======  =====  ==============
 draw       mutants   caught  bar    survivors
-=========  ========  ======  =====  =========
-all        30        28      26     21, 24
+=========  ========  ======  =====  ==============
+all        30        29      26     21
 control    20        17      14     92, 106, 107
-=========  ========  ======  =====  =========
+=========  ========  ======  =====  ==============
 
 Fourteen drawn mutants were set aside by the check's own rule (they change
 only a RAM's idle pins, unused reads, the order of words or scan mode) and
-redrawn. The earlier run at commit d46a4ca caught 26 of 30 and 14 of 20,
-with survivors 21, 23, 30, 92, 98, 99, 106 and 107.
+redrawn. The draw is the same as at commit 45f1867, which caught 28 of 30
+and 17 of 20 with survivors 21, 24, 92, 106 and 107. The earlier run at
+commit d46a4ca caught 26 of 30 and 14 of 20, with survivors 21, 23, 30, 92,
+98, 99, 106 and 107.
 
-Changes since that run
-----------------------
+Mutant 24
+---------
 
-Mutant 23 of that run is number 24 in this draw, and mutant 30 of that run
-(``matched[0]`` stuck at 1 in the hit term of ``pending_buffer.sv``) is no
-longer drawn. Mutants 98 (``|slot_waiting`` stuck at 1 in the ring's read
-probe) and 99 (``late[7]`` inverted in the scheduler) are now caught by the
-``inverted`` run, whose lone inverted word at the line rate leaves a long
-flip backlog and a late sweep start.
+Mutant 24 holds bit 3 of the purge slot at 1 in the compare of one entry of
+bank 2's pending-delta buffer. The netlist of the check shows that it is the
+compare of entry 13. When the slot of tile n - 10 has bit 3 clear, that entry
+is then compared with the slot of tile n - 2 instead, so a live delta for
+tile n - 2 in entry 13 is dropped at the start of the sweep of tile n. The
+``lag`` run already plants a live bank-2 delta of tile n - 2 at such a sweep
+start, but in entry 0, which the mutant does not touch.
 
-The draw holds three mutants in the queue code that the merged flips
-changed (3, 23, 102, all in ``op_queue.sv``) and one in the SWEEP_MAX shadow
-(7), and all are caught. No mutant was drawn in the merge and cancel logic
-of ``tile_ring.sv`` or in the steady-state flag of ``decode_scheduler.sv``.
-These were mutated by hand in scratch copies of the RTL, built without
-assertions where an assertion would have hidden the bench's own verdict:
+Entry 13 is taken only when twelve entries are full and two new words
+arrive in one cycle, and it is still full at the next sweep start only when
+its delta comes after its word's read. The ``bank_burst`` run now builds
+this from the ports at tile 29. The age-4 rows 0 to 7 of plane 0 (tile 25)
+each correct two own bits in the sweep of tile 29 at index 68, and the
+crossing rows of all sixteen bits lie in bank 2, in sixteen words of tiles
+26 to 29, which the sweep has read already. The buffer takes them four a
+cycle into entries 0 to 15 and drains the lowest nine, so the two deltas of
+decoder 6 (tile 28) stay in entries 12 and 13 until the sweep of tile 30
+starts, whose purge slot is 4. Each age-4 row fails with three errors until
+a single error in a row of tile 29 corrects its third bit at age 0, and each
+crossing row carries two more errors whose own crossing rows arrive four
+tiles later. The model confirms sixteen deltas to bank 2 at index 68 and two
+flips each at indices 36 and 37 of the next sweep, where the rows of tile 28
+decode with the carried deltas.
 
-========================================================  =========================================
-change                                                    result
-========================================================  =========================================
-steady state from the sweep of tile 16                    ``ahb`` fails (SWEEP_MAX 80 with 17 tiles)
-steady state from the sweep of tile 18                    ``ahb`` fails (SWEEP_MAX 0 after tile 17)
-SWEEP_MAX kept from the first sweep                       ``workload``, ``ahb``, ``core_reset`` fail
-one flip per write (merge count held at 1)                ``inverted`` fails, output stops at tile 24
-two flips of one bit in a merge no longer cancel          ``workload`` fails, one bit of output tile 34
-========================================================  =========================================
-
-The last row shows that the workload at seed 1 already merges two flips of
-one bit of a ring word, so no separate pattern was written for it. That is
-a property of this seed and error rate, and not a planned case.
+With the mutant the row of tile 28 whose delta was in entry 13 is not read
+again, its two errors reach the rows of tile 32, and the deltas from those
+leave it with the syndrome of the bit that was already corrected. It then
+flips that bit back and forth with its crossing row until the bit is
+frozen. The run reads CORRECTED_BITS 444 against the model's 440 and
+FAILED_DECODES 153 against 152, and fails. Without the mutant it passes.
 
 Survivors
 ---------
 
-The drain pick (21) and the ring's probe pointer (107) choose which of
-several waiting items goes first. Any order gives the same output, so these
-mutants can change only the sweep length, which the testbench bounds but
-does not predict cycle by cycle.
+None of the four survivors can change the output words or the counters.
+Each was traced through the RTL at commit 0fc530e, and the reasoning is
+given here, since the check's proof did not finish on this design.
 
-Mutant 24 sits in bank 2 alone. There it keeps the entries that the purge
-should drop when the slot of tile n - 10 has bit 3 clear. The ``lag`` run
-plants a live bank-2 delta of tile n - 2 at such a sweep start, and the
-model confirms that delta, but the mutant still survives. The entries that
-it keeps are never merged into a decode, because the first read of the tile
-that takes the slot next comes from the intake and drops them, so only the
-RTL assertion ``age0_read_finds_no_entry`` sees them, and the mutation
-check runs without assertions. The same mutant forced in all four banks
-fails six runs.
+Mutant 21 holds bit 9 of ``~drain_pickable`` at 0 in bank 2's drain pick,
+which is ``drain_pickable & (~drain_pickable + 1)``, the lowest pickable
+entry. The pick is unchanged when entry 9 is pickable or the lowest
+pickable entry is below 9, and it is empty when the lowest pickable entry is
+above 9. An empty pick during a drain would read and rewrite word 0 and
+drain nothing in that cycle. A bank drains only while it holds 8 or more
+entries, and only six lie above entry 9, so at least two entries in 0 to 9
+would have to be valid and not pickable. Such an entry is either the one
+drained in the cycle before, kept only when a delta of that cycle hits it,
+or an entry of tile n - 10 in the cycle of its purge. A purge therefore has
+to fall in a drain. An entry of tile n - 10 outlives its age-9 read only
+when the sweep of tile n - 1 was disabled, because an enabled sweep retires
+every entry of every index it issues, and no later decode of that sweep
+makes a delta for the age-9 tile. A disabled sweep receives deltas only
+in its first cycles, from decodes issued at the end of the sweep before it,
+and its drain ends long before its 80 issue cycles do. The empty pick is
+never reached.
 
-Mutant 92 starts one bank's ``delta_accept`` at 0 after the reset, and
-mutant 106 forces bit 0 of the second address of a ring request slot in one
-SRAM. Whether either can change an output was not analysed at this commit.
+Mutant 92 resets bank 1's ``delta_accept`` to 0 instead of 1. The flop is
+loaded in every cycle out of reset, so the two differ only while the core is
+in reset and in the first cycle after it. In those cycles the buffer's
+input lanes are empty, so every term of the buffer that uses
+``delta_accept`` is zero. The router's ``delta_load`` (``advance`` or
+``delta_accept``) differs only when ``advance`` is low, and then stage R has
+nothing to send, because its store is empty after the reset, so the lanes
+stay empty either way. The lane data that the mutant does not load is read
+only with a valid lane.
+
+Mutant 106 holds bit 0 of the stepped address of an intake request slot at
+1 in ring SRAM 5. A slot steps its address by one to reach the second word
+of its group in that SRAM, which exists only when the group starts at SRAM
+4 or 5. A group starts at ring word L = 32 s + 8 (k - 1), so its first SRAM,
+L mod 6, is even, and SRAM 5 holds two of its words only when L mod 6 = 4.
+Its first word is then L + 1, at address (L - 4) / 6. With L mod 6 = 4 the
+sum s + k is a multiple of 3, so L - 4 = 32 s + 8 k - 12 is a multiple of
+12 and the address is even. The stepped address is odd already. A slot
+without a second word is no longer waiting after its grant, and its stepped
+address is never used before the next request overwrites it.
+
+Mutant 107 inverts ``|slot_waiting`` in the probe pointer of ring SRAM 1.
+The pointer then stays on the slot that it probed while any slot waits, so
+the single comparator keeps probing the first waiting slot at or after it
+until that word is clear, instead of turning over the waiting slots. Every
+waiting word becomes clear once the flips queued ahead of it are written,
+which the flip unit does in queue order whatever the probe does, so every
+group is still read, with every flip queued before its request. Only the
+order and cycle of the intake's group reads change, which the specification
+leaves free. They can move the hand-off, and with it the sweep's waiting
+cycles and the output's start, by a few cycles, which the testbench bounds
+but does not predict cycle by cycle.
 
 Not run
 -------
 
-Seeds other than the check's default draw were not tried. No test was added
-for 21, 24, 92, 106 or 107 at this commit.
+Seeds other than the check's default draw were not tried. The arguments for
+21, 92, 106 and 107 hold for the RTL at commit 0fc530e and were not
+repeated on the branches that change the buffer or add the window restart.
