@@ -285,4 +285,7 @@ cycle and is not eased by the hold that requirement 8 allows.
        stage R passes on deltas beyond four per bank), seen failing in the
        workload and overload runs with the drain holding the whole pipeline
        again in a local copy of the RTL; ``+test=bank_burst`` and
-       ``+test=lag`` bit-exact at 15 cycles; ``+test=workload`` at 9 cycles.
+       ``+test=lag`` bit-exact at 15 cycles; ``+test=workload`` at 9 cycles;
+       in ``+test=bank_burst`` the read at index 15 of tile 38 sends sixteen
+       deltas to bank 1 while it holds 12 entries, bit-exact, merged within
+       10 cycles by the monitor of ``make latency``.

@@ -797,7 +797,12 @@ module jacopever_fec_tb;
   // leaves bank 2's entry 13 full of a delta for tile n - 2 when the sweep of
   // tile n starts, and the slot of tile n - 10 has bit 3 clear there, so that
   // the purge compare of every entry is tried against its neighbour slot.
+  // The burst of tile 38 is the worst case of the correction latency: its
+  // sixteen deltas reach bank 1 while that buffer holds twelve entries, and
+  // stage R held for none of the six indices before it.
   localparam int CARRIED_BURST = 29;
+  localparam int THRESHOLD_BURST = 38;
+  localparam int THRESHOLD_BANK = 1;
 
   task automatic run_bank_burst();
     int events [4] = '{8, 13, 18, 23};
@@ -811,8 +816,13 @@ module jacopever_fec_tb;
     add_probe(PROBE_DELTAS, CARRIED_BURST, 68, 2, 16);
     add_probe(PROBE_FLIPS, CARRIED_BURST + 1, 36, 0, 2);
     add_probe(PROBE_FLIPS, CARRIED_BURST + 1, 37, 0, 2);
+    plan.add_threshold_burst(THRESHOLD_BURST, THRESHOLD_BANK);
+    add_probe(PROBE_DELTAS, THRESHOLD_BURST, 4, THRESHOLD_BANK, 8);
+    add_probe(PROBE_DELTAS, THRESHOLD_BURST, 14, THRESHOLD_BANK, 4);
+    add_probe(PROBE_DELTAS, THRESHOLD_BURST, 15, THRESHOLD_BANK, 16);
+    for (int i = 9; i < 15; i++) add_probe(PROBE_FLIPS, THRESHOLD_BURST, i, 0, i == 14 ? 4 : 0);
     fork
-      send_tiles(40, 140, 150);
+      send_tiles(46, 140, 150);
       begin
         logic [31:0] stalls_first;
         logic [31:0] stalls_last;

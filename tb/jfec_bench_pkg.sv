@@ -139,6 +139,49 @@ package jfec_bench_pkg;
       end
     endfunction
 
+    // A crossing row that fails with three errors until the age-0 row of
+    // tile n corrects the first, with the other two in its own columns 96 and
+    // up, whose own crossing rows arrive after tile n.
+    function void add_crossing(int n, int k, int row, int column, int extra);
+      add(n - k, row, column);
+      add(n - k, row, 96 + extra);
+      add(n - k, row, 97 + extra);
+    endfunction
+
+    // Bank b holds twelve entries when the age-0 rows 24 to 31 of plane 1 in
+    // the sweep of tile n send it sixteen deltas at index 15. Eight come from
+    // plane 0 at index 4 (tiles n - 2 and n - 3, read late in the sweep) and
+    // four from plane 1 at index 14 (tile n - 1), four a cycle at most, so
+    // that stage R holds for none of the six indices before the burst.
+    function void add_threshold_burst(int n, int bank);
+      int extra [4];
+      extra = '{0, 0, 0, 0};
+      for (int f = 0; f < 8; f++) begin
+        int k;
+        k = 2 + f / 4;
+        add_crossing(n, k, 8 * (f % 4) + 2 * bank, 32 * (k - 1) + f, extra[k]);
+        extra[k] += 2;
+      end
+      for (int f = 0; f < 4; f++) begin
+        add_crossing(n, 1, 32 + 8 * f + 2 * bank + 1, 16 + f, extra[1]);
+        extra[1] += 2;
+      end
+      for (int d = 0; d < 8; d++) begin
+        for (int e = 0; e < 2; e++) begin
+          int target;
+          int k;
+          int quarter;
+          int slot;
+          target = 2 * d + e;
+          k = (target < 4) ? 1 : (target < 12) ? 2 : 3;
+          quarter = (target < 4) ? target : (target < 12) ? (target - 4) / 2 : target - 12;
+          slot = (target >= 4 && target < 12) ? target % 2 : 0;
+          add_crossing(n, k, 32 + 8 * quarter + 2 * bank + slot, 32 * (k - 1) + 24 + d, extra[k]);
+          extra[k] += 2;
+        end
+      end
+    endfunction
+
     // Rows of ages 0 to 3 in the sweep of tile n flip bits of the half-columns
     // of tile n + 1, group k from the age k - 1 row. The older rows fail until
     // a single error in a row of tile n is corrected at age 0.

@@ -4,7 +4,7 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard build/final/$(DESIGN).v build/route/$(D
 CELL_VIEWS := build/cells/asap7_L.v build/cells/asap7_SL.v
 MACRO_VIEWS := $(sort $(wildcard rtl/macros/*.sv))
 
-.PHONY: scan_shift xcheck coverage
+.PHONY: scan_shift xcheck coverage latency
 
 # The kit has functional views of its RVT cells only. The LVT and SLVT cells share their functions,
 # so the views are copied under those names for the run.
@@ -42,3 +42,20 @@ coverage:
 	signoff run signoff/$(DESIGN).toml --only coverage --out build/coverage
 	@echo "not reached by any run:"
 	@cat build/coverage/coverage/uncovered.txt
+
+# Correction latency of every testbench run, from a monitor bound into the testbench. The bank
+# burst run also watches the read whose sixteen deltas meet bank 1 at its drain threshold.
+LATENCY_WATCH := +latency_tile=38 +latency_index=15 +latency_bank=1 +latency_entries=12
+
+latency:
+	@mkdir -p build/latency
+	printf '%s\n' $(MACRO_VIEWS) tb/cells/*.sv $(RTL_FILES) model/jfec_model_pkg.sv tb/jfec_bench_pkg.sv \
+	  tb/jacopever_fec_tb.sv verification/latency_monitor.sv > build/latency/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/latency/runs.txt
+	@set -e; while read -r run; do \
+	  name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
+	  case "$$run" in *bank_burst*) watch="$(LATENCY_WATCH)" ;; *) watch="" ;; esac; \
+	  $(call bench_simulation,build/latency/files.f,jacopever_fec_tb,$$run $$watch +period_ns=0.833,build/latency/$$name.log); \
+	  grep -qx 'BENCH PASS' build/latency/$$name.log || { tail -n 30 build/latency/$$name.log; exit 1; }; \
+	  grep '^correction latency' build/latency/$$name.log | sed "s/^/$$name: /"; \
+	done < build/latency/runs.txt

@@ -56,6 +56,7 @@ passed on their own at commit bc7322c. Its figures are in runs/signoff.csv.
 | `make lint` | reads the RTL with the linter |
 | `make bench` | the testbench runs and mutants of the sign-off, against the reference model |
 | `make coverage` | line and branch coverage of the RTL over all testbench runs (the sign-off's check), and what no run reached |
+| `make latency` | correction latency of every testbench run, from a monitor bound into the testbench |
 | `make place` | synthesis, floorplan, power grid, scan, placement, each stage in build/ |
 | `make build/final/jacopever_fec.gds` | every stage through clock tree, repair, routing, fill, ECO and GDS |
 | `make equivalence` | proves the scan-stitched placed netlist equal to the RTL |
