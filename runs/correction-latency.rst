@@ -65,3 +65,46 @@ Sign-off of the sources at 1608edd (``--only lock,design,bench``)::
 
 Not covered: no clock tree, repair or routing of the larger design, so the
 routed loop slack and the utilization after repair are not known.
+
+Worst case of one read
+----------------------
+
+The worst case of a single read is sixteen deltas to one bank, two from
+each decoder, while that bank's buffer stands at its drain threshold of 12
+entries. ``+test=bank_burst`` builds it at tile 38 from the ports. Eight
+single errors in the age-0 rows 0 to 7 of plane 0 (index 4) send deltas to
+eight words of bank 1 in tiles 36 and 35, which are read late in the sweep,
+and four in rows 48 to 51 (index 14) send deltas to four words of tile 37.
+The rows 56 to 63 (index 15) then correct two bits each, whose crossing rows
+all lie in bank 1. No index from 9 to 14 sends more than four deltas to one
+bank or four flips to one SRAM, so stage R holds for none of them. Each
+crossing row fails with three errors until its row of tile 38 corrects the
+first, and the model confirms 8, 4 and 16 deltas to bank 1 at indices 4, 14
+and 15.
+
+The monitor in verification/latency_monitor.sv is bound into the testbench
+and follows every read through stages M to F, the router's stage R store and
+the bank lanes, and counts every core cycle from the issue to the merge.
+``make latency`` runs it over the twelve testbench runs with the simulator
+(tools/). At commit ebb4b07:
+
+============================================  =================
+run                                           longest latency
+============================================  =================
+read at index 15 of tile 38 (bank_burst)      10 cycles
+``+test=workload +seed=1``                    9 cycles
+``+test=bank_burst``, ``+test=lag``           15 cycles
+``+test=overload``, ``+test=fabric_reset``    8 cycles
+every other testbench run                     7 cycles
+============================================  =================
+
+The ``inverted`` run makes no delta. Bank 1 held 12 entries when the first four deltas of the read were merged,
+and the last four were merged 10 cycles after the read, as the three hold
+cycles of stage R for its own index give. The longest figures of the bank
+burst and lag runs come from the consecutive bursts of their other events.
+The monitor fails the run when the watched read's deltas take more than 11
+cycles or its bank holds another count of entries. It was seen failing on a
+local copy of the router that passes three deltas per bank and cycle (13
+cycles), and on a local copy of the testbench without two of the four
+deltas at index 14 (10 entries, which the testbench's own stimulus check
+reports as well).
