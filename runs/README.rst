@@ -130,3 +130,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - not routed
      - 19,594 + 10,460
      - Correction latency in core cycles
+   * - inverted-word bursts with the window restart
+     - d29f3fd
+     - RTL simulation
+     - bit-exact through 2 to 4 restarts a run, OVERRUN clear
+     -
+     -
+     -
+     -
+     - 101,314 cells after synthesis
+     - Window restart on inverted-word bursts
