@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=bank_burst +seed=2",
-      "+test=construction +seed=3",
+      "+test=restart +seed=13",
       "+test=overload +seed=4",
       "+test=frozen +seed=5",
       "+test=enable +seed=6",

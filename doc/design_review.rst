@@ -56,7 +56,9 @@ that covers the finding.
        through the same queue, so its read includes them. The router makes no
        delta for the tile under construction. The new tile's first block
        waits for its hand-off.
-     - ``+test=construction``; intake request-order assertion in the RTL.
+     - ``+test=lag`` (flips into the half-columns of the tile under
+       construction from ages 0 to 3 in four of its long sweeps); intake
+       request-order assertion in the RTL.
    * - 4
      - serious
      - The ring's forwarding rule counted corrections twice once the tile was
@@ -64,7 +66,7 @@ that covers the finding.
        to live tile t row 10, and the ring, seeing that the intake had read
        that word, forwarded the same delta; the two cancel.
      - Only the router makes deltas. The ring never forwards.
-     - ``+test=workload`` bit-exact with the model; ``+test=construction``.
+     - ``+test=workload`` bit-exact with the model; ``+test=lag``.
    * - 5
      - serious
      - Holding issue does not stop deltas already in flight. Seven deltas of
@@ -282,9 +284,12 @@ fixes, and 19 to 22 are cases that the first form of the restart failed.
        skipped as after a core reset and their sweeps issue nothing, and
        the ring and the output run on. RESTARTS and RESTART_POINT tell the
        testbench where the model must restart.
-     - ``+test=inverted`` (one inverted word, no restart); the testbench's
-       burst run (2, 4 and 8 inverted words in consecutive tiles at the line
-       rate, then the threshold rate); model statistics around a restart.
+     - ``+test=inverted`` (one inverted word, no restart);
+       ``+test=restart`` (2, 4 and 8 inverted words in consecutive tiles at
+       the line rate within the threshold rate, one restart each, bit-exact
+       with the model given RESTART_POINT, equal to a model restarted at
+       each restart tile, and to the data sent from R + 16 on); model
+       statistics around a restart.
    * - 19
      - serious
      - A threshold of "tile m complete while the sweep of tile m - 2 has

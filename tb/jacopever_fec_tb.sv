@@ -130,6 +130,11 @@ module jacopever_fec_tb;
   int core_releases = 0;
   longint release_cycle = 0;
 
+  // window restarts read from RESTART_POINT: tile R and cut index
+  int restart_tile [$];
+  int restart_cut [$];
+  int restart_count_seen = 0;
+
   int probe_kind [$];
   int probe_tile [$];
   int probe_index [$];
@@ -350,6 +355,9 @@ module jacopever_fec_tb;
     enable_change_value.delete();
     enable_change_tile.push_back(0);
     enable_change_value.push_back(control_value);
+    restart_tile.delete();
+    restart_cut.delete();
+    restart_count_seen = 0;
     probe_kind.delete();
     probe_tile.delete();
     probe_index.delete();
@@ -415,6 +423,7 @@ module jacopever_fec_tb;
   // SWEEP_MAX takes only the sweeps from tile 17 on.
   function automatic void count_holds(int tile);
     int sweep_holds;
+    if (model.cut_of_sweep(tile) < 80) return;
     sweep_holds = 0;
     for (int i = 0; i < 72; i++) begin
       int most;
@@ -423,7 +432,7 @@ module jacopever_fec_tb;
       sweep_holds += most;
     end
     minimum_stalls += sweep_holds;
-    if (tile >= STEADY_TILE && 80 + sweep_holds > minimum_sweep_max) minimum_sweep_max = 80 + sweep_holds;
+    if (tile >= model.window_start + STEADY_TILE && 80 + sweep_holds > minimum_sweep_max) minimum_sweep_max = 80 + sweep_holds;
   endfunction
 
   // planned events in the model
@@ -503,6 +512,7 @@ module jacopever_fec_tb;
     end
 
     model.reset();
+    foreach (restart_tile[i]) model.add_restart(restart_tile[i], restart_cut[i]);
     minimum_stalls = 0;
     minimum_sweep_max = 0;
     for (int t = 0; t < tiles_sent; t++) begin
@@ -849,12 +859,20 @@ module jacopever_fec_tb;
   // bank burst in one plane to about 108 cycles. Only the spare cycles of
   // the sweeps that follow can make up the lag, and six bursts without that
   // would add up to more than a tile period.
+  // The first four bursts come with flips into the half-columns of the tile
+  // under construction from ages 0 to 3, in the other plane, whose ring words
+  // the intake asks for while the long sweep runs.
   task automatic run_lag();
+    int construction_indices [2][4] = '{'{6, 20, 37, 55}, '{14, 28, 45, 63}};
     whole_tiles = 1'b1;
     for (int e = 0; e < 6; e++) begin
       lag_events.push_back(12 + 9 * e);
       plan.add_bank_burst(lag_events[e], e % 2, e % 4);
       add_probe(PROBE_DELTAS, lag_events[e], 4 + 8 * (e % 2), e % 4, 16);
+      if (e < 4) begin
+        plan.add_construction(lag_events[e], 1 - e % 2);
+        foreach (construction_indices[1 - e % 2][i]) add_probe(PROBE_FLIPS, lag_events[e], construction_indices[1 - e % 2][i], 0, 2);
+      end
     end
     add_purge_survivor(33);
     send_tiles(67, TILE_PERIOD, TILE_PERIOD);
@@ -973,6 +991,104 @@ module jacopever_fec_tb;
     in_first <= 1'b0;
   endtask
 
+  // Bursts of 2, 4 and 8 inverted words in consecutive tiles at the line
+  // rate, each followed by the threshold error rate, make the block restart
+  // its window. RESTART_POINT is read more often than two restarts can
+  // follow each other, and the model is told each restart tile and cut index.
+  localparam int RESTART_POLL = 60;
+  localparam int RESTART_TILES = 134;
+  localparam int RECOVERY_TILES = 16;
+  localparam int RESTART_DISTURBANCE = 7;
+  localparam int BURST_REACH = 8;
+  int burst_first [3] = '{18, 54, 90};
+  int burst_length [3] = '{2, 4, 8};
+
+  task automatic read_restart_point();
+    logic [31:0] value;
+    int count;
+    read_register(RESTART_POINT_ADDRESS, value);
+    count = int'(value[31:24]);
+    if (count == restart_count_seen % 256) return;
+    if (count != (restart_count_seen + 1) % 256)
+      fail($sformatf("RESTART_POINT count goes from %0d to %0d, a restart was missed", restart_count_seen % 256, count));
+    restart_count_seen++;
+    restart_tile.push_back(int'(value[15:0]));
+    restart_cut.push_back(int'(value[22:16]));
+    $display("restart %0d at tile %0d, the sweep of tile %0d cut at index %0d, while tile %0d arrives",
+             restart_count_seen, value[15:0], int'(value[15:0]) - 1, value[22:16], tiles_started - 1);
+    if (value[22:16] > 7'd80) fail($sformatf("RESTART_POINT cut index %0d", value[22:16]));
+  endtask
+
+  task automatic run_restart();
+    set_error_rate(THRESHOLD_PPM);
+    for (int e = 0; e < 3; e++)
+      for (int t = 0; t < burst_length[e]; t++) plan.add_inverted_word(burst_first[e] + t, (17 * (e + 1) + 5 * t) % 64);
+    fork
+      send_tiles(RESTART_TILES, TILE_PERIOD, TILE_PERIOD);
+      while (tiles_sent < RESTART_TILES) begin
+        read_restart_point();
+        wait_fabric(RESTART_POLL);
+      end
+    join
+    wait_fabric(RESTART_POLL);
+    read_restart_point();
+  endtask
+
+  // The output keeps its framing throughout, which check_output and
+  // check_epoch see. From each restart tile R on it equals a model reset
+  // before tile R, and from R + 16 on it equals the data sent, up to the
+  // tiles that the next burst disturbs. At the threshold rate a burst of two
+  // is sometimes made up without a restart, so a burst without one is a
+  // fault of the stimulus.
+  task automatic check_restarts();
+    logic [31:0] value;
+    read_register(RESTARTS_ADDRESS, value);
+    if (int'(value) != restart_tile.size())
+      fail($sformatf("RESTARTS reads %0d, %0d restarts seen in RESTART_POINT", value, restart_tile.size()));
+    foreach (burst_first[e]) begin
+      int seen;
+      seen = 0;
+      foreach (restart_tile[i])
+        if (restart_tile[i] > burst_first[e] && (e == 2 || restart_tile[i] <= burst_first[e + 1])) seen++;
+      $display("burst of %0d inverted words from tile %0d: %0d restarts", burst_length[e], burst_first[e], seen);
+      if (seen == 0) fail($sformatf("stimulus: the burst of %0d inverted words from tile %0d caused no restart", burst_length[e], burst_first[e]));
+    end
+    foreach (restart_tile[i]) begin
+      jfec_model restarted;
+      logic [127:0] words [64];
+      int first;
+      int last;
+      int compared;
+      // the tiles up to the next restart, which the next model takes on
+      last = received_words.size() / 64 - 1;
+      if (i + 1 < restart_tile.size() && restart_tile[i + 1] - 1 < last) last = restart_tile[i + 1] - 1;
+      restarted = new();
+      for (int j = i + 1; j < restart_tile.size(); j++) restarted.add_restart(restart_tile[j] - restart_tile[i], restart_cut[j]);
+      for (int t = restart_tile[i]; t < tiles_sent && t <= last + WINDOW; t++) begin
+        for (int w = 0; w < 64; w++) words[w] = sent_words[64 * t + w];
+        restarted.push_tile(words, 1'b1);
+      end
+      compared = 0;
+      for (int t = restart_tile[i]; t <= last; t++) begin
+        int wrong;
+        void'(restarted.pop_output(words));
+        wrong = 0;
+        for (int w = 0; w < 64; w++) if (received_words[64 * t + w] !== words[w]) wrong++;
+        if (wrong > 0) fail_data($sformatf("output tile %0d differs in %0d words from a model restarted at tile %0d", t, wrong, restart_tile[i]));
+        compared++;
+      end
+      $display("output tiles %0d to %0d against a model restarted at tile %0d", restart_tile[i], restart_tile[i] + compared - 1, restart_tile[i]);
+
+      first = restart_tile[i] + RECOVERY_TILES;
+      last = received_words.size() / 64 - 1;
+      if (i + 1 < restart_tile.size()) last = restart_tile[i + 1] - RESTART_DISTURBANCE - 1;
+      foreach (burst_first[e]) if (burst_first[e] > restart_tile[i] && burst_first[e] - BURST_REACH - 1 < last) last = burst_first[e] - BURST_REACH - 1;
+      if (i + 1 < restart_tile.size() && restart_tile[i + 1] <= first) continue;
+      if (last < first) fail($sformatf("restart at tile %0d: no output tile from %0d to check against the data sent", restart_tile[i], first));
+      else check_clean(first, last);
+    end
+  endtask
+
   // The long sweep of the lone inverted tile delays the start of the next
   // sweep, which shows in the output of tile INVERTED_ALONE - 9. The delay
   // must shrink with every sweep after it and be gone thirteen tiles later,
@@ -999,18 +1115,6 @@ module jacopever_fec_tb;
     if (output_lag(last) > lowest + LAG_TOLERANCE)
       fail($sformatf("lag not made up: the sweep of tile %0d starts %0d cycles after the floor", last + WINDOW, output_lag(last) - lowest));
   endfunction
-
-  // flips into the half-columns of the tile under construction from ages 0 to 3
-  task automatic run_construction();
-    int events [4] = '{7, 13, 19, 25};
-    int indices [8] = '{6, 14, 20, 28, 37, 45, 55, 63};
-    for (int e = 0; e < 4; e++) begin
-      plan.add_construction(events[e], 0);
-      plan.add_construction(events[e], 1);
-      foreach (indices[i]) add_probe(PROBE_FLIPS, events[e], indices[i], 0, 2);
-    end
-    send_tiles(36, TILE_PERIOD, TILE_PERIOD);
-  endtask
 
   // Errors above the threshold with room between tiles: holds, drains, full
   // buffers. The room stays until the last tile above the threshold has left
@@ -1388,10 +1492,10 @@ module jacopever_fec_tb;
     case (test_name)
       "workload": run_workload();
       "bank_burst": run_bank_burst();
-      "construction": run_construction();
       "overload": run_overload();
       "lag": run_lag();
       "inverted": run_inverted();
+      "restart": run_restart();
       "frozen": run_frozen();
       "enable": run_enable();
       "stale": run_stale();
@@ -1403,6 +1507,7 @@ module jacopever_fec_tb;
 
     finish_run();
     if (test_name == "lag") check_lag();
+    if (test_name == "restart") check_restarts();
     if (test_name == "inverted") begin
       check_clean(0, tiles_sent - WINDOW - 1);
       check_inverted_lag();
