@@ -75,3 +75,45 @@ latest path                                    ``out_data`` port  ``out_data`` p
 The restart branches are covered only by the burst runs above, which are not
 part of sign-off, so the uncovered lines of the coverage report are those
 branches and the output's waiting tile.
+
+Testbench burst run
+-------------------
+
+``+test=restart +seed=13`` (commit 781dc19) sends 134 tiles at one tile
+every 85 cycles, with gaps between words, through 7,500 ppm of line errors,
+and inverts one input word in each of tiles 18 and 19, 54 to 57 and 90 to
+97. A control thread reads RESTART_POINT every 60 fabric cycles, fails on a
+count byte that steps by more than one, and gives each restart to the model
+before it decodes the run. After the run the testbench checks that RESTARTS
+equals the restarts seen, that every output tile equals a model reset before
+each restart tile R up to the next restart, and that the output equals the
+data sent from R + 16 up to eight tiles before the next burst.
+
+==========================  ==================  ============================
+burst                       restart (R : cut)   output equal to data sent
+==========================  ==================  ============================
+2 words, tiles 18 and 19    24 : 80             tiles 40 to 45
+4 words, tiles 54 to 57     60 : 16             tiles 76 to 81
+8 words, tiles 90 to 97     98 : 76             tiles 114 to 123
+==========================  ==================  ============================
+
+The output kept its framing (64 words per tile, every tile once and in
+order, no unknown bit), was bit-exact with the model at every word and
+counter, and OVERRUN stayed clear. Seed 23 gave restarts 24 : 80, 60 : 68
+and 96 : 77 and passed. At seed 3 the burst of two was made up without a
+restart, bit-exact, and the bursts of four and eight restarted at 61 : 13
+and 98 : 68. A burst without a restart is therefore reported as a fault of
+the stimulus and not of the design.
+
+The tiles just before a burst lose decodes through it, since the inverted
+tiles' codewords hold their half-columns and fail. With the window ending at
+tile B - 1 of the next burst, output tiles 43 to 46 and 74 and 75 differed
+from the data sent by 3 to 20 bits in an earlier layout of the run (bursts
+at 48 and 76), so the comparison stops eight tiles before the next burst.
+The other checks were seen failing on local copies of the RTL: RESTARTS
+counting by two (the count byte steps from 0 to 2, and RESTARTS reads 6
+against the model's 3), and RESTART_POINT giving R + 1 (the output differs
+from the model and from the model restarted at the tile read).
+
+With the run in sign-off, the restart branches are covered. ``make
+coverage`` with it gives 100% of lines and 99.8% of branches.

@@ -95,8 +95,6 @@ Open, with their figures in signoff/pending:
   in M6 and M7 over the bank cluster. The SRAMs are counted at their Liberty
   power plus the stated 3.0 and 1.5 mW. Candidates for the next layout are
   in the record "Power grid study on the routed layout".
-* Two input words inverted in consecutive tiles at the line rate set
-  OVERRUN. One inverted word at the line rate is made up.
 * Sweeps above 85 cycles: one sweep of 88 in 3,072 steady-state sweeps of
   longer runs, and start-up sweeps after a core reset up to 105 cycles,
   which SWEEP_MAX leaves out. OVERRUN stayed clear in every run.
