@@ -98,7 +98,11 @@ read at index 15 of tile 38 (bank_burst)      10 cycles
 every other testbench run                     7 cycles
 ============================================  =================
 
-The ``inverted`` run makes no delta. Bank 1 held 12 entries when the first four deltas of the read were merged,
+The ``inverted`` run makes no delta. At commit 781dc19, with the window
+restart merged and the construction events moved into the lag run, every
+figure is the same, and the burst run (``+test=restart``) reaches 10 cycles
+at index 15 of tile 54, an age-0 index of the first inverted tile of its
+second burst. Bank 1 held 12 entries when the first four deltas of the read were merged,
 and the last four were merged 10 cycles after the read, as the three hold
 cycles of stage R for its own index give. The longest figures of the bank
 burst and lag runs come from the consecutive bursts of their other events.
