@@ -815,10 +815,13 @@ module jacopever_fec_tb;
   // the purge compare of every entry is tried against its neighbour slot.
   // The burst of tile 38 is the worst case of the correction latency: its
   // sixteen deltas reach bank 1 while that buffer holds twelve entries, and
-  // stage R held for none of the six indices before it.
+  // stage R held for none of the six indices before it. The bursts of tiles
+  // 46 and 54 fill banks 2 and 3 with 32 words, beyond the 28 entries up to
+  // which a buffer takes deltas.
   localparam int CARRIED_BURST = 29;
   localparam int THRESHOLD_BURST = 38;
   localparam int THRESHOLD_BANK = 1;
+  localparam int DEEP_BURSTS [2] = '{46, 54};
 
   task automatic run_bank_burst();
     int events [4] = '{8, 13, 18, 23};
@@ -837,8 +840,15 @@ module jacopever_fec_tb;
     add_probe(PROBE_DELTAS, THRESHOLD_BURST, 14, THRESHOLD_BANK, 4);
     add_probe(PROBE_DELTAS, THRESHOLD_BURST, 15, THRESHOLD_BANK, 16);
     for (int i = 9; i < 15; i++) add_probe(PROBE_FLIPS, THRESHOLD_BURST, i, 0, i == 14 ? 4 : 0);
+    foreach (DEEP_BURSTS[e]) begin
+      plan.add_deep_burst(DEEP_BURSTS[e], 2 + e);
+      add_probe(PROBE_DELTAS, DEEP_BURSTS[e], 5, 2 + e, 8);
+      add_probe(PROBE_DELTAS, DEEP_BURSTS[e], 7, 2 + e, 16);
+      add_probe(PROBE_DELTAS, DEEP_BURSTS[e], 12, 2 + e, 16);
+      add_probe(PROBE_DELTAS, DEEP_BURSTS[e], 13, 2 + e, 8);
+    end
     fork
-      send_tiles(46, 140, 150);
+      send_tiles(62, 140, 150);
       begin
         logic [31:0] stalls_first;
         logic [31:0] stalls_last;

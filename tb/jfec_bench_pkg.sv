@@ -182,6 +182,26 @@ package jfec_bench_pkg;
       end
     endfunction
 
+    // The age-0 rows 24 to 31 of plane 0 (index 7) and 32 to 39 of plane 1
+    // (index 12) in the sweep of tile n each correct two half-column bits,
+    // whose crossing rows are the sixteen words of bank b in each plane. The
+    // second burst comes while the bank drains the first, so the buffer
+    // fills past 28 entries and refuses deltas. The extras of the rows of
+    // tile n - 4 are corrected by single errors in rows 8 to 15 of tile n.
+    function void add_deep_burst(int n, int bank);
+      for (int plane = 0; plane < 2; plane++) begin
+        for (int d = 0; d < 8; d++) begin
+          for (int e = 0; e < 2; e++) begin
+            int k;
+            int quarter;
+            k = 1 + (2 * d + e) / 4;
+            quarter = (2 * d + e) % 4;
+            add_crossing(n, k, 32 * plane + 8 * quarter + 2 * bank, 32 * (k - 1) + 24 * (1 - plane) + d, 8 + 2 * quarter);
+          end
+        end
+      end
+    endfunction
+
     // Rows of ages 0 to 3 in the sweep of tile n flip bits of the half-columns
     // of tile n + 1, group k from the age k - 1 row. The older rows fail until
     // a single error in a row of tile n is corrected at age 0.
