@@ -186,15 +186,17 @@ package jfec_bench_pkg;
     // (index 12) in the sweep of tile n each correct two half-column bits,
     // whose crossing rows are the sixteen words of bank b in each plane. The
     // second burst comes while the bank drains the first, so the buffer
-    // fills past 28 entries and refuses deltas. The extras of the rows of
-    // tile n - 4 are corrected by single errors in rows 8 to 15 of tile n.
+    // takes its entries above 16. The extras of the rows of tile n - 4 are
+    // corrected by single errors in rows 8 to 15 of tile n, so those rows
+    // decode nothing of their own, and the plane 1 burst sends their deltas
+    // first, which leaves the entries taken last to rows that do.
     function void add_deep_burst(int n, int bank);
       for (int plane = 0; plane < 2; plane++) begin
         for (int d = 0; d < 8; d++) begin
           for (int e = 0; e < 2; e++) begin
             int k;
             int quarter;
-            k = 1 + (2 * d + e) / 4;
+            k = (plane == 0) ? 1 + (2 * d + e) / 4 : 4 - (2 * d + e) / 4;
             quarter = (2 * d + e) % 4;
             add_crossing(n, k, 32 * plane + 8 * quarter + 2 * bank, 32 * (k - 1) + 24 * (1 - plane) + d, 8 + 2 * quarter);
           end
