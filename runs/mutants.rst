@@ -111,9 +111,55 @@ leaves free. They can move the hand-off, and with it the sweep's waiting
 cycles and the output's start, by a few cycles, which the testbench bounds
 but does not predict cycle by cycle.
 
+After the latency and restart merges
+------------------------------------
+
+The pending-delta buffer of 32 entries and the window restart changed the
+RTL that the check draws from, so the draw changed. At commit a1564f2 the
+check took 675 s and passed both bars:
+
+=========  ========  ======  =====  ========================
+draw       mutants   caught  bar    survivors
+=========  ========  ======  =====  ========================
+all        30        28      26     4, 26
+control    20        15      14     92, 102, 103, 106, 107
+=========  ========  ======  =====  ========================
+
+The first run of this draw, at commit 88b0fd2, caught 26 of 30 with
+survivors 4, 21, 24 and 26 as well. Mutant 24 of this draw inverts the
+lookup compare of entry 21 in bank 2 and mutant 21 holds the slot-0 valid
+bit of entry 23 in bank 3 at 0, and a buffer reached neither entry. The
+``bank_burst`` run now sends banks 2 and 3 the deltas of all 32 of their
+words of tiles n - 1 to n - 4 in one sweep (tiles 46 and 54), from the
+age-0 indices 7 and 12, and each buffer peaks at 27 entries while it drains.
+The plane-1 burst sends the deltas of the rows of tile n - 4 first, whose
+other errors are corrected by rows of tile n, so that the entries taken last
+hold deltas of rows that still have to decode their own errors. Both
+mutants then fail the run on the counters or output words.
+
+Mutants 92, 106 and 107 are the ones argued above, and the arguments still
+hold, since ``delta_accept`` is still reloaded from the count in every cycle
+out of reset and the ring was not changed. The new survivors are these:
+
+* 4 raises the window restart only at edge 76 and never at edge 60. A late
+  sweep is still cut, later and at another index, and the testbench takes
+  every restart from RESTART_POINT, so the output stays bit-exact with the
+  model. The ports do not show when a sweep starts, so the testbench cannot
+  tell a restart at edge 76 from one that the rule puts at edge 60. The
+  margin that edge 60 keeps is on the ring limit, which sets OVERRUN, and no
+  run comes near it.
+* 26 never purges entry 22 of bank 3. It needs a delta left in that entry
+  by an enabled sweep, followed by disabled sweeps until its tile leaves the
+  window. No run builds that.
+* 102 loads bank 2's input lanes in every cycle. It differs only while the
+  buffer refuses deltas, above 28 entries, which no run reaches (the deep
+  bursts peak at 27).
+* 103 lets STALL_CYCLES wrap instead of saturating, after 2^32 stall cycles,
+  far beyond any simulation, as the coverage exclusion of the same counter
+  says.
+
 Not run
 -------
 
-Seeds other than the check's default draw were not tried. The arguments for
-21, 92, 106 and 107 hold for the RTL at commit 0fc530e and were not
-repeated on the branches that change the buffer or add the window restart.
+Seeds other than the check's default draw were not tried. No test was
+built for 4, 26 or 102 of the draw at commit a1564f2.

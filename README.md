@@ -38,7 +38,7 @@ figures from the sign-off's bench and mutation checks at commit 45f1867.
 | clock skew at the flops | - | core_clk 28.5 ps at SS, 17.2 ps at FF (own clock report) | - |
 | SRAM clock lead at FF | at least 60 ps over launching flops | 64 to 76 ps | met |
 | coverage | 90% of lines and branches | 99.1% of lines, 99.5% of branches | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | met, 4 survivors |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | met, 7 survivors |
 | DRC and LVS | no class of error beyond a stock block's | both pass | met |
 | cells | about 50,000 planned | 99,742 after synthesis, 117,752 routed | plan corrected |
 
@@ -101,8 +101,10 @@ Open, with their figures in signoff/pending:
 * Requirement 9 is met in every core cycle except where consecutive issue
   indices each send more than four deltas to one bank (15 cycles in the bank
   burst), which the merge's four deltas per cycle limit.
-* Four mutants survive, within the bars. None of them can change the
-  output words or counters (run record "Mutants").
+* Seven mutants survive, within the bars. Three need cases that no run
+  builds: a stale delta in entry 22 of bank 3, a bank 2 buffer above 28
+  entries, and a restart that the ports would show at edge 60 instead of 76
+  (run record "Mutants").
 * After a core reset, columns 0 to 95 of tile 0, 0 to 63 of tile 1 and 0 to
   31 of tile 2 lie in no decoded codeword and leave as received (the
   specification's Skipped codewords section).
