@@ -125,7 +125,7 @@ all        30        28      26     4, 26
 control    20        15      14     92, 102, 103, 106, 107
 =========  ========  ======  =====  ========================
 
-The first run of this draw, at commit 88b0fd2, caught 26 of 30 with
+The first run of this draw, at commit 781dc19, caught 26 of 30 with
 survivors 4, 21, 24 and 26 as well. Mutant 24 of this draw inverts the
 lookup compare of entry 21 in bank 2 and mutant 21 holds the slot-0 valid
 bit of entry 23 in bank 3 at 0, and a buffer reached neither entry. The

@@ -102,9 +102,9 @@ Open, with their figures in signoff/pending:
   indices each send more than four deltas to one bank (15 cycles in the bank
   burst), which the merge's four deltas per cycle limit.
 * Seven mutants survive, within the bars. Three need cases that no run
-  builds: a stale delta in entry 22 of bank 3, a bank 2 buffer above 28
-  entries, and a restart that the ports would show at edge 60 instead of 76
-  (run record "Mutants").
+  builds or the ports do not show: a stale delta in entry 22 of bank 3, a
+  bank 2 buffer above 28 entries, and a restart raised at edge 76 instead of
+  60 (run record "Mutants").
 * After a core reset, columns 0 to 95 of tile 0, 0 to 63 of tile 1 and 0 to
   31 of tile 2 lie in no decoded codeword and leave as received (the
   specification's Skipped codewords section).
