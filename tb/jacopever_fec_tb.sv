@@ -817,7 +817,7 @@ module jacopever_fec_tb;
   // sixteen deltas reach bank 1 while that buffer holds twelve entries, and
   // stage R held for none of the six indices before it. The bursts of tiles
   // 46 and 54 send banks 2 and 3 the deltas of 32 words in one sweep, and
-  // each buffer peaks at 26 entries while it drains.
+  // each buffer peaks at 27 entries while it drains.
   localparam int CARRIED_BURST = 29;
   localparam int THRESHOLD_BURST = 38;
   localparam int THRESHOLD_BANK = 1;
