@@ -170,3 +170,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 router markers; DRC pass; static drop 1.39% on VDD, 1.14% on VSS
      - 117,476 cells, 58.6 mW
      - Power grid to the static drop limit
+   * - inverted-word bursts with the window restart
+     - d29f3fd
+     - RTL simulation
+     - bit-exact through 2 to 4 restarts a run, OVERRUN clear
+     -
+     -
+     -
+     -
+     - 101,314 cells after synthesis
+     - Window restart on inverted-word bursts

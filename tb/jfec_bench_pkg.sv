@@ -106,6 +106,104 @@ package jfec_bench_pkg;
       end
     endfunction
 
+    // The age-4 rows 0 to 7 of a plane in the sweep of tile n each correct
+    // two own bits whose crossing rows sit in bank 2, sixteen words of tiles
+    // n - 3 to n, all read earlier in the sweep. The buffer takes them four a
+    // cycle into entries 0 to 15 and drains the lowest nine, so the deltas of
+    // decoder 6 (tile n - 1) stay in entries 12 and 13 until the next sweep
+    // starts. Each age-4 row fails until a lone error in a row of tile n
+    // corrects its third bit at age 0. Each crossing row carries two more
+    // errors whose own crossing rows arrive later, so it fails until then,
+    // and a lost delta leaves it with a stale syndrome.
+    function void add_carried_burst(int n, int plane);
+      int keys [8] = '{0, 1, 2, 3, 8, 9, 10, 11};
+      int next_combination;
+      next_combination = 0;
+      for (int d = 0; d < 8; d++) begin
+        add(n - 4, 32 * plane + d, 96 + keys[d]);
+        for (int f = 0; f < 2; f++) begin
+          int k;
+          int quarter;
+          if (d == 6) begin
+            k = 3;
+            quarter = f;
+          end else begin
+            if (next_combination == 8) next_combination = 10;
+            k = 1 + next_combination / 4;
+            quarter = next_combination % 4;
+            next_combination++;
+          end
+          add(n - 4, 32 * plane + d, 32 * (k - 1) + 8 * quarter + 4);
+          for (int x = 0; x < 2; x++) add(n - 4 + k, 32 * plane + 8 * quarter + 4, 96 + 2 * quarter + x);
+        end
+      end
+    endfunction
+
+    // A crossing row that fails with three errors until the age-0 row of
+    // tile n corrects the first, with the other two in its own columns 96 and
+    // up, whose own crossing rows arrive after tile n.
+    function void add_crossing(int n, int k, int row, int column, int extra);
+      add(n - k, row, column);
+      add(n - k, row, 96 + extra);
+      add(n - k, row, 97 + extra);
+    endfunction
+
+    // Bank b holds twelve entries when the age-0 rows 24 to 31 of plane 1 in
+    // the sweep of tile n send it sixteen deltas at index 15. Eight come from
+    // plane 0 at index 4 (tiles n - 2 and n - 3, read late in the sweep) and
+    // four from plane 1 at index 14 (tile n - 1), four a cycle at most, so
+    // that stage R holds for none of the six indices before the burst.
+    function void add_threshold_burst(int n, int bank);
+      int extra [4];
+      extra = '{0, 0, 0, 0};
+      for (int f = 0; f < 8; f++) begin
+        int k;
+        k = 2 + f / 4;
+        add_crossing(n, k, 8 * (f % 4) + 2 * bank, 32 * (k - 1) + f, extra[k]);
+        extra[k] += 2;
+      end
+      for (int f = 0; f < 4; f++) begin
+        add_crossing(n, 1, 32 + 8 * f + 2 * bank + 1, 16 + f, extra[1]);
+        extra[1] += 2;
+      end
+      for (int d = 0; d < 8; d++) begin
+        for (int e = 0; e < 2; e++) begin
+          int target;
+          int k;
+          int quarter;
+          int slot;
+          target = 2 * d + e;
+          k = (target < 4) ? 1 : (target < 12) ? 2 : 3;
+          quarter = (target < 4) ? target : (target < 12) ? (target - 4) / 2 : target - 12;
+          slot = (target >= 4 && target < 12) ? target % 2 : 0;
+          add_crossing(n, k, 32 + 8 * quarter + 2 * bank + slot, 32 * (k - 1) + 24 + d, extra[k]);
+          extra[k] += 2;
+        end
+      end
+    endfunction
+
+    // The age-0 rows 24 to 31 of plane 0 (index 7) and 32 to 39 of plane 1
+    // (index 12) in the sweep of tile n each correct two half-column bits,
+    // whose crossing rows are the sixteen words of bank b in each plane. The
+    // second burst comes while the bank drains the first, so the buffer
+    // takes its entries above 16. The extras of the rows of tile n - 4 are
+    // corrected by single errors in rows 8 to 15 of tile n, so those rows
+    // decode nothing of their own, and the plane 1 burst sends their deltas
+    // first, which leaves the entries taken last to rows that do.
+    function void add_deep_burst(int n, int bank);
+      for (int plane = 0; plane < 2; plane++) begin
+        for (int d = 0; d < 8; d++) begin
+          for (int e = 0; e < 2; e++) begin
+            int k;
+            int quarter;
+            k = (plane == 0) ? 1 + (2 * d + e) / 4 : 4 - (2 * d + e) / 4;
+            quarter = (2 * d + e) % 4;
+            add_crossing(n, k, 32 * plane + 8 * quarter + 2 * bank, 32 * (k - 1) + 24 * (1 - plane) + d, 8 + 2 * quarter);
+          end
+        end
+      end
+    endfunction
+
     // Rows of ages 0 to 3 in the sweep of tile n flip bits of the half-columns
     // of tile n + 1, group k from the age k - 1 row. The older rows fail until
     // a single error in a row of tile n is corrected at age 0.

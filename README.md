@@ -38,7 +38,7 @@ figures from the sign-off's bench and mutation checks at commit 45f1867.
 | clock skew at the flops | - | core_clk 28.5 ps at SS, 17.2 ps at FF (own clock report) | - |
 | SRAM clock lead at FF | at least 60 ps over launching flops | 64 to 76 ps | met |
 | coverage | 90% of lines and branches | 99.1% of lines, 99.5% of branches | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | met, 5 survivors |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | met, 7 survivors |
 | DRC and LVS | no class of error beyond a stock block's | both pass | met |
 | cells | about 50,000 planned | 99,742 after synthesis, 117,752 routed | plan corrected |
 
@@ -56,6 +56,7 @@ passed on their own at commit bc7322c. Its figures are in runs/signoff.csv.
 | `make lint` | reads the RTL with the linter |
 | `make bench` | the testbench runs and mutants of the sign-off, against the reference model |
 | `make coverage` | line and branch coverage of the RTL over all testbench runs (the sign-off's check), and what no run reached |
+| `make latency` | correction latency of every testbench run, from a monitor bound into the testbench |
 | `make place` | synthesis, floorplan, power grid, scan, placement, each stage in build/ |
 | `make build/final/jacopever_fec.gds` | every stage through clock tree, repair, routing, fill, ECO and GDS |
 | `make equivalence` | proves the scan-stitched placed netlist equal to the RTL |
@@ -92,8 +93,6 @@ four-state reset check, coverage in CI and the RTL freeze.
 
 Open, with their figures in signoff/pending:
 
-* Two input words inverted in consecutive tiles at the line rate set
-  OVERRUN. One inverted word at the line rate is made up.
 * Sweeps above 85 cycles: at commit c1357b2, none in 15,864 steady-state
   sweeps of 2,000-tile runs and two (86 and 91, waits at index 4 for the
   hand-off) in 19,984 of a 20,000-tile run, and start-up sweeps after a core
@@ -102,8 +101,10 @@ Open, with their figures in signoff/pending:
 * Requirement 9 is met in every core cycle except where consecutive issue
   indices each send more than four deltas to one bank (15 cycles in the bank
   burst), which the merge's four deltas per cycle limit.
-* Five mutants survive, within the bars. No test was built for survivor 24,
-  which needs twelve full buffer entries and two new words in one cycle.
+* Seven mutants survive, within the bars. Three need cases that no run
+  builds or the ports do not show: a stale delta in entry 22 of bank 3, a
+  bank 2 buffer above 28 entries, and a restart raised at edge 76 instead of
+  60 (run record "Mutants").
 * After a core reset, columns 0 to 95 of tile 0, 0 to 63 of tile 1 and 0 to
   31 of tile 2 lie in no decoded codeword and leave as received (the
   specification's Skipped codewords section).
