@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=bank_burst +seed=2",
-      "+test=restart +seed=13",
+      "+test=restart +seed=11",
       "+test=overload +seed=4",
       "+test=frozen +seed=5",
       "+test=enable +seed=6",

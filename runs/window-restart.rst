@@ -141,5 +141,12 @@ counting by two (the count byte steps from 0 to 2, and RESTARTS reads 6
 against the model's 3), and RESTART_POINT giving R + 1 (the output differs
 from the model and from the model restarted at the tile read).
 
+With the drain from 14 entries of commit c1357b2 merged, the burst of two
+was made up without a restart at seed 13 (bit-exact, so the run failed only
+as a fault of the stimulus), and likewise at seeds 3, 5, 7, 17, 23 and 29.
+Seeds 11 and 19 restart at every burst and pass. The run in the bench uses
+seed 11 (commit d29185d and later), so that each burst length still reaches
+the restart.
+
 With the run in sign-off, the restart branches are covered. ``make
 coverage`` with it gives 100% of lines and 99.8% of branches.
