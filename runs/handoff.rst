@@ -61,6 +61,92 @@ outputs came out 12 to 33 ps optimistic without the constraints' derates
 applied to the model, and within 1 ps with them. The check applies them, as
 a parent does.
 
+Layout of commit c4793c5
+------------------------
+
+``make handoff`` ran again at commit c4793c5 on the final layout of the
+same commit, which has the 32-entry pending-delta buffers and the window
+restart in the RTL, the grid of 2.0 um M8 and M9 straps every 6.3 um per
+rail, and up to four detailed routing calls. The build was a copy of a
+finished build of this commit, and its content stamps left every stage
+before the hand-off as it was. Both checks passed::
+
+  commit    c4793c5
+  run       make handoff at 2026-12-20 12:45:49 UTC, from build/final/jacopever_fec.odb of 2026-12-20 12:41:10 UTC
+  check     VIEWS PASS: setup at SS, every timed port within 5.0 ps
+  check     VIEWS PASS: hold at FF, every timed port within 5.0 ps
+
+Every port with a path came within 2.2 ps of the netlist at SS
+(``ahb_hsize[2]``) and within 0.3 ps at FF (``out_data[112]``). The port
+slacks moved with the layout. Worst bit of each port on the netlist with
+its SPEF, in ps:
+
+=================  ===============  ===============  ===============  ===============
+ports              setup, 33d761f   setup, c4793c5   hold, 33d761f    hold, c4793c5
+=================  ===============  ===============  ===============  ===============
+``in_data``        195.4            190.9            33.3             -8.8
+``in_valid``       203.8            178.1            32.9             48.9
+``in_first``       238.3            146.9            28.5             82.2
+``out_data``       81.4             47.4             63.8             62.7
+``out_valid``      99.9             80.0             85.1             88.7
+``out_first``      122.5            105.5            67.1             85.3
+``ahb_haddr``      473.0            463.3            22.6             17.9
+``ahb_hwdata[0]``  705.6            629.4            12.4             21.5
+``ahb_hrdata``     743.3            778.5            37.7             36.6
+``scan_core_in``   238.3            245.0            19.2             12.8
+``scan_core_out``  190.6            184.8            43.1             40.1
+``core_rst_n``     711.7            694.6            no check         no check
+``fabric_rst_n``   1874.9           1876.4           no check         no check
+=================  ===============  ===============  ===============  ===============
+
+The check compares the view with the netlist and passes a negative slack
+that both agree on. 35 of the 128 ``in_data`` bits miss hold at FF under
+the constraints without their input drivers, the worst by 8.8 ps. The
+input budgets count from a reference register of the clock tree, and this
+layout clocks the intake's word register about 31 ps after it at FF, while
+the data from the pin passes only the input buffer and one hold buffer::
+
+  170.5 ^ u_ring.g_sram[0].u_queue.g_bank[2].g_row[1].stored[12]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  170.5 v in_data[1] (in)
+  205.9 v u_intake.word_data[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+  201.4 ^ u_intake.word_data[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    8.0  209.4   clock uncertainty
+    5.3  214.7   library hold time
+   -8.8   slack (VIOLATED)
+
+With the BUFx2 driver of the constraints on the pins, which the layout's
+own timing uses, every bit holds, the least by 4.3 ps (``in_data[1]``, in
+a timing session on the hand-off netlist and SPEF at FF with the
+functional constraints). The integration notes ask the
+demapper to hold ``in_data`` 9 ps past the edge at the pin or to drive it
+no faster than a BUFx2. Hold repair against the constraints without their
+drivers has not been tried.
+
+The FF session of that timing check could not read the hand-off
+functional constraints as written. Their ``set_driving_cell`` lines name
+the SS library of the BUFx2, which a session with the FF libraries alone
+does not hold, so the ``-library`` option was dropped for it.
+
+Two of the project's own checks of the final layout failed beside the
+hand-off. ``make clock_report PLACED_STAGE=final`` found three banks whose
+clock leads their launching flops by less than 60 ps at FF::
+
+  g_bank[0].u_bank.u_memory.u_mem/rclk leads its launching flops by 57.4 ps at FF, under 60 ps
+  g_bank[2].u_bank.u_memory.u_mem/wclk leads its launching flops by 55.6 ps at FF, under 60 ps
+  g_bank[3].u_bank.u_memory.u_mem/rclk leads its launching flops by 58.5 ps at FF, under 60 ps
+
+The clock tree stage reached 60 ps on estimated parasitics, and the SRAMs'
+input hold of 50 ps is still met. ``make scan_shift`` traced all 17,853
+flops onto the nine chains and then stopped, so the chains were not
+flushed::
+
+  error: chain scan_fabric_in ends on u_control.u_request_sync.stage1$_DFF_P_, the first stage of a synchronizer
+  SCAN CHAINS FAIL (1 errors)
+
+The stitching step follows only buffers and inverters from a flop's data
+input, and this stage's input passes a NOR gate, so the stitching did not
+see it as a first stage. Neither failure has been fixed.
+
 Bad views
 ---------
 
@@ -111,10 +197,14 @@ views are written one corner a session all the same.
 Not checked
 -----------
 
-The TT view was not compared with the netlist, setup was not compared at FF
-nor hold at SS, and no view was checked against the shift constraints. The check reads the
-abstract's pin names only: the keep-out and the obstructions rest on the
-floorplan check of the final layout (``make check_floorplan
-PLACED_STAGE=final``, all ten checks passed) and on the stage script. The
-GDS is the final one, linked, and was not read. The three SPEF files are
-one nominal extraction, since the kit has a single RC corner.
+In both runs the TT view was not compared with the netlist, setup was not
+compared at FF nor hold at SS, and no view was checked against the shift
+constraints. The check reads the abstract's pin names only: the keep-out
+and the obstructions rest on the floorplan check of the final layout
+(``make check_floorplan PLACED_STAGE=final``) and on the stage script. On
+the layout of commit 33d761f all ten checks passed. On that of commit
+c4793c5 the keep-out, pin, macro, layer and chain checks passed and
+utilization failed (62.1% at the floorplan and 67.1% placed, against
+53.5% to 54.5% and at most 60.0%). The GDS is the final one, linked, and was not read. The
+three SPEF files are one nominal extraction, since the kit has a single RC
+corner.
