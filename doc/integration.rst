@@ -10,10 +10,11 @@ to the DSP's process and thermal monitor. It runs the decoder on
 interface, and the design in the Jacopever-FEC specification. This page
 gives what the parent needs beyond them.
 
-Layout figures below come from the final layout of commit 33d761f, built by
-``make build/final/jacopever_fec.gds``, and port figures from ``make
-handoff`` on the same layout at commit c586ccf. The block is not signed
-off (see Open items).
+The figures below come from the final layout of commit c4793c5 (151,006
+standard cells besides taps and fill, and ten SRAMs), built by ``make
+build/final/jacopever_fec.gds``, and the port figures from ``make handoff``
+on the same layout and commit. The block is not signed off (see Open
+items).
 
 Outline and keep-out
 --------------------
@@ -24,8 +25,8 @@ of the height: x from 228.658 um to the east edge and y from 125.118 um to
 the north edge, 57.164 um by 53.622 um. It holds no cell, SRAM, supply
 strap or pin of the block. The block's own signal routes cross it on M6 and
 M7 only. The floorplan check of the final layout (``make check_floorplan
-PLACED_STAGE=final``) found no cell or row, no supply shape and no signal
-wire below M6 inside it.
+PLACED_STAGE=final``, commit c4793c5) found no cell or row, no supply shape
+and no signal wire below M6 inside it.
 
 The abstract keeps the full rectangle as the block's outline, since the
 kit's technology LEF defines no overlap layer for a rectilinear outline.
@@ -43,7 +44,7 @@ Every signal pin is 0.024 um wide and 0.084 um deep, on the die edge.
 =====  =====  ===========================================  =====================
 edge   layer  ports                                        span along the edge
 =====  =====  ===========================================  =====================
-west   M4     ``in_data``, ``in_valid``, ``in_first``       y 99.372 to 128.652
+west   M4     ``in_data``, ``in_valid``, ``in_first``       y 95.916 to 128.652
 east   M4     ``out_data``, ``out_valid``, ``out_first``    y 63.564 to 75.948
 south  M5     AHB-Lite, clocks, resets, scan                x 2.028 to 282.924
 =====  =====  ===========================================  =====================
@@ -54,61 +55,95 @@ the bit index. The bits of ``ahb_hwdata`` and ``ahb_htrans[0]`` that the
 register map leaves unread lie at both ends of the south edge. The full
 order is in Pin order below.
 
-The supply pins are the M9 straps, 1.6 um wide, one of each rail every
-25.2 um. VDD has 11 straps centred at x = 17.68 + 25.2 k um (k = 0 to 10)
-and VSS has 12 at x = 5.08 + 25.2 k um (k = 0 to 11). They run from
-y = 1.071 um to 177.669 um, and the five under the keep-out (VDD at 244.48
-and 269.68 um, VSS at 231.88, 257.08 and 282.28 um) stop at 124.118 um. M8
-carries horizontal straps of the same width and pitch below them.
+The supply pins are the M9 straps, 2.0 um wide, one of each rail every
+6.3 um, so that a VDD and a VSS strap stand 3.15 um apart from centre to
+centre. VDD has 44 straps centred at x = 8.23 + 6.3 k um (k = 0 to 43) and
+VSS has 45 at x = 5.08 + 6.3 k um (k = 0 to 44). They run from y = 1.071 um
+to 177.669 um. The nine of each rail from x = 228.73 um (VDD) and
+x = 231.88 um (VSS) eastwards stop at y = 124.118 um, 1 um short of the
+keep-out. M8 carries horizontal straps of the same width and pitch below
+them, VDD at y = 8.23 + 6.3 k um and VSS at y = 5.08 + 6.3 k um, which stop
+short of the keep-out in the same way.
+
+The grid below the supply pins is the block's own and needs nothing from
+the parent:
+
+=====  ==============================  ==========  ==========================
+layer  straps                          width (um)  pitch per rail (um)
+=====  ==============================  ==========  ==========================
+M9     upright, supply pins            2.0         6.3
+M8     horizontal                      2.0         6.3
+M7     upright                         0.544       10.8, and macro grids
+M6     horizontal                      0.288       10.8
+M5     upright                         0.12        5.4
+M5     upright, over each SRAM         0.6         2.16 (banks), 4.32 (ring)
+M1/M2  cell rails                      0.018       every row
+=====  ==============================  ==========  ==========================
+
+Over each SRAM the macro grid adds M7 straps every 4.32 um (banks) or
+8.64 um (ring SRAMs) per rail, centred on the SRAM and clear of its pin
+edge.
 
 Power
 -----
 
 The block has one supply, VDD at 0.7 V nominal (0.63 V at SS), and VSS.
 The drop analysis assumes one bump per rail on a 50 um square grid, each
-feeding its rail at one point on the M9 strap under it. The VDD bumps lie
-over every second VDD strap from x = 17.68 um and from y = 25 um, and the
-VSS bumps over every second VSS strap from x = 30.28 um and from y = 50 um,
-so that the rails interleave. Over the keep-out there is no strap and no
-bump, which leaves 22 VDD and 16 VSS points. The sign-off configuration
-lists them as its sources, and scripts/bump_sources.py writes them there
-from the power grid's DEF.
+feeding its rail at one point on the M9 strap of that rail nearest to it.
+The VDD grid starts over the first VDD strap (x = 8.23 um) at y = 25 um and
+the VSS grid over the VSS strap next east of it (x = 11.38 um) at y = 50 um,
+so that the rails interleave. Each bump lands on the strap of its rail
+nearest to the 50 um grid point, which puts the bumps of a row 50.4 um
+(eight straps) apart. Over the keep-out there is no strap and no bump,
+which leaves 22 VDD and 17 VSS points:
+
+=====  ==============================================  =====================
+rail   x (um)                                          y (um)
+=====  ==============================================  =====================
+VDD    8.23, 58.63, 109.03, 159.43, 209.83, 260.23     25, 75
+VDD    8.23, 58.63, 109.03, 159.43, 209.83             125, 175
+VSS    11.38, 61.78, 112.18, 162.58, 212.98, 263.38    50, 100
+VSS    11.38, 61.78, 112.18, 162.58, 212.98            150
+=====  ==============================================  =====================
+
+The sign-off configuration lists them as its sources, and
+scripts/bump_sources.py writes them there from the power grid's DEF.
 
 =====================================  ============================================
 figure                                 value
 =====================================  ============================================
-current per rail                       to be filled from the sign-off run of the
-                                       new grid; the whole run of commit b3b846c
-                                       read 104.5 mW, about 149 mA a rail
-                                       at 0.7 V
-block's share of the static drop       to be filled from the sign-off run of the
-                                       new grid
-drop of the current grid               15.3% on VDD, 11.2% on VSS (commit b3b846c)
+power of the block                     from the sign-off run, to be filled
+current per rail                       from the sign-off run, to be filled
+static drop, VDD                       from the sign-off run, to be filled
+static drop, VSS                       from the sign-off run, to be filled
 =====================================  ============================================
 
+These figures are to come from a sign-off run of the power and drop groups
+on the layout of commit c4793c5.
+
 The specification allows the block 2% per rail, and the parent's own drop
-adds to the block's. The power grid is being changed, and the figures above
-will change with it. The SRAMs are counted at their abstract models'
-Liberty power plus the stated 3.0 mW and 1.5 mW, so the power figures are
-estimates.
+adds to the block's. Each SRAM is counted at its stated power alone (3.0 mW
+for each 64x256 and 1.5 mW for each 128x64), because its timing view is
+built without the abstract model's power tables, so the power and drop
+figures are estimates.
 
 Clocks
 ------
 
-Both clocks enter on the south edge, ``core_clk`` at x = 168.396 um and
-``fabric_clk`` at x = 214.188 um, and are asynchronous to each other. From
+Both clocks enter on the south edge, ``core_clk`` at x = 153.516 um and
+``fabric_clk`` at x = 243.564 um, and are asynchronous to each other. From
 the clock pin, the flop tree of each clock has the insertion delays below,
 late arrivals with extracted parasitics and the BUFx2 driver that the
 constraints put on the pin (``make clock_report PLACED_STAGE=final``,
-commit 33d761f).
+commit c4793c5).
 
 ============  ======  =====  =====  ======  ======  =========
 clock         corner  flops  mean   least   most    skew
 ============  ======  =====  =====  ======  ======  =========
-core_clk      SS      14538  337.4  322.6   351.1   28.5
-core_clk      FF      14538  204.2  195.2   212.4   17.2
-fabric_clk    SS      223    160.1  157.6   161.5   3.9
-fabric_clk    FF      223    91.1   89.8    92.2    2.4
+core_clk      SS      17575  346.6  331.4   365.3   33.9
+core_clk      FF      17575  212.2  198.0   228.4   30.4
+fabric_clk    SS      278    156.1  155.5   156.9   1.4
+fabric_clk    FF      278    89.6   88.7    90.4    1.7
 ============  ======  =====  =====  ======  ======  =========
 
 Times are in ps. The ten SRAMs hang on a tree of their own from
@@ -119,9 +154,16 @@ clocked ahead of the flops that drive its inputs. The lead meets the SRAMs'
 ======  ===================  =================  =====================
 corner  SRAM clock arrival   before flop mean   lead over its flops
 ======  ===================  =================  =====================
-SS      183.0 to 196.9       140.5 to 154.4     116.4 to 130.7
-FF      118.5 to 126.8       77.4 to 85.6       64.2 to 75.6
+SS      204.1 to 219.1       127.5 to 142.5     103.3 to 124.7
+FF      129.9 to 137.9       74.2 to 82.3       55.6 to 76.5
 ======  ===================  =================  =====================
+
+The clock tree stage delays the flop tree until every SRAM leads by 60 ps
+at FF on estimated parasitics. With the final extraction three of the four
+banks lead by less (bank 2 by 55.6 ps, bank 0 by 57.4 ps and bank 3 by
+58.5 ps), so ``make clock_report`` fails on this layout. The 50 ps hold of
+the SRAM inputs is still met, and the routed layout has no hold violation
+at FF.
 
 The timing views carry the insertion as clock tree paths on the clock pins,
 which the timer adds only where the parent's clocks are propagated. With
@@ -160,6 +202,29 @@ reset              seen at the ports
 The specification's Reset of one domain section and the interface's Resets
 section define this fully.
 
+Window restart
+--------------
+
+When error bursts far above the threshold leave the sweeps too far behind
+the line, the block restarts its decoding window instead of losing the
+tile stream. No port signals a restart, and none needs a response from the
+parent. The input is taken as before, with no backpressure. The output keeps
+its framing: every tile leaves once, in order, as 64 words with
+``out_first`` on word 0, in the sweep of the tile ten after it, so the
+output's tile period and latency stay as in normal operation. Only the
+content changes. The tiles that the block had fallen behind on leave partly
+decoded, the next four (from the restart tile R) are corrected only through
+the tiles after them, and from tile R on the output equals that of a block
+reset before tile R.
+
+The parent sees a restart in the registers: RESTARTS counts it, and
+RESTART_POINT holds tile R, the cut index and the low byte of RESTARTS, so
+that one read shows whether a restart was missed. STATUS.OVERRUN is set
+only if the schedule reached a limit of the intake in spite of a restart,
+after which the output is not defined until a core reset. The
+specification's Window restart section and the interface's Input stream and
+Registers sections define this fully.
+
 Port timing
 -----------
 
@@ -195,28 +260,36 @@ an input delay of 4,000 ps, and both clocks run at 10 ns.
 The slack that each port leaves, setup at SS and hold at FF, on the routed
 netlist with its SPEF and the functional constraints without their input
 drivers, as the timing views see the ports (``make handoff``, commit
-c586ccf), in ps, for the worst bit of each port:
+c4793c5), in ps, for the worst bit of each port:
 
 =====================  ======  =====  =====================  ======  =====
 input                  setup   hold   output                 setup   hold
 =====================  ======  =====  =====================  ======  =====
-``in_data``            195.4   33.3   ``out_data``           81.4    63.8
-``in_valid``           203.8   32.9   ``out_valid``          99.9    85.1
-``in_first``           238.3   28.5   ``out_first``          122.5   67.1
-``ahb_haddr``          473.0   22.6   ``ahb_hrdata``         743.3   37.7
-``ahb_hsize``          505.0   30.1   ``ahb_hresp``          806.0   36.0
-``ahb_htrans[1]``      499.8   21.3   ``ahb_hreadyout``      808.5   34.9
-``ahb_hwdata[0]``      705.6   12.4   ``scan_core_out``      190.6   43.1
-``ahb_hsel``           509.4   19.1   ``scan_fabric_out``    926.4   73.1
-``ahb_hready``         514.7   18.3
-``ahb_hwrite``         507.0   34.5
-``scan_core_in``       238.3   19.2
-``scan_fabric_in``     1003.8  20.3
+``in_data``            190.9   -8.8   ``out_data``           47.4    62.7
+``in_valid``           178.1   48.9   ``out_valid``          80.0    88.7
+``in_first``           146.9   82.2   ``out_first``          105.5   85.3
+``ahb_haddr``          463.3   17.9   ``ahb_hrdata``         778.5   36.6
+``ahb_hsize``          483.3   37.5   ``ahb_hresp``          805.2   34.7
+``ahb_htrans[1]``      515.0   18.7   ``ahb_hreadyout``      800.4   36.9
+``ahb_hwdata[0]``      629.4   21.5   ``scan_core_out``      184.8   40.1
+``ahb_hsel``           513.7   30.0   ``scan_fabric_out``    953.6   59.3
+``ahb_hready``         520.3   17.9
+``ahb_hwrite``         523.5   20.8
+``scan_core_in``       245.0   12.8
+``scan_fabric_in``     1017.0  16.3
 =====================  ======  =====  =====================  ======  =====
 
-A parent that gives each port exactly its budgets sees these slacks. The reset pins leave 711.7 ps (``core_rst_n``)
-and 1874.9 ps (``fabric_rst_n``) of setup against their clock, without the
-bound, and have no hold check.
+A parent that gives each port exactly its budgets sees these slacks. The
+reset pins leave 694.6 ps (``core_rst_n``) and 1876.4 ps (``fabric_rst_n``)
+of setup against their clock, without the bound, and have no hold check.
+
+The hold of ``in_data`` is short. With an ideal edge at the pin, 35 of its
+128 bits miss hold at FF by up to 8.8 ps (``in_data[1]``). Behind the
+BUFx2 driver of the constraints, which slows the edge, every bit holds, the
+least by 4.3 ps (``in_data[1]``, in a timing session on the hand-off
+netlist and SPEF at FF with the functional constraints and their drivers,
+commit c4793c5). The demapper must therefore hold ``in_data`` at least
+9 ps past the edge at the pin, or drive it no faster than a BUFx2.
 
 Scan
 ----
@@ -231,26 +304,32 @@ state, so a chain of odd length inverts.
 =====================  ======================  ==========  =====  ========
 input                  output                  clock       flops  polarity
 =====================  ======================  ==========  =====  ========
-``scan_core_in[0]``    ``scan_core_out[0]``    core_clk    1817   inverted
-``scan_core_in[1]``    ``scan_core_out[1]``    core_clk    1817   inverted
-``scan_core_in[2]``    ``scan_core_out[2]``    core_clk    1817   inverted
-``scan_core_in[3]``    ``scan_core_out[3]``    core_clk    1818   true
-``scan_core_in[4]``    ``scan_core_out[4]``    core_clk    1817   inverted
-``scan_core_in[5]``    ``scan_core_out[5]``    core_clk    1817   inverted
-``scan_core_in[6]``    ``scan_core_out[6]``    core_clk    1817   inverted
-``scan_core_in[7]``    ``scan_core_out[7]``    core_clk    1818   true
-``scan_fabric_in``     ``scan_fabric_out``     fabric_clk  223    inverted
+``scan_core_in[0]``    ``scan_core_out[0]``    core_clk    2196   true
+``scan_core_in[1]``    ``scan_core_out[1]``    core_clk    2197   inverted
+``scan_core_in[2]``    ``scan_core_out[2]``    core_clk    2197   inverted
+``scan_core_in[3]``    ``scan_core_out[3]``    core_clk    2197   inverted
+``scan_core_in[4]``    ``scan_core_out[4]``    core_clk    2197   inverted
+``scan_core_in[5]``    ``scan_core_out[5]``    core_clk    2197   inverted
+``scan_core_in[6]``    ``scan_core_out[6]``    core_clk    2197   inverted
+``scan_core_in[7]``    ``scan_core_out[7]``    core_clk    2197   inverted
+``scan_fabric_in``     ``scan_fabric_out``     fabric_clk  278    true
 =====================  ======================  ==========  =====  ========
 
-The chains were traced in the final netlist and flushed in simulation
-(``make scan_shift``, layout of commit 33d761f). A full load of the longest
-chain takes 1818 shift cycles, 18.2 us at 10 ns.
+The chains were traced in the final netlist (``make scan_shift``, layout
+of commit c4793c5), which found all 17,853 flops on them. A full load of
+the longest chain takes 2197 shift cycles, 22.0 us at 10 ns. The chains of
+this layout have not been flushed in simulation, because the trace stopped
+the check before it. The fabric chain ends on
+``u_control.u_request_sync.stage1``, the first stage of a synchronizer,
+which the chain rules do not allow as a chain's last flop. The stitching
+step recognizes such a flop only where its input comes through buffers and
+inverters, and this one's passes a NOR gate (see Open items).
 
 Registers
 ---------
 
-The AHB-Lite slave and its register map (offsets 0x00 to 0x20, ERROR from
-0x24) are specified in the Jacopever-FEC interface, sections AHB-Lite slave
+The AHB-Lite slave and its register map (offsets 0x00 to 0x28, ERROR from
+0x2C) are specified in the Jacopever-FEC interface, sections AHB-Lite slave
 and Registers.
 
 Views
@@ -260,23 +339,29 @@ Views
 database in build/final/, checks them, and writes manifest.txt there with
 the commit (``git describe --always --dirty``), the time of the run, the
 check's verdict and a checksum of each file. Nothing of build/ is committed.
+The run at commit c4793c5 wrote this manifest::
 
-=============================  =======================================================================
-file                           content
-=============================  =======================================================================
-jacopever_fec.gds              the merged layout with fill, the file that sign-off reads (a link)
-jacopever_fec.lef              abstract: outline, pins, M9 supply pins, obstructions as described above
-jacopever_fec.v                final netlist without fill and tap cells
-jacopever_fec_physical.v       final netlist with every cell and the supply connections
-jacopever_fec_ss.lib           timing view at SS (0.63 V, 100 C), for setup
-jacopever_fec_ff.lib           timing view at FF, for hold
-jacopever_fec_tt.lib           timing view at TT
-jacopever_fec_ss.spef          final extraction, for SS
-jacopever_fec_ff.spef          final extraction, for FF
-jacopever_fec_tt.spef          final extraction, for TT
-jacopever_fec_func.sdc         functional constraints, standalone
-jacopever_fec_shift.sdc        scan shift constraints, standalone
-=============================  =======================================================================
+  commit    c4793c5
+  run       make handoff at 2026-12-20 12:45:49 UTC, from build/final/jacopever_fec.odb of 2026-12-20 12:41:10 UTC
+  check     VIEWS PASS: setup at SS, every timed port within 5.0 ps
+  check     VIEWS PASS: hold at FF, every timed port within 5.0 ps
+
+=============================  ===========  ==========================================================
+file                           bytes        content
+=============================  ===========  ==========================================================
+jacopever_fec.gds              253,875,116  merged layout with fill, the file that sign-off reads (a link)
+jacopever_fec.lef              61,430       abstract: outline, pins, M9 supply pins, obstructions as above
+jacopever_fec.v                19,212,509   final netlist without fill and tap cells
+jacopever_fec_physical.v       55,748,839   final netlist with every cell and the supply connections
+jacopever_fec_ss.lib           858,132      timing view at SS (0.63 V, 100 C), for setup
+jacopever_fec_ff.lib           867,926      timing view at FF, for hold
+jacopever_fec_tt.lib           872,598      timing view at TT
+jacopever_fec_ss.spef          240,448,275  final extraction, for SS
+jacopever_fec_ff.spef          240,448,275  final extraction, for FF
+jacopever_fec_tt.spef          240,448,275  final extraction, for TT
+jacopever_fec_func.sdc         667,470      functional constraints, standalone
+jacopever_fec_shift.sdc        187,003      scan shift constraints, standalone
+=============================  ===========  ==========================================================
 
 The GDS and the extraction are links to the final files. ASAP7's extraction
 rules have a single RC corner, and the flow extracts once, so the three
@@ -287,16 +372,21 @@ ASAP7.
 The constraint files are written by the timer after it has read the
 project's constraints on the final layout with both corners loaded, so the
 budgets stand as numbers against their clocks and their reference
-registers, and the files source nothing. Each timing view is written in a
-session with one corner loaded, from the functional constraints less their
+registers, and the files source nothing. Their ``set_driving_cell`` lines
+name the SS library of the BUFx2 (``asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``),
+so a session that loads the FF libraries alone must drop that
+``-library`` option. Each timing view is written in a session with one
+corner loaded, from the functional constraints less their
 ``set_driving_cell`` lines, because a model can count an input driver into
 every arc. The views are written in the functional mode. Their scan port
 arcs serve scan shift at 10 ns as well, but they do not carry the direct
 reset paths that ``scan_mode`` opens.
 
 The views' clock-to-output arcs carry no derate: a parent applies its own
-5% to the block as to any cell, and the check does so. The SRAMs have typical views
-only, so the block's timing views rest on abstract SRAM models.
+5% to the block as to any cell, and the check does so. The SRAMs have
+typical timing views only, the kit's abstract models without their power
+tables (``make macro_views`` writes them to build/macros), so the block's
+timing views rest on abstract SRAM models.
 
 ``make check_views`` reads the views together, for setup at SS and for hold
 at FF. At each corner it times the routed netlist with its SPEF, then a
@@ -308,10 +398,10 @@ must come within 5 ps of the netlist's. Ports without a path (the clocks,
 and the reset pins for hold) must have none in the view either. The reset
 pins' bounds are set aside there, because a model folds the clock
 insertion into its setup arc and cannot carry a bound that ignores clock
-latency. On the final layout every port came within 2 ps at SS and within
-0.3 ps at FF. The record "Hand-off views and their check" gives the run
-and the views that failed it. This check is the project's own and is not
-part of sign-off.
+latency. On the final layout of commit c4793c5 every port came within
+2.2 ps at SS (``ahb_hsize[2]``) and within 0.3 ps at FF. The record
+"Hand-off views and their check" gives the runs and the views that failed
+the check. This check is the project's own and is not part of sign-off.
 
 ``make pin_table`` writes the table of Pin order below from the final DEF.
 
@@ -320,20 +410,36 @@ Open items
 
 The block is not signed off. The items open in signoff/pending:
 
-* Static IR drop: 15.3% on VDD and 11.2% on VSS against 2% per rail, on the
-  layout of commit b3b846c. The grid is being reworked.
-* The correction latency of 11 cycles is read in cycles that are not hold
-  cycles. A correction that waits through a hold can reach its syndrome up
-  to about 15 core cycles after its read.
-* Sweeps above 85 cycles: one sweep of 88 in 3,072 steady-state sweeps of
-  longer runs, and start-up sweeps up to 105 cycles.
-* Two inverted input words in consecutive tiles at the line rate set
-  OVERRUN.
-* Five mutants survive the mutation check, within its bars.
+* Static IR drop: the pending entry still holds 15.3% on VDD and 11.2% on
+  VSS against 2% per rail, from the whole sign-off run of commit b3b846c on
+  the earlier grid. The figures of the current grid are in Power above.
+* Correction latency: the limit of 11 cycles is counted in every core
+  cycle. The workload's longest latency is 10 cycles, but consecutive
+  indices that each send more than four deltas to one bank take up to 15.
+* Sweeps above 85 cycles: two steady-state sweeps of 86 and 91 cycles in a
+  20,000-tile run, and start-up sweeps up to 92 cycles, which SWEEP_MAX
+  leaves out.
+* The window restart, RESTARTS and RESTART_POINT are not yet checked in
+  sign-off, because the testbench has no run of inverted-word bursts. The
+  ring budget of a restart is not held by construction, so a restart can
+  overwrite a ring word that has not been sent and set OVERRUN.
+* Eight mutants survive the mutation check, within its bars.
+
+Three of the project's own checks fail on this layout and are not yet in
+signoff/pending:
+
+* The clock report, on the SRAM lead at FF (see Clocks).
+* The scan chain trace, on the fabric chain's last flop (see Scan).
+* The floorplan check, on utilization alone. The outline was frozen for
+  54%, and the larger RTL fills 62.1% of the core less the keep-out at the
+  floorplan (53.5% to 54.5% allowed) and 67.1% in the final layout (60.0%
+  allowed). The other nine checks pass.
+
+Short hold at the ``in_data`` pins is described under Port timing.
 
 Not checked for the hand-off: the TT timing view against the netlist, setup
-at FF and hold at SS at the ports, and any timing view against the shift
-constraints.
+at FF and hold at SS at the ports, any timing view against the shift
+constraints, and the scan flush and four-state simulations on this layout.
 
 Pin order
 ---------
@@ -342,203 +448,207 @@ Signal pins by edge, from south to north on the west and east edges and
 from west to east on the south edge, with their positions along the edge
 in um. Bits of one port that stand next to each other in index order share
 a row. The table is generated by scripts/pin_table.py from the final DEF
-(``make pin_table``, layout of commit 33d761f) and is not edited by hand.
+(``make pin_table``, layout of commit c4793c5) and is not edited by hand.
 
 .. pin table, generated by scripts/pin_table.py from the final DEF; do not edit by hand
 
 =====  =====  =================  ==================
 edge   layer  port               position (um)
 =====  =====  =================  ==================
-west   M4     in_data[88]        99.372
-west   M4     in_data[54]        99.468
-west   M4     in_data[118]       99.564
-west   M4     in_data[24]        99.660
-west   M4     in_data[126]       99.756
-west   M4     in_data[46]        99.852
-west   M4     in_data[124]       99.948
-west   M4     in_data[127]       100.044
-west   M4     in_data[110]       100.140
-west   M4     in_data[120]       100.236
-west   M4     in_data[62]        100.332
-west   M4     in_data[92]        100.428
-west   M4     in_data[63]        100.524
-west   M4     in_data[28]        100.620
-west   M4     in_data[48]        100.716
-west   M4     in_data[86]        100.812
-west   M4     in_data[102]       100.908
-west   M4     in_data[60]        101.004
-west   M4     in_data[22]        101.100
-west   M4     in_data[38]        101.196
-west   M4     in_data[95:94]     101.292 to 101.388
-west   M4     in_data[14]        101.580
-west   M4     in_data[30]        101.772
-west   M4     in_data[58]        101.868
-west   M4     in_data[31]        102.156
-west   M4     in_data[122]       102.252
-west   M4     in_data[96]        102.348
-west   M4     in_data[26]        102.540
-west   M4     in_data[32]        102.732
-west   M4     in_data[104]       102.828
-west   M4     in_data[6]         103.020
-west   M4     in_data[56]        103.116
-west   M4     in_data[40]        103.212
-west   M4     in_data[16]        103.308
-west   M4     in_data[80]        103.788
-west   M4     in_data[90]        103.884
-west   M4     in_data[34]        104.076
-west   M4     in_data[59]        104.652
-west   M4     in_data[98]        104.748
-west   M4     in_data[50]        104.940
-west   M4     in_data[70]        105.036
-west   M4     in_data[27]        105.228
-west   M4     in_data[91]        105.612
-west   M4     in_data[114]       105.708
-west   M4     in_data[123]       105.804
-west   M4     in_data[42]        105.900
-west   M4     in_data[8]         106.092
-west   M4     in_data[18]        106.668
-west   M4     in_data[47]        107.148
-west   M4     in_data[82]        107.244
-west   M4     in_data[106]       107.724
-west   M4     in_data[78]        107.820
-west   M4     in_data[112]       108.108
-west   M4     in_data[72]        108.492
-west   M4     in_data[10]        108.684
-west   M4     in_data[15]        108.780
-west   M4     in_data[0]         109.164
-west   M4     in_data[64]        109.260
-west   M4     in_data[74]        109.452
-west   M4     in_data[2]         109.548
-west   M4     in_data[23]        109.740
-west   M4     in_data[87]        109.836
-west   M4     in_data[66]        110.316
-west   M4     in_data[55]        110.412
-west   M4     in_data[111]       110.508
-west   M4     in_data[7]         110.604
-west   M4     in_data[119]       110.796
-west   M4     in_data[71]        111.756
-west   M4     in_data[103]       111.948
-west   M4     in_data[39]        112.620
-west   M4     in_data[79]        113.580
-west   M4     in_data[84]        115.788
-west   M4     in_data[89]        116.556
-west   M4     in_data[25]        117.228
-west   M4     in_data[93]        117.324
-west   M4     in_data[20]        117.900
-west   M4     in_data[121]       117.996
-west   M4     in_data[57]        118.092
-west   M4     in_data[29]        118.284
-west   M4     in_data[83]        118.380
-west   M4     in_data[76]        119.148
-west   M4     in_data[100]       119.436
-west   M4     in_data[1]         119.724
-west   M4     in_data[4]         120.108
-west   M4     in_data[36]        120.300
-west   M4     in_data[125]       120.396
-west   M4     in_data[9]         120.684
-west   M4     in_data[19]        120.780
-west   M4     in_data[13]        120.876
-west   M4     in_data[5]         121.452
-west   M4     in_data[12]        121.548
-west   M4     in_data[68]        121.644
-west   M4     in_data[61]        121.740
-west   M4     in_data[69]        121.836
-west   M4     in_data[97]        121.932
-west   M4     in_data[113]       122.124
-west   M4     in_data[17]        122.316
-west   M4     in_data[117]       122.700
-west   M4     in_data[73]        122.796
-west   M4     in_data[105]       122.892
-west   M4     in_data[101]       123.180
-west   M4     in_data[49]        123.468
-west   M4     in_data[33]        123.564
-west   M4     in_data[53]        123.660
-west   M4     in_data[21]        123.756
-west   M4     in_data[109]       123.948
-west   M4     in_data[85]        124.044
-west   M4     in_data[37]        124.140
-west   M4     in_data[45]        124.236
-west   M4     in_data[108]       124.332
-west   M4     in_data[77]        124.428
-west   M4     in_data[75]        124.524
-west   M4     in_data[67]        124.620
-west   M4     in_data[41]        124.812
-west   M4     in_data[115]       124.908
-west   M4     in_data[65]        125.004
-west   M4     in_data[81]        125.196
-west   M4     in_data[3]         125.868
-west   M4     in_data[11]        126.252
-west   M4     in_data[51]        126.348
-west   M4     in_data[44]        126.636
-west   M4     in_data[35]        126.732
-west   M4     in_data[99]        126.828
-west   M4     in_data[116]       127.308
-west   M4     in_data[52]        127.404
-west   M4     in_data[43]        127.500
-west   M4     in_data[107]       127.596
+west   M4     in_data[1]         95.916
+west   M4     in_data[117]       96.012
+west   M4     in_data[21]        96.108
+west   M4     in_data[69]        96.204
+west   M4     in_data[77]        96.300
+west   M4     in_data[68]        96.396
+west   M4     in_data[9]         96.684
+west   M4     in_data[29]        96.780
+west   M4     in_data[125]       97.356
+west   M4     in_data[8]         97.452
+west   M4     in_data[121]       99.084
+west   M4     in_data[88]        99.948
+west   M4     in_data[120]       100.428
+west   M4     in_data[124]       100.908
+west   M4     in_data[112:113]   102.348 to 102.444
+west   M4     in_data[84]        102.732
+west   M4     in_data[101]       102.828
+west   M4     in_data[93]        102.924
+west   M4     in_data[0]         103.020
+west   M4     in_data[72:73]     103.212 to 103.308
+west   M4     in_data[116]       103.404
+west   M4     in_data[64]        103.500
+west   M4     in_data[32]        103.596
+west   M4     in_data[96:97]     103.692 to 104.268
+west   M4     in_data[24]        104.364
+west   M4     in_data[80]        104.460
+west   M4     in_data[105]       104.844
+west   M4     in_data[109:108]   104.940 to 105.036
+west   M4     in_data[92]        105.132
+west   M4     in_data[76]        105.228
+west   M4     in_data[33]        105.420
+west   M4     in_data[104]       107.148
+west   M4     in_data[100]       108.012
+west   M4     in_data[26]        108.588
+west   M4     in_data[4]         108.876
+west   M4     in_data[40]        109.068
+west   M4     in_data[56]        109.164
+west   M4     in_data[94]        109.356
+west   M4     in_data[122]       109.452
+west   M4     in_data[126]       109.644
+west   M4     in_data[20]        109.836
+west   M4     in_data[37]        109.932
+west   M4     in_data[30]        110.028
+west   M4     in_data[46]        110.412
+west   M4     in_data[118]       110.700
+west   M4     in_data[110]       110.796
+west   M4     in_data[114]       110.892
+west   M4     in_data[42]        111.084
+west   M4     in_data[70]        111.564
+west   M4     in_data[102]       111.660
+west   M4     in_data[106]       111.756
+west   M4     in_data[52]        111.852
+west   M4     in_data[54]        111.948
+west   M4     in_data[36]        112.428
+west   M4     in_data[13]        112.524
+west   M4     in_data[38]        112.620
+west   M4     in_data[34]        112.812
+west   M4     in_data[58]        112.908
+west   M4     in_data[90]        113.004
+west   M4     in_data[49]        113.964
+west   M4     in_data[45]        114.060
+west   M4     in_data[98]        114.156
+west   M4     in_data[22]        114.252
+west   M4     in_data[61]        114.636
+west   M4     in_data[86]        114.732
+west   M4     in_data[41]        114.828
+west   M4     in_data[78]        115.020
+west   M4     in_data[6]         115.308
+west   M4     in_data[65]        115.404
+west   M4     in_data[28]        115.500
+west   M4     in_data[53]        115.884
+west   M4     in_data[48]        115.980
+west   M4     in_data[85]        116.076
+west   M4     in_data[10]        116.652
+west   M4     in_data[5]         116.844
+west   M4     in_data[74]        117.228
+west   M4     in_data[14]        117.900
+west   M4     in_data[44]        118.092
+west   M4     in_data[123]       118.668
+west   M4     in_data[81]        118.764
+west   M4     in_data[66]        118.860
+west   M4     in_data[115]       119.244
+west   M4     in_data[119]       119.340
+west   M4     in_data[17:16]     119.436 to 119.532
+west   M4     in_data[127]       119.724
+west   M4     in_data[57]        119.820
+west   M4     in_data[25]        120.204
+west   M4     in_data[12]        120.300
+west   M4     in_data[2]         120.588
+west   M4     in_data[89]        120.876
+west   M4     in_data[50]        120.972
+west   M4     in_data[62]        121.356
+west   M4     in_data[60]        121.548
+west   M4     in_data[18]        121.644
+west   M4     in_data[59]        122.508
+west   M4     in_data[63]        122.604
+west   M4     in_data[82]        122.796
+west   M4     in_data[95]        123.756
+west   M4     in_data[91]        124.236
+west   M4     in_data[31]        124.428
+west   M4     in_data[27]        124.620
+west   M4     in_data[55]        125.292
+west   M4     in_data[111]       125.676
+west   M4     in_data[51]        125.772
+west   M4     in_data[23]        126.252
+west   M4     in_data[103]       126.540
+west   M4     in_data[7]         126.636
+west   M4     in_data[19]        126.732
+west   M4     in_data[83]        126.828
+west   M4     in_data[107]       126.924
+west   M4     in_data[15]        127.020
+west   M4     in_data[99]        127.116
+west   M4     in_data[47]        127.212
+west   M4     in_data[3]         127.308
+west   M4     in_data[39]        127.404
+west   M4     in_data[87]        127.500
+west   M4     in_data[43]        127.596
+west   M4     in_data[11]        127.692
+west   M4     in_data[71]        127.788
+west   M4     in_data[75]        127.884
+west   M4     in_data[35]        127.980
+west   M4     in_data[67]        128.076
+west   M4     in_data[79]        128.172
 west   M4     in_valid           128.556
 west   M4     in_first           128.652
 south  M5     ahb_htrans[0]      2.028
 south  M5     ahb_hwdata[10:16]  2.124 to 2.700
-south  M5     scan_core_in[0]    31.308
-south  M5     scan_core_out[0]   39.036
-south  M5     scan_core_in[1]    54.300
-south  M5     scan_core_out[1]   61.308
-south  M5     scan_core_in[2]    71.004
-south  M5     scan_core_out[2]   99.084
-south  M5     scan_core_in[3]    101.244
-south  M5     scan_core_out[3]   142.668
-south  M5     scan_core_in[4]    147.228
-south  M5     core_clk           168.396
-south  M5     scan_en            169.836
-south  M5     scan_core_out[4]   173.052
-south  M5     scan_core_in[5]    178.188
-south  M5     scan_core_out[5]   191.292
-south  M5     core_rst_n         195.468
-south  M5     scan_mode          200.940
-south  M5     fabric_rst_n       206.028
-south  M5     ahb_haddr[0:1]     206.700 to 206.796
-south  M5     ahb_hsize[0]       207.084
-south  M5     ahb_hsize[2:1]     207.180 to 207.372
-south  M5     ahb_hsel           207.468
-south  M5     ahb_hwrite         207.564
-south  M5     ahb_hwdata[0]      207.660
-south  M5     ahb_hready         207.756
-south  M5     ahb_htrans[1]      207.852
-south  M5     ahb_haddr[2]       208.332
-south  M5     ahb_haddr[7:3]     208.428 to 208.812
-south  M5     ahb_hrdata[0]      209.100
-south  M5     ahb_hresp          209.676
-south  M5     ahb_hrdata[1]      209.868
-south  M5     ahb_hreadyout      210.252
-south  M5     ahb_hrdata[3:2]    210.348 to 210.444
-south  M5     scan_core_in[6]    210.588
-south  M5     ahb_hrdata[4:6]    210.732 to 211.404
-south  M5     ahb_hrdata[9]      211.692
-south  M5     ahb_hrdata[7:8]    211.788 to 212.076
-south  M5     scan_core_out[6]   212.604
-south  M5     ahb_hrdata[11]     212.748
-south  M5     ahb_hrdata[13]     213.036
-south  M5     ahb_hrdata[10]     213.324
-south  M5     ahb_hrdata[12]     213.516
-south  M5     fabric_clk         214.188
-south  M5     ahb_hrdata[14:16]  215.148 to 217.644
-south  M5     scan_fabric_in     220.668
-south  M5     ahb_hrdata[17:18]  222.348 to 222.636
-south  M5     ahb_hrdata[20:19]  223.404 to 223.500
-south  M5     scan_core_in[7]    223.740
-south  M5     ahb_hrdata[27]     224.556
-south  M5     ahb_hrdata[25]     224.652
-south  M5     ahb_hrdata[30]     224.844
-south  M5     ahb_hrdata[24]     225.036
-south  M5     ahb_hrdata[21:22]  225.516 to 225.900
-south  M5     ahb_hrdata[28]     225.996
-south  M5     ahb_hrdata[26]     226.092
-south  M5     ahb_hrdata[31]     226.188
-south  M5     ahb_hrdata[29]     226.284
-south  M5     ahb_hrdata[23]     226.380
-south  M5     scan_fabric_out    244.860
-south  M5     scan_core_out[7]   248.316
+south  M5     scan_core_in[0]    11.004
+south  M5     scan_core_out[0]   40.236
+south  M5     scan_core_in[1]    49.260
+south  M5     scan_core_out[1]   57.996
+south  M5     scan_core_in[2]    81.228
+south  M5     scan_core_out[2]   86.316
+south  M5     scan_core_in[3]    114.156
+south  M5     core_rst_n         127.212
+south  M5     scan_core_out[3]   146.460
+south  M5     core_clk           153.516
+south  M5     scan_core_in[4]    157.932
+south  M5     scan_mode          164.556
+south  M5     scan_en            172.140
+south  M5     scan_core_out[4]   172.284
+south  M5     scan_core_in[5]    186.492
+south  M5     scan_core_out[5]   196.476
+south  M5     scan_core_in[6]    209.244
+south  M5     scan_core_out[6]   228.252
+south  M5     fabric_rst_n       238.476
+south  M5     ahb_hrdata[4:3]    238.956 to 239.148
+south  M5     ahb_hrdata[5]      239.244
+south  M5     ahb_hrdata[2]      239.340
+south  M5     ahb_hrdata[7]      239.436
+south  M5     ahb_hwdata[0]      240.012
+south  M5     ahb_hrdata[13]     240.204
+south  M5     ahb_hreadyout      240.300
+south  M5     ahb_htrans[1]      240.396
+south  M5     ahb_hwrite         240.492
+south  M5     ahb_hready         240.588
+south  M5     ahb_hsel           240.684
+south  M5     ahb_haddr[0]       240.780
+south  M5     ahb_hsize[1]       240.876
+south  M5     ahb_haddr[7:5]     240.972 to 241.164
+south  M5     ahb_hrdata[1]      241.260
+south  M5     ahb_hsize[2]       241.356
+south  M5     ahb_haddr[4]       241.452
+south  M5     ahb_hsize[0]       241.548
+south  M5     ahb_haddr[1]       241.644
+south  M5     ahb_hrdata[6]      241.740
+south  M5     ahb_hrdata[0]      241.836
+south  M5     ahb_hresp          242.508
+south  M5     ahb_hrdata[9:10]   242.700 to 243.180
+south  M5     ahb_hrdata[8]      243.276
+south  M5     fabric_clk         243.564
+south  M5     ahb_hrdata[14]     243.660
+south  M5     ahb_hrdata[11]     243.756
+south  M5     scan_fabric_in     243.996
+south  M5     ahb_hrdata[12]     244.140
+south  M5     ahb_haddr[3:2]     244.428 to 244.716
+south  M5     ahb_hrdata[15]     246.444
+south  M5     ahb_hrdata[17]     247.212
+south  M5     ahb_hrdata[22]     247.308
+south  M5     ahb_hrdata[18]     247.404
+south  M5     ahb_hrdata[30]     248.172
+south  M5     ahb_hrdata[25]     248.268
+south  M5     ahb_hrdata[27]     248.556
+south  M5     ahb_hrdata[16]     248.652
+south  M5     ahb_hrdata[19]     249.132
+south  M5     ahb_hrdata[29:28]  249.516 to 249.900
+south  M5     ahb_hrdata[21]     249.996
+south  M5     ahb_hrdata[31]     250.092
+south  M5     ahb_hrdata[23:24]  250.188 to 250.860
+south  M5     ahb_hrdata[20]     250.956
+south  M5     ahb_hrdata[26]     251.052
+south  M5     scan_core_in[7]    256.524
+south  M5     scan_fabric_out    260.124
+south  M5     scan_core_out[7]   265.644
 south  M5     ahb_hwdata[17:19]  279.276 to 279.468
 south  M5     ahb_hwdata[1]      279.564
 south  M5     ahb_hwdata[20:29]  279.660 to 280.524
