@@ -162,8 +162,8 @@ The clock tree stage delays the flop tree until every SRAM leads by 60 ps
 at FF on estimated parasitics. With the final extraction three of the four
 banks lead by less (bank 2 by 55.6 ps, bank 0 by 57.4 ps and bank 3 by
 58.5 ps), so ``make clock_report`` fails on this layout. The 50 ps hold of
-the SRAM inputs is still met, and the routed layout has no hold violation
-at FF.
+the SRAM inputs is still met, and the final layout meets hold at FF under
+the functional constraints.
 
 The timing views carry the insertion as clock tree paths on the clock pins,
 which the timer adds only where the parent's clocks are propagated. With
@@ -285,11 +285,11 @@ of setup against their clock, without the bound, and have no hold check.
 
 The hold of ``in_data`` is short. With an ideal edge at the pin, 35 of its
 128 bits miss hold at FF by up to 8.8 ps (``in_data[1]``). Behind the
-BUFx2 driver of the constraints, which slows the edge, every bit holds, the
-least by 4.3 ps (``in_data[1]``, in a timing session on the hand-off
-netlist and SPEF at FF with the functional constraints and their drivers,
-commit c4793c5). The demapper must therefore hold ``in_data`` at least
-9 ps past the edge at the pin, or drive it no faster than a BUFx2.
+BUFx2 driver of the constraints, which adds its delay and slew, every bit
+holds, the least by 4.3 ps (``in_data[1]``, in a timing session on the
+hand-off netlist and SPEF at FF with the functional constraints and their
+drivers, commit c4793c5). The demapper must therefore hold ``in_data`` at
+least 9 ps past the edge at the pin, or drive it no faster than a BUFx2.
 
 Scan
 ----
@@ -412,7 +412,8 @@ The block is not signed off. The items open in signoff/pending:
 
 * Static IR drop: the pending entry still holds 15.3% on VDD and 11.2% on
   VSS against 2% per rail, from the whole sign-off run of commit b3b846c on
-  the earlier grid. The figures of the current grid are in Power above.
+  the earlier grid. The figures of the current grid are to be filled in
+  Power above from the sign-off run.
 * Correction latency: the limit of 11 cycles is counted in every core
   cycle. The workload's longest latency is 10 cycles, but consecutive
   indices that each send more than four deltas to one bank take up to 15.
