@@ -180,3 +180,13 @@ named in the last column give the paths, the diagnosis and the fix.
      -
      - 101,314 cells after synthesis
      - Window restart on inverted-word bursts
+   * - layout of the closure changes
+     - 3977b52
+     - GDS; own checks of the final layout
+     - +18.5 (syndrome loop +45.0)
+     - 0
+     - +6.7 (FF)
+     - 0 over the tracks
+     - 0 router markers after two calls
+     - 150,296 cells, 21,090 + 10,460
+     - Layout of the closure changes
