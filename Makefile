@@ -24,8 +24,9 @@ bench: $(MACRO_LIBS)
 equivalence: build/place/$(DESIGN).odb
 	$(call equivalence_check,build/place/$(DESIGN).v)
 
-# the checks of every landing, the source checks beside the layout ones
+# the checks of every landing, the source checks beside the layout ones, after the SRAM views that both read
 ci:
+	$(MAKE) macro_views
 	$(MAKE) -j2 ci_source ci_layout
 
 ci_source:
