@@ -84,6 +84,26 @@ core_clk skew, SS / FF         28.5 / 17.2       40.1 / 21.1
 least SRAM lead at FF          64                73.8
 =============================  ================  ================
 
+The syndrome loop is its own path group, with no exception on it. The
+flow's report of the extracted final database (``build/final/timing.rpt``,
+written by the ECO stage with both corners loaded) gives, in ps::
+
+  corner check  group                  worst_ps       tns_ps   failing
+  slow   setup  syndrome_loop              45.0          0.0         0
+  slow   setup  path delay                399.3          0.0         0
+  slow   setup  core_clk                   18.5          0.0         0
+  slow   setup  fabric_clk                455.9          0.0         0
+  slow   hold   syndrome_loop              63.2          0.0         0
+  slow   hold   core_clk                   17.4          0.0         0
+  slow   hold   fabric_clk                 32.2          0.0         0
+  fast   setup  syndrome_loop             353.4          0.0         0
+  fast   setup  path delay                572.9          0.0         0
+  fast   setup  core_clk                  164.4          0.0         0
+  fast   setup  fabric_clk                617.2          0.0         0
+  fast   hold   syndrome_loop              30.4          0.0         0
+  fast   hold   core_clk                    6.7          0.0         0
+  fast   hold   fabric_clk                 10.8          0.0         0
+
 Not checked
 -----------
 
