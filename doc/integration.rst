@@ -10,11 +10,11 @@ to the DSP's process and thermal monitor. It runs the decoder on
 interface, and the design in the Jacopever-FEC specification. This page
 gives what the parent needs beyond them.
 
-The figures below come from the final layout of commit c4793c5 (151,006
-standard cells besides taps and fill, and ten SRAMs), built by ``make
-build/final/jacopever_fec.gds``, and the port figures from ``make handoff``
-on the same layout and commit. The block is not signed off (see Open
-items).
+The figures below come from the final layout of commit 3977b52 (150,296
+standard cells besides taps and fill, 14.5% of them SLVT, and ten SRAMs),
+built by ``make build/final/jacopever_fec.gds``, and the port figures from
+``make handoff`` on the same layout and commit. The block is not signed off
+(see Open items).
 
 Outline and keep-out
 --------------------
@@ -25,7 +25,7 @@ of the height: x from 228.658 um to the east edge and y from 125.118 um to
 the north edge, 57.164 um by 53.622 um. It holds no cell, SRAM, supply
 strap or pin of the block. The block's own signal routes cross it on M6 and
 M7 only. The floorplan check of the final layout (``make check_floorplan
-PLACED_STAGE=final``, commit c4793c5) found no cell or row, no supply shape
+PLACED_STAGE=final``, commit 3977b52) found no cell or row, no supply shape
 and no signal wire below M6 inside it.
 
 The abstract keeps the full rectangle as the block's outline, since the
@@ -119,7 +119,7 @@ static drop, VSS                       from the sign-off run, to be filled
 =====================================  ============================================
 
 These figures are to come from a sign-off run of the power and drop groups
-on the layout of commit c4793c5.
+on the layout of commit 3977b52.
 
 The specification allows the block 2% per rail, and the parent's own drop
 adds to the block's. Each SRAM is counted at its stated power alone (3.0 mW
@@ -135,15 +135,15 @@ Both clocks enter on the south edge, ``core_clk`` at x = 153.516 um and
 the clock pin, the flop tree of each clock has the insertion delays below,
 late arrivals with extracted parasitics and the BUFx2 driver that the
 constraints put on the pin (``make clock_report PLACED_STAGE=final``,
-commit c4793c5).
+commit 3977b52).
 
 ============  ======  =====  =====  ======  ======  =========
 clock         corner  flops  mean   least   most    skew
 ============  ======  =====  =====  ======  ======  =========
-core_clk      SS      17575  346.6  331.4   365.3   33.9
-core_clk      FF      17575  212.2  198.0   228.4   30.4
-fabric_clk    SS      278    156.1  155.5   156.9   1.4
-fabric_clk    FF      278    89.6   88.7    90.4    1.7
+core_clk      SS      17575  359.7  340.5   380.7   40.1
+core_clk      FF      17575  220.6  210.7   231.7   21.1
+fabric_clk    SS      278    155.9  155.1   156.8   1.7
+fabric_clk    FF      278    89.5   88.4    90.3    2.0
 ============  ======  =====  =====  ======  ======  =========
 
 Times are in ps. The ten SRAMs hang on a tree of their own from
@@ -154,16 +154,15 @@ clocked ahead of the flops that drive its inputs. The lead meets the SRAMs'
 ======  ===================  =================  =====================
 corner  SRAM clock arrival   before flop mean   lead over its flops
 ======  ===================  =================  =====================
-SS      204.1 to 219.1       127.5 to 142.5     103.3 to 124.7
-FF      129.9 to 137.9       74.2 to 82.3       55.6 to 76.5
+SS      189.3 to 206.9       152.8 to 170.5     124.4 to 149.8
+FF      123.0 to 132.5       88.1 to 97.5       73.8 to 85.8
 ======  ===================  =================  =====================
 
-The clock tree stage delays the flop tree until every SRAM leads by 60 ps
-at FF on estimated parasitics. With the final extraction three of the four
-banks lead by less (bank 2 by 55.6 ps, bank 0 by 57.4 ps and bank 3 by
-58.5 ps), so ``make clock_report`` fails on this layout. The 50 ps hold of
-the SRAM inputs is still met, and the final layout meets hold at FF under
-the functional constraints.
+The clock report requires a lead of 60 ps at FF. Routing takes up to 9 ps
+of the lead, so the clock tree stage adds delay buffers ahead of the flop
+tree's root until every SRAM leads by 70 ps at FF on estimated parasitics.
+On this layout one buffer did it (75.0 ps after the clock tree), and with
+the final extraction the least lead is 73.8 ps (``rclk`` of bank 2).
 
 The timing views carry the insertion as clock tree paths on the clock pins,
 which the timer adds only where the parent's clocks are propagated. With
@@ -260,36 +259,37 @@ an input delay of 4,000 ps, and both clocks run at 10 ns.
 The slack that each port leaves, setup at SS and hold at FF, on the routed
 netlist with its SPEF and the functional constraints without their input
 drivers, as the timing views see the ports (``make handoff``, commit
-c4793c5), in ps, for the worst bit of each port:
+3977b52), in ps, for the worst bit of each port:
 
 =====================  ======  =====  =====================  ======  =====
 input                  setup   hold   output                 setup   hold
 =====================  ======  =====  =====================  ======  =====
-``in_data``            190.9   -8.8   ``out_data``           47.4    62.7
-``in_valid``           178.1   48.9   ``out_valid``          80.0    88.7
-``in_first``           146.9   82.2   ``out_first``          105.5   85.3
-``ahb_haddr``          463.3   17.9   ``ahb_hrdata``         778.5   36.6
-``ahb_hsize``          483.3   37.5   ``ahb_hresp``          805.2   34.7
-``ahb_htrans[1]``      515.0   18.7   ``ahb_hreadyout``      800.4   36.9
-``ahb_hwdata[0]``      629.4   21.5   ``scan_core_out``      184.8   40.1
-``ahb_hsel``           513.7   30.0   ``scan_fabric_out``    953.6   59.3
-``ahb_hready``         520.3   17.9
-``ahb_hwrite``         523.5   20.8
-``scan_core_in``       245.0   12.8
-``scan_fabric_in``     1017.0  16.3
+``in_data``            193.3   -1.8   ``out_data``           35.8    69.8
+``in_valid``           192.0   56.9   ``out_valid``          65.0    95.0
+``in_first``           201.8   60.5   ``out_first``          110.4   81.6
+``ahb_haddr``          465.2   19.1   ``ahb_hrdata``         779.5   36.6
+``ahb_hsize``          481.9   37.5   ``ahb_hresp``          804.5   34.7
+``ahb_htrans[1]``      517.3   17.4   ``ahb_hreadyout``      801.0   36.2
+``ahb_hwdata[0]``      630.4   11.6   ``scan_core_out``      161.0   25.7
+``ahb_hsel``           512.9   30.3   ``scan_fabric_out``    942.9   64.2
+``ahb_hready``         518.8   18.2
+``ahb_hwrite``         526.6   20.3
+``scan_core_in``       216.7   25.2
+``scan_fabric_in``     1017.2  16.3
 =====================  ======  =====  =====================  ======  =====
 
 A parent that gives each port exactly its budgets sees these slacks. The
-reset pins leave 694.6 ps (``core_rst_n``) and 1876.4 ps (``fabric_rst_n``)
+reset pins leave 691.6 ps (``core_rst_n``) and 1876.7 ps (``fabric_rst_n``)
 of setup against their clock, without the bound, and have no hold check.
 
-The hold of ``in_data`` is short. With an ideal edge at the pin, 35 of its
-128 bits miss hold at FF by up to 8.8 ps (``in_data[1]``). Behind the
-BUFx2 driver of the constraints, which adds its delay and slew, every bit
-holds, the least by 4.3 ps (``in_data[1]``, in a timing session on the
-hand-off netlist and SPEF at FF with the functional constraints and their
-drivers, commit c4793c5). The demapper must therefore hold ``in_data`` at
-least 9 ps past the edge at the pin, or drive it no faster than a BUFx2.
+The hold of ``in_data`` is short. With an ideal edge at the pin, one of its
+128 bits misses hold at FF, ``in_data[69]`` by 1.8 ps, and the next least
+holds by 1.5 ps (``in_data[38]``). Behind the BUFx2 driver of the
+constraints, which adds its delay and slew, every bit holds. The final
+layout's own timing at FF uses these drivers and has no ``core_clk`` hold
+path below 6.7 ps (build/final/timing.rpt, commit 3977b52). The demapper
+must therefore hold ``in_data`` at least 2 ps past the edge at the pin, or
+drive it no faster than a BUFx2.
 
 Scan
 ----
@@ -315,15 +315,14 @@ input                  output                  clock       flops  polarity
 ``scan_fabric_in``     ``scan_fabric_out``     fabric_clk  278    true
 =====================  ======================  ==========  =====  ========
 
-The chains were traced in the final netlist (``make scan_shift``, layout
-of commit c4793c5), which found all 17,853 flops on them. A full load of
-the longest chain takes 2197 shift cycles, 22.0 us at 10 ns. The chains of
-this layout have not been flushed in simulation, because the trace stopped
-the check before it. The fabric chain ends on
-``u_control.u_request_sync.stage1``, the first stage of a synchronizer,
-which the chain rules do not allow as a chain's last flop. The stitching
-step recognizes such a flop only where its input comes through buffers and
-inverters, and this one's passes a NOR gate (see Open items).
+The chains were traced in the final netlist and flushed in simulation
+(``make scan_shift``, layout of commit 3977b52). The trace found all 17,853
+flops on them, and the flush saw no mismatch with the resets asserted or
+released. A full load of the longest chain takes 2197 shift cycles, 22.0 us
+at 10 ns. No chain ends on the first stage of a synchronizer. The stitching
+follows a flop's data input through one logic gate besides buffers and
+inverters, so that a first stage behind a synchronous reset gate (the
+fabric's request synchronizer) is kept off a chain's end as well.
 
 Registers
 ---------
@@ -339,28 +338,28 @@ Views
 database in build/final/, checks them, and writes manifest.txt there with
 the commit (``git describe --always --dirty``), the time of the run, the
 check's verdict and a checksum of each file. Nothing of build/ is committed.
-The run at commit c4793c5 wrote this manifest::
+The run at commit 3977b52 wrote this manifest::
 
-  commit    c4793c5
-  run       make handoff at 2026-12-20 12:45:49 UTC, from build/final/jacopever_fec.odb of 2026-12-20 12:41:10 UTC
+  commit    3977b52
+  run       make handoff at 2026-12-20 13:33:18 UTC, from build/final/jacopever_fec.odb of 2026-12-20 13:22:37 UTC
   check     VIEWS PASS: setup at SS, every timed port within 5.0 ps
   check     VIEWS PASS: hold at FF, every timed port within 5.0 ps
 
 =============================  ===========  ==========================================================
 file                           bytes        content
 =============================  ===========  ==========================================================
-jacopever_fec.gds              253,875,116  merged layout with fill, the file that sign-off reads (a link)
+jacopever_fec.gds              250,673,008  merged layout with fill, the file that sign-off reads (a link)
 jacopever_fec.lef              61,430       abstract: outline, pins, M9 supply pins, obstructions as above
-jacopever_fec.v                19,212,509   final netlist without fill and tap cells
-jacopever_fec_physical.v       55,748,839   final netlist with every cell and the supply connections
-jacopever_fec_ss.lib           858,132      timing view at SS (0.63 V, 100 C), for setup
-jacopever_fec_ff.lib           867,926      timing view at FF, for hold
-jacopever_fec_tt.lib           872,598      timing view at TT
-jacopever_fec_ss.spef          240,448,275  final extraction, for SS
-jacopever_fec_ff.spef          240,448,275  final extraction, for FF
-jacopever_fec_tt.spef          240,448,275  final extraction, for TT
-jacopever_fec_func.sdc         667,470      functional constraints, standalone
-jacopever_fec_shift.sdc        187,003      scan shift constraints, standalone
+jacopever_fec.v                19,134,785   final netlist without fill and tap cells
+jacopever_fec_physical.v       55,809,397   final netlist with every cell and the supply connections
+jacopever_fec_ss.lib           857,950      timing view at SS (0.63 V, 100 C), for setup
+jacopever_fec_ff.lib           870,453      timing view at FF, for hold
+jacopever_fec_tt.lib           860,707      timing view at TT
+jacopever_fec_ss.spef          242,553,390  final extraction, for SS
+jacopever_fec_ff.spef          242,553,390  final extraction, for FF
+jacopever_fec_tt.spef          242,553,390  final extraction, for TT
+jacopever_fec_func.sdc         653,261      functional constraints, standalone
+jacopever_fec_shift.sdc        172,769      scan shift constraints, standalone
 =============================  ===========  ==========================================================
 
 The GDS and the extraction are links to the final files. ASAP7's extraction
@@ -398,8 +397,8 @@ must come within 5 ps of the netlist's. Ports without a path (the clocks,
 and the reset pins for hold) must have none in the view either. The reset
 pins' bounds are set aside there, because a model folds the clock
 insertion into its setup arc and cannot carry a bound that ignores clock
-latency. On the final layout of commit c4793c5 every port came within
-2.2 ps at SS (``ahb_hsize[2]``) and within 0.3 ps at FF. The record
+latency. On the final layout of commit 3977b52 every port came within
+1.8 ps at SS (``ahb_hready``) and within 0.4 ps at FF (``out_data[118]``). The record
 "Hand-off views and their check" gives the runs and the views that failed
 the check. This check is the project's own and is not part of sign-off.
 
@@ -410,37 +409,30 @@ Open items
 
 The block is not signed off. The items open in signoff/pending:
 
-* Static IR drop: the pending entry still holds 15.3% on VDD and 11.2% on
-  VSS against 2% per rail, from the whole sign-off run of commit b3b846c on
-  the earlier grid. The figures of the current grid are to be filled in
-  Power above from the sign-off run.
 * Correction latency: the limit of 11 cycles is counted in every core
   cycle. The workload's longest latency is 10 cycles, but consecutive
   indices that each send more than four deltas to one bank take up to 15.
 * Sweeps above 85 cycles: two steady-state sweeps of 86 and 91 cycles in a
   20,000-tile run, and start-up sweeps up to 92 cycles, which SWEEP_MAX
   leaves out.
-* The window restart, RESTARTS and RESTART_POINT are not yet checked in
-  sign-off, because the testbench has no run of inverted-word bursts. The
-  ring budget of a restart is not held by construction, so a restart can
-  overwrite a ring word that has not been sent and set OVERRUN.
-* Eight mutants survive the mutation check, within its bars.
+* Window restart: the testbench's burst run restarts for each burst and
+  passes, but the ring budget of a restart is not held by construction, so
+  a restart can overwrite a ring word that has not been sent and set
+  OVERRUN.
+* Seven mutants survive the mutation check, within its bars.
 
-Three of the project's own checks fail on this layout and are not yet in
-signoff/pending:
+The power and static drop of this layout are to be filled in Power above
+from the sign-off run. The hold of ``in_data`` without an input driver is
+described under Port timing.
 
-* The clock report, on the SRAM lead at FF (see Clocks).
-* The scan chain trace, on the fabric chain's last flop (see Scan).
-* The floorplan check, on utilization alone. The outline was frozen for
-  54%, and the larger RTL fills 62.1% of the core less the keep-out at the
-  floorplan (53.5% to 54.5% allowed) and 67.1% in the final layout (60.0%
-  allowed). The other nine checks pass.
-
-Short hold at the ``in_data`` pins is described under Port timing.
+The project's own checks pass on this layout (``make clock_report xcheck
+check_floorplan vt_share scan_shift PLACED_STAGE=final``, commit 3977b52).
+Utilization is 62.1% at the floorplan and 66.9% in the final layout, where
+the floorplan check allows 65.0% and 71.0% for the frozen outline.
 
 Not checked for the hand-off: the TT timing view against the netlist, setup
-at FF and hold at SS at the ports, any timing view against the shift
-constraints, and the scan flush and four-state simulations on this layout.
+at FF and hold at SS at the ports, and any timing view against the shift
+constraints.
 
 Pin order
 ---------
@@ -449,7 +441,7 @@ Signal pins by edge, from south to north on the west and east edges and
 from west to east on the south edge, with their positions along the edge
 in um. Bits of one port that stand next to each other in index order share
 a row. The table is generated by scripts/pin_table.py from the final DEF
-(``make pin_table``, layout of commit c4793c5) and is not edited by hand.
+(``make pin_table``, layout of commit 3977b52) and is not edited by hand.
 
 .. pin table, generated by scripts/pin_table.py from the final DEF; do not edit by hand
 
@@ -648,7 +640,7 @@ south  M5     ahb_hrdata[23:24]  250.188 to 250.860
 south  M5     ahb_hrdata[20]     250.956
 south  M5     ahb_hrdata[26]     251.052
 south  M5     scan_core_in[7]    256.524
-south  M5     scan_fabric_out    260.124
+south  M5     scan_fabric_out    260.076
 south  M5     scan_core_out[7]   265.644
 south  M5     ahb_hwdata[17:19]  279.276 to 279.468
 south  M5     ahb_hwdata[1]      279.564

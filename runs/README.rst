@@ -180,3 +180,13 @@ named in the last column give the paths, the diagnosis and the fix.
      -
      - 101,314 cells after synthesis
      - Window restart on inverted-word bursts
+   * - hand-off of the release candidate, project checks on the final layout
+     - 3977b52
+     - hand-off views; clock report, four-state, floorplan, Vt and scan shift checks
+     - +18.5 (syndrome loop +45.0); port slack at SS: ``out_data`` +35.8
+     - 0
+     - +6.7 (FF); ``in_data`` -1.8 at the ports without their drivers
+     -
+     - 0 router markers
+     - 150,296 cells, utilization 66.9%
+     - Hand-off views and their check
