@@ -112,14 +112,15 @@ scripts/bump_sources.py writes them there from the power grid's DEF.
 =====================================  ============================================
 figure                                 value
 =====================================  ============================================
-power of the block                     from the sign-off run, to be filled
-current per rail                       from the sign-off run, to be filled
-static drop, VDD                       from the sign-off run, to be filled
-static drop, VSS                       from the sign-off run, to be filled
+power of the block                     from the whole sign-off run, to be filled
+current per rail                       from the whole sign-off run, to be filled
+static drop, VDD                       from the whole sign-off run, to be filled
+static drop, VSS                       from the whole sign-off run, to be filled
 =====================================  ============================================
 
-These figures are to come from a sign-off run of the power and drop groups
-on the layout of commit 3977b52.
+These figures are to come from the whole sign-off run on the layout of
+commit 3977b52. On the layout of commit cca2590, which has the same grid,
+sign-off read 58.6 mW and a static drop of 1.39% on VDD and 1.14% on VSS.
 
 The specification allows the block 2% per rail, and the parent's own drop
 adds to the block's. Each SRAM is counted at its stated power alone (3.0 mW
@@ -422,7 +423,7 @@ The block is not signed off. The items open in signoff/pending:
 * Seven mutants survive the mutation check, within its bars.
 
 The power and static drop of this layout are to be filled in Power above
-from the sign-off run. The hold of ``in_data`` without an input driver is
+from the whole sign-off run. The hold of ``in_data`` without an input driver is
 described under Port timing.
 
 The project's own checks pass on this layout (``make clock_report xcheck
