@@ -217,7 +217,9 @@ four-state check       not run                      pass
 
 The utilization figures are at the floorplan and in the final layout. The
 fabric chain now ends on ``u_control.u_request_sync.stage2``. The power and
-static drop of this layout were not part of this run.
+static drop of this layout were not part of this run. A sign-off run of
+the power and ir groups on it had not finished by 14:30 UTC, so those
+figures wait for the whole sign-off run.
 
 Bad views
 ---------
