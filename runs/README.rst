@@ -170,16 +170,6 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 router markers; DRC pass; static drop 1.39% on VDD, 1.14% on VSS
      - 117,476 cells, 58.6 mW
      - Power grid to the static drop limit
-   * - inverted-word bursts with the window restart
-     - d29f3fd
-     - RTL simulation
-     - bit-exact through 2 to 4 restarts a run, OVERRUN clear
-     -
-     -
-     -
-     -
-     - 101,314 cells after synthesis
-     - Window restart on inverted-word bursts
    * - layout of the closure changes
      - 3977b52
      - GDS; own checks of the final layout
@@ -190,3 +180,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 router markers after two calls
      - 150,296 cells, 21,090 + 10,460
      - Layout of the closure changes
+   * - hand-off of the release candidate, project checks on the final layout
+     - 3977b52
+     - hand-off views; clock report, four-state, floorplan, Vt and scan shift checks
+     - +18.5 (syndrome loop +45.0); port slack at SS: ``out_data`` +35.8
+     - 0
+     - +6.7 (FF); ``in_data`` -1.8 at the ports without their drivers
+     -
+     - 0 router markers
+     - 150,296 cells, utilization 66.9%
+     - Hand-off views and their check
