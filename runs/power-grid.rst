@@ -136,9 +136,13 @@ V7, M8, V8, M9            0.86 / 0.11                 0.74 / 0.11
 and M6, V6, M7            0.60 / 0.04                 0.60 / 0.04
 ========================  ==========================  ==========================
 
-The drop maps of both rails (doc/images/drop_vdd.png and drop_vss.png, from
-``make drop_maps IR_RUN=build/sb_ir``) show the pin voltages of that run on
-a scale from 0 to the 2% limit, with the bumps as crosses.
+The drop maps of both rails (doc/images/drop_vdd.png and drop_vss.png, made
+by ``make drop_maps`` from a sign-off run's ``ir`` folder) show the pin
+voltages on a scale from 0 to the 2% limit, with the bumps as crosses. The
+committed maps are those of the whole sign-off run of release 1.0 at commit
+3977b52, with the closure RTL: 1.84% worst and 0.51% median on VDD, 1.63%
+and 0.46% on VSS, at 61.6 mW. The bank cluster's west edge, where the
+buffers of the banks' write paths sit, carries the worst drop.
 
 ``signoff run signoff/jacopever_fec.toml --only drc --out build/sb_drc`` on
 the same layout passed: no wire, via or pin of the database missing from the
