@@ -141,8 +141,8 @@ by ``make drop_maps`` from a sign-off run's ``ir`` folder) show the pin
 voltages on a scale from 0 to the 2% limit, with the bumps as crosses. The
 committed maps are those of the whole sign-off run of release 1.0 at commit
 3977b52, with the closure RTL: 1.84% worst and 0.51% median on VDD, 1.63%
-and 0.46% on VSS, at 61.6 mW. The bank cluster's west edge, where the
-buffers of the banks' write paths sit, carries the worst drop.
+and 0.46% on VSS, at 61.6 mW. The worst drop lies at the east edge of the
+bank cluster, as on the layout of commit cca2590.
 
 ``signoff run signoff/jacopever_fec.toml --only drc --out build/sb_drc`` on
 the same layout passed: no wire, via or pin of the database missing from the
