@@ -112,15 +112,16 @@ scripts/bump_sources.py writes them there from the power grid's DEF.
 =====================================  ============================================
 figure                                 value
 =====================================  ============================================
-power of the block                     from the whole sign-off run, to be filled
-current per rail                       from the whole sign-off run, to be filled
-static drop, VDD                       from the whole sign-off run, to be filled
-static drop, VSS                       from the whole sign-off run, to be filled
+power of the block                     61.6 mW with the bench workload's activity
+current per rail                       88 mA at 0.7 V
+static drop, VDD                       1.84% worst (12.9 mV), 0.51% median
+static drop, VSS                       1.63% worst (11.4 mV), 0.46% median
 =====================================  ============================================
 
-These figures are to come from the whole sign-off run on the layout of
-commit 3977b52. On the layout of commit cca2590, which has the same grid,
-sign-off read 58.6 mW and a static drop of 1.39% on VDD and 1.14% on VSS.
+These figures come from the whole sign-off run of release 1.0 on the layout
+of commit 3977b52 (run record "Whole sign-off of release 1.0"). The worst
+drop of both rails lies at the east edge of the bank cluster. The drop maps
+are doc/images/drop_vdd.png and drop_vss.png.
 
 The specification allows the block 2% per rail, and the parent's own drop
 adds to the block's. Each SRAM is counted at its stated power alone (3.0 mW
@@ -422,8 +423,7 @@ The block is not signed off. The items open in signoff/pending:
   OVERRUN.
 * Seven mutants survive the mutation check, within its bars.
 
-The power and static drop of this layout are to be filled in Power above
-from the whole sign-off run. The hold of ``in_data`` without an input driver is
+The hold of ``in_data`` without an input driver is
 described under Port timing.
 
 The project's own checks pass on this layout (``make clock_report xcheck
