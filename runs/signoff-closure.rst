@@ -1,0 +1,81 @@
+Whole sign-off of the closure build
+===================================
+
+Commit 3977b52 was cloned into an empty folder, given an empty build/, and
+built and judged with ``make signoff`` in one go: every stage from synthesis
+to GDS, then ``signoff run signoff/jacopever_fec.toml -j 6 --record``, then
+the project's own checks of the final layout. The build took about 15
+minutes and the sign-off run 106 minutes (at most about 13 GB), with CI of
+the same tree running beside it for its first 17 minutes. The run wrote
+runs/signoff.csv.
+
+Verdict
+-------
+
+::
+
+  SIGNOFF FAIL jacopever_fec (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one failure is the slew at 19 clock pins at TT::
+
+  FAIL  clocks       14 of 16 items passed, 5779 s
+          fail slew/func/TT: 69.566 ps (at most 60), u_router.held[260]$_DFF_P_/CLK; 19 of 17853 pins over
+          fail slew/shift/TT: 69.566 ps (at most 60), u_router.held[260]$_DFF_P_/CLK; 19 of 17853 pins over
+
+=======================  =========  ==================================================================
+check                    result     figure
+=======================  =========  ==================================================================
+lock, design, size       pass       125,309 cells after synthesis, die 51,088 um2 (goal at most 51,088)
+structure, crossings     pass       7 of 7 and 5 of 5 items
+bench                    pass       16 of 16 items, longest sweep 82 cycles
+coverage                 pass       100% of 1,770 lines, 99.7% of 898 branches
+mutants                  pass       28 of 30 and 16 of 20 caught
+gatesim                  pass       24 of 24 items
+equiv, rtl               pass       22 of 55,897 compare points rest on 20,000 random cycles
+placement, macros, grid  pass
+routing                  pass       0 violations, opens and shorts, 1,379 mm of wire
+power                    pass       61.6 mW with the workload's activity at TT
+ir                       pass       VDD 1.84%, VSS 1.63%
+drc                      pass       0 judged markers on 105 of 522 windows
+lvs                      pass       metal and vias traced to the cells' pins
+parasitics, corners      pass
+slack                    pass       setup +28.6 ps at SS, hold +6.7 ps at FF
+electrical               pass
+clocks                   fail       slew 69.6 ps at TT at 19 of 17,853 clock pins, against 60
+sdc, constrained         pass       75,989 timed endpoints
+exceptions               pass       18 exceptions
+goals                    pass       bench_sweep_cycles_max 82, die_area_um2 51,088
+=======================  =========  ==================================================================
+
+Worst slack in ps, with extracted parasitics and 5% OCV:
+
+=====  ======  =====  =====  =====
+mode   check   SS     TT     FF
+=====  ======  =====  =====  =====
+func   setup   +28.6  +150   +183
+func   hold    +17.1  +9.5   +6.7
+shift  setup   +694   +738   +763
+shift  hold    +17.1  +9.5   +6.7
+=====  ======  =====  =====  =====
+
+The project's own checks of the final layout, which ``make signoff`` runs
+after the sign-off command, are given in the closing section.
+
+Diagnosis
+---------
+
+The 19 pins are registers of ``u_router.held``, behind the router's clock
+gate ``u_router.u_held_gate``. Their leaf buffer ``clkbuf_leaf_1__019851_``
+(BUFx12f) drives 45 clock pins. The routed slew there is 79.0 ps at SS,
+69.6 ps at TT and 66.9 ps at FF, where the tree builder had reported at most
+58.6 ps at a register against its target of 60 ps. Its estimate of the clock
+wires was short of the routed wires by up to 19 ps of slew. The tree is now
+built for 45 ps (commit ef817af), to be judged by the next whole run.
+
+Open
+----
+
+The next whole run, after the tree change, has to show the clock slew met
+and the hold margin kept (+6.7 ps at FF here). Requirement 9 in bank bursts,
+the sweep tail, the mutant survivors and the ring budget of a window restart
+stand in signoff/pending.
