@@ -190,3 +190,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 router markers
      - 150,296 cells, utilization 66.9%
      - Hand-off views and their check
+   * - whole sign-off of the closure build
+     - 3977b52
+     - ``make signoff`` from a clean checkout; SIGNOFF FAIL on clock slew at TT
+     - +28.6
+     - 0
+     - +6.7 (FF)
+     - 0 over the tracks
+     - 0 violations; DRC and LVS pass; static drop 1.84% on VDD, 1.63% on VSS
+     - 125,309 cells after synthesis, 61.6 mW
+     - Whole sign-off of the closure build

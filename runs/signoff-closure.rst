@@ -59,7 +59,11 @@ shift  hold    +17.1  +9.5   +6.7
 =====  ======  =====  =====  =====
 
 The project's own checks of the final layout, which ``make signoff`` runs
-after the sign-off command, are given in the closing section.
+after the sign-off command, all passed: the floorplan check (62.1% at the
+floorplan, 66.9% routed, nine whole chains), SLVT 14.5% of 150,296 cells,
+the clock report (SRAM lead 73.8 to 85.8 ps at FF), the scan shift
+simulation of all nine chains and the four-state check. ``make signoff``
+took 123 minutes and exited 1 on the sign-off verdict alone.
 
 Diagnosis
 ---------

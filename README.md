@@ -6,48 +6,89 @@ codewords correcting two errors each, coupled over a window of ten 64 x 128
 tiles. It is one flat block, `jacopever_fec`, in ASAP7 at 1.2 GHz, with eight
 component decoders, four syndrome-bank SRAMs and a six-SRAM tile ring. It
 takes a 128-bit stream of column pairs at 115.7 Gb/s coded and sends the
-corrected tiles out as the same stream ten tile periods later. Software
-controls it over a 32-bit AHB-Lite slave on a 500 MHz fabric clock.
+corrected tiles out as the same stream ten tile periods later. When error
+bursts far above the threshold make the sweeps fall behind, it restarts its
+decoding window and keeps the output running. Software controls it over a
+32-bit AHB-Lite slave on a 500 MHz fabric clock.
+
+**Not signed off.** The whole sign-off of commit 3977b52 (`make signoff` on
+a clean checkout) ended with SIGNOFF FAIL: 27 checks passed, and the clock
+slew check failed at 19 of 17,853 clock pins (69.6 ps at TT against 60). The
+clock tree has been changed for it since, and waits for the next whole run.
+The open rows of signoff/pending, with their best figures:
+
+| row | best figure |
+|---|---|
+| clock slew at TT | 69.6 ps at 19 clock pins against 60, at 3977b52; tree now built for 45 ps, not yet judged |
+| correction latency in bank bursts | at most 10 cycles in the workload and in one read of sixteen deltas at the drain threshold; 15 cycles where consecutive indices each send more than four deltas to one bank |
+| sweep tail | no steady-state sweep above 84 in 15,864 of 2,000-tile runs; two of 86 and 91 in a 20,000-tile run |
+| mutant survivors | 28 of 30 and 16 of 20 caught, 6 survivors |
+| window restart | the ring budget of a restart is not held by construction; no run builds a restart beyond it |
 
 ![routed layout](doc/images/layout.png)
 
-The routed layout at commit b3b846c (filler cells left out of the picture):
+The routed layout of commit 3977b52 (filler cells left out of the picture):
 ring SRAMs along the north edge and beside the north-east keep-out, the
 2 x 2 bank cluster in the centre, the logic around them and the M8 and M9
 power mesh over the whole.
 
+## Release 1.0
+
+Release 1.0 is not made yet, because the closure run above did not end
+with SIGNOFF PASS. Its candidate is commit 3977b52: `make signoff` on a
+clean checkout gave the verdict above, and `make handoff` at the same
+commit built every view and passed its own check (SS setup and FF hold of
+every timed port within 5 ps of the routed netlist with its parasitics). The
+`signoff run signoff/jacopever_fec.toml --release` run and the `v1.0` tag
+follow a whole run that passes.
+
 ## Targets and results
 
-The RTL is frozen at commit cf2cf44, and the outline with it. Layout figures
-come from `make build/final/jacopever_fec.gds` at commit b3b846c, sign-off
-figures from the whole run `signoff run signoff/jacopever_fec.toml` at the
-same commit (run record "Whole sign-off of the first full pass"), and bench
-figures from the sign-off's bench and mutation checks at commit 45f1867.
+The RTL was frozen at commit cf2cf44 with the outline, and changed after
+the freeze for the correction latency, the sweep tail and the window
+restart, in the same outline. Every figure below is from commit 3977b52.
+Sign-off figures come from the whole run of `make signoff` on a clean
+checkout (run record "Whole sign-off of release 1.0"), flow and own-check
+figures from the same build (run record "Layout of the closure changes"),
+and bench figures from the runs named.
 
-| target | specification | measured | state |
+| target | specification | measured at 3977b52 | state |
 |---|---|---|---|
-| setup, both modes, SS to FF | slack at least 0 | +49.9 ps at SS (`func`), by sign-off | met |
-| hold, both modes, SS to FF | slack at least 0 | +7.9 ps at FF, by sign-off | met |
-| syndrome loop, own path group | slack at least 0 | +82.6 ps at SS (flow, extracted) | met |
-| sweep length at 7,500 ppm, steady state | at most 85 cycles | 82 (bench workload); 2 of 35,848 sweeps of longer runs above 85, at most 91, at c1357b2 | met in the bench, tail open |
-| SLVT share | at most 35% of cells | 16.6% after routing | met |
-| outline at RTL freeze | 54% over core less keep-out, 1.6:1 | 285.822 x 178.740 um at 54.0% | met |
-| utilization after routing | - | 58.0% | - |
-| static IR drop per rail | at most 2% | VDD 1.39%, VSS 1.14% at 58.6 mW, by sign-off at commit cca2590 (run record "Power grid to the static drop limit") | met |
-| routing | no marker, open or short, M7 top | 0 markers, opens and shorts by sign-off | met |
-| clock skew at the flops | - | core_clk 28.5 ps at SS, 17.2 ps at FF (own clock report) | - |
-| SRAM clock lead at FF | at least 60 ps over launching flops | 64 to 76 ps | met |
-| coverage | 90% of lines and branches | 99.1% of lines, 99.5% of branches | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | met, 7 survivors |
-| DRC and LVS | no class of error beyond a stock block's | both pass | met |
-| cells | about 50,000 planned | 99,742 after synthesis, 117,752 routed | plan corrected |
+| setup, both modes, SS to FF | slack at least 0 | +28.6 ps at SS (`func`), by sign-off | met |
+| hold, both modes, SS to FF | slack at least 0 | +6.7 ps at FF, by sign-off | met |
+| syndrome loop, own path group, no exception | slack at least 0 at both corners | setup +45.0 ps at SS, +353.4 at FF; hold +63.2 at SS, +30.4 at FF (flow's report of the extracted final database) | met |
+| clock slew at the clock pins | at most 60 ps | 69.6 ps at TT at 19 pins, by sign-off | open |
+| sweep length at 7,500 ppm, steady state | at most 85 cycles | 82 in the bench workload; none above 84 in 15,864 sweeps of 2,000-tile runs, 86 and 91 in a 20,000-tile run (c1357b2) | met in the bench, tail open |
+| correction latency | at most 11 core cycles | 10 at most in the workload and the drain-threshold case; 15 in bank bursts (`make latency`, c1357b2 and later) | open in bank bursts |
+| overload recovery | the lane returns to bit-exact decoding on its own | bursts of 2, 4 and 8 inverted words restart once each, output equal to the restarted model and to the data sent from R + 16 (bench run `restart`) | met, ring budget open |
+| static IR drop per rail | at most 2% | VDD 1.84%, VSS 1.63% at 61.6 mW, by sign-off | met |
+| SRAM power in the drop analysis | 3.0 and 1.5 mW each | timing views without power tables: 25.3 mW on the ten SRAMs by sign-off, the stated 24 mW plus the switching power of the nets that they drive | met |
+| SLVT share | at most 35% of cells | 14.5% on the final layout | met |
+| outline at RTL freeze | 54% over core less keep-out, 1.6:1 | 285.822 x 178.740 um (51,088 um2, the goal's limit) | met |
+| utilization in the frozen outline | - | 62.1% at the floorplan, 66.9% routed | - |
+| routing | no marker, open or short, M7 top | 0 violations, opens and shorts, by sign-off | met |
+| clock skew at the flops | - | core_clk 40.1 ps at SS, 21.1 ps at FF (own clock report) | - |
+| SRAM clock lead at FF | at least 60 ps over launching flops | 73.8 to 85.8 ps (own clock report) | met |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches, by sign-off | met |
+| mutants | 85% of all, 70% in control | 28 of 30, 16 of 20, by sign-off | met, 6 survivors |
+| DRC and LVS | no class of error beyond a stock block's | both pass, by sign-off | met |
+| cells | about 50,000 planned, the size check allows 150,000 | 125,309 after synthesis, 150,296 routed | plan corrected |
 
-The block is not signed off. The whole sign-off run at commit b3b846c (113
-minutes) ended with SIGNOFF FAIL: 23 checks passed, and the static drop
-failed, which is listed in signoff/pending. Its routing and slack checks
-failed only on stale pending rows, and its structure and crossings checks
-on configuration that was added after it, all mended since and the last two
-passed on their own at commit bc7322c. Its figures are in runs/signoff.csv.
+## Hand-off views
+
+`make handoff` builds the views for chip integration from the final layout
+into build/handoff/ and checks the SS and FF timing views against the
+routed netlist with its parasitics. The integration notes describe each.
+
+| view | file |
+|---|---|
+| layout, fill included | `jacopever_fec.gds` |
+| abstract | `jacopever_fec.lef` |
+| timing views at SS, FF and TT | `jacopever_fec_ss.lib`, `_ff.lib`, `_tt.lib` |
+| netlists, without and with physical-only cells | `jacopever_fec.v`, `jacopever_fec_physical.v` |
+| parasitics, one nominal extraction under each corner's name (the kit has one rule set) | `jacopever_fec_ss.spef`, `_ff.spef`, `_tt.spef` |
+| constraints by mode | `jacopever_fec_func.sdc`, `jacopever_fec_shift.sdc` |
+| manifest with commit, run and checksums | `manifest.txt` |
 
 ## Using the repository
 
@@ -74,7 +115,8 @@ The test command that CI runs is `bash .ci/run`, which calls `make ci`: the
 sign-off's lock, design, bench, mutation and coverage checks beside the flow
 through placement, the floorplan and SLVT checks, the scan shift and
 four-state checks on the placed netlist, equivalence of that netlist and the
-sign-off's early checks. On a fresh clone it took 12 to 17 minutes.
+sign-off's early checks. On a fresh clone it took 12 to 19 minutes, the
+longest beside a whole sign-off run.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, place-and-route, simulation and equivalence tools named
@@ -85,29 +127,20 @@ signoff/pending.
 
 ## Closed and open
 
-Closed in this pass: the clock trees (SRAMs on a tree of their own, led by
-at least 60 ps at FF), timing repair at both corners after the tree with
-the constraints read again, routing on M2 to M7 with only M6 and M7 over the
-keep-out, fill, GDS, the scan shift simulation of all nine chains, the
-four-state reset check, coverage in CI and the RTL freeze.
+Closed since the first full pass: the static drop (SRAM timing views without
+power tables, a denser grid with 2.0 um M8 and M9 straps every 6.3 um), the
+correction latency outside bank bursts (a drain holds issue only, with
+32-entry pending-delta buffers), the window restart after overload, tests
+for mutant survivors, the hand-off views with their check, and the
+integration notes. The window restart, the larger buffers and the denser
+grid are laid out in the outline frozen at the RTL freeze.
 
-Open, with their figures in signoff/pending:
-
-* Sweeps above 85 cycles: at commit c1357b2, none in 15,864 steady-state
-  sweeps of 2,000-tile runs and two (86 and 91, waits at index 4 for the
-  hand-off) in 19,984 of a 20,000-tile run, and start-up sweeps after a core
-  reset up to 92 cycles, which SWEEP_MAX leaves out. OVERRUN stayed clear in
-  every run.
-* Requirement 9 is met in every core cycle except where consecutive issue
-  indices each send more than four deltas to one bank (15 cycles in the bank
-  burst), which the merge's four deltas per cycle limit.
-* Seven mutants survive, within the bars. Three need cases that no run
-  builds or the ports do not show: a stale delta in entry 22 of bank 3, a
-  bank 2 buffer above 28 entries, and a restart raised at edge 76 instead of
-  60 (run record "Mutants").
-* After a core reset, columns 0 to 95 of tile 0, 0 to 63 of tile 1 and 0 to
-  31 of tile 2 lie in no decoded codeword and leave as received (the
-  specification's Skipped codewords section).
+Open, with their figures in signoff/pending: the clock slew at TT, the
+correction latency in bank bursts, the sweep tail, six mutant survivors and
+the ring budget of a window restart. After a core reset or a window restart,
+columns 0 to 95 of tile W, 0 to 63 of tile W + 1 and 0 to 31 of tile W + 2
+lie in no decoded codeword and leave as received (the specification's
+Skipped codewords section).
 
 ## Layout of the repository
 
