@@ -73,13 +73,24 @@ gate ``u_router.u_held_gate``. Their leaf buffer ``clkbuf_leaf_1__019851_``
 (BUFx12f) drives 45 clock pins. The routed slew there is 79.0 ps at SS,
 69.6 ps at TT and 66.9 ps at FF, where the tree builder had reported at most
 58.6 ps at a register against its target of 60 ps. Its estimate of the clock
-wires was short of the routed wires by up to 19 ps of slew. The tree is now
-built for 45 ps (commit ef817af), to be judged by the next whole run.
+wires was short of the routed wires by up to 19 ps of slew.
+
+A tree built for 45 ps (commit ef817af) was laid out to GDS. The tree
+builder then reported at most 40.1 ps at a register, but the SRAM lead
+needed three delay buffers ahead of the flop tree instead of one, and the
+flow's report of the final database read::
+
+  slow   setup  core_clk                   -0.2         -0.2         1
+
+with hold at FF +9.1 ps. The change was reverted, since it moves timing
+across the whole tree to mend one leaf.
 
 Open
 ----
 
-The next whole run, after the tree change, has to show the clock slew met
-and the hold margin kept (+6.7 ps at FF here). Requirement 9 in bank bursts,
+The clock slew at the 19 pins is open. The next step is a scripted ECO on
+the routed database that splits or upsizes the leaf buffers whose routed
+slew exceeds the limit, judged by a whole run together with the hold margin
+(+6.7 ps at FF here). Requirement 9 in bank bursts,
 the sweep tail, the mutant survivors and the ring budget of a window restart
 stand in signoff/pending.

@@ -13,13 +13,13 @@ decoding window and keeps the output running. Software controls it over a
 
 **Not signed off.** The whole sign-off of commit 3977b52 (`make signoff` on
 a clean checkout) ended with SIGNOFF FAIL: 27 checks passed, and the clock
-slew check failed at 19 of 17,853 clock pins (69.6 ps at TT against 60). The
-clock tree has been changed for it since, and waits for the next whole run.
+slew check failed at 19 of 17,853 clock pins (69.6 ps at TT against 60), all
+behind one leaf buffer of the router's gated clock.
 The open rows of signoff/pending, with their best figures:
 
 | row | best figure |
 |---|---|
-| clock slew at TT | 69.6 ps at 19 clock pins against 60, at 3977b52; tree now built for 45 ps, not yet judged |
+| clock slew at TT | 69.6 ps at 19 clock pins against 60, at 3977b52; a tree built for 45 ps was tried and reverted |
 | correction latency in bank bursts | at most 10 cycles in the workload and in one read of sixteen deltas at the drain threshold; 15 cycles where consecutive indices each send more than four deltas to one bank |
 | sweep tail | no steady-state sweep above 84 in 15,864 of 2,000-tile runs; two of 86 and 91 in a 20,000-tile run |
 | mutant survivors | 28 of 30 and 16 of 20 caught, 6 survivors |
