@@ -65,6 +65,12 @@ the clock report (SRAM lead 73.8 to 85.8 ps at FF), the scan shift
 simulation of all nine chains and the four-state check. ``make signoff``
 took 123 minutes and exited 1 on the sign-off verdict alone.
 
+``make handoff`` on the same checkout then built every view in 94 seconds
+and passed its check (SS setup and FF hold of every timed port within 5 ps
+of the routed netlist with its parasitics). Its manifest names the commit as
+``3977b52-dirty``, since the run's ``--record`` had rewritten
+runs/signoff.csv in that checkout and nothing else.
+
 Diagnosis
 ---------
 
