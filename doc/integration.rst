@@ -118,8 +118,8 @@ static drop, VDD                       1.84% worst (12.9 mV), 0.51% median
 static drop, VSS                       1.63% worst (11.4 mV), 0.46% median
 =====================================  ============================================
 
-These figures come from the whole sign-off run of release 1.0 on the layout
-of commit 3977b52 (run record "Whole sign-off of release 1.0"). The worst
+These figures come from the whole sign-off run on the layout
+of commit 3977b52 (run record "Whole sign-off of the closure build"). The worst
 drop of both rails lies at the east edge of the bank cluster. The drop maps
 are doc/images/drop_vdd.png and drop_vss.png.
 
@@ -409,8 +409,12 @@ the check. This check is the project's own and is not part of sign-off.
 Open items
 ----------
 
-The block is not signed off. The items open in signoff/pending:
+The block is not signed off. The whole sign-off of commit 3977b52 failed
+only its clock check: the clock slew at TT is 69.6 ps, against 60, at 19
+clock pins behind one leaf buffer of the router's gated clock (run record
+"Whole sign-off of the closure build"). The items open in signoff/pending:
 
+* Clock slew at TT, as above.
 * Correction latency: the limit of 11 cycles is counted in every core
   cycle. The workload's longest latency is 10 cycles, but consecutive
   indices that each send more than four deltas to one bank take up to 15.
@@ -421,7 +425,8 @@ The block is not signed off. The items open in signoff/pending:
   passes, but the ring budget of a restart is not held by construction, so
   a restart can overwrite a ring word that has not been sent and set
   OVERRUN.
-* Seven mutants survive the mutation check, within its bars.
+* Six mutants survive the mutation check, within its bars (28 of 30 and 16
+  of 20 caught in the whole run).
 
 The hold of ``in_data`` without an input driver is
 described under Port timing.

@@ -139,7 +139,7 @@ and M6, V6, M7            0.60 / 0.04                 0.60 / 0.04
 The drop maps of both rails (doc/images/drop_vdd.png and drop_vss.png, made
 by ``make drop_maps`` from a sign-off run's ``ir`` folder) show the pin
 voltages on a scale from 0 to the 2% limit, with the bumps as crosses. The
-committed maps are those of the whole sign-off run of release 1.0 at commit
+committed maps are those of the whole sign-off run of the closure build at commit
 3977b52, with the closure RTL: 1.84% worst and 0.51% median on VDD, 1.63%
 and 0.46% on VSS, at 61.6 mW. The worst drop lies at the east edge of the
 bank cluster, as on the layout of commit cca2590.

@@ -46,13 +46,13 @@ follow a whole run that passes.
 
 The RTL was frozen at commit cf2cf44 with the outline, and changed after
 the freeze for the correction latency, the sweep tail and the window
-restart, in the same outline. Every figure below is from commit 3977b52.
-Sign-off figures come from the whole run of `make signoff` on a clean
-checkout (run record "Whole sign-off of release 1.0"), flow and own-check
-figures from the same build (run record "Layout of the closure changes"),
-and bench figures from the runs named.
+restart, in the same outline. Figures are from commit 3977b52 unless
+another commit is named. Sign-off figures come from the whole run of `make
+signoff` on a clean checkout (run record "Whole sign-off of the closure
+build"), flow and own-check figures from the same layout (run record
+"Layout of the closure changes"), and bench figures from the runs named.
 
-| target | specification | measured at 3977b52 | state |
+| target | specification | measured | state |
 |---|---|---|---|
 | setup, both modes, SS to FF | slack at least 0 | +28.6 ps at SS (`func`), by sign-off | met |
 | hold, both modes, SS to FF | slack at least 0 | +6.7 ps at FF, by sign-off | met |
