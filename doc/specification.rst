@@ -421,8 +421,9 @@ that last issue the terms are:
      - cycles
    * - stage I to the exit from stage R
      - 7
-   * - hold cycles after the last issue, H (a drain from 16 entries adds
-       10, a flip lane waiting for queue room more)
+   * - hold cycles after the last issue, H (from flip lanes waiting for
+       queue room and more than four items for one bank or queue; a drain
+       holds issue only and adds none)
      - H
    * - flips_done, output start, compare and announce, to the SRAM read
      - 4
