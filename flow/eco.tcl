@@ -1,6 +1,8 @@
 source flow/settings.tcl
 source flow/route_settings.tcl
 source flow/corners.tcl
+source flow/clock_arrival.tcl
+source flow/clock_slew.tcl
 
 read_db build/finish/$design.odb
 set ::clock_tree_built 1
@@ -21,10 +23,20 @@ with_output_to_variable limits {report_check_types -max_slew -max_capacitance -m
 set limit_misses [regexp -all -line {VIOLATED} $limits]
 set markers [regexp -all -line {^\s*violation type:} [read [set file [open build/detail_route/drc.rpt]]]]
 close $file
-puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d limit misses, %d routing markers" $setup $hold $limit_misses $markers]
+# clock nets over the slew target at TT, from the typical session that ran on the finished layout
+set slow_clock_nets {}
+set file [open build/final/clock_slew_finish.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[lindex $line end] eq "over"} {
+    lappend slow_clock_nets [lindex $line 0]
+  }
+}
+close $file
+puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d limit misses, %d routing markers, %d clock nets over the slew target" \
+  $setup $hold $limit_misses $markers [llength $slow_clock_nets]]
 
 set block [ord::get_db_block]
-if {$setup < 0 || $hold < 0 || $limit_misses > 0 || $markers > 0} {
+if {$setup < 0 || $hold < 0 || $limit_misses > 0 || $markers > 0 || [llength $slow_clock_nets] > 0} {
   remove_fillers
   set before {}
   foreach inst [$block getInsts] {
@@ -35,6 +47,21 @@ if {$setup < 0 || $hold < 0 || $limit_misses > 0 || $markers > 0} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
+
+  # clock leaves over the slew target: half of the loads on a copy of the leaf buffer
+  set rewired {}
+  set index 0
+  foreach name $slow_clock_nets {
+    set net [sta::db_net_to_sta [$block findNet $name]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lappend loads [list $pin 0.0]
+    }
+    lappend rewired {*}[split_clock_net $block $driver $loads $index]
+    incr index
+  }
+
   unset_case_analysis [get_ports scan_en]
   repair_design
   if {$setup < 0} {
@@ -59,6 +86,10 @@ if {$setup < 0 || $hold < 0 || $limit_misses > 0 || $markers > 0} {
         dict set touched [$net getName] $net
       }
     }
+  }
+  # nets whose loads changed without any of their cells moving
+  foreach name $rewired {
+    dict set touched $name [$block findNet $name]
   }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {

@@ -62,7 +62,7 @@ $(eval $(call content_stamp,repair,flow/repair.tcl flow/report_corners.tcl const
 $(eval $(call content_stamp,global_route,flow/global_route.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 $(eval $(call content_stamp,detail_route,flow/detail_route.tcl $(CORNER_SETTINGS)))
 $(eval $(call content_stamp,finish,flow/finish.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/clock_slew.tcl flow/clock_slew_typical.tcl flow/clock_arrival.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 $(eval $(call content_stamp,gds,scripts/write_gds.py))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_arrival.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 
@@ -127,10 +127,18 @@ build/finish/$(DESIGN).odb: build/detail_route/$(DESIGN).odb build/stamps/finish
 	$(call layout_stage,flow/finish.tcl,build/finish/finish.log)
 	cat build/finish/timing.rpt
 
-# fixes of the last misses on the routed layout, or a copy where none is left
+# fixes of the last misses on the routed layout, or a copy where none is left; the clock slew at TT
+# is read in a session of its own before and after
+clock_slew_session = CLOCK_SLEW_DB=$(1).odb CLOCK_SLEW_SPEF=$(1).spef CLOCK_SLEW_REPORT=$(2) \
+	$(LAYOUT) flow/clock_slew_typical.tcl > $(2:.rpt=.log) 2>&1 || { tail -n 30 $(2:.rpt=.log); exit 1; }
 eco: build/final/$(DESIGN).odb
 build/final/$(DESIGN).odb: build/finish/$(DESIGN).odb build/stamps/eco.sum
+	@mkdir -p build/final
+	$(call clock_slew_session,build/finish/$(DESIGN),build/final/clock_slew_finish.rpt)
+	grep "^clock slew at TT" build/final/clock_slew_finish.log
 	$(call layout_stage,flow/eco.tcl,build/final/eco.log)
+	$(call clock_slew_session,build/final/$(DESIGN),build/final/clock_slew.rpt)
+	grep "^clock slew at TT" build/final/clock_slew.log
 	cat build/final/timing.rpt
 
 gds: build/final/$(DESIGN).gds
