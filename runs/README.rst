@@ -200,3 +200,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 violations; DRC and LVS pass; static drop 1.84% on VDD, 1.63% on VSS
      - 125,309 cells after synthesis, 61.6 mW
      - Whole sign-off of the closure build
+   * - clock slew ECO on the routed layout
+     - 1e5a081
+     - GDS; clock slew at TT before and after the ECO; own checks and hand-off views of the final layout
+     - +18.5 (syndrome loop +45.0); worst register clock pin 42.5 ps at TT, from 70.5
+     - 0
+     - +9.0 (FF); ``in_data`` +3.6 at the ports without their drivers
+     - 0 over the tracks
+     - 0 router markers after the ECO's routing
+     - 150,474 cells, utilization 67.0%
+     - Clock slew ECO on the routed layout
