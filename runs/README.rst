@@ -210,3 +210,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 router markers after the ECO's routing
      - 150,474 cells, utilization 67.0%
      - Clock slew ECO on the routed layout
+   * - whole sign-offs after the clock slew ECO
+     - 1e5a081, f48fddc
+     - ``make signoff`` from a clean checkout; SIGNOFF FAIL at f48fddc on the timing audit's time-out (clocks, sdc, constrained, exceptions), at 1e5a081 on the void clock slew row
+     - +28.6
+     - 0
+     - +7.5 (FF)
+     - 0 over the tracks
+     - 0 violations; DRC and LVS pass; static drop 1.79% on VDD, 1.50% on VSS
+     - 125,309 cells after synthesis, 150,474 placed, 61.6 mW
+     - Whole sign-offs after the clock slew ECO
