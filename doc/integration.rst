@@ -10,11 +10,12 @@ to the DSP's process and thermal monitor. It runs the decoder on
 interface, and the design in the Jacopever-FEC specification. This page
 gives what the parent needs beyond them.
 
-The figures below come from the final layout of commit 3977b52 (150,296
+The figures below come from the final layout of commit 1e5a081 (150,474
 standard cells besides taps and fill, 14.5% of them SLVT, and ten SRAMs),
 built by ``make build/final/jacopever_fec.gds``, and the port figures from
-``make handoff`` on the same layout and commit. The block is not signed off
-(see Open items).
+``make handoff`` on the same layout and commit. Commit f48fddc builds the
+same layout byte for byte, and its whole sign-off run gives the power and
+drop figures. The block is not signed off (see Open items).
 
 Outline and keep-out
 --------------------
@@ -25,7 +26,7 @@ of the height: x from 228.658 um to the east edge and y from 125.118 um to
 the north edge, 57.164 um by 53.622 um. It holds no cell, SRAM, supply
 strap or pin of the block. The block's own signal routes cross it on M6 and
 M7 only. The floorplan check of the final layout (``make check_floorplan
-PLACED_STAGE=final``, commit 3977b52) found no cell or row, no supply shape
+PLACED_STAGE=final``, commit 1e5a081) found no cell or row, no supply shape
 and no signal wire below M6 inside it.
 
 The abstract keeps the full rectangle as the block's outline, since the
@@ -114,13 +115,13 @@ figure                                 value
 =====================================  ============================================
 power of the block                     61.6 mW with the bench workload's activity
 current per rail                       88 mA at 0.7 V
-static drop, VDD                       1.84% worst (12.9 mV), 0.51% median
-static drop, VSS                       1.63% worst (11.4 mV), 0.46% median
+static drop, VDD                       1.79% worst (12.5 mV), 0.51% median
+static drop, VSS                       1.50% worst (10.5 mV), 0.46% median
 =====================================  ============================================
 
 These figures come from the whole sign-off run on the layout
-of commit 3977b52 (run record "Whole sign-off of the closure build"). The worst
-drop of both rails lies at the east edge of the bank cluster. The drop maps
+of commit f48fddc (run record "Whole sign-offs after the clock slew ECO").
+The worst drop of both rails lies at the east edge of the bank cluster. The drop maps
 are doc/images/drop_vdd.png and drop_vss.png.
 
 The specification allows the block 2% per rail, and the parent's own drop
@@ -137,13 +138,13 @@ Both clocks enter on the south edge, ``core_clk`` at x = 153.516 um and
 the clock pin, the flop tree of each clock has the insertion delays below,
 late arrivals with extracted parasitics and the BUFx2 driver that the
 constraints put on the pin (``make clock_report PLACED_STAGE=final``,
-commit 3977b52).
+commit 1e5a081).
 
 ============  ======  =====  =====  ======  ======  =========
 clock         corner  flops  mean   least   most    skew
 ============  ======  =====  =====  ======  ======  =========
-core_clk      SS      17575  359.7  340.5   380.7   40.1
-core_clk      FF      17575  220.6  210.7   231.7   21.1
+core_clk      SS      17575  359.7  340.4   376.6   36.2
+core_clk      FF      17575  220.6  210.6   231.3   20.7
 fabric_clk    SS      278    155.9  155.1   156.8   1.7
 fabric_clk    FF      278    89.5   88.4    90.3    2.0
 ============  ======  =====  =====  ======  ======  =========
@@ -157,14 +158,14 @@ clocked ahead of the flops that drive its inputs. The lead meets the SRAMs'
 corner  SRAM clock arrival   before flop mean   lead over its flops
 ======  ===================  =================  =====================
 SS      189.3 to 206.9       152.8 to 170.5     124.4 to 149.8
-FF      123.0 to 132.5       88.1 to 97.5       73.8 to 85.8
+FF      123.0 to 132.5       88.1 to 97.5       73.7 to 85.8
 ======  ===================  =================  =====================
 
 The clock report requires a lead of 60 ps at FF. Routing takes up to 9 ps
 of the lead, so the clock tree stage adds delay buffers ahead of the flop
 tree's root until every SRAM leads by 70 ps at FF on estimated parasitics.
 On this layout one buffer did it (75.0 ps after the clock tree), and with
-the final extraction the least lead is 73.8 ps (``rclk`` of bank 2).
+the final extraction the least lead is 73.7 ps (``rclk`` of bank 2).
 
 The timing views carry the insertion as clock tree paths on the clock pins,
 which the timer adds only where the parent's clocks are propagated. With
@@ -261,37 +262,39 @@ an input delay of 4,000 ps, and both clocks run at 10 ns.
 The slack that each port leaves, setup at SS and hold at FF, on the routed
 netlist with its SPEF and the functional constraints without their input
 drivers, as the timing views see the ports (``make handoff``, commit
-3977b52), in ps, for the worst bit of each port:
+1e5a081), in ps, for the worst bit of each port:
 
 =====================  ======  =====  =====================  ======  =====
 input                  setup   hold   output                 setup   hold
 =====================  ======  =====  =====================  ======  =====
-``in_data``            193.3   -1.8   ``out_data``           35.8    69.8
-``in_valid``           192.0   56.9   ``out_valid``          65.0    95.0
-``in_first``           201.8   60.5   ``out_first``          110.4   81.6
+``in_data``            193.9   3.6    ``out_data``           27.9    63.8
+``in_valid``           192.2   57.3   ``out_valid``          54.2    87.4
+``in_first``           202.4   60.6   ``out_first``          99.6    73.9
 ``ahb_haddr``          465.2   19.1   ``ahb_hrdata``         779.5   36.6
 ``ahb_hsize``          481.9   37.5   ``ahb_hresp``          804.5   34.7
 ``ahb_htrans[1]``      517.3   17.4   ``ahb_hreadyout``      801.0   36.2
-``ahb_hwdata[0]``      630.4   11.6   ``scan_core_out``      161.0   25.7
+``ahb_hwdata[0]``      630.4   11.6   ``scan_core_out``      161.6   25.8
 ``ahb_hsel``           512.9   30.3   ``scan_fabric_out``    942.9   64.2
 ``ahb_hready``         518.8   18.2
 ``ahb_hwrite``         526.6   20.3
-``scan_core_in``       216.7   25.2
+``scan_core_in``       217.2   25.3
 ``scan_fabric_in``     1017.2  16.3
 =====================  ======  =====  =====================  ======  =====
 
 A parent that gives each port exactly its budgets sees these slacks. The
-reset pins leave 691.6 ps (``core_rst_n``) and 1876.7 ps (``fabric_rst_n``)
+reset pins leave 692.0 ps (``core_rst_n``) and 1876.7 ps (``fabric_rst_n``)
 of setup against their clock, without the bound, and have no hold check.
 
-The hold of ``in_data`` is short. With an ideal edge at the pin, one of its
-128 bits misses hold at FF, ``in_data[69]`` by 1.8 ps, and the next least
-holds by 1.5 ps (``in_data[38]``). Behind the BUFx2 driver of the
-constraints, which adds its delay and slew, every bit holds. The final
-layout's own timing at FF uses these drivers and has no ``core_clk`` hold
-path below 6.7 ps (build/final/timing.rpt, commit 3977b52). The demapper
-must therefore hold ``in_data`` at least 2 ps past the edge at the pin, or
-drive it no faster than a BUFx2.
+The hold of ``in_data`` is the thinnest. With an ideal edge at the pin,
+its worst bit, ``in_data[6]``, holds by 3.6 ps at FF, and the next least by
+4.2 ps (``in_data[47]``). On the layout of commit 3977b52 one bit had
+missed by 1.8 ps there; the ECO's hold repair of commit 1e5a081 padded the
+paths (run record "Clock slew ECO on the routed layout"). The final
+layout's own timing at FF, with the BUFx2 drivers of the constraints, has
+no ``core_clk`` hold path below 9.0 ps (build/final/timing.rpt, commit
+1e5a081). Every input bit therefore holds with the budget's minimum delay
+of 0 ps and an ideal edge at the pin; a parent that wants more than 3.6 ps
+of hold margin at ``in_data`` must provide the rest on its side.
 
 Scan
 ----
@@ -318,7 +321,7 @@ input                  output                  clock       flops  polarity
 =====================  ======================  ==========  =====  ========
 
 The chains were traced in the final netlist and flushed in simulation
-(``make scan_shift``, layout of commit 3977b52). The trace found all 17,853
+(``make scan_shift``, layout of commit 1e5a081). The trace found all 17,853
 flops on them, and the flush saw no mismatch with the resets asserted or
 released. A full load of the longest chain takes 2197 shift cycles, 22.0 us
 at 10 ns. No chain ends on the first stage of a synchronizer. The stitching
@@ -340,28 +343,30 @@ Views
 database in build/final/, checks them, and writes manifest.txt there with
 the commit (``git describe --always --dirty``), the time of the run, the
 check's verdict and a checksum of each file. Nothing of build/ is committed.
-The run at commit 3977b52 wrote this manifest::
+The run on the clean checkout of commit f48fddc, after its whole sign-off,
+wrote this manifest (``dirty``, since that run's ``--record`` had rewritten
+runs/signoff.csv in the checkout and nothing else)::
 
-  commit    3977b52
-  run       make handoff at 2026-12-20 13:33:18 UTC, from build/final/jacopever_fec.odb of 2026-12-20 13:22:37 UTC
+  commit    f48fddc-dirty
+  run       make handoff at 2026-12-20 21:05:19 UTC, from build/final/jacopever_fec.odb of 2026-12-20 18:50:23 UTC
   check     VIEWS PASS: setup at SS, every timed port within 5.0 ps
   check     VIEWS PASS: hold at FF, every timed port within 5.0 ps
 
 =============================  ===========  ==========================================================
 file                           bytes        content
 =============================  ===========  ==========================================================
-jacopever_fec.gds              250,673,008  merged layout with fill, the file that sign-off reads (a link)
+jacopever_fec.gds              250,734,156  merged layout with fill, the file that sign-off reads (a link)
 jacopever_fec.lef              61,430       abstract: outline, pins, M9 supply pins, obstructions as above
-jacopever_fec.v                19,134,785   final netlist without fill and tap cells
-jacopever_fec_physical.v       55,809,397   final netlist with every cell and the supply connections
-jacopever_fec_ss.lib           857,950      timing view at SS (0.63 V, 100 C), for setup
-jacopever_fec_ff.lib           870,453      timing view at FF, for hold
-jacopever_fec_tt.lib           860,707      timing view at TT
-jacopever_fec_ss.spef          242,553,390  final extraction, for SS
-jacopever_fec_ff.spef          242,553,390  final extraction, for FF
-jacopever_fec_tt.spef          242,553,390  final extraction, for TT
-jacopever_fec_func.sdc         653,261      functional constraints, standalone
-jacopever_fec_shift.sdc        172,769      scan shift constraints, standalone
+jacopever_fec.v                19,149,200   final netlist without fill and tap cells
+jacopever_fec_physical.v       55,797,229   final netlist with every cell and the supply connections
+jacopever_fec_ss.lib           857,849      timing view at SS (0.63 V, 100 C), for setup
+jacopever_fec_ff.lib           870,385      timing view at FF, for hold
+jacopever_fec_tt.lib           860,849      timing view at TT
+jacopever_fec_ss.spef          242,615,900  final extraction, for SS
+jacopever_fec_ff.spef          242,615,900  final extraction, for FF
+jacopever_fec_tt.spef          242,615,900  final extraction, for TT
+jacopever_fec_func.sdc         650,496      functional constraints, standalone
+jacopever_fec_shift.sdc        169,999      scan shift constraints, standalone
 =============================  ===========  ==========================================================
 
 The GDS and the extraction are links to the final files. ASAP7's extraction
@@ -399,8 +404,8 @@ must come within 5 ps of the netlist's. Ports without a path (the clocks,
 and the reset pins for hold) must have none in the view either. The reset
 pins' bounds are set aside there, because a model folds the clock
 insertion into its setup arc and cannot carry a bound that ignores clock
-latency. On the final layout of commit 3977b52 every port came within
-1.8 ps at SS (``ahb_hready``) and within 0.4 ps at FF (``out_data[118]``). The record
+latency. On the final layout of commit 1e5a081 every port came within
+1.8 ps at SS (``ahb_hready``) and within 0.4 ps at FF (``out_data``). The record
 "Hand-off views and their check" gives the runs and the views that failed
 the check. This check is the project's own and is not part of sign-off.
 
@@ -409,12 +414,13 @@ the check. This check is the project's own and is not part of sign-off.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off of commit 3977b52 failed
-only its clock check: the clock slew at TT is 69.6 ps, against 60, at 19
-clock pins behind one leaf buffer of the router's gated clock (run record
-"Whole sign-off of the closure build"). The items open in signoff/pending:
+The block is not signed off. The whole sign-off of commit f48fddc passed
+24 checks, and ``clocks``, ``sdc``, ``constrained`` and ``exceptions``
+failed because their timing audit was stopped at the command's time-out.
+On the same layout, in the run at commit 1e5a081, they passed but for a
+pending row that had become void (run record "Whole sign-offs after the
+clock slew ECO"). The items open in signoff/pending:
 
-* Clock slew at TT, as above.
 * Correction latency: the limit of 11 cycles is counted in every core
   cycle. The workload's longest latency is 10 cycles, but consecutive
   indices that each send more than four deltas to one bank take up to 15.
@@ -425,16 +431,23 @@ clock pins behind one leaf buffer of the router's gated clock (run record
   passes, but the ring budget of a restart is not held by construction, so
   a restart can overwrite a ring word that has not been sent and set
   OVERRUN.
-* Six mutants survive the mutation check, within its bars (28 of 30 and 16
-  of 20 caught in the whole run).
+* Seven mutants survive the mutation check, within its bars (28 of 30 and
+  15 of 20 caught in the whole run).
+
+The clock slew at the register and SRAM clock pins is at most 42.5 ps at
+TT after the ECO. One trunk net of ``core_clk``, ``clknet_1_0_0_core_clk``,
+reaches 91.8 ps at TT at the inputs of its four tree buffers, within the
+Liberty limits; the specification's limit counts clock pins of registers
+and SRAMs only.
 
 The hold of ``in_data`` without an input driver is
 described under Port timing.
 
 The project's own checks pass on this layout (``make clock_report xcheck
-check_floorplan vt_share scan_shift PLACED_STAGE=final``, commit 3977b52).
-Utilization is 62.1% at the floorplan and 66.9% in the final layout, where
-the floorplan check allows 65.0% and 71.0% for the frozen outline.
+check_floorplan vt_share scan_shift PLACED_STAGE=final``, in the whole run
+at commit f48fddc). Utilization is 62.1% at the floorplan and 67.0% in the
+final layout, where the floorplan check allows 65.0% and 71.0% for the
+frozen outline.
 
 Not checked for the hand-off: the TT timing view against the netlist, setup
 at FF and hold at SS at the ports, and any timing view against the shift
@@ -447,7 +460,7 @@ Signal pins by edge, from south to north on the west and east edges and
 from west to east on the south edge, with their positions along the edge
 in um. Bits of one port that stand next to each other in index order share
 a row. The table is generated by scripts/pin_table.py from the final DEF
-(``make pin_table``, layout of commit 3977b52) and is not edited by hand.
+(``make pin_table``, layout of commit 1e5a081) and is not edited by hand.
 
 .. pin table, generated by scripts/pin_table.py from the final DEF; do not edit by hand
 

@@ -139,9 +139,10 @@ and M6, V6, M7            0.60 / 0.04                 0.60 / 0.04
 The drop maps of both rails (doc/images/drop_vdd.png and drop_vss.png, made
 by ``make drop_maps`` from a sign-off run's ``ir`` folder) show the pin
 voltages on a scale from 0 to the 2% limit, with the bumps as crosses. The
-committed maps are those of the whole sign-off run of the closure build at commit
-3977b52, with the closure RTL: 1.84% worst and 0.51% median on VDD, 1.63%
-and 0.46% on VSS, at 61.6 mW. The worst drop lies at the east edge of the
+committed maps are those of the whole sign-off run at commit f48fddc,
+after the clock slew ECO: 1.79% worst and 0.51% median on VDD, 1.50% and
+0.46% on VSS, at 61.6 mW (run record "Whole sign-offs after the clock slew
+ECO"). The run at 3977b52 had read 1.84% and 1.63%. The worst drop lies at the east edge of the
 bank cluster, as on the layout of commit cca2590.
 
 ``signoff run signoff/jacopever_fec.toml --only drc --out build/sb_drc`` on

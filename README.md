@@ -11,68 +11,78 @@ bursts far above the threshold make the sweeps fall behind, it restarts its
 decoding window and keeps the output running. Software controls it over a
 32-bit AHB-Lite slave on a 500 MHz fabric clock.
 
-**Not signed off.** The whole sign-off of commit 3977b52 (`make signoff` on
-a clean checkout) ended with SIGNOFF FAIL: 27 checks passed, and the clock
-slew check failed at 19 of 17,853 clock pins (69.6 ps at TT against 60), all
-behind one leaf buffer of the router's gated clock.
-The open rows of signoff/pending, with their best figures:
+**Not signed off.** The whole sign-off of commit f48fddc (`make signoff` on
+a clean checkout, in one go) ended with SIGNOFF FAIL: 24 checks passed, and
+`clocks`, `sdc`, `constrained` and `exceptions` failed because their common
+timing audit was stopped at the command's default time-out of 60 minutes.
+In the whole run of commit 1e5a081, whose layout is byte for byte the same,
+the audit finished and those checks passed, but for a pending row that the
+clock slew ECO had made void. The configuration now triples the time-outs
+(commit 2e472cc), and a new whole run is the next step (run record "Whole
+sign-offs after the clock slew ECO").
+The open items, with their best figures:
 
-| row | best figure |
+| item | best figure |
 |---|---|
-| clock slew at TT | 69.6 ps at 19 clock pins against 60, at 3977b52; a tree built for 45 ps was tried and reverted |
+| timing audit time-out | clocks, sdc, constrained and exceptions did not finish in the run at f48fddc; on the same layout at 1e5a081, sdc, constrained and exceptions passed, and clocks passed every item but the void pending row |
 | correction latency in bank bursts | at most 10 cycles in the workload and in one read of sixteen deltas at the drain threshold; 15 cycles where consecutive indices each send more than four deltas to one bank |
 | sweep tail | no steady-state sweep above 84 in 15,864 of 2,000-tile runs; two of 86 and 91 in a 20,000-tile run |
-| mutant survivors | 28 of 30 and 16 of 20 caught, 6 survivors |
+| mutant survivors | 28 of 30 and 15 of 20 caught, 7 survivors |
 | window restart | the ring budget of a restart is not held by construction; no run builds a restart beyond it |
+
+The clock slew miss of the run at 3977b52 (69.6 ps at TT at 19 clock pins)
+is closed by a scripted ECO on the routed layout, which split the one leaf
+net over the limit (run record "Clock slew ECO on the routed layout").
 
 ![routed layout](doc/images/layout.png)
 
-The routed layout of commit 3977b52 (filler cells left out of the picture):
-ring SRAMs along the north edge and beside the north-east keep-out, the
+The routed layout of commit 1e5a081, the same as that of f48fddc (filler
+cells left out of the picture): ring SRAMs along the north edge and beside the north-east keep-out, the
 2 x 2 bank cluster in the centre, the logic around them and the M8 and M9
 power mesh over the whole.
 
 ## Release 1.0
 
-Release 1.0 is not made yet, because the closure run above did not end
-with SIGNOFF PASS. Its candidate is commit 3977b52: `make signoff` on a
-clean checkout gave the verdict above, and `make handoff` at the same
-commit built every view and passed its own check (SS setup and FF hold of
-every timed port within 5 ps of the routed netlist with its parasitics). The
-`signoff run signoff/jacopever_fec.toml --release` run and the `v1.0` tag
-follow a whole run that passes.
+Release 1.0 is not made yet, because no whole run has ended with SIGNOFF
+PASS. Its candidate is commit f48fddc with the configuration of 2e472cc:
+`make signoff` on a clean checkout of f48fddc gave the verdict above, and
+`make handoff` on the same checkout built every view and passed its own
+check (SS setup and FF hold of every timed port within 5 ps of the routed
+netlist with its parasitics). The `signoff run signoff/jacopever_fec.toml
+--release` run and the `v1.0` tag follow a whole run that passes.
 
 ## Targets and results
 
 The RTL was frozen at commit cf2cf44 with the outline, and changed after
 the freeze for the correction latency, the sweep tail and the window
-restart, in the same outline. Figures are from commit 3977b52 unless
-another commit is named. Sign-off figures come from the whole run of `make
-signoff` on a clean checkout (run record "Whole sign-off of the closure
-build"), flow and own-check figures from the same layout (run record
-"Layout of the closure changes"), and bench figures from the runs named.
+restart, in the same outline. Figures are from commit f48fddc unless
+another commit is named. Sign-off figures come from its whole run of `make
+signoff` on a clean checkout (run record "Whole sign-offs after the clock
+slew ECO"), flow and own-check figures from the same layout, built at
+1e5a081 and f48fddc alike (run record "Clock slew ECO on the routed
+layout"), and bench figures from the runs named.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | setup, both modes, SS to FF | slack at least 0 | +28.6 ps at SS (`func`), by sign-off | met |
-| hold, both modes, SS to FF | slack at least 0 | +6.7 ps at FF, by sign-off | met |
+| hold, both modes, SS to FF | slack at least 0 | +7.5 ps at FF, by sign-off | met |
 | syndrome loop, own path group, no exception | slack at least 0 at both corners | setup +45.0 ps at SS, +353.4 at FF; hold +63.2 at SS, +30.4 at FF (flow's report of the extracted final database) | met |
-| clock slew at the clock pins | at most 60 ps | 69.6 ps at TT at 19 pins, by sign-off | open |
+| clock slew at the clock pins | at most 60 ps at TT | 42.5 ps at TT at the worst register clock pin (flow's session at TT); no pin over 60 in sign-off's clock check at 1e5a081; 69.6 ps at 19 pins at 3977b52, before the ECO | met; sign-off's check did not finish at f48fddc |
 | sweep length at 7,500 ppm, steady state | at most 85 cycles | 82 in the bench workload; none above 84 in 15,864 sweeps of 2,000-tile runs, 86 and 91 in a 20,000-tile run (c1357b2) | met in the bench, tail open |
 | correction latency | at most 11 core cycles | 10 at most in the workload and the drain-threshold case; 15 in bank bursts (`make latency`, c1357b2 and later) | open in bank bursts |
 | overload recovery | the lane returns to bit-exact decoding on its own | bursts of 2, 4 and 8 inverted words restart once each, output equal to the restarted model and to the data sent from R + 16 (bench run `restart`) | met, ring budget open |
-| static IR drop per rail | at most 2% | VDD 1.84%, VSS 1.63% at 61.6 mW, by sign-off | met |
+| static IR drop per rail | at most 2% | VDD 1.79%, VSS 1.50% at 61.6 mW, by sign-off | met |
 | SRAM power in the drop analysis | 3.0 and 1.5 mW each | timing views without power tables: 25.3 mW on the ten SRAMs by sign-off, the stated 24 mW plus the switching power of the nets that they drive | met |
 | SLVT share | at most 35% of cells | 14.5% on the final layout | met |
 | outline at RTL freeze | 54% over core less keep-out, 1.6:1 | 285.822 x 178.740 um (51,088 um2, the goal's limit) | met |
-| utilization in the frozen outline | - | 62.1% at the floorplan, 66.9% routed | - |
+| utilization in the frozen outline | - | 62.1% at the floorplan, 67.0% routed | - |
 | routing | no marker, open or short, M7 top | 0 violations, opens and shorts, by sign-off | met |
-| clock skew at the flops | - | core_clk 40.1 ps at SS, 21.1 ps at FF (own clock report) | - |
-| SRAM clock lead at FF | at least 60 ps over launching flops | 73.8 to 85.8 ps (own clock report) | met |
+| clock skew at the flops | - | core_clk 36.2 ps at SS, 20.7 ps at FF (own clock report) | - |
+| SRAM clock lead at FF | at least 60 ps over launching flops | 73.7 to 85.8 ps (own clock report) | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches, by sign-off | met |
-| mutants | 85% of all, 70% in control | 28 of 30, 16 of 20, by sign-off | met, 6 survivors |
+| mutants | 85% of all, 70% in control | 28 of 30, 15 of 20, by sign-off | met, 7 survivors |
 | DRC and LVS | no class of error beyond a stock block's | both pass, by sign-off | met |
-| cells | about 50,000 planned, the size check allows 150,000 | 125,309 after synthesis, 150,296 routed | plan corrected |
+| cells | about 50,000 planned, the size check allows 150,000 | 125,309 after synthesis, 150,474 routed | plan corrected |
 
 ## Hand-off views
 
@@ -131,13 +141,17 @@ Closed since the first full pass: the static drop (SRAM timing views without
 power tables, a denser grid with 2.0 um M8 and M9 straps every 6.3 um), the
 correction latency outside bank bursts (a drain holds issue only, with
 32-entry pending-delta buffers), the window restart after overload, tests
-for mutant survivors, the hand-off views with their check, and the
-integration notes. The window restart, the larger buffers and the denser
+for mutant survivors, the hand-off views with their check, the
+integration notes, and the clock slew at TT (an ECO that splits clock leaf
+nets over 55 ps at TT on the routed layout). The window restart, the larger buffers and the denser
 grid are laid out in the outline frozen at the RTL freeze.
 
-Open, with their figures in signoff/pending: the clock slew at TT, the
-correction latency in bank bursts, the sweep tail, six mutant survivors and
-the ring budget of a window restart. After a core reset or a window restart,
+Open: a whole sign-off run that finishes its timing audit (SIGNOFF PASS
+is not reached yet), and, with their figures in signoff/pending, the
+correction latency in bank bursts, the sweep tail, seven mutant survivors
+and the ring budget of a window restart. One trunk net of `core_clk`
+reaches 91.8 ps at TT at the inputs of its four tree buffers, which the
+clock pin limit does not count. After a core reset or a window restart,
 columns 0 to 95 of tile W, 0 to 63 of tile W + 1 and 0 to 31 of tile W + 2
 lie in no decoded codeword and leave as received (the specification's
 Skipped codewords section).
