@@ -220,3 +220,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 violations; DRC and LVS pass; static drop 1.79% on VDD, 1.50% on VSS
      - 125,309 cells after synthesis, 150,474 placed, 61.6 mW
      - Whole sign-offs after the clock slew ECO
+   * - release 1.0 sign-off
+     - b5b5be8
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, own checks pass; ``make handoff`` at 40d58d2: views pass their check
+     - +28.6
+     - 0
+     - +7.5 (FF)
+     - 0 over the tracks
+     - 0 violations; DRC and LVS pass; static drop 1.79% on VDD, 1.50% on VSS
+     - 125,309 cells after synthesis, 150,474 placed, 61.6 mW
+     - Release 1.0 sign-off
