@@ -1202,21 +1202,48 @@ module jacopever_fec_tb;
 
   // A single enabled sweep between disabled ones leaves deltas for tiles
   // that then leave the window unread, and their bank slots come back with
-  // tile t + 16.
+  // tile t + 16. That sweep is the first to decode tiles 4 to 13, so the
+  // bursts planted in them reach the buffers at known indices. Bank 2 takes
+  // deltas to 51 new words at indices 0, 4, 8 and 12 and passes 28 entries,
+  // so it refuses lanes. The last burst has nine deltas, which leaves one
+  // lane to be refused for one cycle at a time, because longer refusals
+  // break the correction latency bound. Bank 3 takes 24 deltas at indices
+  // 68 and 76, after the reads of their words, and its upper entries then
+  // hold deltas of tiles 5 to 7 until the purges drop them. The tile of the
+  // enabled sweep is followed by a long gap, so that the sweep issues index
+  // 15 before the restart limit.
+  localparam int STALE_SWEEP = 13;
+  localparam int REFUSAL_DELTAS [4] = '{14, 14, 14, 9};
+  localparam int STALE_SPACING = 250;
+
   task automatic run_stale();
     int last;
     for (int t = 0; t < 36; t++) plan.add_late_deltas(t);
+    foreach (REFUSAL_DELTAS[i]) begin
+      plan.add_first_sweep_burst(STALE_SWEEP, 5 * (1 - i % 2), i / 2, 2, REFUSAL_DELTAS[i], 1'b0);
+      add_probe(PROBE_DELTAS, STALE_SWEEP, 4 * i, 2, REFUSAL_DELTAS[i]);
+    end
+    for (int plane = 0; plane < 2; plane++) begin
+      plan.add_first_sweep_burst(STALE_SWEEP, 4, plane, 3, 12, 1'b1);
+      add_probe(PROBE_DELTAS, STALE_SWEEP, 68 + 8 * plane, 3, 12);
+    end
     fork
-      send_tiles(36, 100, 105);
+      begin
+        send_tiles(STALE_SWEEP, 100, 105);
+        whole_tiles = 1'b1;
+        send_tile(STALE_SPACING);
+        whole_tiles = 1'b0;
+        send_tiles(35 - STALE_SWEEP, 100, 105);
+      end
       begin
         wait_tile(1);
         change_enable(1'b0);
-        wait_tile(13);
+        wait_tile(STALE_SWEEP);
         change_enable(1'b1);
         change_enable(1'b0);
         last = enable_change_tile[$] - 1;
-        if (last != enable_change_tile[$ - 1])
-          fail($sformatf("stimulus: sweeps %0d to %0d enabled, one planned", enable_change_tile[$ - 1], last));
+        if (last != enable_change_tile[$ - 1] || last != STALE_SWEEP)
+          fail($sformatf("stimulus: sweeps %0d to %0d enabled, only %0d planned", enable_change_tile[$ - 1], last, STALE_SWEEP));
         for (int i = 0; i < 3; i++) begin
           add_probe(PROBE_DELTAS, last, 69 + i, 2, 1);
           add_probe(PROBE_DELTAS, last, 77 + i, 2, 1);

@@ -204,6 +204,33 @@ package jfec_bench_pkg;
       end
     endfunction
 
+    // In the first enabled sweep of tile n after disabled ones, rows 0 to 7
+    // of a plane at age 0, 4 or 5 (index 4, 12, 68, 76, 0 or 8) decode for
+    // the first time, and each corrects two half-column bits, one in each of
+    // count words of bank b in the four tiles before their own. Row 5 keeps
+    // the late deltas of the stale run, whose crossing bits lie in the even
+    // rows of quarters 1 to 3 of bank 2, so the odd rows are taken there.
+    // The rows that hold the bits carry no other error, so they read clean
+    // later in the sweep, and a lost delta would make them flip their bit
+    // back. A stranded burst comes after the reads of its words instead. It
+    // starts one tile further back, and its rows carry two more errors in
+    // half-column bits of tiles n - age - 6 and older, which are skipped in
+    // the stale run, so they fail at their read and the deltas wait in the
+    // buffer until their tiles leave the window.
+    function void add_first_sweep_burst(int n, int age, int plane, int bank, int count, bit stranded);
+      int decoders [7] = '{0, 1, 2, 3, 4, 6, 7};
+      for (int word = 0; word < count; word++) begin
+        int k;
+        int quarter;
+        int row;
+        k = 1 + stranded + word / 4;
+        quarter = word % 4;
+        row = 8 * quarter + 2 * bank + (quarter == 0 ? 0 : 1);
+        add(n - age - k, 32 * plane + row, 32 * (k - 1) + decoders[word / 2]);
+        if (stranded) for (int x = 0; x < 2; x++) add(n - age - 4 - k, 32 * plane + x, 96 + row);
+      end
+    endfunction
+
     // Rows of ages 0 to 3 in the sweep of tile n flip bits of the half-columns
     // of tile n + 1, group k from the age k - 1 row. The older rows fail until
     // a single error in a row of tile n is corrected at age 0.
