@@ -143,9 +143,12 @@ module jacopever_fec_tb;
   bit expect_rejection_at_enable = 1'b0;
   int minimum_stalls = 0;
   int minimum_sweep_max = 0;
+  int floor_tile = -1;
+  int floor_holds = 0;
 
   // core cycles of each tile's last input word and first output word
   longint core_cycle = 0;
+  longint first_word_cycle [$];
   longint last_word_cycle [$];
   longint output_start_cycle [$];
   int lag_events [$];
@@ -324,6 +327,7 @@ module jacopever_fec_tb;
     for (int w = 0; w < 64; w++) begin
       repeat (gaps[w]) drive_word(1'b0, 1'b0, garbage());
       drive_word(1'b1, w == 0, words[w]);
+      if (w == 0) first_word_cycle.push_back(core_cycle);
     end
     for (int w = 0; w < 64; w++) sent_words.push_back(words[w]);
     last_word_cycle.push_back(core_cycle);
@@ -347,6 +351,7 @@ module jacopever_fec_tb;
     clean_words.delete();
     received_words.delete();
     received_in_tile = 0;
+    first_word_cycle.delete();
     last_word_cycle.delete();
     output_start_cycle.delete();
     tiles_sent = 0;
@@ -421,16 +426,23 @@ module jacopever_fec_tb;
   // parallel, so every index with more holds the pipeline. Indices past 71
   // are left out because their holds can fall after the end of the sweep.
   // SWEEP_MAX takes only the sweeps from tile 17 on.
-  function automatic void count_holds(int tile);
-    int sweep_holds;
-    if (model.cut_of_sweep(tile) < 80) return;
-    sweep_holds = 0;
-    for (int i = 0; i < 72; i++) begin
+  function automatic int hold_floor(int cut);
+    int holds;
+    holds = 0;
+    for (int i = 0; i < 72 && i < cut; i++) begin
       int most;
       most = 0;
       for (int b = 0; b < 4; b++) if ((model.deltas_at(i, b) + 3) / 4 - 1 > most) most = (model.deltas_at(i, b) + 3) / 4 - 1;
-      sweep_holds += most;
+      holds += most;
     end
+    return holds;
+  endfunction
+
+  function automatic void count_holds(int tile);
+    int sweep_holds;
+    if (tile == floor_tile) floor_holds = hold_floor(model.cut_of_sweep(tile));
+    if (model.cut_of_sweep(tile) < 80) return;
+    sweep_holds = hold_floor(80);
     minimum_stalls += sweep_holds;
     if (tile >= model.window_start + STEADY_TILE && 80 + sweep_holds > minimum_sweep_max) minimum_sweep_max = 80 + sweep_holds;
   endfunction
@@ -1211,14 +1223,26 @@ module jacopever_fec_tb;
   // 68 and 76, after the reads of their words, and its upper entries then
   // hold deltas of tiles 5 to 7 until the purges drop them. The tile of the
   // enabled sweep is followed by a long gap, so that the sweep issues index
-  // 15 before the restart limit.
+  // 15 before the restart limit. From tile 36 the tiles come whole at the
+  // line rate, and the block is disabled again until the sweep of tile
+  // HOLD_SWEEP, which decodes a window that no sweep has decoded. Its
+  // bursts from index 16 on hold it for 90 cycles, long enough that the
+  // next sweep cannot start by edge 60 of its tile.
   localparam int STALE_SWEEP = 13;
   localparam int REFUSAL_DELTAS [4] = '{14, 14, 14, 9};
   localparam int STALE_SPACING = 250;
+  localparam int HOLD_SWEEP = 48;
+  localparam int HOLD_BURSTS = 30;
+  localparam int HOLD_TAIL = 12;
 
   task automatic run_stale();
     int last;
+    int hold_index [$];
+    int hold_bank [$];
     for (int t = 0; t < 36; t++) plan.add_late_deltas(t);
+    plan.add_hold_bursts(HOLD_SWEEP, HOLD_BURSTS, hold_index, hold_bank);
+    foreach (hold_index[i]) add_probe(PROBE_DELTAS, HOLD_SWEEP, hold_index[i], hold_bank[i], 16);
+    floor_tile = HOLD_SWEEP;
     foreach (REFUSAL_DELTAS[i]) begin
       plan.add_first_sweep_burst(STALE_SWEEP, 5 * (1 - i % 2), i / 2, 2, REFUSAL_DELTAS[i], 1'b0);
       add_probe(PROBE_DELTAS, STALE_SWEEP, 4 * i, 2, REFUSAL_DELTAS[i]);
@@ -1234,6 +1258,8 @@ module jacopever_fec_tb;
         send_tile(STALE_SPACING);
         whole_tiles = 1'b0;
         send_tiles(35 - STALE_SWEEP, 100, 105);
+        whole_tiles = 1'b1;
+        send_tiles(HOLD_SWEEP + HOLD_TAIL - 35, TILE_PERIOD, TILE_PERIOD);
       end
       begin
         wait_tile(1);
@@ -1251,9 +1277,46 @@ module jacopever_fec_tb;
         $display("deltas for tile %0d wait for a read that the disabled sweeps skip", last - 8);
         wait_tile(last + 4);
         change_enable(1'b1);
+
+        wait_tile(36);
+        change_enable(1'b0);
+        if (enable_change_tile[$] > HOLD_SWEEP - WINDOW + 1)
+          fail($sformatf("stimulus: disabled from the sweep of tile %0d, tile %0d planned", enable_change_tile[$], HOLD_SWEEP - WINDOW + 1));
+        wait_tile(HOLD_SWEEP);
+        change_enable(1'b1);
+        if (enable_change_tile[$] != HOLD_SWEEP)
+          fail($sformatf("stimulus: enabled from the sweep of tile %0d, tile %0d planned", enable_change_tile[$], HOLD_SWEEP));
+        while (tiles_sent < HOLD_SWEEP + HOLD_TAIL + 1) begin
+          read_restart_point();
+          wait_fabric(RESTART_POLL);
+        end
       end
     join
+    wait_fabric(RESTART_POLL);
+    read_restart_point();
   endtask
+
+  // The sweep of tile HOLD_SWEEP starts after the last word of its tile and
+  // issues 80 indices, and every hold of an index before 72 stops issue, so
+  // it cannot end before earliest_end. When that is after edge 60 of the
+  // next tile, the sweep of that tile has not started at edge 60, and the
+  // window must restart at that tile. A restart raised only at edge 76 would
+  // find that sweep started and name the tile after it.
+  function automatic void check_hold_restart();
+    longint earliest_end;
+    longint edge_60;
+    int first_after;
+    earliest_end = last_word_cycle[HOLD_SWEEP] + 81 + floor_holds;
+    edge_60 = first_word_cycle[HOLD_SWEEP + 2] + 60;
+    $display("sweep of tile %0d: %0d hold cycles, ends at cycle %0d at the earliest, edge 60 of tile %0d at cycle %0d",
+             HOLD_SWEEP, floor_holds, earliest_end, HOLD_SWEEP + 1, edge_60);
+    if (earliest_end <= edge_60 + 2)
+      fail($sformatf("stimulus: the sweep of tile %0d can end by edge 60 of tile %0d", HOLD_SWEEP, HOLD_SWEEP + 1));
+    first_after = -1;
+    foreach (restart_tile[i]) if (first_after < 0 && restart_tile[i] > HOLD_SWEEP) first_after = restart_tile[i];
+    if (first_after != HOLD_SWEEP + 1)
+      fail($sformatf("window restart at tile %0d after the sweep of tile %0d, %0d expected", first_after, HOLD_SWEEP, HOLD_SWEEP + 1));
+  endfunction
 
   // register reads all through the core reset, one of them right after it
   task automatic core_reset_control();
@@ -1545,6 +1608,7 @@ module jacopever_fec_tb;
     finish_run();
     if (test_name == "lag") check_lag();
     if (test_name == "restart") check_restarts();
+    if (test_name == "stale") check_hold_restart();
     if (test_name == "inverted") begin
       check_clean(0, tiles_sent - WINDOW - 1);
       check_inverted_lag();

@@ -231,6 +231,33 @@ package jfec_bench_pkg;
       end
     endfunction
 
+    // In the first enabled sweep of tile n after disabled ones, each of the
+    // first count blocks from index 16 on, leaving out quarter 3 and age 9,
+    // decodes its eight rows for the first time, and each row corrects two
+    // half-column bits of tile n - age - 1. All sixteen bits lie in the word
+    // of bank b in quarter 3 of that tile, so the index holds stage R for
+    // three cycles and opens one buffer entry, with no drain. Those rows
+    // carry eight errors from each block and fail until it corrects them.
+    function void add_hold_bursts(int n, int count, output int index [$], output int bank [$]);
+      index.delete();
+      bank.delete();
+      for (int i = 16; i < 72 && index.size() < count; i++) begin
+        int age;
+        int plane;
+        int quarter;
+        int b;
+        age = block_age(i / 4);
+        plane = block_plane(i / 4);
+        quarter = i % 4;
+        if (quarter == 3 || age == 9) continue;
+        b = index.size() % 4;
+        for (int d = 0; d < 8; d++)
+          for (int s = 0; s < 2; s++) add(n - age - 1, 32 * plane + 24 + 2 * b + s, 8 * quarter + d);
+        index.push_back(i);
+        bank.push_back(b);
+      end
+    endfunction
+
     // Rows of ages 0 to 3 in the sweep of tile n flip bits of the half-columns
     // of tile n + 1, group k from the age k - 1 row. The older rows fail until
     // a single error in a row of tile n is corrected at age 0.
