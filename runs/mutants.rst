@@ -158,8 +158,104 @@ out of reset and the ring was not changed. The new survivors are these:
   far beyond any simulation, as the coverage exclusion of the same counter
   says.
 
+Survivors 4, 26 and 102 in the stale run
+----------------------------------------
+
+At commit b5b5be8 the check (``--only mutants``, 857 s) gave the same draw
+and the same seven survivors as the whole runs at 1e5a081 and f48fddc. Its
+notes name the three that a test can reach:
+
+.. code-block:: text
+
+   survivor 4 (all): rtl/tile_intake.sv:603: '|start_late' stuck at 0 in '|start_late || |read_late', in the logic of u_intake.window_restart
+   survivor 26 (all): rtl/pending_buffer.sv:254: 'purge && entry_valid[e]' stuck at 0 in 'purge && entry_valid[e] && entry_address[e][6:3] == purge_slot', in the logic of g_bank[3].u_bank.u_pending.purged
+   survivor 102 (control): rtl/pending_buffer.sv:157: g_bank[2].u_bank.u_pending.u_lane_gate.enable stuck at 1 as the condition of 'lane_valid <= delta_valid;', in the logic of g_bank[2].u_bank.u_pending.lane_valid
+
+The ``stale`` run now builds all three, each in a sweep that decodes its
+window for the first time after disabled sweeps. Every codeword of such a
+sweep decodes at its first read, so an error pattern planted in any tile
+of the window reaches the buffers at a known index, which the model's
+delta counts confirm.
+
+Mutant 102 reloads bank 2's lane valid bits while the buffer refuses
+deltas. The refused lanes then take the valid bits of whatever the router
+offers next, which is nothing after the last lanes of an index, so those
+deltas are lost. In the sweep of tile 13, rows 0 to 7 of both planes at
+ages 5 and 0 (indices 0, 4, 8 and 12) correct half-column bits in 51 new
+words of bank 2. The buffer peaks at 30 entries and refuses single lanes
+for one cycle at a time. The rows that hold the bits carry no other error,
+so with a lost delta they later flip their bit back. The last burst has
+nine deltas: with fourteen, a two-lane set was refused for three cycles
+and the next lane for two, and the ``correction_latency`` assertion failed
+on the unchanged RTL, since refusal adds to the correction latency.
+
+Mutant 26 never drops entry 22 of bank 3 at a purge. In the same sweep the
+age-4 rows at indices 68 and 76 correct 24 bits in words of tiles 5 to 7,
+which the sweep has read already, because the rows holding those bits fail
+at that read with two more errors in skipped tiles. The drain leaves the
+upper entries, entry 22 with a delta of tile 5 among them (seen with a
+monitor bound into a scratch build), and the disabled sweeps after it keep
+them until the purges. With the mutant the age-0 read of tile 21, which
+takes the bank slot of tile 5, merges the stale delta.
+
+Mutant 4 raises a window restart only at edge 76. From tile 36 on the tiles
+come whole at the line rate, and the block is disabled from the sweep of
+tile 36 to that of tile 47. In the sweep of tile 48, thirty blocks from
+index 16 on (quarters 0 to 2, ages 1 to 3 and 6 to 8) each correct sixteen
+bits of one word of one bank, so each holds stage R for three cycles and
+opens one buffer entry, with no drain. The ports do not show when a sweep
+starts, but they bound its earliest end. The testbench adds 80 issue
+cycles and the model's holds to the cycle of the tile's last word, and
+when that end is past edge 60 of tile 49 it checks that the first restart
+after it names tile 49. The check uses only the port cycles and the model,
+since the testbench does not look inside the design.
+
+=========  ===================================================================================
+mutant     stale run at commit 0c466f4
+=========  ===================================================================================
+none       restart 1 at tile 49, the sweep of tile 48 cut at index 75; earliest end at cycle
+           5131, edge 60 of tile 49 at cycle 5127; BENCH PASS
+102        output tiles 9 and 10 differ in rows 37 and 36; CORRECTED_BITS 731, model 723;
+           FAILED_DECODES 115, model 113
+26         output tile 21 row 55 differs; CORRECTED_BITS 734, model 723; FAILED_DECODES 114,
+           model 113
+4          restart 1 at tile 50, the sweep of tile 49 cut at index 10; "window restart at tile
+           50 after the sweep of tile 48, 49 expected"
+=========  ===================================================================================
+
+These rows come from the check's own mutated netlist, built with the
+testbench in a scratch folder and run with ``+signoff_mutant=N``. Mutants
+26 and 102 failed the run in the same way at commit 3446d3a, before the
+restart case was added.
+
+The check, run alone at each commit (857 s, 785 s and 716 s), then caught
+more of the same draw:
+
+=========  ========  ==============  ==============  ==============  =====
+draw       mutants   b5b5be8         3446d3a         0c466f4         bar
+=========  ========  ==============  ==============  ==============  =====
+all        30        28              29              30              26
+control    20        15              16              16              14
+=========  ========  ==============  ==============  ==============  =====
+
+The survivors at 0c466f4 are 92, 103, 106 and 107, all in the control
+draw. Mutants 92, 106 and 107 are argued above, and 103 changes
+STALL_CYCLES only after 2^32 stall cycles.
+
+The stale run grew from 36 to 61 tiles and from 4 to 6 us of simulated time.
+In the sign-off's bench check it took 0.86 s at 3446d3a and 1.68 s at
+0c466f4, and all twelve runs took 17.4 s and 18.8 s, against the check's
+40 s. Wall times move with the machine's load: the unchanged bank burst
+run took 2.15 s and 2.74 s. The check's bench, coverage (lines 100%,
+branches 99.78%) and design items passed at both commits.
+
 Not run
 -------
 
-Seeds other than the check's default draw were not tried. No test was
-built for 4, 26 or 102 of the draw at commit a1564f2.
+Seeds other than the check's default draw were not tried. The new cases of
+the stale run were not simulated on a synthesized or final netlist, which
+only a whole sign-off does. The stale run now sends bursts of sixteen
+deltas to one bank and refuses deltas, so the specification's table of
+measured correction latencies (every other testbench run 8 cycles, at
+c1357b2) no longer describes it. Its latency was not measured, and the
+``correction_latency`` assertion passes in it.
