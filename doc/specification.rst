@@ -907,20 +907,25 @@ the bound, because the merge takes four deltas per bank and cycle
 cycles, and the second index's last delta is merged 13 cycles after its read.
 A flip queue without room holds stage R for as long as it needs to make
 room, so the deltas behind a burst of flips to one SRAM wait as well. The
-measured worst cases at commit c1357b2 are:
+measured worst cases are these (``make latency``, and 2,000-tile runs at
+commit c1357b2):
 
 =============================================  =======================
 run                                            longest latency
 =============================================  =======================
 ``+test=workload``, seeds 1 to 8, 2,000 tiles  10 cycles
+``+test=workload``, the testbench's run        9 cycles
+``+test=stale``                                25 cycles
 ``+test=bank_burst`` and ``+test=lag``         15 cycles
+``+test=restart``                              11 cycles
 every other testbench run                      8 cycles
 =============================================  =======================
 
 The 2,000-tile runs are local runs of the testbench's workload with a
 longer stream (run record "Sweep tail: a drain in the steady state"). In the
 bank burst four consecutive indices send up to sixteen deltas each to one
-bank. At the threshold error rate an index sends more than four deltas
+bank, and in the stale run thirty indices of one sweep from index 16 on
+each send sixteen. At the threshold error rate an index sends more than four deltas
 to one bank about once in 2,000 sweeps (see Model statistics and sizing).
 
 The latency does not decide bit-exactness. A hold of stage R holds issue as

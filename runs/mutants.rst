@@ -253,9 +253,12 @@ Not run
 -------
 
 Seeds other than the check's default draw were not tried. The new cases of
-the stale run were not simulated on a synthesized or final netlist, which
-only a whole sign-off does. The stale run now sends bursts of sixteen
-deltas to one bank and refuses deltas, so the specification's table of
-measured correction latencies (every other testbench run 8 cycles, at
-c1357b2) no longer describes it. Its latency was not measured, and the
-``correction_latency`` assertion passes in it.
+the stale run were simulated on the synthesized and final netlists of the
+signed-off layout by the sign-off's gate-level check alone (``--only
+gatesim``), and not in a whole sign-off. The stale run now sends
+consecutive indices of sixteen deltas to one bank, and ``make latency``
+measures its longest correction latency at 25 cycles, from the read at
+index 22 of the sweep of tile 48, which the specification's table of
+measured latencies now lists. The ``correction_latency`` assertion passes
+in it, because it leaves out the cycles in which stage R passes on deltas
+beyond four per bank.
