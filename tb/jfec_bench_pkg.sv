@@ -204,6 +204,60 @@ package jfec_bench_pkg;
       end
     endfunction
 
+    // In the first enabled sweep of tile n after disabled ones, rows 0 to 7
+    // of a plane at age 0, 4 or 5 (index 4, 12, 68, 76, 0 or 8) decode for
+    // the first time, and each corrects two half-column bits, one in each of
+    // count words of bank b in the four tiles before their own. Row 5 keeps
+    // the late deltas of the stale run, whose crossing bits lie in the even
+    // rows of quarters 1 to 3 of bank 2, so the odd rows are taken there.
+    // The rows that hold the bits carry no other error, so they read clean
+    // later in the sweep, and a lost delta would make them flip their bit
+    // back. A stranded burst comes after the reads of its words instead. It
+    // starts one tile further back, and its rows carry two more errors in
+    // half-column bits of tiles n - age - 6 and older, which are skipped in
+    // the stale run, so they fail at their read and the deltas wait in the
+    // buffer until their tiles leave the window.
+    function void add_first_sweep_burst(int n, int age, int plane, int bank, int count, bit stranded);
+      int decoders [7] = '{0, 1, 2, 3, 4, 6, 7};
+      for (int word = 0; word < count; word++) begin
+        int k;
+        int quarter;
+        int row;
+        k = 1 + stranded + word / 4;
+        quarter = word % 4;
+        row = 8 * quarter + 2 * bank + (quarter == 0 ? 0 : 1);
+        add(n - age - k, 32 * plane + row, 32 * (k - 1) + decoders[word / 2]);
+        if (stranded) for (int x = 0; x < 2; x++) add(n - age - 4 - k, 32 * plane + x, 96 + row);
+      end
+    endfunction
+
+    // In the first enabled sweep of tile n after disabled ones, each of the
+    // first count blocks from index 16 on, leaving out quarter 3 and age 9,
+    // decodes its eight rows for the first time, and each row corrects two
+    // half-column bits of tile n - age - 1. All sixteen bits lie in the word
+    // of bank b in quarter 3 of that tile, so the index holds stage R for
+    // three cycles and opens one buffer entry, with no drain. Those rows
+    // carry eight errors from each block and fail until it corrects them.
+    function void add_hold_bursts(int n, int count, output int index [$], output int bank [$]);
+      index.delete();
+      bank.delete();
+      for (int i = 16; i < 72 && index.size() < count; i++) begin
+        int age;
+        int plane;
+        int quarter;
+        int b;
+        age = block_age(i / 4);
+        plane = block_plane(i / 4);
+        quarter = i % 4;
+        if (quarter == 3 || age == 9) continue;
+        b = index.size() % 4;
+        for (int d = 0; d < 8; d++)
+          for (int s = 0; s < 2; s++) add(n - age - 1, 32 * plane + 24 + 2 * b + s, 8 * quarter + d);
+        index.push_back(i);
+        bank.push_back(b);
+      end
+    endfunction
+
     // Rows of ages 0 to 3 in the sweep of tile n flip bits of the half-columns
     // of tile n + 1, group k from the age k - 1 row. The older rows fail until
     // a single error in a row of tile n is corrected at age 0.
