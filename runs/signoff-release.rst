@@ -92,3 +92,26 @@ from the block's timing view at the same corner::
 The largest difference was 1.8 ps (``ahb_hready`` setup at SS). The worst
 hold at the ports, without their drivers, is +3.6 ps at ``in_data`` at FF,
 as in the run at f48fddc.
+
+Release run
+-----------
+
+In the same checkout, at commit 40d58d2, ``signoff run
+signoff/jacopever_fec.toml --release -j 6 --out build/signoff_release``
+applied the release bars and compared every figure with runs/signoff.csv.
+It took 134 minutes::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS jacopever_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equalled the recorded one (setup +28.6 ps, hold +7.5 ps,
+61.6 mW, 125,309 cells after synthesis), and the timing audit finished at
+7,146 s. Commit 40d58d2 is tagged ``v1.0``.
+
+Not run
+-------
+
+The release was judged on one layout and one build. No whole sign-off has
+run on the commits after it, which add testbench cases and change neither
+the RTL nor the flow; their bench, mutation and coverage checks ran alone
+and in CI.
