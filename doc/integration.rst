@@ -13,9 +13,10 @@ gives what the parent needs beyond them.
 The figures below come from the final layout of commit 1e5a081 (150,474
 standard cells besides taps and fill, 14.5% of them SLVT, and ten SRAMs),
 built by ``make build/final/jacopever_fec.gds``, and the port figures from
-``make handoff`` on the same layout and commit. Commit f48fddc builds the
-same layout byte for byte, and its whole sign-off run gives the power and
-drop figures. The block is not signed off (see Open items).
+``make handoff`` on the same layout and commit. Commit b5b5be8 builds the
+same layout byte for byte, and its whole sign-off run, which ended with
+SIGNOFF PASS, gives the power, drop and sign-off timing figures (run record
+"Release 1.0 sign-off"). Release 1.0 is that layout.
 
 Outline and keep-out
 --------------------
@@ -119,8 +120,9 @@ static drop, VDD                       1.79% worst (12.5 mV), 0.51% median
 static drop, VSS                       1.50% worst (10.5 mV), 0.46% median
 =====================================  ============================================
 
-These figures come from the whole sign-off run on the layout
-of commit f48fddc (run record "Whole sign-offs after the clock slew ECO").
+These figures come from the whole sign-off runs on the layout of commits
+f48fddc and b5b5be8, which gave the same drop (run records "Whole sign-offs
+after the clock slew ECO" and "Release 1.0 sign-off").
 The worst drop of both rails lies at the east edge of the bank cluster. The drop maps
 are doc/images/drop_vdd.png and drop_vss.png.
 
@@ -343,12 +345,12 @@ Views
 database in build/final/, checks them, and writes manifest.txt there with
 the commit (``git describe --always --dirty``), the time of the run, the
 check's verdict and a checksum of each file. Nothing of build/ is committed.
-The run on the clean checkout of commit f48fddc, after its whole sign-off,
-wrote this manifest (``dirty``, since that run's ``--record`` had rewritten
-runs/signoff.csv in the checkout and nothing else)::
+The run on the clean checkout of the signed-off commit b5b5be8, after its
+whole sign-off and at commit 40d58d2, which adds the figures that the
+sign-off recorded in runs/signoff.csv, wrote this manifest::
 
-  commit    f48fddc-dirty
-  run       make handoff at 2026-12-20 21:05:19 UTC, from build/final/jacopever_fec.odb of 2026-12-20 18:50:23 UTC
+  commit    40d58d2
+  run       make handoff at 2026-12-21 00:05:40 UTC, from build/final/jacopever_fec.odb of 2026-12-20 21:38:26 UTC
   check     VIEWS PASS: setup at SS, every timed port within 5.0 ps
   check     VIEWS PASS: hold at FF, every timed port within 5.0 ps
 
@@ -414,16 +416,14 @@ the check. This check is the project's own and is not part of sign-off.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off of commit f48fddc passed
-24 checks, and ``clocks``, ``sdc``, ``constrained`` and ``exceptions``
-failed because their timing audit was stopped at the command's time-out.
-On the same layout, in the run at commit 1e5a081, they passed but for a
-pending row that had become void (run record "Whole sign-offs after the
-clock slew ECO"). The items open in signoff/pending:
+The whole sign-off of commit b5b5be8 ended with SIGNOFF PASS (run record
+"Release 1.0 sign-off"). The project's own items open in signoff/pending
+are these:
 
 * Correction latency: the limit of 11 cycles is counted in every core
   cycle. The workload's longest latency is 10 cycles, but consecutive
-  indices that each send more than four deltas to one bank take up to 15.
+  indices that each send more than four deltas to one bank take up to 15,
+  and the thirty indices of sixteen deltas in the testbench's stale run 25.
 * Sweeps above 85 cycles: two steady-state sweeps of 86 and 91 cycles in a
   20,000-tile run, and start-up sweeps up to 92 cycles, which SWEEP_MAX
   leaves out.
@@ -431,11 +431,13 @@ clock slew ECO"). The items open in signoff/pending:
   passes, but the ring budget of a restart is not held by construction, so
   a restart can overwrite a ring word that has not been sent and set
   OVERRUN.
-* Seven mutants survive the mutation check, within its bars (28 of 30 and
-  15 of 20 caught in the whole run).
+* Seven mutants survived the mutation check of the whole run, within its
+  bars (28 of 30 and 15 of 20 caught). Testbench cases added after the
+  release catch three of them, and four survive (check run alone at commit
+  0c466f4, run record "Mutants").
 
-The clock slew at the register and SRAM clock pins is at most 42.5 ps at
-TT after the ECO. One trunk net of ``core_clk``, ``clknet_1_0_0_core_clk``,
+The clock slew at the register and SRAM clock pins is at most 41.3 ps at
+TT by sign-off's clock check. One trunk net of ``core_clk``, ``clknet_1_0_0_core_clk``,
 reaches 91.8 ps at TT at the inputs of its four tree buffers, within the
 Liberty limits; the specification's limit counts clock pins of registers
 and SRAMs only.
@@ -444,8 +446,8 @@ The hold of ``in_data`` without an input driver is
 described under Port timing.
 
 The project's own checks pass on this layout (``make clock_report xcheck
-check_floorplan vt_share scan_shift PLACED_STAGE=final``, in the whole run
-at commit f48fddc). Utilization is 62.1% at the floorplan and 67.0% in the
+check_floorplan vt_share scan_shift PLACED_STAGE=final``, in the whole runs
+at commits f48fddc and b5b5be8). Utilization is 62.1% at the floorplan and 67.0% in the
 final layout, where the floorplan check allows 65.0% and 71.0% for the
 frozen outline.
 

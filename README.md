@@ -11,23 +11,21 @@ bursts far above the threshold make the sweeps fall behind, it restarts its
 decoding window and keeps the output running. Software controls it over a
 32-bit AHB-Lite slave on a 500 MHz fabric clock.
 
-**Not signed off.** The whole sign-off of commit f48fddc (`make signoff` on
-a clean checkout, in one go) ended with SIGNOFF FAIL: 24 checks passed, and
-`clocks`, `sdc`, `constrained` and `exceptions` failed because their common
-timing audit was stopped at the command's default time-out of 60 minutes.
-In the whole run of commit 1e5a081, whose layout is byte for byte the same,
-the audit finished and those checks passed, but for a pending row that the
-clock slew ECO had made void. The configuration now triples the time-outs
-(commit 2e472cc), and a new whole run is the next step (run record "Whole
-sign-offs after the clock slew ECO").
-The open items, with their best figures:
+**Signed off.** The whole sign-off of commit b5b5be8 (`make signoff` on a
+clean checkout with an empty build/, in one go) ended with SIGNOFF PASS: 28
+checks passed and six had nothing to judge. The project's own checks of the
+final layout passed in the same run, `make handoff` built every view
+there and passed its check, and the release run (`--release`) passed as
+well. That is release 1.0, tagged `v1.0` (run record "Release 1.0
+sign-off").
+The project's own rows in signoff/pending stay open, with their best
+figures:
 
 | item | best figure |
 |---|---|
-| timing audit time-out | clocks, sdc, constrained and exceptions did not finish in the run at f48fddc; on the same layout at 1e5a081, sdc, constrained and exceptions passed, and clocks passed every item but the void pending row |
-| correction latency in bank bursts | at most 10 cycles in the workload and in one read of sixteen deltas at the drain threshold; 15 cycles where consecutive indices each send more than four deltas to one bank |
+| correction latency in bank bursts | at most 10 cycles in the workload and in one read of sixteen deltas at the drain threshold; 15 cycles where consecutive indices each send more than four deltas to one bank, 25 in the stale run's thirty indices of sixteen |
 | sweep tail | no steady-state sweep above 84 in 15,864 of 2,000-tile runs; two of 86 and 91 in a 20,000-tile run |
-| mutant survivors | 28 of 30 and 15 of 20 caught, 7 survivors |
+| mutant survivors | 28 of 30 and 15 of 20 caught in the whole run at b5b5be8 (7 survivors); 30 of 30 and 16 of 20 with the stale run's new cases at 0c466f4 (check run alone) and in CI at d1421ad, survivors 92, 103, 106, 107 |
 | window restart | the ring budget of a restart is not held by construction; no run builds a restart beyond it |
 
 The clock slew miss of the run at 3977b52 (69.6 ps at TT at 19 clock pins)
@@ -36,40 +34,51 @@ net over the limit (run record "Clock slew ECO on the routed layout").
 
 ![routed layout](doc/images/layout.png)
 
-The routed layout of commit 1e5a081, the same as that of f48fddc (filler
-cells left out of the picture): ring SRAMs along the north edge and beside the north-east keep-out, the
+The routed layout of commit 1e5a081, whose final DEF is byte for byte that
+of the signed-off commit b5b5be8 (filler cells left out of the picture): ring SRAMs along the north edge and beside the north-east keep-out, the
 2 x 2 bank cluster in the centre, the logic around them and the M8 and M9
 power mesh over the whole.
 
 ## Release 1.0
 
-Release 1.0 is not made yet, because no whole run has ended with SIGNOFF
-PASS. Its candidate is commit f48fddc with the configuration of 2e472cc:
-`make signoff` on a clean checkout of f48fddc gave the verdict above, and
-`make handoff` on the same checkout built every view and passed its own
-check (SS setup and FF hold of every timed port within 5 ps of the routed
-netlist with its parasitics). The `signoff run signoff/jacopever_fec.toml
---release` run and the `v1.0` tag follow a whole run that passes.
+Release 1.0 is commit 40d58d2, tagged `v1.0`: commit b5b5be8 with the
+sign-off figures that its whole run recorded in runs/signoff.csv. On a
+clean checkout with an empty build/, in one go:
+
+| step | result |
+|---|---|
+| `make signoff` at b5b5be8 | SIGNOFF PASS, 28 checks passed, six not applicable; the project's own checks of the final layout passed; 156 minutes |
+| `make handoff` at 40d58d2 | every view built; SS setup and FF hold of every timed port within 5 ps of the routed netlist with its parasitics (largest difference 1.8 ps) |
+| `signoff run signoff/jacopever_fec.toml --release` at 40d58d2 | SIGNOFF PASS, 29 checks passed, five not applicable; every recorded figure equal to runs/signoff.csv; 134 minutes |
+
+The views are those of the table in Hand-off views, from the final layout
+of that checkout; their manifest is quoted in the integration notes. The
+run record "Release 1.0 sign-off" gives the reports' lines.
+
+Commits on main after the release add testbench cases to the stale run,
+which catch three more mutants of the same draw, and correct documents and
+records. They change neither the RTL nor the layout, and no whole sign-off
+has run on them.
 
 ## Targets and results
 
 The RTL was frozen at commit cf2cf44 with the outline, and changed after
 the freeze for the correction latency, the sweep tail and the window
-restart, in the same outline. Figures are from commit f48fddc unless
+restart, in the same outline. Figures are from commit b5b5be8 unless
 another commit is named. Sign-off figures come from its whole run of `make
-signoff` on a clean checkout (run record "Whole sign-offs after the clock
-slew ECO"), flow and own-check figures from the same layout, built at
-1e5a081 and f48fddc alike (run record "Clock slew ECO on the routed
-layout"), and bench figures from the runs named.
+signoff` on a clean checkout (run record "Release 1.0 sign-off"), flow and
+own-check figures from the same layout, built at 1e5a081, f48fddc and
+b5b5be8 alike (run record "Clock slew ECO on the routed layout"), and bench
+figures from the runs named.
 
 | target | specification | measured | state |
 |---|---|---|---|
 | setup, both modes, SS to FF | slack at least 0 | +28.6 ps at SS (`func`), by sign-off | met |
 | hold, both modes, SS to FF | slack at least 0 | +7.5 ps at FF, by sign-off | met |
 | syndrome loop, own path group, no exception | slack at least 0 at both corners | setup +45.0 ps at SS, +353.4 at FF; hold +63.2 at SS, +30.4 at FF (flow's report of the extracted final database) | met |
-| clock slew at the clock pins | at most 60 ps at TT | 42.5 ps at TT at the worst register clock pin (flow's session at TT); no pin over 60 in sign-off's clock check at 1e5a081; 69.6 ps at 19 pins at 3977b52, before the ECO | met; sign-off's check did not finish at f48fddc |
+| clock slew at the clock pins | at most 60 ps at TT | 41.3 ps at TT at the worst clock pin, by sign-off; 69.6 ps at 19 pins at 3977b52, before the ECO | met |
 | sweep length at 7,500 ppm, steady state | at most 85 cycles | 82 in the bench workload; none above 84 in 15,864 sweeps of 2,000-tile runs, 86 and 91 in a 20,000-tile run (c1357b2) | met in the bench, tail open |
-| correction latency | at most 11 core cycles | 10 at most in the workload and the drain-threshold case; 15 in bank bursts (`make latency`, c1357b2 and later) | open in bank bursts |
+| correction latency | at most 11 core cycles | 10 at most in the workload and the drain-threshold case; 15 in bank bursts, 25 in the stale run since de29aca (`make latency`, c1357b2 and later) | open in bank bursts |
 | overload recovery | the lane returns to bit-exact decoding on its own | bursts of 2, 4 and 8 inverted words restart once each, output equal to the restarted model and to the data sent from R + 16 (bench run `restart`) | met, ring budget open |
 | static IR drop per rail | at most 2% | VDD 1.79%, VSS 1.50% at 61.6 mW, by sign-off | met |
 | SRAM power in the drop analysis | 3.0 and 1.5 mW each | timing views without power tables: 25.3 mW on the ten SRAMs by sign-off, the stated 24 mW plus the switching power of the nets that they drive | met |
@@ -80,7 +89,7 @@ layout"), and bench figures from the runs named.
 | clock skew at the flops | - | core_clk 36.2 ps at SS, 20.7 ps at FF (own clock report) | - |
 | SRAM clock lead at FF | at least 60 ps over launching flops | 73.7 to 85.8 ps (own clock report) | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches, by sign-off | met |
-| mutants | 85% of all, 70% in control | 28 of 30, 15 of 20, by sign-off | met, 7 survivors |
+| mutants | 85% of all, 70% in control | 28 of 30, 15 of 20, by sign-off at b5b5be8; 30 of 30, 16 of 20 at 0c466f4 (check run alone) | met, 4 survivors |
 | DRC and LVS | no class of error beyond a stock block's | both pass, by sign-off | met |
 | cells | about 50,000 planned, the size check allows 150,000 | 125,309 after synthesis, 150,474 routed | plan corrected |
 
@@ -143,12 +152,11 @@ correction latency outside bank bursts (a drain holds issue only, with
 32-entry pending-delta buffers), the window restart after overload, tests
 for mutant survivors, the hand-off views with their check, the
 integration notes, and the clock slew at TT (an ECO that splits clock leaf
-nets over 55 ps at TT on the routed layout). The window restart, the larger buffers and the denser
-grid are laid out in the outline frozen at the RTL freeze.
+nets over 55 ps at TT on the routed layout). The window restart, the
+larger buffers and the denser grid are laid out in the outline frozen at the
+RTL freeze. The whole sign-off of commit b5b5be8 passed every check.
 
-Open: a whole sign-off run that finishes its timing audit (SIGNOFF PASS
-is not reached yet), and, with their figures in signoff/pending, the
-correction latency in bank bursts, the sweep tail, seven mutant survivors
+Open, with their figures in signoff/pending: the correction latency in bank bursts, the sweep tail, four mutant survivors
 and the ring budget of a window restart. One trunk net of `core_clk`
 reaches 91.8 ps at TT at the inputs of its four tree buffers, which the
 clock pin limit does not count. After a core reset or a window restart,
