@@ -81,7 +81,7 @@ next four tiles.
 A codeword of half h shares bits only with codewords of half h, so the rows
 form two independent planes (plane 0, rows 0 to 31, and plane 1, rows 32 to
 63). The half-tiles of tiles t and t' of one plane share bits only when
-1 <= |t - t'| <= 4. The rate loss is 64 x 17 parity bits per 8192-bit tile,
+``1 <= |t - t'| <= 4``. The rate loss is 64 x 17 parity bits per 8192-bit tile,
 an overhead of 8192 / (8192 - 1088) - 1 = 15.3%.
 
 Line rate

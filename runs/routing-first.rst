@@ -23,17 +23,17 @@ ahead of the flop tree's root until every SRAM leads its launching flops by
 60 ps at FF. Four buffers were needed. Leads are taken with arrivals midway
 between early and late, as the port budgets are.
 
-==============================  ===============  ===============
-figure (clock report, repair)   SS               FF
-==============================  ===============  ===============
-core_clk insertion min/mean/max 414 / 422 / 434  235 / 247 / 262
-core_clk skew at the flops      20.5             26.6
-fabric_clk insertion mean       153.5            88.3
-fabric_clk skew                 1.4              1.4
-SRAM clock to mean flop         -160 to -162     -76 to -82
-SRAM lead over launching flops  137 to 141       64 to 73
-clock slew, most                64.8             48.4
-==============================  ===============  ===============
+================================  ===============  ===============
+figure (clock report, repair)     SS               FF
+================================  ===============  ===============
+core_clk insertion min/mean/max   414 / 422 / 434  235 / 247 / 262
+core_clk skew at the flops        20.5             26.6
+fabric_clk insertion mean         153.5            88.3
+fabric_clk skew                   1.4              1.4
+SRAM clock to mean flop           -160 to -162     -76 to -82
+SRAM lead over launching flops    137 to 141       64 to 73
+clock slew, most                  64.8             48.4
+================================  ===============  ===============
 
 The clock report failed, as it should, on a copy of the DEF whose bank 0
 ``rclk`` was taken off its net ("reached by no rising clock edge", exit 1).
