@@ -10,7 +10,7 @@ include tools/views.mk
 include flow/flow.mk
 include verification/checks.mk
 
-.PHONY: lint bench equivalence ci ci_source ci_layout signoff handoff clean
+.PHONY: lint bench equivalence ci ci_source ci_layout signoff handoff frozen_start clean
 
 lint:
 	verilator --lint-only -Wall -Wno-MULTITOP -Wno-TICKCOUNT --top-module $(DESIGN) $(RTL_FILES) rtl/macros/*.sv tb/cells/*.sv
@@ -55,6 +55,18 @@ signoff: build/final/$(DESIGN).gds
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) check_views
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK)/check_views_ss.log $(HANDOFF_WORK)/check_views_ff.log
+
+# the outline, pins and SRAMs that the [frozen] check compares with, from the final layout of the
+# release built at its tag in a checkout of its own
+FROZEN_RELEASE := v1.0
+
+frozen_start:
+	rm -rf build/frozen_release
+	git worktree prune
+	git worktree add --detach build/frozen_release $(FROZEN_RELEASE)
+	mkdir -p build/frozen_release/build
+	$(MAKE) -C build/frozen_release build/final/$(DESIGN).odb
+	python3 scripts/frozen_start.py build/frozen_release/build/final/$(DESIGN).def $(FROZEN_RELEASE) signoff/start_$(FROZEN_RELEASE).def
 
 clean:
 	rm -rf build/*
