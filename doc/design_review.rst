@@ -507,12 +507,119 @@ cycle and is not eased by the hold that requirement 8 allows.
        send more than four deltas to one bank still exceed 11 cycles (15 in
        the bank burst), because the merge takes four per bank and cycle.
        This is listed as open.
-     - Assertion ``correction_latency`` in the pending-delta buffer, on in
-       every testbench run (every core cycle counted except those in which
-       stage R passes on deltas beyond four per bank), seen failing in the
-       workload and overload runs with the drain holding the whole pipeline
-       again in a local copy of the RTL; ``+test=bank_burst`` and
-       ``+test=lag`` bit-exact at 15 cycles; ``+test=workload`` at 9 cycles;
-       in ``+test=bank_burst`` the read at index 15 of tile 38 sends sixteen
-       deltas to bank 1 while it holds 12 entries, bit-exact, merged within
-       10 cycles by the monitor of ``make latency``.
+     - Assertion ``merge_window_advances`` (named
+       ``correction_latency`` up to release 1.0) in the pending-delta
+       buffer, on in every testbench run (at least seven advances or
+       delta-overflow cycles among the 11 cycles before each merge),
+       seen failing in the workload and overload runs with the drain
+       holding the whole pipeline again in a local copy of the RTL;
+       ``+test=bank_burst`` and ``+test=lag`` bit-exact at 15 cycles;
+       ``+test=workload`` at 9 cycles; in ``+test=bank_burst`` the read
+       at index 15 of tile 38 sends sixteen deltas to bank 1 while it
+       holds 12 entries, bit-exact, merged within 10 cycles by the
+       monitor of ``make latency``.
+
+Review of the ring budget analysis
+----------------------------------
+
+For release 1.1 the section Ring budget of the specification was changed to
+give the worst cases of its two terms and three designs that were worked
+through for a budget held by construction, and the latency assertion of the
+pending-delta buffer was renamed. The change was read against the
+requirements (8 and 9, the output stream without backpressure, the
+keep-out) and the RTL, at limits and at mode changes. One simulation of the
+ring alone, kept outside the repository, measured the flip unit's rate.
+No fourth design that holds the budget within the outline and the syndrome
+loop was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 28 28 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 33
+     - low
+     - Cut at 76 with index 75 issued at edge 60. The index in stage R at
+       the last issue cannot hold after it, or that issue would not have
+       been made, so seven indices (stages I to F) can hold, not eight:
+       indices 69 to 74 with sixteen deltas each to one bank hold 18
+       cycles and index 75 with sixteen flips to one SRAM 3 more, and the
+       first read comes at edge 92. The output start waits for the flips
+       of the sweep, not for every item. Refused deltas were missing as a
+       source of H, and the flips in flight are 112, not 128.
+     - H is 21 cycles from the lanes and 18 from the delta lanes alone;
+       the output waits for every flip; refused deltas are listed; only
+       the delta lanes are tied to requirement 8.
+     - ``+test=ring_budget`` of ``make ring_budget`` (run record "Ring
+       budget runs").
+   * - 34
+     - low
+     - 64 flips to distinct words of SRAMs 0 and 3 retired in 128 and 129
+       cycles, and of SRAM 0 alone in 128: the facing units' turns cost no
+       port cycle. V was given as 64 to 128 cycles, and left out the
+       comparator that the output shares with the intake's requests.
+     - V is 32 read-modify-writes, 64 cycles, plus the port cycles of
+       intake writes to the pair and of intake reads; the shared compare
+       is listed.
+     - The simulation of the ring alone; ``+test=ring_budget_word``.
+   * - 35
+     - low
+     - Design 1 was given 36 entries and 9 read-modify-writes. At the
+       output start every flip is queued, and a queue holds 32 entries, so
+       8 read-modify-writes and 16 cycles. The inverted input word that
+       was named as its limit flips its tile nine sweeps before it is sent.
+     - Worst case 16 cycles or more; limit: one read alone fills the
+       budget, and H remains.
+     - Review of the figures.
+   * - 36
+     - low
+     - Design 2 needs masks for the 32 words of a tile, and the sweep of
+       tile m flips tile m - 9 about 7 cycles after its start while the
+       output reads tile m - 10 for 64 cycles or more, so two sets are
+       needed. Its H comes from the six indices ahead of index 75, 18
+       cycles, not 21.
+     - Two sets of 32 masks, about 16,400 flip-flops and 6,000 um2,
+       against about 2,000 um2 left on the final layout and 1,400 at the
+       floorplan; H 18 cycles.
+     - Review of the figures.
+   * - 37
+     - low
+     - The rate of indices with more than four items was quoted as once in
+       2,000 sweeps for banks and queues alike. That rate is for deltas to
+       one bank; the 0.29 hold cycles a sweep come from the flip queues.
+     - The two figures are quoted apart.
+     - Run record "Model statistics".
+   * - 38
+     - low
+     - The renamed assertion was described as counting every cycle from the
+       read. It checks that seven of the 11 cycles before each merge
+       advance or overflow. Flip holds of 5 cycles right after a read and
+       five later indices of sixteen deltas each give a latency of 27
+       cycles, 12 without the overflow cycles, and the assertion passes.
+     - Renamed ``merge_window_advances`` and described as it is; the
+       correction latency is measured by ``make latency`` and listed in
+       the pending list.
+     - Not covered by a run of this shape; the gap is stated in the
+       specification, Correction latency.
+   * - 39
+     - moderate
+     - The text named runs of ``make ring_budget`` and their run record
+       before they existed, without a pass condition, while other files
+       said that no run builds a case beyond the budget.
+     - The runs and their record land with the text, as listed misses that
+       fail on the overwrite; the README, the pending list and the
+       integration notes are brought in line.
+     - ``make ring_budget``.
+   * - 40
+     - low
+     - Two references still named Window restart for the ring budget. The
+       first read was bounded "at the earliest" where the derivation needs
+       the latest. ``intake_ring_budget`` flags the overwrite itself, not
+       H + V, so a case beyond 16 cycles on a slower line need not set
+       OVERRUN.
+     - References and wording fixed; the text says "can set OVERRUN".
+     - Review of the text.

@@ -433,7 +433,7 @@ that last issue the terms are:
      - V
 
 The first read of tile m - 10 is therefore made at edge 71 + H + V at the
-earliest, against edge 87, and the budget is
+latest, against edge 87, and the budget is
 
   H + V <= 16 cycles,
 
@@ -448,18 +448,74 @@ that delay off the same 35 cycles. The output regains about 17 cycles a
 tile (85 cycles a tile against 64 to send and 4 to start), so such a delay
 does not build up while the waits stay small.
 
-The flip unit serves its queue in order, and a flip to a word of tile
-m - 10 can be queued behind flips to other words. The wait of one read is
-then bounded only by the depth of its queue: up to 32 entries ahead, each a
-read-modify-write of two port cycles, taken in turns with the facing SRAM,
-about 128 cycles. The design does not bound V, so the ring budget is not
-held by construction. At the threshold error rate the flip queues peak at
-17 entries (Model statistics and sizing), and OVERRUN
-stayed clear in every testbench run and in every burst run of the run
-record "Window restart on inverted-word bursts". A restart at edge 60 whose cut items
-leave a long queue ahead of a word of tile m - 10 can still exceed it, and
-then sets OVERRUN. An assertion in the RTL flags every intake write that
-finds the ring full of unsent words.
+The budget is not held by construction. Both terms have worst cases far
+above 16 cycles, and H alone exceeds it:
+
+* H: an index can send sixteen deltas to one bank and sixteen flips to one
+  ring SRAM. Stage R passes four deltas per bank (the four-delta merge of
+  requirement 8) and four flips per queue in a cycle, so such an index holds
+  stage R for 3 cycles. The index in stage R at the last issue adds no hold
+  after it, since its hold would have stopped that issue, but the last index
+  and the six before it, in stages I to F, can each hold. The lanes alone
+  then give H = 21 cycles, or 18 from the deltas of the six indices ahead of
+  the last one. A pending-delta buffer that refuses deltas adds to H as
+  well. Flips that find their queue without room wait for the flip unit,
+  which retires one word per read-modify-write, so a full queue and the 112
+  flips of those seven indices to distinct words of one SRAM hold stage R
+  for about 224 cycles.
+* V: the flip unit serves its queue in order, so a read of a word of tile
+  m - 10 waits behind every entry queued ahead of the last flip to its word:
+  up to 32 read-modify-writes at one every two cycles, 64 cycles, plus the
+  port cycles of intake writes to the SRAM pair and of intake reads. The
+  output's word also shares the SRAM's one comparator with the intake's
+  group requests, which can move a read by a cycle.
+
+At the threshold error rate the flip queues peak at 17 entries, an index
+sends more than four deltas to one bank about once in 2,000 sweeps, and
+flip holds average 0.29 cycles a sweep, 4 at most (Model statistics and
+sizing). OVERRUN stayed clear in every testbench run and in every burst run
+of the run record "Window restart on inverted-word bursts". A restart at
+edge 60 whose cut items leave long holds or a long queue ahead of a word of
+tile m - 10 can exceed the budget and then set OVERRUN, and so can a sweep
+of tile m - 1 that ends just before edge 60 without a restart. The assertion
+``intake_ring_budget`` in the RTL flags every intake write that finds the
+ring full of unsent words, which is the overwrite itself. It is not a check
+of H + V, which bounds the first read only at the line rate.
+
+Three designs were worked through for a budget held by construction. Each
+keeps an H of at least 18 cycles from the delta lanes, since the merge takes
+four deltas per bank and cycle and has 45 ps of slack at SS on the routed
+layout (run record "Layout of the closure changes"), which leaves no room
+for a wider merge in the one-cycle loop.
+
+.. list-table:: Designs for the ring budget
+   :header-rows: 1
+
+   * - design
+     - worst case of H + V
+     - limit
+   * - the flip unit serves the entries of the word that the output asks
+       for ahead of older ones, four to a read-modify-write
+     - V: 32 entries of the asked word take 8 read-modify-writes, 16 cycles
+       or more; H as above
+     - one read alone fills the budget, and H remains
+   * - the flips to the tile that the output sends next bypass the queue
+       into a 256-bit flip mask for each of its 32 words, and the output
+       XORs the mask into its read
+     - V = 0; H: 18 cycles from the delta lanes of the six indices ahead of
+       the last index of age 9, and more where flips to other tiles wait for
+       queue room ahead of them
+     - the sweep of tile m flips tile m - 9 while the output still reads
+       tile m - 10, so two sets of masks are needed, about 16,400
+       flip-flops or 6,000 um2 at scan size, against about 2,000 um2 that
+       the outline leaves below the floorplan check's ceiling on the final
+       layout (about 1,400 um2 at the floorplan); H remains
+   * - the restart is raised earlier than edge 60, by the worst H + V less
+       16 cycles
+     - held, with the trigger moved by well over 100 cycles
+     - a trigger more than about 81 cycles earlier comes before the last
+       word of tile m at the line rate, so the block restarts at ordinary
+       lags
 
 OVERRUN is set by the two limits of the intake and by nothing else (see
 Tile intake), and the output is not defined after it until a core reset.
@@ -837,20 +893,19 @@ reached:
 The intake then sets the sticky status bit OVERRUN and goes on, and the
 output is not defined until a core reset. OVERRUN is set by these two limits
 and by nothing else. The window restart keeps the schedule off the first
-limit, and off the second within the ring budget that Window restart
-derives. For the second limit the intake
-counts the ring words that are written and not yet sent. It adds one for
-every ring write, takes one off for every output read, and takes off the
-words of a dropped tile, which the restarted tile overwrites in place. The
-output can fall behind the intake by the flips queued ahead of its reads, so
-the first limit alone does not cover the ring. Under the input rules, a
-sweep length of at most 85 cycles and read waits within the ring budget
-(see Ring budget) neither limit is reached, and no restart is raised. The
-tile's first
-decode (age 0, positions 1 and 3) takes its syndromes from the intake
-accumulator in stage M, with the matching buffer entries merged, and its
-write-back stores them in the bank. The intake therefore never writes a
-bank. The accumulator is free again after position 3 of that sweep.
+limit, and off the second only within the budget of the section Ring budget,
+which is not held by construction. For the second limit the intake counts
+the ring words that are written and not yet sent. It adds one for every ring
+write, takes one off for every output read, and takes off the words of a
+dropped tile, which the restarted tile overwrites in place. The output can
+fall behind the intake by the flips queued ahead of its reads, so the first
+limit alone does not cover the ring. Under the input rules, a sweep length
+of at most 85 cycles and read waits within the ring budget (see Ring budget)
+neither limit is reached, and no restart is raised. The tile's first decode
+(age 0, positions 1 and 3) takes its syndromes from the intake accumulator
+in stage M, with the matching buffer entries merged, and its write-back
+stores them in the bank. The intake therefore never writes a bank. The
+accumulator is free again after position 3 of that sweep.
 
 Tile output
 ~~~~~~~~~~~
@@ -932,12 +987,16 @@ The latency does not decide bit-exactness. A hold of stage R holds issue as
 well, so every delta is merged within 8 pipeline advances of its read, before
 any read that depends on it, which comes 12 issue cycles or more later.
 
-The assertion ``correction_latency`` in the pending-delta buffer checks the
-bound at every merge. It counts every core cycle between the read and the
-merge except those in which stage R passes on deltas beyond the four that a
-bank takes per cycle (the router's ``delta_overflow``), its own index's
-included. Holds for flips, refused deltas and drains therefore count in
-full, and the limit of the merge's bandwidth is measured instead of checked.
+The assertion ``merge_window_advances`` in the pending-delta buffer checks
+that at least seven of the 11 core cycles before each merge advance the
+pipeline or pass on deltas beyond the four that a bank takes per cycle (the
+router's ``delta_overflow``). It therefore allows at most four cycles of
+holds for flips, refused deltas and drains among the 11 cycles before a
+merge. The window ends at the merge and is not anchored at the read, so a
+delta whose read was followed by holds and overflow cycles long before its
+merge passes it. The assertion is not a check of the correction latency as
+defined above. That latency is measured by the testbench's latency monitor
+(``make latency``), whose worst cases the table gives.
 
 Model statistics and sizing
 ---------------------------
@@ -1184,18 +1243,18 @@ window start to R when it takes tile R. Everything after that is bit-exact,
 the output words and the counters included, and the model counts the
 restarts for RESTARTS.
 
-Assertions in the RTL check the correction latency, that no bank write port
-takes two writes in a cycle, that no delta is lost at the router, that no
-pending entry matches an age-0 read, and that a sweep starts only after the
-previous one has ended. For the ring they check that a flip lane of stage R
-is loaded again only when its queue takes its flips, that no flip queue
-takes a flip beyond its 32 entries or retires more than it holds, that a flip
-write retires only entries of the word at its port and applies exactly the
-bits it retires, that the ring never holds more than
-384 unsent words unless OVERRUN is set, and that no intake write finds the
-ring full of unsent words, which is the ring budget of Window restart. A skipped codeword is checked to
-make no flip. For the window restart they check that the sweep of a skipped
-tile issues no index, that no index is issued in a restart cycle, that a
-sweep starts only with at most one output tile waiting and after the
-previous drop of pending deltas, and that no half-column group of a skipped
-tile is asked for.
+Assertions in the RTL check the pipeline advances before each merge, that no
+bank write port takes two writes in a cycle, that no delta is lost at the
+router, that no pending entry matches an age-0 read, and that a sweep starts
+only after the previous one has ended. For the ring they check that a flip
+lane of stage R is loaded again only when its queue takes its flips, that no
+flip queue takes a flip beyond its 32 entries or retires more than it holds,
+that a flip write retires only entries of the word at its port and applies
+exactly the bits it retires, that the ring never holds more than 384 unsent
+words unless OVERRUN is set, and that no intake write finds the ring full of
+unsent words, which is the overwrite that the section Ring budget bounds. A
+skipped codeword is checked to make no flip. For the window restart they
+check that the sweep of a skipped tile issues no index, that no index is
+issued in a restart cycle, that a sweep starts only with at most one output
+tile waiting and after the previous drop of pending deltas, and that no
+half-column group of a skipped tile is asked for.

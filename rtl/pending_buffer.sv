@@ -476,12 +476,11 @@ module pending_buffer (
   one_entry_per_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $countones(lookup_match) <= 1);
 
-  // A delta leaves stage F at the seventh advance after its read and is merged
-  // from the lanes in a later cycle. Seven advances in the eleven cycles before
-  // the merge keep it within 11 core cycles of its read. Only the cycles in
-  // which stage R passes on deltas beyond the four that a bank takes per cycle
-  // are left out of the count.
-  correction_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // At least seven of the eleven cycles before a merge advance the pipeline
+  // or pass on deltas beyond the four that a bank takes per cycle. The window
+  // ends at the merge and is not anchored at the read, so this is not the
+  // correction latency, which the testbench's latency monitor measures.
+  merge_window_advances: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     |lane_valid && delta_accept |-> $countones({$past(advance || delta_overflow, 1), $past(advance || delta_overflow, 2),
       $past(advance || delta_overflow, 3), $past(advance || delta_overflow, 4), $past(advance || delta_overflow, 5),
       $past(advance || delta_overflow, 6), $past(advance || delta_overflow, 7), $past(advance || delta_overflow, 8),
