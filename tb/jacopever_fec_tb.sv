@@ -1041,16 +1041,20 @@ module jacopever_fec_tb;
     if (value[22:16] > 7'd80) fail($sformatf("RESTART_POINT cut index %0d", value[22:16]));
   endtask
 
+  task automatic poll_restarts(int tiles);
+    while (tiles_sent < tiles) begin
+      read_restart_point();
+      wait_fabric(RESTART_POLL);
+    end
+  endtask
+
   task automatic run_restart();
     set_error_rate(THRESHOLD_PPM);
     for (int e = 0; e < 3; e++)
       for (int t = 0; t < burst_length[e]; t++) plan.add_inverted_word(burst_first[e] + t, (17 * (e + 1) + 5 * t) % 64);
     fork
       send_tiles(RESTART_TILES, TILE_PERIOD, TILE_PERIOD);
-      while (tiles_sent < RESTART_TILES) begin
-        read_restart_point();
-        wait_fabric(RESTART_POLL);
-      end
+      poll_restarts(RESTART_TILES);
     join
     wait_fabric(RESTART_POLL);
     read_restart_point();
@@ -1286,10 +1290,7 @@ module jacopever_fec_tb;
         change_enable(1'b1);
         if (enable_change_tile[$] != HOLD_SWEEP)
           fail($sformatf("stimulus: enabled from the sweep of tile %0d, tile %0d planned", enable_change_tile[$], HOLD_SWEEP));
-        while (tiles_sent < HOLD_SWEEP + HOLD_TAIL + 1) begin
-          read_restart_point();
-          wait_fabric(RESTART_POLL);
-        end
+        poll_restarts(HOLD_SWEEP + HOLD_TAIL + 1);
       end
     join
     wait_fabric(RESTART_POLL);
