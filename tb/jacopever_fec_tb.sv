@@ -153,6 +153,7 @@ module jacopever_fec_tb;
   longint output_start_cycle [$];
   int lag_events [$];
   bit whole_tiles = 1'b0;
+  bit overrun_read = 1'b0;
 
   // clocks
   initial begin
@@ -731,6 +732,7 @@ module jacopever_fec_tb;
     expect_register(ID_ADDRESS, ID_VALUE);
     expect_register(CONTROL_ADDRESS, {31'd0, control_value});
     read_register(STATUS_ADDRESS, value);
+    overrun_read = value[2];
     if (value[2]) fail("STATUS.OVERRUN is set, the decoder fell behind the stream");
     if (value !== {29'd0, value[2], 1'b1, enable_of(tiles_sent - 1)}) fail($sformatf("STATUS reads %h at the end", value));
     read_register(STALL_ADDRESS, stalls);
@@ -1319,6 +1321,90 @@ module jacopever_fec_tb;
       fail($sformatf("window restart at tile %0d after the sweep of tile %0d, %0d expected", first_after, HOLD_SWEEP, HOLD_SWEEP + 1));
   endfunction
 
+  // A window restart at edge 60 of tile BUDGET_TILE that cuts the sweep of
+  // the tile before it late. The block is disabled from the sweep of tile 1
+  // to that of tile BUDGET_TILE - 2, so that the next sweep decodes a window
+  // that no sweep has decoded, and its flips to one ring SRAM at ages 0 to 2
+  // hold it until edge 60 falls after its index 75. By then the age-9
+  // decodes of tile BUDGET_TILE - 10 have sent their flips to the SRAM of
+  // word 0 of that tile, and the output's read of word 0 waits for the last
+  // flip to it, behind flips to other words (+test=ring_budget) or behind the
+  // 128 flips of every row to word 0 itself (+test=ring_budget_word). Tile
+  // BUDGET_TILE + 2 comes at the line rate and writes word 0 of the same
+  // ring slot at edge 88. The rows of each load and the gap after tile
+  // BUDGET_TILE set where edge 60 falls in the held sweep.
+  localparam int BUDGET_TILE = 24;
+  localparam int BUDGET_TAIL = 14;
+  localparam int BUDGET_CUT = 76;
+  localparam int BUDGET_LOAD [2][3] = '{'{3, 2, 0}, '{2, 2, 1}};
+  localparam int BUDGET_GAP [2] = '{87, 94};
+
+  task automatic run_ring_budget(bit own_word);
+    int tile;
+    int stall_sram;
+    tile = BUDGET_TILE - WINDOW;
+    // the load holds the sweep through an SRAM other than that of word 0
+    stall_sram = (32 * (tile % RING_SLOTS) + 2) % RING_SRAMS;
+    for (int age = 0; age < 3; age++)
+      if (BUDGET_LOAD[own_word][age] > 0) plan.add_flip_load(BUDGET_TILE - 1, age, stall_sram, BUDGET_LOAD[own_word][age]);
+    if (own_word) plan.add_word_load(tile);
+    else plan.add_queue_ahead(tile);
+
+    // every planned error is corrected by its own row, and nothing else
+    for (int i = 0; i < 80; i++) begin
+      int planned;
+      planned = 0;
+      foreach (plan.error_tile[e])
+        if (plan.error_tile[e] == BUDGET_TILE - 1 - block_age(i / 4) && plan.error_row[e] / 32 == block_plane(i / 4)
+            && plan.error_row[e] % 32 / 8 == i % 4)
+          planned++;
+      add_probe(PROBE_FLIPS, BUDGET_TILE - 1, i, 0, planned);
+    end
+
+    whole_tiles = 1'b1;
+    fork
+      begin
+        send_tiles(BUDGET_TILE, TILE_PERIOD, TILE_PERIOD);
+        send_tile(BUDGET_GAP[own_word]);
+        send_tiles(BUDGET_TAIL, TILE_PERIOD, TILE_PERIOD);
+      end
+      begin
+        wait_tile(1);
+        change_enable(1'b0);
+        wait_tile(BUDGET_TILE - 1);
+        change_enable(1'b1);
+        if (enable_change_tile[$ - 1] > tile || enable_change_tile[$] != BUDGET_TILE - 1)
+          fail($sformatf("stimulus: disabled from the sweep of tile %0d to that of tile %0d, %0d to %0d planned",
+                         enable_change_tile[$ - 1], enable_change_tile[$] - 1, tile, BUDGET_TILE - 2));
+        poll_restarts(BUDGET_TILE + BUDGET_TAIL + 1);
+      end
+    join
+    wait_fabric(RESTART_POLL);
+    read_restart_point();
+  endtask
+
+  // Output tile BUDGET_TILE - 10 leaves in the sweep of tile BUDGET_TILE,
+  // which starts after the restart. Its start is given from edge 0 of tile
+  // BUDGET_TILE, the edge that takes the first word of the next tile.
+  function automatic void check_ring_budget();
+    int cut;
+    string restart;
+    string start;
+    cut = -1;
+    foreach (restart_tile[i]) if (restart_tile[i] == BUDGET_TILE) cut = restart_cut[i];
+    if (cut < BUDGET_CUT || cut >= 80)
+      fail($sformatf("stimulus: no window restart at tile %0d that cuts the sweep of tile %0d at index %0d or later",
+                     BUDGET_TILE, BUDGET_TILE - 1, BUDGET_CUT));
+    start = "not seen";
+    if (output_start_cycle.size() > BUDGET_TILE - WINDOW && first_word_cycle.size() > BUDGET_TILE + 2)
+      start = $sformatf("at edge %0d, tile %0d comes from edge %0d",
+                        output_start_cycle[BUDGET_TILE - WINDOW] - first_word_cycle[BUDGET_TILE + 1], BUDGET_TILE + 2,
+                        first_word_cycle[BUDGET_TILE + 2] - first_word_cycle[BUDGET_TILE + 1]);
+    restart = cut < 0 ? $sformatf("no restart at tile %0d", BUDGET_TILE) : $sformatf("restart at tile %0d, cut index %0d", BUDGET_TILE, cut);
+    $display("ring budget: %s; output tile %0d starts %s; OVERRUN %s; %0d output words differ from the model",
+             restart, BUDGET_TILE - WINDOW, start, overrun_read ? "set" : "clear", data_failures);
+  endfunction
+
   // register reads all through the core reset, one of them right after it
   task automatic core_reset_control();
     logic [31:0] value;
@@ -1596,6 +1682,8 @@ module jacopever_fec_tb;
       "overload": run_overload();
       "lag": run_lag();
       "inverted": run_inverted();
+      "ring_budget": run_ring_budget(1'b0);
+      "ring_budget_word": run_ring_budget(1'b1);
       "restart": run_restart();
       "frozen": run_frozen();
       "enable": run_enable();
@@ -1610,6 +1698,7 @@ module jacopever_fec_tb;
     if (test_name == "lag") check_lag();
     if (test_name == "restart") check_restarts();
     if (test_name == "stale") check_hold_restart();
+    if (test_name == "ring_budget" || test_name == "ring_budget_word") check_ring_budget();
     if (test_name == "inverted") begin
       check_clean(0, tiles_sent - WINDOW - 1);
       check_inverted_lag();

@@ -301,6 +301,61 @@ package jfec_bench_pkg;
         for (int i = 0; i < 3; i++) add(tile, 32 * plane + 5, 96 + 10 + 8 * i + tile % 3);
     endfunction
 
+    // Rows of tile n - age that no sweep has decoded yet, with two errors
+    // each in columns whose crossing codewords arrive after tile n + 1
+    // (32 age + 32 and up), so that the sweep of tile n corrects both at that
+    // age, makes no delta and delays no half-column read of tile n + 1. The
+    // errors lie in the first and last such word of one ring SRAM, so that
+    // no two flips in its queue merge. Each quarter of both planes has
+    // count of these rows.
+    function void add_flip_load(int n, int age, int sram, int count);
+      int words [$];
+      for (int w = 8 * age + 8; w < 32; w++)
+        if ((32 * floor_mod(n - age, RING_SLOTS) + w) % RING_SRAMS == sram) words.push_back(w);
+      for (int plane = 0; plane < 2; plane++)
+        for (int quarter = 0; quarter < 4; quarter++)
+          for (int d = 0; d < count; d++) begin
+            add(n - age, 32 * plane + 8 * quarter + d, 4 * words[0] + d % 4);
+            add(n - age, 32 * plane + 8 * quarter + d, 4 * words[$] + (d + 1) % 4);
+          end
+    endfunction
+
+    // Three rows of one half with errors in the same two columns. The
+    // crossing codeword of each column then holds three errors and fails,
+    // so that the rows keep both errors for their own decodes.
+    function void add_row_triple(int tile, int row, int step, int first, int second);
+      for (int i = 0; i < 3; i++) begin
+        add(tile, row + step * i, first);
+        add(tile, row + step * i, second);
+      end
+    endfunction
+
+    // Triples of rows of tile t that correct two bits each at age 9, in
+    // words 6 to 30, which share the ring SRAM of word 0, at indices 64 to
+    // 67 and 72 to 75. The last triple, rows 47, 55 and 63, flips word 0
+    // itself, last in its indices, so that those flips queue behind the
+    // others.
+    function void add_queue_ahead(int tile);
+      add_row_triple(tile, 0, 8, 24, 48);
+      add_row_triple(tile, 9, 8, 72, 96);
+      add_row_triple(tile, 10, 8, 120, 25);
+      add_row_triple(tile, 32, 8, 49, 73);
+      add_row_triple(tile, 41, 8, 97, 121);
+      add_row_triple(tile, 47, 8, 1, 2);
+    endfunction
+
+    // Two errors in every row of tile t within columns 0 to 3 (ring word 0),
+    // which its decodes at age 9 correct with 128 flips to that word. The
+    // columns hold 15, 17, 15 and 17 errors in each half, an odd count, so
+    // that their crossing codewords fail ahead of the rows.
+    function void add_word_load(int tile);
+      for (int plane = 0; plane < 2; plane++)
+        for (int row = 0; row < 32; row++) begin
+          add(tile, 32 * plane + row, row < 15 ? 0 : row < 30 ? 2 : 1);
+          add(tile, 32 * plane + row, row < 15 ? 1 : 3);
+        end
+    endfunction
+
     // all 128 bits of input word (tile, word), two errors in every row
     function void add_inverted_word(int tile, int word);
       for (int row = 0; row < 64; row++) begin
