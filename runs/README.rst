@@ -230,3 +230,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 violations; DRC and LVS pass; static drop 1.79% on VDD, 1.50% on VSS
      - 125,309 cells after synthesis, 150,474 placed, 61.6 mW
      - Release 1.0 sign-off
+   * - ring budget of a window restart, on the release 1.0 RTL
+     - 41db242
+     - RTL simulation (``make ring_budget``): both runs fail, OVERRUN set
+     - restart 24 : 78 and 24 : 79; word 0 of tile 14 read at edge 130 and 111 against 87
+     -
+     -
+     -
+     -
+     - 125,309 cells after synthesis, RTL of release 1.0
+     - Ring budget of a window restart
