@@ -117,6 +117,7 @@ routed netlist with its parasitics. The integration notes describe each.
 | `make bench` | the testbench runs and mutants of the sign-off, against the reference model |
 | `make coverage` | line and branch coverage of the RTL over all testbench runs (the sign-off's check), and what no run reached |
 | `make latency` | correction latency of every testbench run, from a monitor bound into the testbench |
+| `make ring_budget` | the two window restarts beyond the ring budget, which fail on the release RTL; one line a run, with a monitor of the ring's flip queues in the logs |
 | `make place` | synthesis, floorplan, power grid, scan, placement, each stage in build/ |
 | `make build/final/jacopever_fec.gds` | every stage through clock tree, repair, routing, fill, ECO and GDS |
 | `make equivalence` | proves the scan-stitched placed netlist equal to the RTL |
