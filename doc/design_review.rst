@@ -375,11 +375,14 @@ bounded is listed in the sign-off pending list.
        which can still exceed 16 cycles. A budget that holds by
        construction therefore also needs a bound on the flips queued to
        one word of tile m - 10. Neither is built.
-     - Open. RTL assertion on the ring budget (no intake write finds the
-       ring full of unsent words), seen to fire with the output's reads
-       blocked. OVERRUN stayed clear in the bench and in the burst runs of
-       the run record "Window restart on inverted-word bursts". The
-       testbench's burst run is still to come.
+     - Open. Release 1.1 works both terms to their worst cases (H 21
+       cycles from the lanes of stage R, V 64 cycles) and three designs for
+       a budget held by construction, none of which holds it within the
+       outline and the syndrome loop (findings 33 to 40). ``make
+       ring_budget`` builds the case and fails as a listed miss:
+       restarts at 24 : 78 and 24 : 79 read word 0 of tile 14 at edges 130
+       and 111 against 87, ``intake_ring_budget`` fires and OVERRUN is set
+       (run record "Ring budget of a window restart").
    * - 24
      - moderate
      - The restart text said that the budget held when the cut items left
@@ -555,7 +558,7 @@ loop was found.
        the output waits for every flip; refused deltas are listed; only
        the delta lanes are tied to requirement 8.
      - ``+test=ring_budget`` of ``make ring_budget`` (run record "Ring
-       budget runs").
+       budget of a window restart").
    * - 34
      - low
      - 64 flips to distinct words of SRAMs 0 and 3 retired in 128 and 129

@@ -427,10 +427,12 @@ are these:
 * Sweeps above 85 cycles: two steady-state sweeps of 86 and 91 cycles in a
   20,000-tile run, and start-up sweeps up to 92 cycles, which SWEEP_MAX
   leaves out.
-* Window restart: the testbench's burst run restarts for each burst and
-  passes, but the ring budget of a restart is not held by construction, so
-  a restart can overwrite a ring word that has not been sent and set
-  OVERRUN.
+* Ring budget: the testbench's burst run restarts for each burst and
+  passes, but the ring budget is not held by construction. A sweep held
+  long by flips and deltas late in a tile period, with or without a
+  restart, can let the intake overwrite a ring word that has not been sent
+  and set OVERRUN. ``make ring_budget`` builds two such cases, which fail
+  (run record "Ring budget of a window restart").
 * Seven mutants survived the mutation check of the whole run, within its
   bars (28 of 30 and 15 of 20 caught). Testbench cases added after the
   release catch three of them, and four survive (check run alone at commit

@@ -166,8 +166,11 @@ the core is out of reset. OVERRUN is set when the decoder has fallen behind
 the line, so that a tile arrives before its syndrome accumulator is free or
 overwrites ring words that have not been sent (specification, Tile intake).
 OVERRUN is set by these two limits only. The window restart keeps the
-decoder from the first, and from the second within the ring budget of the
-specification (Ring budget). OVERRUN is cleared only by a core reset.
+decoder from the first. It keeps it from the second only within the ring
+budget of the specification (Ring budget), which is not held by
+construction: a sweep held long by flips and deltas close to a tile's
+output can still let the intake overwrite an unsent ring word, with or
+without a restart. OVERRUN is cleared only by a core reset.
 
 The counters are kept in the core, are 32 bits wide and saturate at
 0xFFFFFFFF. A core reset clears them. CORRECTED_BITS adds 1 or 2 for each

@@ -69,7 +69,8 @@ H + V against 16                                   2 + 57                  27 + 
 tile 26 writes word 0                              edge 88                 edge 88
 words of tile 14 written over before their read    32                      32
 RTL assertions that fired                          intake_ring_budget      intake_ring_budget,
-                                                                           correction_latency (5)
+                                                                           merge_window_advances
+                                                                           (5)
 STATUS.OVERRUN                                     set                     set
 output words that differ from the model            194                     130
 outcome                                            FAIL                    FAIL
@@ -89,13 +90,14 @@ read-modify-writes.
   ring_budget: FAIL; assertions: intake_ring_budget x1; stimulus faults: 0; restart at tile 24, cut index 78; output tile 14 starts at edge 131, tile 26 comes from edge 85; OVERRUN set; 194 output words differ from the model
   ring: word 0 of tile 14 (SRAM 4, address 10) takes 6 flips in the cut sweep, the last queued at edge 67 behind 29 entries (24 to other words)
   ring: the output reads word 0 at edge 130 against edge 87, tile 26 writes it at edge 88; 32 words of tile 14 are written over before they are read, from word 0
-  ring_budget_word: FAIL; assertions: correction_latency x5, intake_ring_budget x1; stimulus faults: 0; restart at tile 24, cut index 79; output tile 14 starts at edge 112, tile 26 comes from edge 85; OVERRUN set; 130 output words differ from the model
+  ring_budget_word: FAIL; assertions: intake_ring_budget x1, merge_window_advances x5; stimulus faults: 0; restart at tile 24, cut index 79; output tile 14 starts at edge 112, tile 26 comes from edge 85; OVERRUN set; 130 output words differ from the model
 
-The correction_latency assertion of the word run fires before the restart:
-the 16 flips to one SRAM in each age-9 index hold stage R for more than four
-cycles while the deltas of those decodes wait. That is the open correction
-latency case of signoff/pending (correction_latency_bank_bursts), and 128
-flips to one word in the eight age-9 indices cannot avoid it.
+The assertion merge_window_advances (named correction_latency up to release
+1.0) fires in the word run before the restart: the 16 flips to one SRAM in
+each age-9 index hold stage R for more than four cycles while the deltas of
+those decodes wait. That is the open correction latency case of
+signoff/pending (correction_latency_bank_bursts), and 128 flips to one word
+in the eight age-9 indices cannot avoid it.
 
 Without the five triples of words 6 to 30, the first run restarts at 24 : 78
 as well, reads word 0 at edge 71 (H and V both 0), and passes with OVERRUN
@@ -119,7 +121,7 @@ What was run
 The runs were also built with Verilator 5.046 outside make, with the same
 restart at 24 : 78 and 24 : 79. That simulator stops at the first failed
 assertion: intake_ring_budget at 1,871 ns in the first run and
-correction_latency at 1,866 ns in the word run, before the ring is written
+the latency assertion at 1,866 ns in the word run, before the ring is written
 over. The twelve runs of sign-off's bench pass with the changed testbench in
 the project's simulator. The runs are not in sign-off's bench, and
 sign-off, coverage, mutants and gate-level simulation were not run.
