@@ -116,12 +116,13 @@ until the gap is set again.
 What was run
 ------------
 
-``make ring_budget`` at commit 41db242 with the simulator of the project
-(tools/), about 10 s with its build, each run simulating 3.4 us of core time.
-The runs were also built with Verilator 5.046 outside make, with the same
-restart at 24 : 78 and 24 : 79. That simulator stops at the first failed
-assertion: intake_ring_budget at 1,871 ns in the first run and
-the latency assertion at 1,866 ns in the word run, before the ring is written
-over. The twelve runs of sign-off's bench pass with the changed testbench in
-the project's simulator. The runs are not in sign-off's bench, and
-sign-off, coverage, mutants and gate-level simulation were not run.
+``make ring_budget`` at commit 41db242, and again at commit b4dcf0c after
+the latency assertion was renamed, with the same figures, with the simulator
+of the project (tools/), about 10 s with its build, each run simulating 3.4
+us of core time. The runs were also built with Verilator 5.046 outside make,
+with the same restart at 24 : 78 and 24 : 79. That simulator stops at the
+first failed assertion: intake_ring_budget at 1,871 ns in the first run and
+the latency assertion at 1,866 ns in the word run, before the ring is
+written over. The twelve runs of sign-off's bench pass with the changed
+testbench in the project's simulator. The runs are not in sign-off's bench,
+and sign-off, coverage, mutants and gate-level simulation were not run.
