@@ -1,16 +1,16 @@
-# Clock nets whose routed slew exceeds a limit, and the split of their leaf buffers.
-# Sourced by the ECO stage after the parasitics are read; needs flow/clock_arrival.tcl.
+# Clock nets, their slew, and the split of a clock net's loads over two buffers.
+# Sourced by the clock tree and ECO stages and the clock reports; needs flow/clock_arrival.tcl.
 
 # The specification limits the slew at clock pins to 60 ps at TT. The ECO splits every clock net on
 # which a register or SRAM clock pin exceeds this target at TT in the flow's own extraction, 5 ps under
-# the limit for the difference between that extraction and sign-off's. The inputs of tree buffers are
-# reported but not judged against it; Liberty's and the constraints' transition limits cover them.
+# the limit for the difference between that extraction and sign-off's. The clock tree stage holds the
+# inputs of tree buffers to its own target, and the clock report judges every pin.
 set clock_slew_target 55.0
 
 # Walk every clock tree from its source ports through buffers, inverters and clock gates. Returns a
-# dict from each clock net to {driver pin, list of {load pin, worst slew in ps over the corners, 1 for
-# a sink (a register or SRAM clock pin) and 0 for the input of a tree buffer or clock gate}}.
-proc clock_nets_with_slews {corners} {
+# dict from each clock net, roots first, to {driver pin, list of {load pin, 1 for a sink (a register
+# or SRAM clock pin) and 0 for the input of a tree buffer or clock gate}}.
+proc clock_nets {} {
   set nets {}
   set frontier {}
   foreach clock [all_clocks] {
@@ -33,10 +33,6 @@ proc clock_nets_with_slews {corners} {
     }
     set loads {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      set slew 0.0
-      foreach corner $corners {
-        set slew [expr {max($slew, [clock_slew $pin $corner])}]
-      }
       set sink 1
       set cell [get_cells -of_objects $pin]
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
@@ -45,9 +41,28 @@ proc clock_nets_with_slews {corners} {
           set sink 0
         }
       }
-      lappend loads [list $pin $slew $sink]
+      lappend loads [list $pin $sink]
     }
     dict set nets $name [list $driver $loads]
+  }
+  return $nets
+}
+
+# The same, with each load as {load pin, worst slew in ps over the corners, sink}.
+proc clock_nets_with_slews {corners} {
+  set nets {}
+  dict for {name entry} [clock_nets] {
+    lassign $entry driver loads
+    set measured {}
+    foreach load $loads {
+      lassign $load pin sink
+      set slew 0.0
+      foreach corner $corners {
+        set slew [expr {max($slew, [clock_slew $pin $corner])}]
+      }
+      lappend measured [list $pin $slew $sink]
+    }
+    dict set nets $name [list $driver $measured]
   }
   return $nets
 }
@@ -115,7 +130,7 @@ proc split_clock_net {block driver_pin loads index} {
     $iterm disconnect
     $iterm connect $net
   }
-  puts [format "clock leaf %s: %d of %d loads moved to %s" [[$output getNet] getName] \
+  puts [format "clock net %s: %d of %d loads moved to %s" [[$output getNet] getName] \
     [llength $group] [llength $iterms] $name]
   return [list [[$output getNet] getName] [[$input getNet] getName] [$net getName]]
 }

@@ -4,6 +4,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set clock_max_slew 60
+# sign-off's limit on clock pins at TT, which the clock report holds every pin of a clock net to
+set clock_slew_limits {typical 60}
 # every SRAM clock must lead the flops that drive its inputs by this much at FF
 set sram_hold_lead 60
 # the lead shrinks by up to 9 ps from the tree to the routed layout, so the tree is built for this much more

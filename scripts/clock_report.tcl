@@ -1,7 +1,9 @@
 source flow/settings.tcl
 source flow/route_settings.tcl
+set corners {slow fast typical}
 source flow/corners.tcl
 source flow/clock_arrival.tcl
+source flow/clock_slew.tcl
 
 read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
@@ -9,8 +11,9 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)]} {
-  read_spef -corner slow $::env(CLOCK_SPEF)
-  read_spef -corner fast $::env(CLOCK_SPEF)
+  foreach corner $corners {
+    read_spef -corner $corner $::env(CLOCK_SPEF)
+  }
   set parasitics extracted
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
@@ -113,6 +116,50 @@ dict for {key rows} $sram_rows {
   puts $report [format "%-48s %8s %8s %8s %8s %6s" pin arrival to_mean lead slew flops]
   foreach row $rows {
     puts $report $row
+  }
+}
+
+# slew on clock nets
+# Every input pin on a clock net counts: tree buffers, clock gates and inverters, registers and SRAMs.
+foreach corner $corners {
+  lappend expected "clock_nets $corner"
+  set nets [clock_nets_with_slews $corner]
+  set worst {tree {0.0 -} register {0.0 -} sram {0.0 -}}
+  set counts {tree 0 register 0 sram 0}
+  dict for {name entry} $nets {
+    foreach load [lindex $entry 1] {
+      lassign $load pin slew sink
+      set kind tree
+      if {$sink} {
+        set cell [get_cells -of_objects $pin]
+        set kind [expr {[get_property $cell is_macro] || [get_property $cell is_memory] ? "sram" : "register"}]
+      }
+      dict incr counts $kind
+      if {$slew > [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $slew [get_full_name $pin]]
+      }
+    }
+  }
+  puts $report ""
+  puts $report "section clock_nets $corner"
+  puts $report [format "nets %d" [dict size $nets]]
+  set highest {0.0 -}
+  foreach kind {tree register sram} {
+    lassign [dict get $worst $kind] slew pin
+    puts $report [format "%s_pins %d" $kind [dict get $counts $kind]]
+    puts $report [format "%s_slew_max %.1f %s" $kind $slew $pin]
+    if {$slew > [lindex $highest 0]} {
+      set highest [list $slew $pin]
+    }
+  }
+  lassign $highest slew pin
+  puts $report [format "slew_max %.1f %s" $slew $pin]
+  if {[dict exists $clock_slew_limits $corner]} {
+    set limit [dict get $clock_slew_limits $corner]
+    puts $report [format "slew_limit %.1f" $limit]
+    if {$slew > $limit} {
+      lappend failures [format "%s has %.1f ps of slew at %s, over the limit of %.1f ps" $pin $slew $corner $limit]
+    }
   }
 }
 close $report
