@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/route_settings.tcl
 source flow/corners.tcl
 source flow/clock_arrival.tcl
+source flow/clock_slew.tcl
 
 read_db build/place/$design.odb
 read_sdc constraints/func.sdc
@@ -50,15 +51,47 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [dict size $srams] SRAMs"
 
+# clock nets whose worst load slew exceeds the tree's target, with that slew
+proc slow_clock_nets {} {
+  set slow {}
+  dict for {name entry} [clock_nets] {
+    set worst 0.0
+    foreach load [lindex $entry 1] {
+      set worst [expr {max($worst, [get_property [lindex $load 0] slew_max])}]
+    }
+    if {$worst > $::clock_max_slew} {
+      lappend slow [list $name $worst]
+    }
+  }
+  return $slow
+}
+
+# Build the trees with the slew aim tightened step by step until every clock net meets the target. The
+# tree builder holds its aim at register clock pins and lets nets inside the tree come out slower. At
+# its default aim it left the one buffer below the flop tree's root beside the root at the clock pin,
+# 60 to 110 um short of its four loads, whose inputs reached 92 ps at TT once routed.
+proc build_trees {} {
+  for {set ratio $::clock_load_ratios(first)} {1} {set ratio [expr {$ratio - $::clock_load_ratios(step)}]} {
+    clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
+      -max_skew $::clock_max_skew -max_slew $::clock_max_slew -load_ratio $ratio
+    estimate_parasitics -placement
+    set slow [slow_clock_nets]
+    puts [format "trees at load ratio %.2f: %d clock nets over %s ps" $ratio [llength $slow] $::clock_max_slew]
+    if {![llength $slow] || $ratio <= $::clock_load_ratios(last) + 1e-6} {
+      return
+    }
+  }
+}
+
 # trees
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
-estimate_parasitics -placement
+build_trees
 
 # sram tree
 # Each clock with SRAMs gets a second tree of its own, from a buffer on the clock port, which is built
-# without being balanced to the flop tree, so that the SRAMs are clocked well ahead of the flops.
+# without being balanced to the flop tree, so that the SRAMs are clocked well ahead of the flops. Its
+# few sinks lie far apart, and at the default build its nets ran across the core from single buffers
+# at up to 84 ps at SS, so the distance between its cells is bounded instead of its aim tightened.
 set root_master [$db findMaster $clock_root_buffer]
 set sram_nets {}
 dict for {name entry} $srams {
@@ -82,7 +115,7 @@ dict for {name entry} $srams {
 }
 detailed_placement
 clock_tree_synthesis -clk_nets $sram_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_tree_balance
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_tree_balance -distance_between_buffers $sram_tree_distance
 estimate_parasitics -placement
 
 # lead of each SRAM at FF over the flops that drive its inputs, by arrivals midway between early and late
@@ -135,6 +168,11 @@ while {[tcl::mathfunc::min {*}[dict values $leads]] < $sram_hold_lead + $sram_le
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+set slow [slow_clock_nets]
+puts [format "clock nets over the slew target of %s ps: %d" $clock_max_slew [llength $slow]]
+foreach entry $slow {
+  puts [format "  %s %.1f ps" {*}$entry]
+}
 
 set flop_mean {}
 foreach clock [all_clocks] {

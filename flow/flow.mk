@@ -64,7 +64,7 @@ $(eval $(call content_stamp,detail_route,flow/detail_route.tcl $(CORNER_SETTINGS
 $(eval $(call content_stamp,finish,flow/finish.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/clock_slew.tcl flow/clock_slew_typical.tcl flow/clock_arrival.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 $(eval $(call content_stamp,gds,scripts/write_gds.py))
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_arrival.tcl constraints/func.sdc $(CORNER_SETTINGS)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_arrival.tcl flow/clock_slew.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 
 # every stamp that covers the SRAM views needs them built first
 $(foreach stage,synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco,build/stamps/$(stage).sum): $(MACRO_LIBS)

@@ -6,6 +6,10 @@ set clock_max_skew 30
 set clock_max_slew 60
 # sign-off's limit on clock pins at TT, which the clock report holds every pin of a clock net to
 set clock_slew_limits {typical 60}
+# load ratios of the flop trees' builds, whose slew aim scales by the ratio over 0.6: first, step, last
+array set clock_load_ratios {first 0.6 step 0.05 last 0.3}
+# longest way between two cells of the SRAM tree in um
+set sram_tree_distance 100
 # every SRAM clock must lead the flops that drive its inputs by this much at FF
 set sram_hold_lead 60
 # the lead shrinks by up to 9 ps from the tree to the routed layout, so the tree is built for this much more
