@@ -57,6 +57,7 @@ $(eval $(call content_stamp,power_grid,flow/power_grid.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,global_place,flow/global_place.tcl constraints/func.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,spares,flow/spares.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,place,flow/place.tcl flow/report_timing.tcl constraints/func.sdc $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,repair,flow/repair.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 $(eval $(call content_stamp,global_route,flow/global_route.tcl flow/report_corners.tcl constraints/func.sdc $(CORNER_SETTINGS)))
@@ -67,9 +68,9 @@ $(eval $(call content_stamp,gds,scripts/write_gds.py))
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_arrival.tcl flow/clock_slew.tcl constraints/func.sdc $(CORNER_SETTINGS)))
 
 # every stamp that covers the SRAM views needs them built first
-$(foreach stage,synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco,build/stamps/$(stage).sum): $(MACRO_LIBS)
+$(foreach stage,synth floorplan power_grid scan_swap global_place scan_stitch spares place cts repair global_route detail_route finish eco,build/stamps/$(stage).sum): $(MACRO_LIBS)
 
-.PHONY: macro_views drop_maps drop_study clock_report synth floorplan power_grid scan_swap global_place scan_stitch place cts repair global_route detail_route finish eco gds check_floorplan vt_share early check_views pin_table FORCE
+.PHONY: macro_views drop_maps drop_study clock_report synth floorplan power_grid scan_swap global_place scan_stitch spares place cts repair global_route detail_route finish eco gds check_floorplan vt_share early check_views pin_table FORCE
 
 FORCE:
 
@@ -99,8 +100,13 @@ scan_stitch: build/scan_stitch/$(DESIGN).odb
 build/scan_stitch/$(DESIGN).odb: build/global_place/$(DESIGN).odb build/stamps/scan_stitch.sum
 	$(call layout_stage,flow/scan_stitch.tcl,build/scan_stitch/scan_stitch.log)
 
+spares: build/spares/$(DESIGN).odb
+build/spares/$(DESIGN).odb: build/scan_stitch/$(DESIGN).odb build/stamps/spares.sum
+	$(call layout_stage,flow/spares.tcl,build/spares/spares.log)
+	sed -n '/^spare clusters/,$$p' build/spares/spares.log
+
 place: build/place/$(DESIGN).odb
-build/place/$(DESIGN).odb: build/scan_stitch/$(DESIGN).odb build/stamps/place.sum
+build/place/$(DESIGN).odb: build/spares/$(DESIGN).odb build/stamps/place.sum
 	$(call layout_stage,flow/place.tcl,build/place/place.log)
 	cat build/place/timing.rpt
 

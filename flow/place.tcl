@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 
-read_db build/scan_stitch/$design.odb
+read_db build/spares/$design.odb
 read_sdc constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers

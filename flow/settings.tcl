@@ -36,3 +36,15 @@ set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
 
 # scan
 set core_chain_count 8
+
+# spare cells
+# 100 clusters of 14 gates and flops give about 1% of the 150,000 cells of the routed block. Each
+# cluster stands in two rows, bottom first, as cell and name pairs. ASAP7 has no 2:1 mux, so an AO22
+# with one of the inverters on its select serves as one.
+set spare_prefix spare_
+set spare_clusters 100
+set spare_clock core_clk
+set spare_rows {
+  {TIELOx1 tielo SDFHx1 flop_0 NAND2x1 nand_0 NOR2x1 nor_0 INVx1 inv_small BUFx2 buf_small XOR2x1 xor}
+  {TIEHIx1 tiehi SDFHx1 flop_1 NAND2x1 nand_1 NOR2x1 nor_1 INVx3 inv_large BUFx4 buf_large AOI21x1 aoi OAI21x1 oai AO22x1 mux}
+}

@@ -351,12 +351,15 @@ if {$stage eq "floorplan"} {
 } else {
   set plain 0
   set flops {}
+  set spare_flops 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFF* $master]} {
       incr plain
     }
-    if {[string match SDF* $master]} {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      incr spare_flops [string match SDF* $master]
+    } elseif {[string match SDF* $master]} {
       dict set flops [$inst getName] 0
     }
   }
@@ -396,7 +399,56 @@ if {$stage eq "floorplan"} {
   }
   set missed [llength [lsearch -all [dict values $flops] 0]]
   verdict scan_chains [expr {![llength $faults] && $missed == 0 && $plain == 0}] \
-    "lengths $lengths, $missed scan flops off the chains, $plain flops without scan; [join [lrange $faults 0 3] {; }]"
+    "lengths $lengths, $missed scan flops off the chains, $plain flops without scan, $spare_flops spare flops left out; [join [lrange $faults 0 3] {; }]"
+
+  # spare cells
+  # Every cluster that the spares stage laid down still holds each of its cells at its own size, placed
+  # and clear of the macros' halos, so that no later stage removed, resized or crowded one out.
+  set halo [expr {int(round($macro_halo * $dbu))}]
+  set faults {}
+  set clusters {}
+  set counts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${spare_prefix}* $name]} {
+      continue
+    }
+    regexp "^${spare_prefix}(\\d+)_(.*)\$" $name -> cluster kind
+    dict set clusters $cluster $kind [[$inst getMaster] getName]
+    dict incr counts [[$inst getMaster] getName]
+    if {![$inst isPlaced]} {
+      lappend faults "$name is not placed"
+    }
+    foreach macro $macros {
+      set box [$macro getBBox]
+      if {[overlaps [$inst getBBox] [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]]} {
+        lappend faults "$name lies within the halo of [$macro getName]"
+      }
+    }
+  }
+  dict for {cluster cells} $clusters {
+    foreach row $spare_rows {
+      foreach {cell kind} $row {
+        if {![dict exists $cells $kind]} {
+          lappend faults "$spare_prefix${cluster}_$kind is missing"
+        } elseif {[dict get $cells $kind] ne "${cell}_ASAP7_75t_L"} {
+          lappend faults "$spare_prefix${cluster}_$kind is [dict get $cells $kind]"
+        }
+      }
+    }
+  }
+  set laid_down [file join [file dirname $::env(CHECK_DEF)] .. spares clusters.rpt]
+  if {[file exists $laid_down]} {
+    set file [open $laid_down]
+    set expected [expr {[llength [split [string trim [read $file]] "\n"]] - 1}]
+    close $file
+    if {$expected != [dict size $clusters]} {
+      lappend faults "[dict size $clusters] clusters where the spares stage laid down $expected"
+    }
+  }
+  verdict spares [expr {[dict size $clusters] > 0 && ![llength $faults]}] \
+    "[dict size $clusters] clusters, [tcl::mathop::+ 0 {*}[dict values $counts]] cells; [join [lrange $faults 0 3] {; }]"
 }
 
 puts "$failures of the checks failed"

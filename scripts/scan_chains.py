@@ -8,6 +8,8 @@ CHAIN_PORTS = [(f"scan_core_in[{i}]", f"scan_core_out[{i}]", "core_clk") for i i
 CHAIN_PORTS.append(("scan_fabric_in", "scan_fabric_out", "fabric_clk"))
 CLOCK_PORTS = ("core_clk", "fabric_clk")
 SYNCHRONIZER_MODULES = ("sync_cell", "reset_sync")
+# spare flops of the layout, left off the chains
+SPARE_PREFIX = "spare_"
 
 STATEMENT = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
@@ -104,7 +106,8 @@ def main():
                 return f"{master} {name}"
         return "a loop"
 
-    flops = {name for name, (master, _) in cells.items() if is_flop(master)}
+    flops = {name for name, (master, _) in cells.items() if is_flop(master) and not name.startswith(SPARE_PREFIX)}
+    spares = sum(1 for name, (master, _) in cells.items() if is_flop(master) and name.startswith(SPARE_PREFIX))
     for name in sorted(flops):
         if not is_scan_flop(cells[name][0]):
             errors.append(f"{name} ({cells[name][0]}) is not a scan flop")
@@ -195,7 +198,7 @@ def main():
         errors.append(f"{name} is on no chain")
 
     # report
-    print(f"netlist {args.netlist}: {len(flops)} flops, {len(chain_of)} on chains")
+    print(f"netlist {args.netlist}: {len(flops)} flops, {len(chain_of)} on chains, {spares} spare flops left out")
     print(f"{'input':<18} {'output':<18} {'clock':<11} {'flops':>6}  polarity")
     for input_port, output_port, clock, order, inverted in chains:
         print(f"{input_port:<18} {output_port:<18} {clock:<11} {len(order):>6}  {'inverted' if inverted else 'true'}")
