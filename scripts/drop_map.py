@@ -72,14 +72,50 @@ if config_path:
                 if 0 <= row + offset < image.shape[0] and 0 <= column + thick < image.shape[1]:
                     image[row + offset, column + thick] = 0.0
 
-# colour bar from 0 to the limit, with a tick every 0.5%
+# glyphs of the bar's labels, 5 x 7 pixels
+GLYPHS = {
+    "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
+    "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
+    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
+    "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
+    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
+    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
+    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
+    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
+    "8": ["01110", "10001", "10001", "01110", "10001", "10001", "01110"],
+    "9": ["01110", "10001", "10001", "01111", "00001", "00010", "01100"],
+    ".": ["00000", "00000", "00000", "00000", "00000", "01100", "01100"],
+    "%": ["11000", "11001", "00010", "00100", "01000", "10011", "00011"],
+    "m": ["00000", "00000", "11010", "10101", "10101", "10101", "10101"],
+    "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
+    " ": ["00000"] * 7,
+}
+text_scale = 2
+
+
+def draw_text(canvas, text, top, centre):
+    width = (6 * len(text) - 1) * text_scale
+    left = min(max(centre - width // 2, 0), canvas.shape[1] - width)
+    for index, char in enumerate(text):
+        glyph = numpy.array([[bit == "1" for bit in row] for row in GLYPHS[char]])
+        glyph = glyph.repeat(text_scale, axis=0).repeat(text_scale, axis=1)
+        x = left + 6 * index * text_scale
+        region = canvas[top:top + glyph.shape[0], x:x + glyph.shape[1]]
+        region[glyph] = 0.0
+
+
+# colour bar from 0 to the limit, with a tick every 0.5%, labelled in mV and in percent of the rail
 bar_height = 14
-bar = numpy.full((bar_height + 8, image.shape[1], 3), 255.0)
+line_height = 9 * text_scale
+bar = numpy.full((bar_height + 8 + 2 * line_height + 4, image.shape[1], 3), 255.0)
 span = numpy.linspace(0.0, limit_pct, image.shape[1])
 bar[2:2 + bar_height] = colour(span)[None, :, :]
 for tick in numpy.arange(0.0, limit_pct + 1e-9, 0.5):
     column = min(int(tick / limit_pct * (image.shape[1] - 1)), image.shape[1] - 1)
-    bar[2 + bar_height:, max(column - 1, 0):column + 1] = 0.0
+    bar[2 + bar_height:2 + bar_height + 6, max(column - 1, 0):column + 1] = 0.0
+    millivolts = tick / 100.0 * volts * 1000.0
+    draw_text(bar, f"{millivolts:g} mV", bar_height + 10, column)
+    draw_text(bar, f"{tick:g}%", bar_height + 10 + line_height, column)
 pixels = numpy.vstack([image, bar]).astype(numpy.uint8)
 
 
