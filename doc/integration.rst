@@ -413,6 +413,93 @@ the check. This check is the project's own and is not part of sign-off.
 
 ``make pin_table`` writes the table of Pin order below from the final DEF.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a late fix can be made in metal
+alone, without a change to the base layers. There are 98 clusters of 16
+cells, 1,568 cells in all and 1.03% of the block's 152,368 standard cells
+(final layout of commit d8adbbd). Every spare is named ``spare_N_KIND``,
+where N is the cluster from 0 to 97 and KIND is one of the names below.
+
+======================  ================  ===========  ======
+kind (name)             cell              per cluster  in all
+======================  ================  ===========  ======
+``nand_0``, ``nand_1``  NAND2x1           2            196
+``nor_0``, ``nor_1``    NOR2x1            2            196
+``inv_small``           INVx1             1            98
+``inv_large``           INVx3             1            98
+``buf_small``           BUFx2             1            98
+``buf_large``           BUFx4             1            98
+``xor``                 XOR2x1            1            98
+``aoi``                 AOI21x1           1            98
+``oai``                 OAI21x1           1            98
+``mux``                 AO22x1            1            98
+``flop_0``, ``flop_1``  SDFHx1            2            196
+``tielo``, ``tiehi``    TIELOx1, TIEHIx1  1 each       196
+======================  ================  ===========  ======
+
+ASAP7 has no 2:1 multiplexer cell. The ``mux`` is an AO22 (Y = A1 A2 + B1
+B2), which becomes one with the select on A1 and, through the cluster's
+``inv_small``, its complement on B1. All cells are LVT. In each cluster the
+inputs of the NOR2 and OAI21 cells are tied to the net ``spare_N_high`` of
+the cluster's TIEHI, and every other input, the flops' D, SI and SE among
+them, to the net ``spare_N_low`` of its TIELO. Outputs are left open. The
+flops' CLK pins are sinks of the ``core_clk`` tree, balanced with the
+block's other flops, so that a fix with a spare flop needs no clock wire.
+They are on no scan chain, and their QN is open. A spare flop cannot serve
+the ``fabric_clk`` domain without a new clock connection.
+
+The clusters stand on a square grid of 18.8 um pitch, wherever a whole
+cluster (two rows, 4.2 um long) lies on rows clear of the keep-out, the
+SRAMs and their 2 um halos. The table gives the centre of each planned
+cluster in um. Placement moved the cells by at most 2.9 um from there, and
+the final DEF gives each cell's place.
+
+========  =======  ====================================================================
+clusters  y        x
+========  =======  ====================================================================
+0 to 13   4.9      20.8, 39.6, 58.3, 77.1, 95.9, 114.7, 133.5, 152.3, 171.1, 189.9,
+                   208.7, 227.5, 246.3, 265.1
+14 to 27  23.5     20.8, 39.6, 58.3, 77.1, 95.9, 114.7, 133.5, 152.3, 171.1, 189.9,
+                   208.7, 227.5, 246.3, 265.1
+28 to 40  42.4     20.8, 39.6, 58.3, 77.1, 95.9, 114.7, 152.3, 171.1, 189.9, 208.7,
+                   227.5, 246.3, 265.1
+41 to 53  61.3     20.8, 39.6, 58.3, 77.1, 95.9, 114.7, 152.3, 171.1, 189.9, 208.7,
+                   227.5, 246.3, 265.1
+54 to 63  79.9     20.8, 39.6, 58.3, 77.1, 95.9, 114.7, 152.3, 171.1, 189.9, 246.3
+64 to 74  98.8     20.8, 39.6, 58.3, 77.1, 95.9, 114.7, 133.5, 152.3, 171.1, 189.9, 246.3
+75 to 85  117.5    20.8, 39.6, 58.3, 77.1, 95.9, 114.7, 133.5, 152.3, 171.1, 189.9, 246.3
+86 to 89  136.3    39.6, 133.5, 189.9, 208.7
+90 to 93  155.2    39.6, 133.5, 189.9, 208.7
+94 to 97  173.9    39.6, 133.5, 189.9, 208.7
+========  =======  ====================================================================
+
+Clusters are numbered from the south-west corner, west to east within a
+row and rows from south to north. The gaps are the bank cluster in the
+centre (x 133.5 at y 42.4 to 79.9), the ring pair south of the keep-out
+(x 208.7, 227.5 and 265.1 from y 79.9 up, with its channel at 246.3 open),
+the ring SRAMs along the north edge and the keep-out.
+
+A metal-only fix is made on the final database as an ECO. The fix picks
+the spare of the needed kind in the cluster nearest the logic it changes.
+The spare's inputs are taken off the tie nets and joined to the new
+signals, and its output to the loads that it must drive. Inputs that the
+function leaves unused stay on the cluster's tie nets, for example one
+NAND2 input on ``spare_N_high`` to make an inverter. The nets whose pins
+changed lose their wires and are routed again (incremental global routing,
+then detailed routing). No cell is added, moved or resized, so diffusion,
+poly and the cells' own layers are those of the released block, and the
+change lies in the routing layers M2 to M7 and the vias down to the cells'
+M1 pins. Sign-off's frozen
+check with ``base_layers`` against the released database then shows that
+the base layers are unchanged. The gates and tie cells carry dont_touch,
+so that the flow's repairs leave them. The flops do not, because the clock
+tree builder must reconnect their clocks, but they have no data path
+before a fix, and every build so far has left them whole: the floorplan
+check of the final layout (``make check_floorplan PLACED_STAGE=final``)
+finds every cluster complete, with each cell at its own size.
+
 Open items
 ----------
 
