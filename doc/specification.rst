@@ -1161,6 +1161,20 @@ corner). The SRAMs' 50 ps input hold is then met without a hold buffer on
 each of their inputs, and the SRAM read paths keep the lead as setup
 margin, while the address and write paths give it up.
 
+Every pin of a clock net, tree buffer inputs included, is held to the
+60 ps that sign-off allows at clock pins at TT. The tree builder aims its
+slew at register clock pins alone, so the flop trees are built with a
+tighter aim until every net meets 60 ps at SS on estimated wires, and the
+SRAM tree, whose sinks lie far apart, keeps its cells within 100 um.
+
+Spare cells for fixes in metal alone stand in clusters on a square grid
+over the rows, about 100 clusters of 14 gates and flops, 1% of the cells,
+none in the keep-out or within an SRAM's halo. A cluster holds two NAND2,
+two NOR2, an INVx1 and an INVx3, a BUFx2 and a BUFx4, an XOR2, an AOI21, an
+OAI21, an AO22 that serves as the 2:1 mux, and two SDFHx1, with a TIELO
+and a TIEHI that hold their inputs. The flops are clocked by ``core_clk``
+and stand on no scan chain.
+
 Verification
 ------------
 

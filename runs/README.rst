@@ -230,3 +230,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 violations; DRC and LVS pass; static drop 1.79% on VDD, 1.50% on VSS
      - 125,309 cells after synthesis, 150,474 placed, 61.6 mW
      - Release 1.0 sign-off
+   * - spare cells and slew on every clock net
+     - 8f5c8f4
+     - GDS; own checks of the final layout; sign-off by group (slack, electrical, DRC, LVS, equivalence, structure, gate simulation, power, drop)
+     - +0.3 (syndrome loop +53.4); +17.9 by sign-off; clock slew at TT 48.4 ps on every clock net, from 91.8
+     - 0
+     - +7.2 (FF); +4.9 by sign-off
+     - 77 over the adjusted capacity, 0 over the tracks
+     - 0 router markers after two calls; DRC and LVS pass; static drop 1.56% on VDD, 1.48% on VSS
+     - 152,368 cells with 1,568 spares, utilization 67.6%, 62.6 mW
+     - Spare cells and slew on every clock net

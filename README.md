@@ -117,7 +117,7 @@ routed netlist with its parasitics. The integration notes describe each.
 | `make bench` | the testbench runs and mutants of the sign-off, against the reference model |
 | `make coverage` | line and branch coverage of the RTL over all testbench runs (the sign-off's check), and what no run reached |
 | `make latency` | correction latency of every testbench run, from a monitor bound into the testbench |
-| `make place` | synthesis, floorplan, power grid, scan, placement, each stage in build/ |
+| `make place` | synthesis, floorplan, power grid, scan, spare cells, placement, each stage in build/ |
 | `make build/final/jacopever_fec.gds` | every stage through clock tree, repair, routing, fill, ECO and GDS |
 | `make equivalence` | proves the scan-stitched placed netlist equal to the RTL |
 | `make scan_shift` | traces the scan chains in a layout netlist and shifts patterns through them in simulation |
@@ -156,10 +156,14 @@ nets over 55 ps at TT on the routed layout). The window restart, the
 larger buffers and the denser grid are laid out in the outline frozen at the
 RTL freeze. The whole sign-off of commit b5b5be8 passed every check.
 
+Release 1.1 adds 98 clusters of spare cells for fixes in metal alone and
+builds the clock trees so that every pin of a clock net, tree buffer inputs
+included, stays within 60 ps at TT, where the `core_clk` trunk reached
+91.8 ps in release 1.0 (48.4 ps worst now, run record "Spare cells and
+slew on every clock net"). No whole sign-off has run on that layout yet.
+
 Open, with their figures in signoff/pending: the correction latency in bank bursts, the sweep tail, four mutant survivors
-and the ring budget of a window restart. One trunk net of `core_clk`
-reaches 91.8 ps at TT at the inputs of its four tree buffers, which the
-clock pin limit does not count. After a core reset or a window restart,
+and the ring budget of a window restart. After a core reset or a window restart,
 columns 0 to 95 of tile W, 0 to 63 of tile W + 1 and 0 to 31 of tile W + 2
 lie in no decoded codeword and leave as received (the specification's
 Skipped codewords section).
@@ -173,7 +177,7 @@ Skipped codewords section).
 | model/ | reference model, its self-test and statistics |
 | tb/ | top-level testbench |
 | constraints/ | SDC by mode (`func`, `shift`) |
-| flow/ | floorplan, power grid, scan, placement, clock tree, repair, routing, finishing, ECO and hand-off stages |
+| flow/ | floorplan, power grid, scan, spare cells, placement, clock tree, repair, routing, finishing, ECO and hand-off stages |
 | tools/ | everything that names the tools, with their versions |
 | scripts/ | own checks (floorplan, scan chains, Vt share, clock tree report, hand-off views), the GDS writer, the bump map, the hand-off manifest and the picture |
 | verification/ | testbenches and make rules of the scan shift, four-state and coverage checks |
