@@ -242,11 +242,11 @@ named in the last column give the paths, the diagnosis and the fix.
      - Ring budget of a window restart
    * - spare cells and slew on every clock net
      - 8f5c8f4
-     - GDS; own checks of the final layout; sign-off by group (slack, electrical, DRC, LVS, equivalence, structure, gate simulation)
+     - GDS; own checks of the final layout; sign-off by group (slack, electrical, DRC, LVS, equivalence, structure, gate simulation, power, drop)
      - +0.3 (syndrome loop +53.4); +17.9 by sign-off; clock slew at TT 48.4 ps on every clock net, from 91.8
      - 0
      - +7.2 (FF); +4.9 by sign-off
      - 77 over the adjusted capacity, 0 over the tracks
-     - 0 router markers after two calls; DRC and LVS pass
-     - 152,368 cells with 1,568 spares, utilization 67.6%
+     - 0 router markers after two calls; DRC and LVS pass; static drop 1.56% on VDD, 1.48% on VSS
+     - 152,368 cells with 1,568 spares, utilization 67.6%, 62.6 mW
      - Spare cells and slew on every clock net

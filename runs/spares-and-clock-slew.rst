@@ -30,8 +30,8 @@ alone (59.4 ps at SS there) and left this net at 119 ps at SS on estimated
 wires, 91.8 ps at TT once routed. The hand-built SRAM tree had the same
 fault at a smaller scale: ``clknet_1_1__f_core_clk_sram`` drove five
 buffers across 124 x 68 um at 77.0 ps at TT. The delay buffers ahead of the
-flop tree were not at fault: the BUFx4 that drives the root buffer sees
-11 ps at TT.
+flop tree were not at fault: the root buffer's input, driven by the delay
+BUFx4, sees 11 ps at TT.
 
 Fix
 ---
@@ -131,8 +131,8 @@ most, though timing repair resized 58,781 cells in the repair stage alone.
 The repairs left the tie nets as they were (RSZ-9918, 196 constant outputs
 held by dont_touch). On the layout of the first attempt the ECO did run
 (two clock leaves split, 26 cells resized, 146 hold buffers), and every
-cluster stayed whole there as well. The ECO found nothing to fix on this layout:
-``before the ECO: setup 0.3 ps, hold 7.2 ps, 0 limit misses, 0 routing
+cluster stayed whole there as well. The ECO found nothing to fix on this
+layout: ``before the ECO: setup 0.3 ps, hold 7.2 ps, 0 limit misses, 0 routing
 markers, 0 clock nets over the slew target``.
 
 Equivalence of the placed netlist with the RTL (``make equivalence``
@@ -157,6 +157,8 @@ clock tree cells                           1,337               1,942
 setup at SS, flow (syndrome loop)          +18.5 (+45.0) ps    +0.3 (+53.4) ps
 hold at FF, flow (syndrome loop)           +9.0 (+30.4) ps     +7.2 (+30.7) ps
 setup at SS / hold at FF, sign-off         +28.6 / +7.5 ps     +17.9 / +4.9 ps
+power of the workload, sign-off            61.6 mW             62.6 mW
+static drop VDD / VSS, sign-off            1.79% / 1.50%       1.56% / 1.48%
 standard cells, routed                     150,474             152,368
 utilization, floorplan check (limit 71%)   67.0%               67.6%
 SLVT share                                 14.5%               15.4%
@@ -186,11 +188,18 @@ What was run
                                  kind among them (56 minutes)
   lvs                    pass    7 of 7 items (9 minutes)
   equiv, structure       pass    17853 of 17853 registers proved, the 196 spare flops, which
-                                 nothing reads, left aside; 0 unlisted constant outputs,
-                                 unread inputs or undriven nets
+                                 drive nothing, not among them; 0 unlisted constant outputs,
+                                 unread inputs or undriven nets (5 minutes)
   gatesim                pass    24 of 24 runs on the synthesized and the final netlist
                                  (14 minutes)
+  power, ir              pass    62.6 mW, of which 10.2 mW in the clock network; drop 1.56%
+                                 on VDD (at ``clkbuf_leaf_8_core_clk_sram``) and 1.48% on
+                                 VSS (64 minutes)
   =====================  ======  =============================================================
+
+``make drop_maps`` drew doc/images/drop_vdd.png and drop_vss.png again from
+that run, with the colour bar now labelled in mV and in percent of the
+0.7 V rail. Release 1.0 drew 61.6 mW and dropped 1.79% and 1.50%.
 
 Not run: the whole sign-off, the timing audit (clocks, sdc, constrained,
 exceptions) on the routed layout, the bench, coverage and mutants (the RTL
