@@ -18,6 +18,35 @@ same layout byte for byte, and its whole sign-off run, which ended with
 SIGNOFF PASS, gives the power, drop and sign-off timing figures (run record
 "Release 1.0 sign-off"). Release 1.0 is that layout.
 
+Changes since release 1.0
+-------------------------
+
+Release 1.1 keeps the ports, pin shapes, pin order and outline of release
+1.0, which sign-off's frozen check shows against the release 1.0 layout.
+Its whole sign-off ran at commit d8adbbd (run record "Release 1.1
+sign-off"). The views of release 1.1 differ from those of 1.0 as follows.
+The hand-off views have not yet been built at a 1.1 commit, so the port
+figures below are still those of 1.0.
+
+=====================================  ==================  ==================
+figure                                 1.0                 1.1
+=====================================  ==================  ==================
+setup at SS / hold at FF, sign-off     +28.6 / +7.5 ps     +17.9 / +4.9 ps
+core_clk insertion at SS, sign-off     not recorded        365 ps
+worst clock pin slew at TT             41.3 ps             22.9 ps
+worst slew on any clock net at TT      91.8 ps             48.4 ps
+core_clk skew at the flops, sign-off   32.6 ps             25.8 ps
+power in the drop analysis             61.6 mW             62.6 mW
+static drop, VDD / VSS                 1.79 / 1.50%        1.56 / 1.48%
+standard cells, routed                 150,474             152,368
+spare cells                            none                1,568 (see Spare cells)
+=====================================  ==================  ==================
+
+The clock trees are built again with a slew target on every clock net, so
+the insertion delay of ``core_clk`` and the SRAM tree's lead changed (SRAM
+lead at FF 84.2 to 90.7 ps, from 73.7 to 85.8). A parent that balances its
+clock to the block's views must take the 1.1 views.
+
 Outline and keep-out
 --------------------
 
@@ -526,10 +555,10 @@ are these:
   0c466f4, run record "Mutants").
 
 The clock slew at the register and SRAM clock pins is at most 41.3 ps at
-TT by sign-off's clock check. One trunk net of ``core_clk``, ``clknet_1_0_0_core_clk``,
-reaches 91.8 ps at TT at the inputs of its four tree buffers, within the
-Liberty limits; the specification's limit counts clock pins of registers
-and SRAMs only.
+TT by sign-off's clock check in release 1.0, where one trunk net of
+``core_clk``, ``clknet_1_0_0_core_clk``, reached 91.8 ps at TT at the inputs
+of its four tree buffers. Release 1.1 holds every clock net within 60 ps
+(48.4 ps at worst, 22.9 ps at the clock pins).
 
 The hold of ``in_data`` without an input driver is
 described under Port timing.

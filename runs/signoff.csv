@@ -1,15 +1,15 @@
 name,figure,value
 jacopever_fec,bench_sweep_cycles_max,82
-jacopever_fec,cell_area_um2,20955.2
+jacopever_fec,cell_area_um2,21268.1
 jacopever_fec,core_area_um2,50089
 jacopever_fec,die_area_um2,51087.8
 jacopever_fec,excepted_endpoints,5972
 jacopever_fec,exceptions,18
-jacopever_fec,hold_slack_ns,0.007479
+jacopever_fec,hold_slack_ns,0.004872
 jacopever_fec,max_delays_ns,12.833
 jacopever_fec,period_ns,0.833
-jacopever_fec,power_mw,61.623
-jacopever_fec,setup_slack_ns,0.028563
+jacopever_fec,power_mw,62.6114
+jacopever_fec,setup_slack_ns,0.01789
 jacopever_fec,synth_cells,125309
 jacopever_fec,timed_endpoints,75989
-jacopever_fec,wire_length_um,1.37885e+06
+jacopever_fec,wire_length_um,1.38768e+06

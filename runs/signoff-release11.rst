@@ -1,0 +1,81 @@
+Release 1.1 sign-off
+====================
+
+Commit d8adbbd, which carries the spare cells, the clock tree with a slew
+target on every clock net, the frozen check against release 1.0 and the
+renamed latency assertion, was cloned into an empty folder with an empty
+build/, and ``make signoff`` ran there in one go: every stage from
+synthesis to GDS, then ``signoff run signoff/jacopever_fec.toml -j 6
+--record``, then the project's own checks of the final layout. The final
+DEF is byte for byte that of the layout of the run record "Spare cells and
+slew on every clock net" (commit 8f5c8f4). A CI run on a fresh clone of the
+same commit ran beside it and passed its nine steps in 1,289 s.
+
+Whole run at commit d8adbbd
+---------------------------
+
+Verdict::
+
+  SIGNOFF PASS jacopever_fec: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check, not applicable at 1.0, was judged against the outline,
+pins and SRAMs of the release 1.0 layout (signoff/start_v1.0.def)::
+
+  PASS  frozen       3 of 3 items passed, 1196 s
+        pass pins: 0 changes
+        pass pin_order: 0 changes
+        pass outline: 0 changes
+
+The timing audit finished 8,872 s into the run, later than at 1.0 (7,454
+s), with other runs on the machine::
+
+  PASS  exceptions   3 of 3 items passed, 8871 s
+  PASS  constrained  19 of 19 items passed, 8872 s
+  PASS  clocks       16 of 16 items passed, 8872 s
+  PASS  sdc          21 of 21 items passed, 8872 s
+
+The clock check read the worst clock pin at 22.9 ps at TT
+(``u_intake.g_acc[1].rows[997]``), with none of 18,049 over 60 ps. The
+mutation check caught 30 of 30 and 16 of 20 in control, with survivors 92,
+103, 106 and 107, as in CI at d1421ad.
+
+Figures against release 1.0
+---------------------------
+
+==============================================  ===============  ===============
+figure                                          1.0 (b5b5be8)    1.1 (d8adbbd)
+==============================================  ===============  ===============
+setup slack at SS, by sign-off                  +28.6 ps         +17.9 ps
+hold slack at FF, by sign-off                   +7.5 ps          +4.9 ps
+worst clock pin slew at TT, by sign-off         41.3 ps          22.9 ps
+worst slew on any clock net at TT, own report   91.8 ps          48.4 ps
+core_clk skew, by sign-off                      32.6 ps          25.8 ps
+port register skew, by sign-off                 13.1 ps          8.2 ps
+static drop, VDD / VSS                          1.79 / 1.50%     1.56 / 1.48%
+power in the drop analysis                      61.6 mW          62.6 mW
+standard cells, routed                          150,474          152,368
+spare cells                                     0                1,568
+cell area, by sign-off                          20,955 um2       21,268 um2
+wire length                                     1.379 m          1.388 m
+coverage, lines / branches                      100 / 99.7%      100 / 99.8%
+mutants, all / control                          28/30, 15/20     30/30, 16/20
+==============================================  ===============  ===============
+
+The 14 recorded figures are in runs/signoff.csv. The flow's report of the
+extracted final database gives the syndrome loop as its own path group::
+
+  corner check  group                  worst_ps       tns_ps   failing
+  slow   setup  syndrome_loop              53.4          0.0         0
+  slow   setup  core_clk                    0.3          0.0         0
+  slow   hold   syndrome_loop              72.0          0.0         0
+  fast   setup  syndrome_loop             370.3          0.0         0
+  fast   hold   syndrome_loop              30.7          0.0         0
+  fast   hold   core_clk                    7.2          0.0         0
+
+Not run yet
+-----------
+
+``make handoff`` and ``signoff run --release`` have not run at a commit
+of release 1.1, and no commit is tagged ``v1.1``. The runs of ``make
+ring_budget`` fail on this RTL as on that of 1.0, as listed misses outside
+sign-off's bench (run record "Ring budget of a window restart").

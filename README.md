@@ -11,13 +11,14 @@ bursts far above the threshold make the sweeps fall behind, it restarts its
 decoding window and keeps the output running. Software controls it over a
 32-bit AHB-Lite slave on a 500 MHz fabric clock.
 
-**Signed off.** The whole sign-off of commit b5b5be8 (`make signoff` on a
-clean checkout with an empty build/, in one go) ended with SIGNOFF PASS: 28
-checks passed and six had nothing to judge. The project's own checks of the
-final layout passed in the same run, `make handoff` built every view
-there and passed its check, and the release run (`--release`) passed as
-well. That is release 1.0, tagged `v1.0` (run record "Release 1.0
-sign-off").
+**Signed off.** Release 1.0 (`v1.0`) is signed off: the whole sign-off of
+commit b5b5be8 (`make signoff` on a clean checkout with an empty build/, in
+one go) ended with SIGNOFF PASS, `make handoff` built every view and passed
+its check, and the release run (`--release`) passed (run record "Release
+1.0 sign-off"). Release 1.1 is on main: the whole sign-off of commit
+d8adbbd ended with SIGNOFF PASS, 29 checks passed, the frozen check among
+them (run record "Release 1.1 sign-off"). Its hand-off and release run have
+not run yet, and `v1.1` is not tagged.
 The project's own rows in signoff/pending stay open, with their best
 figures:
 
@@ -25,8 +26,8 @@ figures:
 |---|---|
 | correction latency in bank bursts | at most 10 cycles in the workload and in one read of sixteen deltas at the drain threshold; 15 cycles where consecutive indices each send more than four deltas to one bank, 25 in the stale run's thirty indices of sixteen |
 | sweep tail | no steady-state sweep above 84 in 15,864 of 2,000-tile runs; two of 86 and 91 in a 20,000-tile run |
-| mutant survivors | 28 of 30 and 15 of 20 caught in the whole run at b5b5be8 (7 survivors); 30 of 30 and 16 of 20 with the stale run's new cases at 0c466f4 (check run alone) and in CI at d1421ad, survivors 92, 103, 106, 107 |
-| window restart | the ring budget of a restart is not held by construction; no run builds a restart beyond it |
+| mutant survivors | 30 of 30 and 16 of 20 caught in the whole run at d8adbbd, survivors 92, 103, 106, 107 |
+| ring budget | not held by construction: hold cycles up to 21 and queue waits up to 64 cycles against 16; `make ring_budget` reads a word of the tile being sent at edges 130 and 111 against 87, and OVERRUN is set |
 
 The clock slew miss of the run at 3977b52 (69.6 ps at TT at 19 clock pins)
 is closed by a scripted ECO on the routed layout, which split the one leaf
@@ -34,10 +35,57 @@ net over the limit (run record "Clock slew ECO on the routed layout").
 
 ![routed layout](doc/images/layout.png)
 
-The routed layout of commit 1e5a081, whose final DEF is byte for byte that
-of the signed-off commit b5b5be8 (filler cells left out of the picture): ring SRAMs along the north edge and beside the north-east keep-out, the
-2 x 2 bank cluster in the centre, the logic around them and the M8 and M9
-power mesh over the whole.
+The routed layout of commit d8adbbd, the layout of release 1.1's whole
+sign-off run (filler cells left out of the picture): ring SRAMs along the
+north edge and beside the north-east keep-out, the 2 x 2 bank cluster in
+the centre, the logic around them and the M8 and M9 power mesh over the
+whole.
+
+## Release 1.1
+
+Release 1.1 is a late change to the released block. Its ports, pin shapes,
+pin order and outline are those of `v1.0`, which sign-off's frozen check
+shows against the outline, pins and SRAMs of the release 1.0 layout
+(signoff/start_v1.0.def, written by `make frozen_start` from the layout
+built at the tag). What changed, and why:
+
+| change | reason | record |
+|---|---|---|
+| the ring budget worked to its worst cases, with three designs for a budget held by construction | design review finding 23: a read of the tile being sent can wait past the intake's overwrite; the budget cannot be held in this architecture, since the hold cycles alone reach 21 (18 from the four-delta merge of requirement 8), and each design misses it or leaves the outline | specification, Ring budget; design review findings 33 to 40 |
+| `make ring_budget`: two directed runs that build finding 23 | both fail on the RTL of `v1.0`, which 1.1 keeps: `intake_ring_budget` fires, OVERRUN is set and the output differs from the restarted model | run record "Ring budget of a window restart" |
+| 98 clusters of spare cells (1,568 cells, 1.03%) | a late fix can be made in metal alone | run record "Spare cells and slew on every clock net"; integration notes, Spare cells |
+| a slew target on every clock net in the clock tree stage, and the clock report's worst slew over all clock nets | the `core_clk` trunk reached 91.8 ps at TT at its tree buffers in 1.0, which the clock pin limit did not count; now 48.4 ps at worst | the same record |
+| the latency assertion renamed `merge_window_advances` | it counts only the eleven cycles before each merge and leaves out delta overflow, so it is not requirement 9's latency, which `make latency` measures | specification, Correction latency |
+| drop maps with a labelled colour bar | the bar carried no values | `make drop_maps` |
+
+The RTL is that of 1.0 but for the assertion's name, so the netlist, the
+bench and the mutation draw are unchanged.
+
+Sign-off figures come from the whole run at d8adbbd, flow and own-check
+figures from the same layout, and bench figures from the runs named.
+
+| target | specification | 1.0 (b5b5be8) | 1.1 (d8adbbd) | state |
+|---|---|---|---|---|
+| setup, both modes, SS to FF | slack at least 0 | +28.6 ps | +17.9 ps at SS (`func`), by sign-off | met |
+| hold, both modes, SS to FF | slack at least 0 | +7.5 ps | +4.9 ps at FF, by sign-off | met |
+| syndrome loop, own path group, no exception | slack at least 0 at both corners | setup +45.0 ps at SS; hold +30.4 at FF | setup +53.4 ps at SS, +370.3 at FF; hold +72.0 at SS, +30.7 at FF (flow's report of the extracted final database) | met |
+| clock slew at the clock pins | at most 60 ps at TT | 41.3 ps | 22.9 ps at the worst clock pin, by sign-off; 48.4 ps on any clock net, tree buffer inputs included (own clock report) | met |
+| sweep length at 7,500 ppm, steady state | at most 85 cycles | 82 | 82 in the bench workload; 86 and 91 in a 20,000-tile run (c1357b2) | met in the bench, tail open |
+| correction latency | at most 11 core cycles | 10, 15, 25 | unchanged RTL: 10 at most in the workload; 15 in bank bursts, 25 in the stale run (`make latency`) | open in bank bursts |
+| overload recovery | the lane returns to bit-exact decoding on its own | met | bursts of 2, 4 and 8 inverted words restart once each, output equal to the restarted model (bench run `restart`) | met, ring budget open |
+| static IR drop per rail | at most 2% | VDD 1.79%, VSS 1.50% | VDD 1.56%, VSS 1.48% at 62.6 mW, by sign-off | met |
+| SLVT share | at most 35% of cells | 14.5% | 15.4% on the final layout | met |
+| outline, pins and pin order | those of 1.0 | - | unchanged, by sign-off's frozen check | met |
+| utilization in the frozen outline | - | 62.1% / 67.0% | 62.1% at the floorplan, 67.6% routed | - |
+| routing | no marker, open or short, M7 top | 0 | 0 violations, opens and shorts, by sign-off | met |
+| clock skew at the flops | - | 32.6 ps | 25.8 ps by sign-off | - |
+| coverage | 90% of lines and branches | 100%, 99.7% | 100% of lines, 99.8% of branches, by sign-off | met |
+| mutants | 85% of all, 70% in control | 28 of 30, 15 of 20 | 30 of 30, 16 of 20, by sign-off | met, 4 survivors |
+| DRC and LVS | no class of error beyond a stock block's | pass | both pass, by sign-off | met |
+| cells | about 50,000 planned, the size check allows 150,000 | 150,474 routed | 125,309 after synthesis, 152,368 routed with 1,568 spares | plan corrected |
+
+Open in 1.1: the rows of signoff/pending above, and the release steps
+(`make handoff` and `signoff run --release` at one commit, then the tag).
 
 ## Release 1.0
 
@@ -60,7 +108,7 @@ which catch three more mutants of the same draw, and correct documents and
 records. They change neither the RTL nor the layout, and no whole sign-off
 has run on them.
 
-## Targets and results
+## Targets and results of release 1.0
 
 The RTL was frozen at commit cf2cf44 with the outline, and changed after
 the freeze for the correction latency, the sweep tail and the window
@@ -162,7 +210,8 @@ Release 1.1 adds 98 clusters of spare cells for fixes in metal alone and
 builds the clock trees so that every pin of a clock net, tree buffer inputs
 included, stays within 60 ps at TT, where the `core_clk` trunk reached
 91.8 ps in release 1.0 (48.4 ps worst now, run record "Spare cells and
-slew on every clock net"). No whole sign-off has run on that layout yet.
+slew on every clock net"). The whole sign-off of commit d8adbbd passed
+every check on that layout.
 
 Open, with their figures in signoff/pending: the correction latency in bank bursts, the sweep tail, four mutant survivors
 and the ring budget of a window restart. After a core reset or a window restart,
