@@ -61,6 +61,16 @@ coverage, lines / branches                      100 / 99.7%      100 / 99.8%
 mutants, all / control                          28/30, 15/20     30/30, 16/20
 ==============================================  ===============  ===============
 
+The project's own checks of the final layout passed in the same run
+(floorplan, SLVT share 15.4%, clock report with 48.4 ps at worst on any
+clock net at TT, scan shift of 17,853 flops with the 196 spare flops left
+out of the chains, four-state check), and ``make signoff`` exited 0 after
+185 minutes::
+
+  SCAN SHIFT PASS on build/final/jacopever_fec.v
+  XCHECK PASS on build/final/jacopever_fec.v
+  exit 0 elapsed 11119
+
 The 14 recorded figures are in runs/signoff.csv. The flow's report of the
 extracted final database gives the syndrome loop as its own path group::
 

@@ -17,7 +17,8 @@ one go) ended with SIGNOFF PASS, `make handoff` built every view and passed
 its check, and the release run (`--release`) passed (run record "Release
 1.0 sign-off"). Release 1.1 is on main: the whole sign-off of commit
 d8adbbd ended with SIGNOFF PASS, 29 checks passed, the frozen check among
-them (run record "Release 1.1 sign-off"). Its hand-off and release run have
+them, and the project's own checks of the final layout passed (run record
+"Release 1.1 sign-off"). Its hand-off and release run have
 not run yet, and `v1.1` is not tagged.
 The project's own rows in signoff/pending stay open, with their best
 figures:
