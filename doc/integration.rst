@@ -25,8 +25,9 @@ Release 1.1 keeps the ports, pin shapes, pin order and outline of release
 1.0, which sign-off's frozen check shows against the release 1.0 layout.
 Its whole sign-off ran at commit d8adbbd (run record "Release 1.1
 sign-off"). The views of release 1.1 differ from those of 1.0 as follows.
-The hand-off views have not yet been built at a 1.1 commit, so the port
-figures below are still those of 1.0.
+``make handoff`` built the views of release 1.1 at commit 946dd02 and
+passed its check (largest port difference 1.9 ps at SS, ``ahb_hready``, and
+0.3 ps at FF). The port figures further below are still those of 1.0.
 
 =====================================  ==================  ==================
 figure                                 1.0                 1.1

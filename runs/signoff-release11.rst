@@ -82,10 +82,24 @@ extracted final database gives the syndrome loop as its own path group::
   fast   hold   syndrome_loop              30.7          0.0         0
   fast   hold   core_clk                    7.2          0.0         0
 
+Hand-off views
+--------------
+
+``make handoff`` ran at commit 946dd02 in the same checkout, on the layout
+of the whole run (the commits after d8adbbd change only documents,
+records and runs/signoff.csv), and built every view in 80 s. Its check
+passed at both corners, with the largest difference between a view and the
+routed netlist with its SPEF at 1.9 ps at SS (``ahb_hready``) and 0.3 ps at
+FF (``out_data``)::
+
+  commit    v1.0-33-g946dd02
+  check     VIEWS PASS: setup at SS, every timed port within 5.0 ps
+  check     VIEWS PASS: hold at FF, every timed port within 5.0 ps
+
 Not run yet
 -----------
 
-``make handoff`` and ``signoff run --release`` have not run at a commit
-of release 1.1, and no commit is tagged ``v1.1``. The runs of ``make
+``signoff run --release`` has not run at a commit of release 1.1, and no
+commit is tagged ``v1.1``. The runs of ``make
 ring_budget`` fail on this RTL as on that of 1.0, as listed misses outside
 sign-off's bench (run record "Ring budget of a window restart").

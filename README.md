@@ -18,8 +18,9 @@ its check, and the release run (`--release`) passed (run record "Release
 1.0 sign-off"). Release 1.1 is on main: the whole sign-off of commit
 d8adbbd ended with SIGNOFF PASS, 29 checks passed, the frozen check among
 them, and the project's own checks of the final layout passed (run record
-"Release 1.1 sign-off"). Its hand-off and release run have
-not run yet, and `v1.1` is not tagged.
+"Release 1.1 sign-off"). `make handoff` built every view at
+commit 946dd02 and passed its check. The release run has not run yet, and
+`v1.1` is not tagged.
 The project's own rows in signoff/pending stay open, with their best
 figures:
 
@@ -85,8 +86,9 @@ figures from the same layout, and bench figures from the runs named.
 | DRC and LVS | no class of error beyond a stock block's | pass | both pass, by sign-off | met |
 | cells | about 50,000 planned, the size check allows 150,000 | 150,474 routed | 125,309 after synthesis, 152,368 routed with 1,568 spares | plan corrected |
 
-Open in 1.1: the rows of signoff/pending above, and the release steps
-(`make handoff` and `signoff run --release` at one commit, then the tag).
+Open in 1.1: the rows of signoff/pending above, and the release run
+(`signoff run --release` at the commit of the hand-off, 946dd02, then the
+tag).
 
 ## Release 1.0
 
