@@ -10,13 +10,16 @@ to the DSP's process and thermal monitor. It runs the decoder on
 interface, and the design in the Jacopever-FEC specification. This page
 gives what the parent needs beyond them.
 
-The figures below come from the final layout of commit 1e5a081 (150,474
-standard cells besides taps and fill, 14.5% of them SLVT, and ten SRAMs),
-built by ``make build/final/jacopever_fec.gds``, and the port figures from
-``make handoff`` on the same layout and commit. Commit b5b5be8 builds the
-same layout byte for byte, and its whole sign-off run, which ended with
-SIGNOFF PASS, gives the power, drop and sign-off timing figures (run record
-"Release 1.0 sign-off"). Release 1.0 is that layout.
+The figures below come from the final layout of release 1.1, built by
+``make build/final/jacopever_fec.gds``: 152,368 standard cells besides taps
+and fill, 1,568 of them spare cells and 15.4% SLVT, and ten SRAMs. Its
+whole sign-off ran at commit d8adbbd and ended with SIGNOFF PASS (run
+record "Release 1.1 sign-off"), and gives the power, drop and sign-off
+timing figures. Commit 99bab80, tagged ``v1.1``, builds the same final
+layout byte for byte, and its ``make handoff`` and release run
+(``signoff run --release``), both on a clean checkout, give the port
+figures and the manifest below. Release 1.0 (``v1.0``, commit 40d58d2)
+is the layout that the frozen check compares with.
 
 Changes since release 1.0
 -------------------------
@@ -25,9 +28,9 @@ Release 1.1 keeps the ports, pin shapes, pin order and outline of release
 1.0, which sign-off's frozen check shows against the release 1.0 layout.
 Its whole sign-off ran at commit d8adbbd (run record "Release 1.1
 sign-off"). The views of release 1.1 differ from those of 1.0 as follows.
-``make handoff`` built the views of release 1.1 at commit 946dd02 and
-passed its check (largest port difference 1.9 ps at SS, ``ahb_hready``, and
-0.3 ps at FF). The port figures further below are still those of 1.0.
+``make handoff`` built the views of release 1.1 at commit 99bab80 and
+passed its check (largest port difference 1.9 ps at SS, ``ahb_hready``
+and ``ahb_hsize``, and 0.3 ps at FF, ``out_data``).
 
 =====================================  ==================  ==================
 figure                                 1.0                 1.1
@@ -41,7 +44,18 @@ power in the drop analysis             61.6 mW             62.6 mW
 static drop, VDD / VSS                 1.79 / 1.50%        1.56 / 1.48%
 standard cells, routed                 150,474             152,368
 spare cells                            none                1,568 (see Spare cells)
+core_clk flop insertion at FF, mean    220.6 ps            235.9 ps
+in_data hold at FF, ideal edge         +3.6 ps             -9.5 ps
 =====================================  ==================  ==================
+
+The last two rows come from the project's clock report and from the hold
+figures of ``make check_views`` (an ideal edge at the pin, no input
+driver), see Clocks and Port timing. The ``in_data`` row is the one change
+of the views that a parent must act on: with the budget's minimum delay of
+0 ps and an ideal edge at the pin, 66 of the 128 bits of ``in_data`` miss
+hold at FF in release 1.1, by 9.5 ps at worst, where every bit held in
+1.0. With the BUFx2 driver of the constraints, which sign-off times, the
+same worst bit holds by 4.9 ps.
 
 The clock trees are built again with a slew target on every clock net, so
 the insertion delay of ``core_clk`` and the SRAM tree's lead changed (SRAM
@@ -57,8 +71,8 @@ of the height: x from 228.658 um to the east edge and y from 125.118 um to
 the north edge, 57.164 um by 53.622 um. It holds no cell, SRAM, supply
 strap or pin of the block. The block's own signal routes cross it on M6 and
 M7 only. The floorplan check of the final layout (``make check_floorplan
-PLACED_STAGE=final``, commit 1e5a081) found no cell or row, no supply shape
-and no signal wire below M6 inside it.
+PLACED_STAGE=final``, layout of release 1.1 built at commit 99bab80) found
+no cell or row, no supply shape and no signal wire below M6 inside it.
 
 The abstract keeps the full rectangle as the block's outline, since the
 kit's technology LEF defines no overlap layer for a rectilinear outline.
@@ -144,17 +158,20 @@ scripts/bump_sources.py writes them there from the power grid's DEF.
 =====================================  ============================================
 figure                                 value
 =====================================  ============================================
-power of the block                     61.6 mW with the bench workload's activity
-current per rail                       88 mA at 0.7 V
-static drop, VDD                       1.79% worst (12.5 mV), 0.51% median
-static drop, VSS                       1.50% worst (10.5 mV), 0.46% median
+power of the block                     62.6 mW with the bench workload's activity
+current per rail                       89 mA at 0.7 V
+static drop, VDD                       1.56% worst (10.9 mV), 0.53% median
+static drop, VSS                       1.48% worst (10.3 mV), 0.47% median
 =====================================  ============================================
 
-These figures come from the whole sign-off runs on the layout of commits
-f48fddc and b5b5be8, which gave the same drop (run records "Whole sign-offs
-after the clock slew ECO" and "Release 1.0 sign-off").
-The worst drop of both rails lies at the east edge of the bank cluster. The drop maps
-are doc/images/drop_vdd.png and drop_vss.png.
+These figures come from the whole sign-off run of commit d8adbbd (run
+record "Release 1.1 sign-off"); the release run of commit 99bab80 gave the
+same. The medians are over the supply pins of every cell in the sign-off's
+voltage files of the release run. The worst drop of VDD lies at the clock
+buffer ``clkbuf_leaf_8_core_clk_sram`` at (140.5, 57.0) um, and that of VSS
+at the clock buffer ``clkbuf_0__019891_`` at (117.5, 74.0) um: 3.5 um
+east and 2.8 um west of the bank cluster (x from 120.3 to 137.0 um). The drop maps are doc/images/drop_vdd.png and
+drop_vss.png.
 
 The specification allows the block 2% per rail, and the parent's own drop
 adds to the block's. Each SRAM is counted at its stated power alone (3.0 mW
@@ -169,16 +186,17 @@ Both clocks enter on the south edge, ``core_clk`` at x = 153.516 um and
 ``fabric_clk`` at x = 243.564 um, and are asynchronous to each other. From
 the clock pin, the flop tree of each clock has the insertion delays below,
 late arrivals with extracted parasitics and the BUFx2 driver that the
-constraints put on the pin (``make clock_report PLACED_STAGE=final``,
-commit 1e5a081).
+constraints put on the pin (``make clock_report PLACED_STAGE=final`` on
+the final layout of commit 99bab80, the layout of release 1.1). The flops
+include the 196 spare flops on ``core_clk``.
 
 ============  ======  =====  =====  ======  ======  =========
 clock         corner  flops  mean   least   most    skew
 ============  ======  =====  =====  ======  ======  =========
-core_clk      SS      17575  359.7  340.4   376.6   36.2
-core_clk      FF      17575  220.6  210.6   231.3   20.7
-fabric_clk    SS      278    155.9  155.1   156.8   1.7
-fabric_clk    FF      278    89.5   88.4    90.3    2.0
+core_clk      SS      17771  393.8  382.3   409.5   27.2
+core_clk      FF      17771  235.9  228.7   246.1   17.4
+fabric_clk    SS      278    155.6  154.7   156.2   1.5
+fabric_clk    FF      278    89.1   88.2    90.9    2.7
 ============  ======  =====  =====  ======  ======  =========
 
 Times are in ps. The ten SRAMs hang on a tree of their own from
@@ -189,15 +207,18 @@ clocked ahead of the flops that drive its inputs. The lead meets the SRAMs'
 ======  ===================  =================  =====================
 corner  SRAM clock arrival   before flop mean   lead over its flops
 ======  ===================  =================  =====================
-SS      189.3 to 206.9       152.8 to 170.5     124.4 to 149.8
-FF      123.0 to 132.5       88.1 to 97.5       73.7 to 85.8
+SS      220.1 to 228.2       165.6 to 173.7     142.5 to 154.3
+FF      134.5 to 138.7       97.2 to 101.4      84.2 to 90.7
 ======  ===================  =================  =====================
 
 The clock report requires a lead of 60 ps at FF. Routing takes up to 9 ps
 of the lead, so the clock tree stage adds delay buffers ahead of the flop
 tree's root until every SRAM leads by 70 ps at FF on estimated parasitics.
-On this layout one buffer did it (75.0 ps after the clock tree), and with
-the final extraction the least lead is 73.7 ps (``rclk`` of bank 2).
+On this layout three buffers did it (83.0 ps after the clock tree, against
+69.0 ps with two), and with the final extraction the least lead is 84.2 ps
+(ring SRAM 2). Release 1.0 needed one buffer, with a least lead of 73.7
+ps; the tree of release 1.1 is built with a slew target on every clock
+net.
 
 The timing views carry the insertion as clock tree paths on the clock pins,
 which the timer adds only where the parent's clocks are propagated. With
@@ -294,39 +315,44 @@ an input delay of 4,000 ps, and both clocks run at 10 ns.
 The slack that each port leaves, setup at SS and hold at FF, on the routed
 netlist with its SPEF and the functional constraints without their input
 drivers, as the timing views see the ports (``make handoff``, commit
-1e5a081), in ps, for the worst bit of each port:
+99bab80, on the layout of release 1.1), in ps, for the worst bit of each
+port:
 
 =====================  ======  =====  =====================  ======  =====
 input                  setup   hold   output                 setup   hold
 =====================  ======  =====  =====================  ======  =====
-``in_data``            193.9   3.6    ``out_data``           27.9    63.8
-``in_valid``           192.2   57.3   ``out_valid``          54.2    87.4
-``in_first``           202.4   60.6   ``out_first``          99.6    73.9
-``ahb_haddr``          465.2   19.1   ``ahb_hrdata``         779.5   36.6
-``ahb_hsize``          481.9   37.5   ``ahb_hresp``          804.5   34.7
-``ahb_htrans[1]``      517.3   17.4   ``ahb_hreadyout``      801.0   36.2
-``ahb_hwdata[0]``      630.4   11.6   ``scan_core_out``      161.6   25.8
-``ahb_hsel``           512.9   30.3   ``scan_fabric_out``    942.9   64.2
-``ahb_hready``         518.8   18.2
-``ahb_hwrite``         526.6   20.3
-``scan_core_in``       217.2   25.3
-``scan_fabric_in``     1017.2  16.3
+``in_data``            196.3   -9.5   ``out_data``           30.9    64.2
+``in_valid``           179.1   58.6   ``out_valid``          81.4    93.6
+``in_first``           196.5   55.3   ``out_first``          129.3   68.1
+``ahb_haddr``          468.1   18.6   ``ahb_hrdata``         776.8   38.0
+``ahb_hsize``          460.9   33.5   ``ahb_hresp``          803.4   36.9
+``ahb_htrans[1]``      500.6   15.7   ``ahb_hreadyout``      801.6   37.7
+``ahb_hwdata[0]``      628.9   19.2   ``scan_core_out``      138.5   34.1
+``ahb_hsel``           492.2   31.2   ``scan_fabric_out``    951.3   61.0
+``ahb_hready``         502.4   16.2
+``ahb_hwrite``         510.8   17.0
+``scan_core_in``       253.1   12.7
+``scan_fabric_in``     1006.3  19.4
 =====================  ======  =====  =====================  ======  =====
 
 A parent that gives each port exactly its budgets sees these slacks. The
-reset pins leave 692.0 ps (``core_rst_n``) and 1876.7 ps (``fabric_rst_n``)
+reset pins leave 692.4 ps (``core_rst_n``) and 1876.9 ps (``fabric_rst_n``)
 of setup against their clock, without the bound, and have no hold check.
 
-The hold of ``in_data`` is the thinnest. With an ideal edge at the pin,
-its worst bit, ``in_data[6]``, holds by 3.6 ps at FF, and the next least by
-4.2 ps (``in_data[47]``). On the layout of commit 3977b52 one bit had
-missed by 1.8 ps there; the ECO's hold repair of commit 1e5a081 padded the
-paths (run record "Clock slew ECO on the routed layout"). The final
-layout's own timing at FF, with the BUFx2 drivers of the constraints, has
-no ``core_clk`` hold path below 9.0 ps (build/final/timing.rpt, commit
-1e5a081). Every input bit therefore holds with the budget's minimum delay
-of 0 ps and an ideal edge at the pin; a parent that wants more than 3.6 ps
-of hold margin at ``in_data`` must provide the rest on its side.
+The hold of ``in_data`` is the thinnest, and in release 1.1 it is below
+zero with an ideal edge at the pin. At FF its worst bit, ``in_data[69]``,
+misses hold by 9.5 ps, the next by 9.0 ps (``in_data[68]``), and 66 of the
+128 bits are below 0 ps (budgets_ff.rpt of ``make check_views``). In
+release 1.0 the worst bit held by 3.6 ps (``in_data[6]``, which now reads
+-4.2 ps). The flow's hold repair and sign-off time the inputs with the
+BUFx2 driver of the constraints, and with it the same worst bit holds by
+4.9 ps at FF and 21.1 ps at SS (sign-off's hold check of both modes; the
+flow's own final timing, build/final/timing.rpt, gives no ``core_clk``
+hold path below 7.2 ps at FF). A parent must therefore bring each bit of
+``in_data`` to the pin at least 9.5 ps after the edge that the budget's
+minimum delay of 0 ps names, at FF, or drive it no faster than a BUFx2
+does; any hold margin beyond that is on the parent's side. This is listed
+under Open items.
 
 Scan
 ----
@@ -353,8 +379,8 @@ input                  output                  clock       flops  polarity
 =====================  ======================  ==========  =====  ========
 
 The chains were traced in the final netlist and flushed in simulation
-(``make scan_shift``, layout of commit 1e5a081). The trace found all 17,853
-flops on them, and the flush saw no mismatch with the resets asserted or
+(``make scan_shift``, layout of release 1.1 built at commit 99bab80). The
+trace found all 17,853 flops on them, with the 196 spare flops left out, and the flush saw no mismatch with the resets asserted or
 released. A full load of the longest chain takes 2197 shift cycles, 22.0 us
 at 10 ns. No chain ends on the first stage of a synchronizer. The stitching
 follows a flop's data input through one logic gate besides buffers and
@@ -375,31 +401,34 @@ Views
 database in build/final/, checks them, and writes manifest.txt there with
 the commit (``git describe --always --dirty``), the time of the run, the
 check's verdict and a checksum of each file. Nothing of build/ is committed.
-The run on the clean checkout of the signed-off commit b5b5be8, after its
-whole sign-off and at commit 40d58d2, which adds the figures that the
-sign-off recorded in runs/signoff.csv, wrote this manifest::
+The run for release 1.1, on a clean checkout of commit 99bab80 with an
+empty build/, in which make built every stage from synthesis first, wrote
+this manifest (``v1.0-34-g99bab80`` is commit 99bab80)::
 
-  commit    40d58d2
-  run       make handoff at 2026-12-21 00:05:40 UTC, from build/final/jacopever_fec.odb of 2026-12-20 21:38:26 UTC
+  commit    v1.0-34-g99bab80
+  run       make handoff at 2026-12-21 11:21:41 UTC, from build/final/jacopever_fec.odb of 2026-12-21 11:19:08 UTC
   check     VIEWS PASS: setup at SS, every timed port within 5.0 ps
   check     VIEWS PASS: hold at FF, every timed port within 5.0 ps
 
-=============================  ===========  ==========================================================
-file                           bytes        content
-=============================  ===========  ==========================================================
-jacopever_fec.gds              250,734,156  merged layout with fill, the file that sign-off reads (a link)
-jacopever_fec.lef              61,430       abstract: outline, pins, M9 supply pins, obstructions as above
-jacopever_fec.v                19,149,200   final netlist without fill and tap cells
-jacopever_fec_physical.v       55,797,229   final netlist with every cell and the supply connections
-jacopever_fec_ss.lib           857,849      timing view at SS (0.63 V, 100 C), for setup
-jacopever_fec_ff.lib           870,385      timing view at FF, for hold
-jacopever_fec_tt.lib           860,849      timing view at TT
-jacopever_fec_ss.spef          242,615,900  final extraction, for SS
-jacopever_fec_ff.spef          242,615,900  final extraction, for FF
-jacopever_fec_tt.spef          242,615,900  final extraction, for TT
-jacopever_fec_func.sdc         650,496      functional constraints, standalone
-jacopever_fec_shift.sdc        169,999      scan shift constraints, standalone
-=============================  ===========  ==========================================================
+=============================  ===========  ========================================  ==========================================================
+file                           bytes        sha1                                      content
+=============================  ===========  ========================================  ==========================================================
+jacopever_fec.gds              251,458,622  e70f5a1ccb69ac708ebd8404a7c560102b56568a  merged layout with fill, the file that sign-off reads (a link)
+jacopever_fec.lef              61,430       33d202c26a809ce9d290bf7cfa315033963c15be  abstract: outline, pins, M9 supply pins, obstructions as above
+jacopever_fec.v                19,364,900   30b4e591bc296a47298cc4ce685fc374f1ceef43  final netlist without fill and tap cells
+jacopever_fec_physical.v       55,381,166   ce22381a142aaef210f04f27f2fc8ed21e6e144c  final netlist with every cell and the supply connections
+jacopever_fec_ss.lib           857,601      e5f641705218865b8d7ccf89eb68436c9592ac33  timing view at SS (0.63 V, 100 C), for setup
+jacopever_fec_ff.lib           870,921      672f37f41b9cd4fce0461f03890380de55ed3d70  timing view at FF, for hold
+jacopever_fec_tt.lib           859,313      2d83770ca848d3006e600c13bbe6170014735528  timing view at TT
+jacopever_fec_ss.spef          241,572,147  44a5aa32e124b8385a0c8430d7239b98f22d9982  final extraction, for SS
+jacopever_fec_ff.spef          241,572,147  44a5aa32e124b8385a0c8430d7239b98f22d9982  final extraction, for FF
+jacopever_fec_tt.spef          241,572,147  44a5aa32e124b8385a0c8430d7239b98f22d9982  final extraction, for TT
+jacopever_fec_func.sdc         654,920      43ff84a5ce114b04ed1d681828861e8ed9ad06a6  functional constraints, standalone
+jacopever_fec_shift.sdc        174,431      ee0ad32b92b79d9e2904be0c8ea001af9a16f256  scan shift constraints, standalone
+=============================  ===========  ========================================  ==========================================================
+
+The views of release 1.0 came from a clean checkout of commit 40d58d2 in
+the same way (run record "Release 1.0 sign-off").
 
 The GDS and the extraction are links to the final files. ASAP7's extraction
 rules have a single RC corner, and the flow extracts once, so the three
@@ -436,8 +465,10 @@ must come within 5 ps of the netlist's. Ports without a path (the clocks,
 and the reset pins for hold) must have none in the view either. The reset
 pins' bounds are set aside there, because a model folds the clock
 insertion into its setup arc and cannot carry a bound that ignores clock
-latency. On the final layout of commit 1e5a081 every port came within
-1.8 ps at SS (``ahb_hready``) and within 0.4 ps at FF (``out_data``). The record
+latency. On the final layout of release 1.1 (commit 99bab80) every port
+came within 1.9 ps at SS (``ahb_hready`` and ``ahb_hsize``) and within
+0.3 ps at FF (``out_data``); on that of commit 1e5a081, within 1.8 and 0.4
+ps. The record
 "Hand-off views and their check" gives the runs and the views that failed
 the check. This check is the project's own and is not part of sign-off.
 
@@ -533,9 +564,9 @@ finds every cluster complete, with each cell at its own size.
 Open items
 ----------
 
-The whole sign-off of commit b5b5be8 ended with SIGNOFF PASS (run record
-"Release 1.0 sign-off"). The project's own items open in signoff/pending
-are these:
+The whole sign-off of commit d8adbbd and the release run of commit 99bab80
+ended with SIGNOFF PASS (run record "Release 1.1 sign-off"). The project's
+own items open in signoff/pending are these:
 
 * Correction latency: the limit of 11 cycles is counted in every core
   cycle. The workload's longest latency is 10 cycles, but consecutive
@@ -545,28 +576,34 @@ are these:
   20,000-tile run, and start-up sweeps up to 92 cycles, which SWEEP_MAX
   leaves out.
 * Ring budget: the testbench's burst run restarts for each burst and
-  passes, but the ring budget is not held by construction. A sweep held
-  long by flips and deltas late in a tile period, with or without a
-  restart, can let the intake overwrite a ring word that has not been sent
-  and set OVERRUN. ``make ring_budget`` builds two such cases, which fail
-  (run record "Ring budget of a window restart").
-* Seven mutants survived the mutation check of the whole run, within its
-  bars (28 of 30 and 15 of 20 caught). Testbench cases added after the
-  release catch three of them, and four survive (check run alone at commit
-  0c466f4, run record "Mutants").
+  passes, but the ring budget is not held by construction: the hold cycles
+  reach 21 and the waits of the output's reads 64 cycles, against a budget
+  of 16 (specification, Ring budget, with the three designs worked through
+  for release 1.1). A sweep held long by flips and deltas late in a tile
+  period, with or without a restart, can let the intake overwrite a ring
+  word that has not been sent and set OVERRUN, after which the output is
+  undefined until a core reset. ``make ring_budget`` builds two such cases,
+  which fail (run record "Ring budget of a window restart").
+* Four mutants survive the mutation check of both release 1.1 runs, within
+  its bars (30 of 30 and 16 of 20 caught): 92, 103, 106 and 107, with their
+  arguments in the run record "Mutants".
 
-The clock slew at the register and SRAM clock pins is at most 41.3 ps at
-TT by sign-off's clock check in release 1.0, where one trunk net of
-``core_clk``, ``clknet_1_0_0_core_clk``, reached 91.8 ps at TT at the inputs
-of its four tree buffers. Release 1.1 holds every clock net within 60 ps
-(48.4 ps at worst, 22.9 ps at the clock pins).
+Outside signoff/pending:
 
-The hold of ``in_data`` without an input driver is
-described under Port timing.
+* ``in_data`` hold with an ideal edge at the pin: -9.5 ps at FF at worst,
+  66 of 128 bits below 0 (see Port timing). Sign-off, which times the
+  BUFx2 driver of the constraints, passes with 4.9 ps. The parent must
+  supply the rest.
+
+The clock slew at the register and SRAM clock pins is at most 22.9 ps at
+TT by sign-off's clock check, and every clock net, tree buffer inputs
+included, is within 60 ps (48.4 ps at worst at TT, own clock report). In
+release 1.0 one trunk net of ``core_clk`` reached 91.8 ps at TT at the
+inputs of its four tree buffers.
 
 The project's own checks pass on this layout (``make clock_report xcheck
-check_floorplan vt_share scan_shift PLACED_STAGE=final``, in the whole runs
-at commits f48fddc and b5b5be8). Utilization is 62.1% at the floorplan and 67.0% in the
+check_floorplan vt_share scan_shift PLACED_STAGE=final``, in the whole run
+at commit d8adbbd). Utilization is 62.1% at the floorplan and 67.6% in the
 final layout, where the floorplan check allows 65.0% and 71.0% for the
 frozen outline.
 
@@ -582,6 +619,7 @@ from west to east on the south edge, with their positions along the edge
 in um. Bits of one port that stand next to each other in index order share
 a row. The table is generated by scripts/pin_table.py from the final DEF
 (``make pin_table``, layout of commit 1e5a081) and is not edited by hand.
+Release 1.1 keeps every pin, by sign-off's frozen check.
 
 .. pin table, generated by scripts/pin_table.py from the final DEF; do not edit by hand
 

@@ -260,3 +260,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 violations; DRC and LVS pass; static drop 1.56% on VDD, 1.48% on VSS
      - 125,309 cells after synthesis, 152,368 placed with 1,568 spares, 62.6 mW
      - Release 1.1 sign-off
+   * - release 1.1 release run
+     - 99bab80
+     - ``make handoff`` from a clean checkout (every stage, then the views; final DEF equal to d8adbbd's): views pass their check; ``signoff run --release``: SIGNOFF PASS, 30 checks, record among them; tagged ``v1.1``
+     - +17.9 (SS)
+     - 0
+     - +4.9 (FF); ``in_data`` -9.5 at FF with an ideal edge and no driver, in the views
+     - 0 over the tracks
+     - 0 violations; DRC and LVS pass; static drop 1.56% on VDD, 1.48% on VSS
+     - 152,368 placed with 1,568 spares, 62.6 mW
+     - Release 1.1 sign-off

@@ -96,10 +96,69 @@ FF (``out_data``)::
   check     VIEWS PASS: setup at SS, every timed port within 5.0 ps
   check     VIEWS PASS: hold at FF, every timed port within 5.0 ps
 
-Not run yet
------------
+Release run at commit 99bab80
+-----------------------------
 
-``signoff run --release`` has not run at a commit of release 1.1, and no
-commit is tagged ``v1.1``. The runs of ``make
-ring_budget`` fail on this RTL as on that of 1.0, as listed misses outside
-sign-off's bench (run record "Ring budget of a window restart").
+The build folders of the whole run were gone, so the release run started
+again from a clean checkout. Commit 99bab80, which differs from d8adbbd
+only in documents, records, images and runs/signoff.csv, was cloned into
+an empty folder with an empty build/. ``make handoff`` built every stage
+from synthesis to GDS there and then the views, in 11 minutes. The final
+DEF is byte for byte that of the whole run (MD5 a5820f07...), and the
+views' check passed at both corners, with the same largest differences as
+at 946dd02 (1.9 ps at SS, ``ahb_hready`` and ``ahb_hsize``; 0.3 ps at FF,
+``out_data``)::
+
+  commit    v1.0-34-g99bab80
+  check     VIEWS PASS: setup at SS, every timed port within 5.0 ps
+  check     VIEWS PASS: hold at FF, every timed port within 5.0 ps
+
+Then ``signoff run signoff/jacopever_fec.toml --release -j 6 --out
+build/signoff_release`` ran on that build and ended in 80 minutes::
+
+  PASS  frozen       3 of 3 items passed, 562 s
+  PASS  mutants      2 of 2 items passed, 3330 s
+  PASS  clocks       16 of 16 items passed, 4365 s
+  PASS  routing      6 of 6 items passed, 4754 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS jacopever_fec: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check found every one of the 14 figures of runs/signoff.csv
+measured and equal to its recorded value (setup 0.01789 ns, hold
+0.004872 ns, 62.611 mW, 21,268 um2 of cells, 1.3877 m of wire among them).
+The other checks gave the figures of the whole run: clock pin slew 22.9
+ps at TT, drop 1.56% on VDD and 1.48% on VSS, coverage 100% of lines and
+99.8% of branches, mutants 30 of 30 and 16 of 20 with survivors 92, 103,
+106 and 107. Commit 99bab80 is tagged ``v1.1``.
+
+The project's own checks that need no whole run were run again on this
+layout: ``make check_floorplan scan_shift PLACED_STAGE=final`` passed
+(utilization 67.6%, 17,853 flops on the chains, no mismatch in the flush),
+and ``make clock_report PLACED_STAGE=final`` gave the tree of the
+integration notes (core_clk flop insertion at FF 235.9 ps on average, SRAM
+lead at FF 84.2 to 90.7 ps, 48.4 ps at worst on any clock net at TT). A CI
+run on a fresh clone of 99bab80, beside the build of the release run,
+passed its nine steps in about 12 minutes.
+
+Port hold of the 1.1 views
+--------------------------
+
+The hold figures of ``make check_views`` give each input an ideal edge at
+the pin and no driver. With them, 66 of the 128 bits of ``in_data`` miss
+hold at FF, by 9.5 ps at worst (``in_data[69]``), where the worst bit of
+1.0 held by 3.6 ps (``in_data[6]``, now -4.2 ps). Sign-off and the flow's
+hold repair time the inputs with the constraints' BUFx2 driver, under
+which ``in_data[69]`` holds by 4.9 ps at FF, the block's worst hold path.
+The core_clk flop tree's mean insertion at FF rose from 220.6 to 235.9
+ps with the new clock tree; the cause of the lost hold at ``in_data`` was
+not traced further. The integration notes list it under Port timing and
+Open items: the parent must bring each bit at least 9.5 ps late at FF, or
+drive it no faster than a BUFx2 does.
+
+Not run
+-------
+
+The runs of ``make ring_budget`` fail on this RTL as on that of 1.0, as
+listed misses outside sign-off's bench (run record "Ring budget of a
+window restart"). No hold repair of the inputs without their driver was
+tried.

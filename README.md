@@ -11,16 +11,16 @@ bursts far above the threshold make the sweeps fall behind, it restarts its
 decoding window and keeps the output running. Software controls it over a
 32-bit AHB-Lite slave on a 500 MHz fabric clock.
 
-**Signed off.** Release 1.0 (`v1.0`) is signed off: the whole sign-off of
-commit b5b5be8 (`make signoff` on a clean checkout with an empty build/, in
-one go) ended with SIGNOFF PASS, `make handoff` built every view and passed
-its check, and the release run (`--release`) passed (run record "Release
-1.0 sign-off"). Release 1.1 is on main: the whole sign-off of commit
-d8adbbd ended with SIGNOFF PASS, 29 checks passed, the frozen check among
-them, and the project's own checks of the final layout passed (run record
-"Release 1.1 sign-off"). `make handoff` built every view at
-commit 946dd02 and passed its check. The release run has not run yet, and
-`v1.1` is not tagged.
+**Signed off.** Release 1.1 (`v1.1`, commit 99bab80) is signed off: the
+whole sign-off of commit d8adbbd (`make signoff` on a clean checkout with an
+empty build/, in one go) ended with SIGNOFF PASS, 29 checks passed, the
+frozen check against release 1.0 among them, and the project's own checks
+of the final layout passed; then, on a clean checkout of 99bab80, which
+builds the same layout byte for byte, `make handoff` built every view and
+passed its check, and the release run (`--release`) ended with SIGNOFF
+PASS, 30 checks passed (run record "Release 1.1 sign-off"). Release 1.0
+(`v1.0`, commit 40d58d2) was signed off in the same way (run record
+"Release 1.0 sign-off").
 The project's own rows in signoff/pending stay open, with their best
 figures:
 
@@ -30,6 +30,12 @@ figures:
 | sweep tail | no steady-state sweep above 84 in 15,864 of 2,000-tile runs; two of 86 and 91 in a 20,000-tile run |
 | mutant survivors | 30 of 30 and 16 of 20 caught in the whole run at d8adbbd, survivors 92, 103, 106, 107 |
 | ring budget | not held by construction: hold cycles up to 21 and queue waits up to 64 cycles against 16; `make ring_budget` reads a word of the tile being sent at edges 130 and 111 against 87, and OVERRUN is set |
+
+Outside signoff/pending, the timing views of 1.1 show `in_data` missing
+hold at FF by up to 9.5 ps (66 of 128 bits) with an ideal edge at the pin
+and no driver; sign-off, which times the constraints' BUFx2 driver, passes
+with 4.9 ps. In 1.0 every bit held by 3.6 ps. The integration notes (Port
+timing) give what the parent must supply.
 
 The clock slew miss of the run at 3977b52 (69.6 ps at TT at 19 clock pins)
 is closed by a scripted ECO on the routed layout, which split the one leaf
@@ -86,9 +92,17 @@ figures from the same layout, and bench figures from the runs named.
 | DRC and LVS | no class of error beyond a stock block's | pass | both pass, by sign-off | met |
 | cells | about 50,000 planned, the size check allows 150,000 | 150,474 routed | 125,309 after synthesis, 152,368 routed with 1,568 spares | plan corrected |
 
-Open in 1.1: the rows of signoff/pending above, and the release run
-(`signoff run --release` at the commit of the hand-off, 946dd02, then the
-tag).
+On a clean checkout with an empty build/ each time:
+
+| step | result |
+|---|---|
+| `make signoff` at d8adbbd | SIGNOFF PASS, 29 checks passed, five not applicable; the project's own checks of the final layout passed; 185 minutes |
+| `make handoff` at 99bab80 | every stage from synthesis, then every view; final DEF equal to d8adbbd's; SS setup and FF hold of every timed port within 5 ps of the routed netlist with its parasitics (largest difference 1.9 ps); 11 minutes |
+| `signoff run signoff/jacopever_fec.toml --release` at 99bab80 | SIGNOFF PASS, 30 checks passed, four not applicable; every recorded figure equal to runs/signoff.csv; 80 minutes |
+
+Commit 99bab80 is tagged `v1.1`; it differs from d8adbbd only in documents,
+records, images and runs/signoff.csv. Open in 1.1: the rows of
+signoff/pending above, and the hold of `in_data` without a driver.
 
 ## Release 1.0
 
