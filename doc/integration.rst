@@ -16,9 +16,9 @@ and fill, 1,568 of them spare cells and 15.4% SLVT, and ten SRAMs. Its
 whole sign-off ran at commit d8adbbd and ended with SIGNOFF PASS (run
 record "Release 1.1 sign-off"), and gives the power, drop and sign-off
 timing figures. Commit 99bab80, tagged ``v1.1``, builds the same final
-layout byte for byte, and its ``make handoff`` and release run
-(``signoff run --release``), both on a clean checkout, give the port
-figures and the manifest below. Release 1.0 (``v1.0``, commit 40d58d2)
+layout byte for byte; its whole sign-off and its release run (``signoff
+run --release``) ended with SIGNOFF PASS too, and its ``make handoff``,
+on a clean checkout, gives the port figures and the manifest below. Release 1.0 (``v1.0``, commit 40d58d2)
 is the layout that the frozen check compares with.
 
 Changes since release 1.0

@@ -270,3 +270,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 violations; DRC and LVS pass; static drop 1.56% on VDD, 1.48% on VSS
      - 152,368 placed with 1,568 spares, 62.6 mW
      - Release 1.1 sign-off
+   * - release 1.1 whole run at the tag
+     - 99bab80
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, 29 checks, own checks pass; runs/signoff.csv unchanged
+     - +17.9 (SS)
+     - 0
+     - +4.9 (FF)
+     - 0 over the tracks
+     - 0 violations; DRC and LVS pass; static drop 1.56% on VDD, 1.48% on VSS
+     - 125,309 cells after synthesis, 152,368 placed with 1,568 spares, 62.6 mW
+     - Release 1.1 sign-off

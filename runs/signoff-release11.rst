@@ -140,6 +140,33 @@ lead at FF 84.2 to 90.7 ps, 48.4 ps at worst on any clock net at TT). A CI
 run on a fresh clone of 99bab80, beside the build of the release run,
 passed its nine steps in about 12 minutes.
 
+Whole run at commit 99bab80
+---------------------------
+
+Since the tagged commit differs from d8adbbd, ``make signoff`` ran once
+more, at 99bab80 itself, on another clean checkout with an empty build/,
+in one go. It rebuilt the same final DEF (MD5 a5820f07...) and ended::
+
+  PASS  frozen       3 of 3 items passed, 493 s
+  PASS  exceptions   3 of 3 items passed, 4486 s
+  PASS  routing      6 of 6 items passed, 4899 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS jacopever_fec: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SCAN SHIFT PASS on build/final/jacopever_fec.v
+  XCHECK PASS on build/final/jacopever_fec.v
+  signoff rc 0 elapsed 5912
+
+The figures that it wrote to runs/signoff.csv are those already committed,
+so the checkout stayed clean. Every other figure equals the runs above,
+but for the mutation check: it caught 30 of 30 and 17 of 20 in control,
+because sign-off's analysis proved mutant 92 equivalent in this run, as
+it did in the run at 3977b52, and not in the release run of the same
+commit. The survivors are 103, 106 and 107. The project's own checks of
+the final layout passed (floorplan check with no failure, SLVT 15.4%,
+clock report, scan shift, four-state check), and ``make signoff`` exited
+0 after 99 minutes. Commit 99bab80 therefore has both a clean ``make
+signoff`` and a clean release run with SIGNOFF PASS.
+
 Port hold of the 1.1 views
 --------------------------
 

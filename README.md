@@ -11,14 +11,15 @@ bursts far above the threshold make the sweeps fall behind, it restarts its
 decoding window and keeps the output running. Software controls it over a
 32-bit AHB-Lite slave on a 500 MHz fabric clock.
 
-**Signed off.** Release 1.1 (`v1.1`, commit 99bab80) is signed off: the
-whole sign-off of commit d8adbbd (`make signoff` on a clean checkout with an
-empty build/, in one go) ended with SIGNOFF PASS, 29 checks passed, the
+**Signed off.** Release 1.1 (`v1.1`, commit 99bab80) is signed off: on
+clean checkouts of that commit with an empty build/, the whole sign-off
+(`make signoff`, in one go) ended with SIGNOFF PASS, 29 checks passed, the
 frozen check against release 1.0 among them, and the project's own checks
-of the final layout passed; then, on a clean checkout of 99bab80, which
-builds the same layout byte for byte, `make handoff` built every view and
-passed its check, and the release run (`--release`) ended with SIGNOFF
-PASS, 30 checks passed (run record "Release 1.1 sign-off"). Release 1.0
+of the final layout passed; `make handoff` built every view and passed its
+check; and the release run (`--release`) ended with SIGNOFF PASS, 30 checks
+passed (run record "Release 1.1 sign-off"). The first whole run of 1.1,
+at commit d8adbbd, recorded runs/signoff.csv and builds the same layout
+byte for byte. Release 1.0
 (`v1.0`, commit 40d58d2) was signed off in the same way (run record
 "Release 1.0 sign-off").
 The project's own rows in signoff/pending stay open, with their best
@@ -97,11 +98,15 @@ On a clean checkout with an empty build/ each time:
 | step | result |
 |---|---|
 | `make signoff` at d8adbbd | SIGNOFF PASS, 29 checks passed, five not applicable; the project's own checks of the final layout passed; 185 minutes |
+| `make signoff` at 99bab80 | SIGNOFF PASS, 29 checks passed, five not applicable; figures equal to runs/signoff.csv, which stayed unchanged; the project's own checks passed; 99 minutes |
 | `make handoff` at 99bab80 | every stage from synthesis, then every view; final DEF equal to d8adbbd's; SS setup and FF hold of every timed port within 5 ps of the routed netlist with its parasitics (largest difference 1.9 ps); 11 minutes |
 | `signoff run signoff/jacopever_fec.toml --release` at 99bab80 | SIGNOFF PASS, 30 checks passed, four not applicable; every recorded figure equal to runs/signoff.csv; 80 minutes |
 
 Commit 99bab80 is tagged `v1.1`; it differs from d8adbbd only in documents,
-records, images and runs/signoff.csv. Open in 1.1: the rows of
+records, images and runs/signoff.csv, and both builds give the same final
+DEF. The mutation check of the run at 99bab80 caught 17 of 20 in control,
+since it proved mutant 92 equivalent; the release run, like the one at
+d8adbbd, caught 16. Open in 1.1: the rows of
 signoff/pending above, and the hold of `in_data` without a driver.
 
 ## Release 1.0
