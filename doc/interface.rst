@@ -61,11 +61,9 @@ The source must keep these rules:
 Words may have gaps between them. The block keeps up with a tile every 85
 cycles at error rates up to the threshold of the specification (Model
 statistics and sizing). At higher error rates, or after a stretch of
-disabled sweeps, its sweeps can take longer. A source that spaces the tiles
-to cover the sweep length, for as long as any tile received above the
-threshold is still in the window (ten tiles), gets every tile decoded. When
-the sweeps fall too far behind the tiles, the block restarts its decoding
-window (specification, Window restart) and goes on at the line rate: the
+disabled sweeps, its sweeps can take longer. When the sweeps fall too far
+behind the tiles, the block restarts its decoding window (specification,
+Window restart) and goes on at the line rate: the
 tiles it had fallen behind on leave partly decoded, the next four are
 decoded only through the tiles after them, and decoding is bit-exact again
 from the restart on. STATUS.OVERRUN reports that the schedule reached a
@@ -95,7 +93,9 @@ tile 1 and columns 0 to 31 of tile 2 therefore leave the block as they were
 received, and the other bits of tiles 0 to 3 are corrected only through
 codewords of tiles 4 to 7. The
 latency from a tile's last input word to its first output word is therefore
-about 10 tile periods, 850 to 900 cycles at full rate.
+about 10 tile periods. At full rate it is 850 to 900 cycles in steady state
+(from the sweep of tile W + 17 on, W as for SWEEP_MAX) at error rates up to
+the threshold.
 
 Decoding is bit-exact with the reference model (model/): for the same input
 stream, the same enable history and the same window restarts (RESTART_POINT),
@@ -155,8 +155,10 @@ offset   name              access  reset         content
 =======  ================  ======  ============  =========================================================
 
 The reset values of CONTROL and ID are set by the fabric reset. The other
-read-only registers are shadows of core counters, and read zero after a
-fabric reset until the first snapshot after it.
+read-only registers, STATUS.ENABLE_ACTIVE and STATUS.OVERRUN included, are
+shadows of core values and read zero after a fabric reset until the first
+copy after it, while STATUS.CORE_READY comes from the core reset through a
+separate synchronizer.
 
 ENABLE is sampled by the core at the start of each sweep. ENABLE_ACTIVE is
 the value taken at the last sweep start, and ENABLE_TILE the index (low 16
@@ -197,24 +199,27 @@ indices or was the sweep of a skipped tile, which issues none. Its top byte is t
 whether a restart was missed. Two restarts are at least 340 core cycles
 apart, so reads of RESTART_POINT less than about 100 fabric cycles apart
 see each one, within the copy lag below. Both read zero until the first
-restart. A restart in the last 48 core cycles before a core reset may never
+restart. A restart in the last 27 core cycles before a core reset may never
 be seen, because the core reset clears both before the next copy, so the
 output words sent and the values copied in those cycles are not compared
 with the model (specification, Restart before a core reset).
 
 The registers are copied from the core every few fabric cycles, so a value
-read can lag the core by up to about 20 fabric cycles. A read is never
-delayed by the copy. After a core reset the core waits 31 core cycles before
-its first snapshot, so that a copy in progress at the reset completes with
-the values from before it.
+read can lag the core by at most 11 fabric cycles, counted to the end of the
+data phase. A read is never delayed by the copy. After a core reset the core
+waits 31 core cycles before its first snapshot, so that a copy in progress
+at the reset completes with the values from before it. The bound does not
+count the core reset or this wait.
 
-``ahb_hrdata`` is zero in every cycle that is not the data phase of a read.
+``ahb_hrdata`` is zero in every cycle that is not the data phase of a read
+with an OKAY response.
 Offsets 0x2C to 0xFF give ERROR. ``ahb_htrans[0]`` is not decoded. A read
 of CONTROL right after a write to it returns the new value. A transfer whose
 address phase was accepted before a fabric reset completes its data phase
 normally if the reset leaves that phase whole. A write to CONTROL whose data
-phase ends at the reset edge is lost, and an ERROR response cut by a reset
-ends with ``ahb_hreadyout`` high and ``ahb_hresp`` low, with no effect.
+phase ends at the reset edge is lost, while a read whose data phase ends
+there returns the register. An ERROR response cut by a reset ends with
+``ahb_hreadyout`` high and ``ahb_hresp`` low, with no effect.
 STATUS.CORE_READY lags the core reset by two to three fabric cycles and
 reads 0 for two fabric cycles after a fabric reset.
 
@@ -224,10 +229,10 @@ Resets
 =================  =================================================================================
 event              effect
 =================  =================================================================================
-core reset         decoder state cleared; input ignored and ``out_valid`` low while asserted; after
-                   it the intake waits for ``in_first`` and numbers the next tile 0; counters,
-                   RESTARTS and RESTART_POINT cleared; registers stay readable and keep the last
-                   snapshot until a new one
+core reset         decoder state cleared; input ignored and ``out_valid`` low while the domain is in
+                   reset; after it the intake waits for ``in_first`` and numbers the next tile 0;
+                   counters, RESTARTS and RESTART_POINT cleared; registers stay readable and keep
+                   the last snapshot until a new one
 fabric reset       CONTROL, STATUS and the shadows return to their reset values; no AHB transfer is
                    accepted while asserted; decoding goes on, and ENABLE at its reset value 1 takes
                    effect at the next sweep start

@@ -544,12 +544,13 @@ design.
 Restart before a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears RESTARTS and RESTART_POINT. The registers lag the core
-by up to about 20 fabric cycles, about 48 core cycles, so a restart in the
-last 48 core cycles before a core reset may never be seen at the registers,
-and the model cannot be told of it. The output words sent and the register
-values copied in those 48 core cycles are therefore not defined for
-comparison with the model.
+A core reset clears RESTARTS and RESTART_POINT. Outside a core reset and
+the 31 core cycles that the core waits after it before its first snapshot,
+the registers lag the core by at most 11 fabric cycles, which is 26.4 core
+cycles, so a restart in the last 27 core cycles before a core reset may
+never be seen at the registers, and the model cannot be told of it. The
+output words sent and the register values copied in those 27 core cycles
+are therefore not defined for comparison with the model.
 
 Memories
 --------
