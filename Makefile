@@ -32,6 +32,7 @@ ci:
 ci_source:
 	$(MAKE) bench
 	$(MAKE) coverage
+	$(MAKE) directed
 
 ci_layout:
 	$(MAKE) place

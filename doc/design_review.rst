@@ -375,14 +375,14 @@ bounded is listed in the sign-off pending list.
        which can still exceed 16 cycles. A budget that holds by
        construction therefore also needs a bound on the flips queued to
        one word of tile m - 10. Neither is built.
-     - Open. Release 1.1 works both terms to their worst cases (H 21
-       cycles from the lanes of stage R, V 64 cycles) and three designs for
-       a budget held by construction, none of which holds it within the
-       outline and the syndrome loop (findings 33 to 40). ``make
-       ring_budget`` builds the case and fails as a listed miss:
-       restarts at 24 : 78 and 24 : 79 read word 0 of tile 14 at edges 130
-       and 111 against 87, ``intake_ring_budget`` fires and OVERRUN is set
-       (run record "Ring budget of a window restart").
+     - A restart drops every item that has passed no flip to the ring,
+       and a ring watch raises one before the writes that it could not
+       drop, at three cycles a write, might reach the output's first read
+       (specification, Ring budget). The runs of ``make directed`` that
+       build the case pass, bit-exact and with OVERRUN clear (run record
+       "Ring watch"). The three cycles a write do not count the output's
+       and the intake's reads in the same SRAMs, which the pending list
+       names.
    * - 24
      - moderate
      - The restart text said that the budget held when the cut items left
@@ -557,7 +557,7 @@ loop was found.
      - H is 21 cycles from the lanes and 18 from the delta lanes alone;
        the output waits for every flip; refused deltas are listed; only
        the delta lanes are tied to requirement 8.
-     - ``+test=ring_budget`` of ``make ring_budget`` (run record "Ring
+     - ``+test=ring_budget`` of ``make directed`` (run record "Ring
        budget of a window restart").
    * - 34
      - low
@@ -616,7 +616,7 @@ loop was found.
      - The runs and their record land with the text, as listed misses that
        fail on the overwrite; the README, the pending list and the
        integration notes are brought in line.
-     - ``make ring_budget``.
+     - ``make directed``.
    * - 40
      - low
      - Two references still named Window restart for the ring budget. The
@@ -626,3 +626,32 @@ loop was found.
        OVERRUN.
      - References and wording fixed; the text says "can set OVERRUN".
      - Review of the text.
+   * - 41
+     - serious
+     - After a re-enable at 6,648 ppm at the line rate, the first enabled
+       sweep is held by drains and flips, the restart at edge 60 cuts it at
+       index 69 to 75, and the output's read of a word of the tile being
+       sent waits behind queued flips past the intake's write of its slot:
+       data is lost on legal input.
+     - Every restart drops the items that have passed no flip to the ring,
+       and the ring watch raises a restart before the writes that a
+       restart could not remove might reach the output's first read.
+     - ``+test=reenable`` of ``make directed``; ``intake_ring_budget``.
+   * - 42
+     - moderate
+     - The edge-76 term tested the accumulator's release, which follows the
+       issue of index 15 by a cycle, so an index 15 issued in the cycle that
+       ends at edge 76 still raised a restart with cut 16.
+     - An issue of index 15 in that cycle counts as made by edge 76.
+     - ``+test=restart_issued`` and ``+test=restart_late`` of ``make
+       directed``.
+   * - 43
+     - moderate
+     - ``merge_window_advances`` allowed four hold cycles among the eleven
+       before each merge, and a flip burst of 64 flips to one word ahead of
+       eight deltas an index to two banks fired it on a legal stream, with
+       the output still equal to the model.
+     - The assertion checks what bit-exactness needs: each merge comes
+       before the eighth pipeline advance after its read
+       (``merge_within_eight_advances``).
+     - ``+test=merge_window`` of ``make directed``.

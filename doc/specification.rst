@@ -332,23 +332,43 @@ window. It gives up decoding the tiles it has fallen behind on, keeps the
 ring and the output running, and decodes the tiles after them as after a
 core reset.
 
-The intake watches every tile whose accumulator it holds once the next
-tile has begun. Edge 0 of tile m is the rising edge of ``core_clk`` that
-takes the first word of tile m + 1. A restart is raised at edge 60 of tile m
-when the sweep of tile m has not started by then, and at edge 76 when that
-sweep has not issued index 15 by then, so that the accumulator is still
-held. A skipped tile raises no restart, and no tile does before the next
-one begins, since only the first word of tile m + 2 can find the
-accumulator of tile m still held. The cycle after that edge is the restart
-cycle, in which
+The intake watches every tile whose accumulator it holds. Edge 0 of tile m
+is the rising edge of ``core_clk`` that takes the first word of tile m + 1.
+A restart is raised
 
-* a sweep that is issuing issues no further index, and what it has issued
-  completes as usual, with its decodes, flips, deltas and write-backs. Its
-  first index not issued is the cut index, which is 80 when no sweep is
-  issuing,
+* at edge 60 of tile m when the sweep of tile m has not started by then,
+* at edge 76 of tile m when that sweep has not issued index 15 by then, so
+  that the accumulator is still held,
+* by the ring watch of tile m, before the ring writes that a restart could
+  no longer remove might delay the output of tile m - 10 past the intake's
+  writes to its slot (see Ring budget).
+
+A sweep start or an issue of index 15 in the cycle that ends at edge 60 or
+76 counts as made by then. A skipped tile raises no restart, and no tile
+raises one at edge 60 or 76 before the next tile begins, since only the
+first word of tile m + 2 can find the accumulator of tile m still held. The
+cycle after the edge at which a restart is raised is the restart cycle, in
+which
+
+* a sweep that is issuing issues no further index,
+* every item up to stage F, and an item that entered stage R at the edge
+  before, is dropped, because none of them has passed a flip to the ring
+  yet. A dropped item still moves through the stages, so that flips_done
+  and the drop of pending deltas wait for it, but it passes on no flip and
+  no count, and its write-back stores what its decode left. Deltas that it
+  has already sent to a bank are merged, but they reach only codewords of
+  tiles below R, which are no longer decoded,
 * the restart tile R is the tile after the last sweep started, so the sweep
   that was ended, or the last whole or skipped sweep, is the sweep of tile
-  R - 1,
+  R - 1. The one exception is a ring watch restart of tile m raised after
+  the sweep of tile m has started, while items of the sweep of tile m - 1
+  can still be dropped. R is then m, and the sweep of tile m, which has
+  issued at most six indices, is ended as the sweep of a skipped tile. The
+  dropped items are those of the sweep of tile R - 1 and, in that case,
+  those of the sweep of tile R as well,
+* the cut index is the first index of the sweep of tile R - 1 that was
+  dropped, or else the first that it did not issue, which is 80 when it
+  issued all of them,
 * the window start W becomes R, so the codewords of tiles R to R + 3 are
   skipped and those of tiles below R are no longer decoded (see Skipped
   codewords). The intake asks for no further half-column group of tiles R to
@@ -358,15 +378,16 @@ cycle, in which
 
 Each issued index carries the skip bit of its codewords and the skip bits
 of their crossing codewords, fixed in stage I from the window start of its
-sweep, as it carries its tile, age and enable. The items in flight at the
-cut are therefore decoded, routed and written back as they were issued, and
-the new window start acts only on indices issued after the restart.
+sweep, as it carries its tile, age and enable. The items below the cut are
+therefore decoded, routed and written back as they were issued, and the new
+window start acts only on indices issued after the restart.
 
-A half-column group of tile R - 1 that has not returned by the restart
-(group 4, when the cut sweep waits at index 4 for its hand-off) also
-completes with its data unused. Its accumulator is freed in the cycle after
-the restart cycle. TILES counted tile R - 1 when its words and groups 1 to 3
-were in, before its sweep started, so the restart does not change TILES.
+A half-column group of the tile of the ended sweep that has not returned by
+the restart (group 4, when that sweep waits at index 4 for its hand-off)
+also completes with its data unused. The tile's accumulator is freed in the
+cycle after the restart cycle. TILES counted the tile when its words and
+groups 1 to 3 were in, before its sweep started, so the restart does not
+change TILES.
 
 The tile count, the ring, the intake's ring writes and the output go on
 unchanged, so every tile still leaves the block once, in order, in the sweep
@@ -375,9 +396,11 @@ start by the start rule (see Sweep start). Their tiles need only their 64
 words, so each usually starts in the cycle after its last word, unless the
 output still has a tile waiting or the previous drop has not happened. The
 sweep of tile R + 4, the first that decodes again, starts as in normal
-operation. Since a skipped tile raises no restart, the next restart is at
-tile R + 4 or later, at least four tile periods (340 core cycles) after the
-last.
+operation. A restart is raised by edge 63 of tile R at the latest (see Ring
+budget), and the next one by a watch of tile R + 4 or later, which acts from
+the first word of tile R + 5 at the earliest (the sweep of tile R + 3 issues
+nothing), so two restarts are at least four tile periods less 63 cycles,
+277 core cycles, apart.
 
 The restarted window is the window of a core reset with tile R as its tile
 0, except that the half-column words of tiles R - 1 to R - 4 hold data
@@ -385,9 +408,9 @@ instead of zeros, and only skipped codewords read them. Decoding from the
 restart cycle on is therefore bit-exact with a reference model that is
 reset before tile R and given tiles R on, and every output tile from R on
 equals that model's output tile. A tile below R leaves with the corrections
-of the decodes issued before the cut and none after. The reference model is
-told R and the cut index, and then gives the whole output and the counters
-(see Verification).
+of the decodes below the cut and none after. The reference model is told R
+and the cut index, and then gives the whole output and the counters (see
+Verification).
 
 The restart keeps the schedule off the accumulator limit of the intake by
 construction. The first word of tile m + 2 is taken at edge 85 of tile m or
@@ -395,7 +418,7 @@ later, since first words are at least 85 cycles apart. A restart at edge 76
 frees the accumulator of tile m by edge 78, because its sweep ends in the
 restart cycle. A restart at edge 60 lets the sweep of tile m, which is now
 skipped and issues nothing, start two cycles later and free the accumulator
-at once.
+at once, and so does a ring watch restart, which comes by edge 63.
 
 Ring budget
 ~~~~~~~~~~~
@@ -409,116 +432,69 @@ read comes off the slack of its first read.
 
 The output of tile m - 10 starts in the sweep of tile m, once every item of
 the sweep of tile m - 1 has left stage R and the output has sent tile
-m - 11. With or without a restart, the sweep of tile m - 1 issues its last
-index by edge 60 at the latest: either that sweep has ended and the sweep
-of tile m has started by edge 60, or the restart at edge 60 ends it. From
-that last issue the terms are:
+m - 11. A read waits until the last queued flip to its word is written, and
+the flip unit writes its queue in order. Every flip to tile m - 10 comes
+from the sweep of tile m - 1 (tile m - 10 is frozen in the sweep of tile m),
+so the reads of tile m - 10 wait only for the writes of flips queued by the
+end of that sweep. A restart removes the writes of the items that it drops.
+The ring watch of tile m keeps the other writes short enough.
 
-.. list-table::
-   :header-rows: 1
+The watch acts from the first word of tile m while the sweep of tile m - 1
+has indices to issue, or items up to stage F, or an item that entered stage
+R at the last edge. Its time t counts from the earliest edge 0 of tile m,
+85 cycles after the first word of tile m, and stays at 0 from there until
+tile m + 1 begins. It counts the writes W that a restart could not remove:
 
-   * - term
-     - cycles
-   * - stage I to the exit from stage R
-     - 7
-   * - hold cycles after the last issue, H (from flip lanes waiting for
-       queue room and more than four items for one bank or queue; a drain
-       holds issue only and adds none)
-     - H
-   * - flips_done, output start, compare and announce, to the SRAM read
-     - 4
-   * - waits of the reads of tile m - 10, V (an intake write to the same
-       SRAM moves a read by one cycle, and a read waits until the last flip
-       to its word that is queued is written)
-     - V
+* for each SRAM, the groups in its queue and the lanes that wait for it,
+  the largest sum of the six. A group is a run of up to four flips to one
+  word in a row, which one write takes, so every entry that starts a word
+  or a fifth flip to the same word is marked as it is queued,
+* one more write, for a group whose head was read before the rest of it
+  was queued,
+* the flips of the item in stage R while some are left, as they were when
+  it entered (four writes for its last lanes once none are left),
+* ahead, the flips of the item in stage F, which the next cycle would carry
+  out of a restart's reach.
 
-The first read of tile m - 10 is therefore made at edge 71 + H + V at the
-latest, against edge 87, and the budget is
+Flips to one word in a row within an item take one write for every four,
+so r such runs of n flips count (3r + n) / 4 writes, rounded up. The
+queues and lanes are taken a cycle late, which the item in stage R covers,
+since only its flips can enter a queue in that cycle. The watch raises a
+restart when
 
-  H + V <= 16 cycles,
+  t + 1 + 3 W >= 66.
 
-where V is the total wait of all 32 reads of the tile. The output of tile
-m - 11 must also have ended. Its start was set in the same way by the sweep
-of tile m - 2, which issued its last index by edge -25 because the sweep of
-tile m - 1 had started by then. Its last read is then made at edge
-48 + H' + V', with H' and V' the same terms for that sweep and tile, and the
-first read of tile m - 10 can follow at edge 52 + H' + V', which leaves 35
-cycles for H' + V'. A tile m - 11 whose own start was late from tile m - 12 takes
-that delay off the same 35 cycles. The output regains about 17 cycles a
-tile (85 cycles a tile against 64 to send and 4 to start), so such a delay
-does not build up while the waits stay small.
+Here t is the time in the cycle that the watch judges, and the restart is
+raised at the edge that ends it. W counts one write at least, so the watch
+raises a restart by edge 63 while it acts. While it raises none, the writes
+that a restart in the next cycle would leave satisfy t + 3 W < 66, so at
+three cycles a write they end by edge 66. The dropped items leave stage R
+within seven advancing cycles of the restart, by edge 71, and flips_done,
+the output's start, compare and announce take four cycles more, so the
+first read of tile m - 10 is made by edge 75, against edge 87. The twelve
+cycles between are for the holds that a pending-delta buffer refusing the
+deltas of the item in stage R can add. When the sweep of tile m - 1 ends
+without a restart, its last item leaves the watch's reach with the same
+bound. From the first read on, the output reads a word every two cycles as
+the intake writes them, and an intake write to the same SRAM moves a read
+by one cycle. The output of tile m - 11 has ended by then, because the
+watch of tile m - 1 has its last read made by edge 149 of tile m - 1, which
+is edge 64 of tile m at the latest.
 
-The budget is not held by construction. Both terms have worst cases far
-above 16 cycles, and H alone exceeds it:
-
-* H: an index can send sixteen deltas to one bank and sixteen flips to one
-  ring SRAM. Stage R passes four deltas per bank (the four-delta merge of
-  requirement 8) and four flips per queue in a cycle, so such an index holds
-  stage R for 3 cycles. The index in stage R at the last issue adds no hold
-  after it, since its hold would have stopped that issue, but the last index
-  and the six before it, in stages I to F, can each hold. The lanes alone
-  then give H = 21 cycles, or 18 from the deltas of the six indices ahead of
-  the last one. A pending-delta buffer that refuses deltas adds to H as
-  well. Flips that find their queue without room wait for the flip unit,
-  which retires one word per read-modify-write, so a full queue and the 112
-  flips of those seven indices to distinct words of one SRAM hold stage R
-  for about 224 cycles.
-* V: the flip unit serves its queue in order, so a read of a word of tile
-  m - 10 waits behind every entry queued ahead of the last flip to its word:
-  up to 32 read-modify-writes at one every two cycles, 64 cycles, plus the
-  port cycles of intake writes to the SRAM pair and of intake reads. The
-  output's word also shares the SRAM's one comparator with the intake's
-  group requests, which can move a read by a cycle.
-
-At the threshold error rate the flip queues peak at 17 entries, an index
-sends more than four deltas to one bank about once in 2,000 sweeps, and
-flip holds average 0.29 cycles a sweep, 4 at most (Model statistics and
-sizing). OVERRUN stayed clear in every testbench run and in every burst run
-of the run record "Window restart on inverted-word bursts". A restart at
-edge 60 whose cut items leave long holds or a long queue ahead of a word of
-tile m - 10 can exceed the budget and then set OVERRUN, and so can a sweep
-of tile m - 1 that ends just before edge 60 without a restart. The assertion
-``intake_ring_budget`` in the RTL flags every intake write that finds the
-ring full of unsent words, which is the overwrite itself. It is not a check
-of H + V, which bounds the first read only at the line rate.
-
-Three designs were worked through for a budget held by construction. Each
-keeps an H of at least 18 cycles from the delta lanes, since the merge takes
-four deltas per bank and cycle and has 45 ps of slack at SS on the routed
-layout (run record "Layout of the closure changes"), which leaves no room
-for a wider merge in the one-cycle loop.
-
-.. list-table:: Designs for the ring budget
-   :header-rows: 1
-
-   * - design
-     - worst case of H + V
-     - limit
-   * - the flip unit serves the entries of the word that the output asks
-       for ahead of older ones, four to a read-modify-write
-     - V: 32 entries of the asked word take 8 read-modify-writes, 16 cycles
-       or more; H as above
-     - one read alone fills the budget, and H remains
-   * - the flips to the tile that the output sends next bypass the queue
-       into a 256-bit flip mask for each of its 32 words, and the output
-       XORs the mask into its read
-     - V = 0; H: 18 cycles from the delta lanes of the six indices ahead of
-       the last index of age 9, and more where flips to other tiles wait for
-       queue room ahead of them
-     - the sweep of tile m flips tile m - 9 while the output still reads
-       tile m - 10, so two sets of masks are needed, about 16,400
-       flip-flops or 6,000 um2 at scan size, against about 2,000 um2 that
-       the outline leaves below the floorplan check's ceiling on the final
-       layout (about 1,400 um2 at the floorplan); H remains
-   * - the restart is raised earlier than edge 60, by the worst H + V less
-       16 cycles
-     - held, with the trigger moved by well over 100 cycles
-     - a trigger more than about 81 cycles earlier comes before the last
-       word of tile m at the line rate, so the block restarts at ordinary
-       lags
+The three cycles a write are the two port cycles of its read-modify-write,
+and one more for every two writes for the intake's ring writes. The intake
+writes a ring word every two cycles, in turn over the six SRAMs, so each
+pair of SRAMs that share a write path takes one intake write every six
+cycles, and each such write costs the flip unit of either SRAM at most one
+of its write slots. The output's reads of tile m - 11 and the intake's
+half-column group reads take port cycles of the same SRAMs, and the watch
+does not count them. In the stress runs of the run record "Ring watch"
+every intake write found at least 11 ring words sent and free.
 
 OVERRUN is set by the two limits of the intake and by nothing else (see
 Tile intake), and the output is not defined after it until a core reset.
+The assertion ``intake_ring_budget`` in the RTL flags every intake write
+that finds the ring full of unsent words, which is the overwrite itself.
 
 Restart statistics
 ~~~~~~~~~~~~~~~~~~
@@ -844,6 +820,13 @@ X, because the flip unit serves its queue in order.
 The intake asks for its four groups independently, each once, so a group
 that waits for a flip does not hold up the others.
 
+Each entry also carries a mark when it starts a group, that is when its
+word differs from that of the entry before it or when it is the fifth flip
+in a row to the same word. The queue counts its marks, and it needs at most
+that many writes and one more, for a group whose head was read before the
+rest of it was queued. The ring watch of the intake reads these counts (see
+Ring budget).
+
 Tile intake
 ~~~~~~~~~~~
 
@@ -894,15 +877,13 @@ reached:
 The intake then sets the sticky status bit OVERRUN and goes on, and the
 output is not defined until a core reset. OVERRUN is set by these two limits
 and by nothing else. The window restart keeps the schedule off the first
-limit, and off the second only within the budget of the section Ring budget,
-which is not held by construction. For the second limit the intake counts
+limit, and its ring watch off the second as long as a ring write takes at
+most three cycles (see Ring budget). For the second limit the intake counts
 the ring words that are written and not yet sent. It adds one for every ring
 write, takes one off for every output read, and takes off the words of a
 dropped tile, which the restarted tile overwrites in place. The output can
 fall behind the intake by the flips queued ahead of its reads, so the first
-limit alone does not cover the ring. Under the input rules, a sweep length
-of at most 85 cycles and read waits within the ring budget (see Ring budget)
-neither limit is reached, and no restart is raised. The tile's first decode
+limit alone does not cover the ring. The tile's first decode
 (age 0, positions 1 and 3) takes its syndromes from the intake accumulator
 in stage M, with the matching buffer entries merged, and its write-back
 stores them in the bank. The intake therefore never writes a bank. The
@@ -936,7 +917,9 @@ age and plane with each issued index, so that the decoders and the router
 use the ages of the sweep that issued the read. It counts the tiles from the
 window start up to 17, which gives the skip of each block and the start of
 SWEEP_MAX. The intake raises the restart, and the scheduler ends the sweep,
-sets the count to zero and keeps RESTARTS and RESTART_POINT.
+drops the items that have passed nothing to the ring, sets the count of the
+next sweep to zero (to one when R is the tile of the ended sweep) and keeps
+RESTARTS and RESTART_POINT.
 
 Correction latency
 ~~~~~~~~~~~~~~~~~~
@@ -963,8 +946,8 @@ the bound, because the merge takes four deltas per bank and cycle
 cycles, and the second index's last delta is merged 13 cycles after its read.
 A flip queue without room holds stage R for as long as it needs to make
 room, so the deltas behind a burst of flips to one SRAM wait as well. The
-measured worst cases are these (``make latency``, and 2,000-tile runs at
-commit c1357b2):
+measured worst cases are these (``make latency``, ``make directed`` for the
+directed runs, and 2,000-tile runs at commit c1357b2):
 
 =============================================  =======================
 run                                            longest latency
@@ -974,6 +957,8 @@ run                                            longest latency
 ``+test=stale``                                25 cycles
 ``+test=bank_burst`` and ``+test=lag``         15 cycles
 ``+test=restart``                              11 cycles
+``+test=merge_window`` (directed)              19 cycles
+``+test=reenable`` (directed)                  10 cycles
 every other testbench run                      8 cycles
 =============================================  =======================
 
@@ -981,23 +966,24 @@ The 2,000-tile runs are local runs of the testbench's workload with a
 longer stream (run record "Sweep tail: a drain in the steady state"). In the
 bank burst four consecutive indices send up to sixteen deltas each to one
 bank, and in the stale run thirty indices of one sweep from index 16 on
-each send sixteen. At the threshold error rate an index sends more than four deltas
+each send sixteen. In the merge_window run, 64 flips to one ring word at
+indices 4 to 7 fill that word's queue, and the eight deltas to each of two
+banks of index 12 wait behind the holds for queue room. At the threshold error rate an index sends more than four deltas
 to one bank about once in 2,000 sweeps (see Model statistics and sizing).
 
 The latency does not decide bit-exactness. A hold of stage R holds issue as
 well, so every delta is merged within 8 pipeline advances of its read, before
 any read that depends on it, which comes 12 issue cycles or more later.
 
-The assertion ``merge_window_advances`` in the pending-delta buffer checks
-that at least seven of the 11 core cycles before each merge advance the
-pipeline or pass on deltas beyond the four that a bank takes per cycle (the
-router's ``delta_overflow``). It therefore allows at most four cycles of
-holds for flips, refused deltas and drains among the 11 cycles before a
-merge. The window ends at the merge and is not anchored at the read, so a
-delta whose read was followed by holds and overflow cycles long before its
-merge passes it. The assertion is not a check of the correction latency as
-defined above. That latency is measured by the testbench's latency monitor
-(``make latency``), whose worst cases the table gives.
+The assertion ``merge_within_eight_advances`` in the pending-delta buffer
+checks this. It counts the pipeline advances from the read of the index
+whose deltas wait in the bank's lanes, which take them at the seventh
+advance after the read (a second assertion checks that an index was read
+then), and each merge must come before the eighth. Hold cycles, refused
+deltas and the cycles that pass on deltas beyond four a bank are not
+advances, so the assertion holds however long stage R is held. It is not a
+check of the correction latency as defined above, which the testbench's
+latency monitor measures (``make latency``) and the table gives.
 
 Model statistics and sizing
 ---------------------------
@@ -1250,7 +1236,7 @@ register and gives the activity for power.
 
 A window restart depends on cycle timing that the model does not see, so
 the testbench reads RESTART_POINT, whose top byte counts the restarts, often
-enough to see each one (restarts are at least 340 core cycles apart). Before
+enough to see each one (restarts are at least 277 core cycles apart). Before
 it runs the model over a core reset epoch it gives the model every restart
 of that epoch as R and the cut index, in order. The model then decodes the
 sweep of tile R - 1 only up to the index before the cut index, and sets the

@@ -8,6 +8,8 @@ module correction_router (
   input  logic [7:0][1:0]       decode_flip_valid,
   input  logic [7:0][1:0][7:0]  decode_flip_bit,
   input  logic                  route_skip,
+  input  logic                  route_drop,
+  input  logic                  route_drop_fresh,
   input  logic                  route_half,
   input  logic [1:0]            route_quarter,
   input  logic [3:0][3:0]       route_tile_after,
@@ -29,8 +31,10 @@ module correction_router (
   output logic [5:0][3:0][7:0]  flip_bit,
   input  logic [5:0]            flip_ready,
   output logic                  hold_request,
-  output logic                  delta_overflow,
   output logic                  flips_clear,
+  output logic [4:0]            writes_held,
+  output logic [4:0]            writes_next,
+  output logic [5:0][2:0]       writes_in_lanes,
   output logic [31:0]           corrected_bits,
   output logic [31:0]           failed_decodes
 );
@@ -117,7 +121,25 @@ module correction_router (
     return select;
   endfunction
 
+  // Writes that flips will need in the ring, at most: a run of flips to one
+  // word in a row takes one write for every four, so r runs of n flips take
+  // at most (3 r + n) / 4 writes, rounded up.
+  function automatic logic [4:0] write_estimate(input logic [15:0] valid, input logic [15:0][5:0] word);
+    logic [4:0] runs;
+    logic [4:0] flips;
+    logic [6:0] sum;
+    runs = '0;
+    flips = '0;
+    for (int i = 0; i < 16; i++) begin
+      flips = flips + 5'(valid[i]);
+      runs = runs + 5'(valid[i] && (i == 0 || !valid[i - 1] || word[i] != word[i - 1]));
+    end
+    sum = 7'd3 * 7'(runs) + 7'(flips) + 7'd3;
+    return 5'(sum / 7'd4);
+  endfunction
+
   typedef struct packed {
+    logic [5:0]  word;
     logic [5:0]  sram;
     logic [5:0]  ring_address;
     logic [7:0]  ring_bit;
@@ -182,6 +204,9 @@ module correction_router (
                       : route_own_offset[1] ? {own_rest[3:0], own_rest[5:4]} : own_rest;
 
       always_comb begin
+        // the ring word within the item: an own bit's column group, or the
+        // group and decoder half of a half-column bit, which lies in another tile
+        routed[2 * d + f].word = own ? {1'b1, flipped[6:2]} : {3'b000, 1'(d / 4), group};
         if (own) begin
           routed[2 * d + f].sram = own_sram;
           routed[2 * d + f].ring_address = route_own_base + own_word / 6'd6;
@@ -198,8 +223,8 @@ module correction_router (
         routed[2 * d + f].value = DELTA[{own, group, route_quarter}];
       end
 
-      assign routed_flip[2 * d + f] = decode_flip_valid[d][f];
-      assign routed_delta[2 * d + f] = decode_flip_valid[d][f] && (own ? route_live[group] : route_kept[group]);
+      assign routed_flip[2 * d + f] = decode_flip_valid[d][f] && !route_drop;
+      assign routed_delta[2 * d + f] = decode_flip_valid[d][f] && !route_drop && (own ? route_live[group] : route_kept[group]);
     end
   end
 
@@ -312,6 +337,8 @@ module correction_router (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         lane_valid[r] <= '0;
+      end else if (route_drop_fresh) begin
+        lane_valid[r] <= '0;
       end else if (load) begin
         for (int k = 0; k < 4; k++) begin
           lane_valid[r][k] <= |select[k] && taking;
@@ -327,12 +354,21 @@ module correction_router (
     assign flip_addr[r] = lane_address_held;
     assign flip_bit[r] = lane_bit_held;
 
-    assign flip_valid[r] = lane_valid[r] & {4{flip_ready[r]}};
-    assign lane_stuck[r] = |lane_valid[r] && !flip_ready[r];
+    assign flip_valid[r] = lane_valid[r] & {4{flip_ready[r] && !route_drop_fresh}};
+    assign lane_stuck[r] = |lane_valid[r] && !flip_ready[r] && !route_drop_fresh;
+
+    always_comb begin
+      logic [15:0][5:0] word;
+      word = '0;
+      for (int k = 0; k < 4; k++) begin
+        word[k] = lane_address_held[k];
+      end
+      writes_in_lanes[r] = 3'(write_estimate({12'd0, lane_valid[r]}, word));
+    end
 
     // a lane is loaded again only in the cycle in which its queue takes its flips
     flip_lanes_accepted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(load && |lane_valid[r] && !flip_ready[r]));
+      !(load && |lane_valid[r] && !flip_ready[r] && !route_drop_fresh));
   end
 
   // what stays for the next cycles
@@ -355,14 +391,37 @@ module correction_router (
       flip_left <= '0;
       delta_left <= '0;
     end else begin
-      flip_left <= source_flip & ~flip_gone;
-      delta_left <= source_delta & ~delta_gone;
+      flip_left <= route_drop_fresh ? '0 : source_flip & ~flip_gone;
+      delta_left <= route_drop_fresh ? '0 : source_delta & ~delta_gone;
     end
   end
 
   assign flips_clear = !(|flip_left) && !(|lane_stuck);
+
+  // writes of the flips not yet queued, for the intake's ring watch: those
+  // of the item in stage F, and those of the item in stage R, taken as it
+  // entered, while some of its flips are still left
+  logic [4:0] writes_entered;
+
+  always_comb begin
+    logic [15:0][5:0] routed_word;
+    for (int i = 0; i < 16; i++) begin
+      routed_word[i] = routed[i].word;
+    end
+    writes_next = write_estimate(routed_flip, routed_word);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writes_entered <= '0;
+    end else if (advance) begin
+      writes_entered <= writes_next;
+    end
+  end
+
+  // while no flip is left, the last lanes still count: up to four writes
+  assign writes_held = |flip_left ? writes_entered : 5'd4;
   assign hold_request = |flip_left || |delta_left || |lane_stuck;
-  assign delta_overflow = |delta_left;
 
   // counters
   function automatic logic [31:0] saturated_sum(input logic [31:0] count, input logic [4:0] step);
@@ -380,8 +439,9 @@ module correction_router (
     corrected_count = '0;
     failed_count = '0;
     for (int d = 0; d < 8; d++) begin
-      corrected_count = corrected_count + {4'h0, decode_flip_valid[d][0]} + {4'h0, decode_flip_valid[d][1]};
-      failed_count = failed_count + {4'h0, decode_attempt[d] && !decode_accept[d] && !route_skip};
+      corrected_count = corrected_count + {4'h0, decode_flip_valid[d][0] && !route_drop}
+                        + {4'h0, decode_flip_valid[d][1] && !route_drop};
+      failed_count = failed_count + {4'h0, decode_attempt[d] && !decode_accept[d] && !route_skip && !route_drop};
     end
   end
 
@@ -394,13 +454,17 @@ module correction_router (
     end else begin
       corrected_step <= advance ? corrected_count : 5'd0;
       failed_step <= advance ? failed_count : 5'd0;
-      corrected_bits <= saturated_sum(corrected_bits, corrected_step);
-      failed_decodes <= saturated_sum(failed_decodes, failed_step);
+      corrected_bits <= saturated_sum(corrected_bits, route_drop_fresh ? 5'd0 : corrected_step);
+      failed_decodes <= saturated_sum(failed_decodes, route_drop_fresh ? 5'd0 : failed_step);
     end
   end
 
   skipped_codeword_unchanged: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     route_skip |-> !(|decode_accept) && !(|decode_flip_valid));
+
+  // a dropped item takes its lanes in the cycle after it entered stage R
+  dropped_item_fresh: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    route_drop_fresh |-> !$past(busy));
 
   no_flip_dropped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     advance |-> !(|flip_left) && !(|lane_stuck));

@@ -10,6 +10,7 @@ module decode_scheduler (
   input  logic                 router_hold,
   input  logic                 router_flips_clear,
   input  logic                 window_restart,
+  input  logic                 restart_current,
   input  logic                 output_waiting,
   output logic                 advance,
   output logic                 sweep_start,
@@ -17,6 +18,9 @@ module decode_scheduler (
   output logic                 sweep_started,
   output logic [6:0]           sweep_index,
   output logic                 flips_done,
+  output logic                 sweep_issuing,
+  output logic                 work_current,
+  output logic                 work_previous,
   output logic                 issue_valid,
   output logic [6:0]           issue_address,
   output logic                 issue_age0,
@@ -27,6 +31,8 @@ module decode_scheduler (
   output logic [3:0]           decode_frozen,
   output logic                 decode_skip,
   output logic                 route_skip,
+  output logic                 route_drop,
+  output logic                 route_drop_fresh,
   output logic                 route_half,
   output logic [1:0]           route_quarter,
   output logic [3:0][3:0]      route_tile_after,
@@ -79,6 +85,7 @@ module decode_scheduler (
   assign pending = active || (sweep_start && !next_skipped);
   assign issue_valid = pending && !waiting && !drain && !window_restart;
   assign issuing = issue_valid && advance;
+  assign sweep_issuing = issuing;
   assign last_index = issue_index == 7'd79;
   assign index_next = last_index ? 7'd0 : issue_index + 7'd1;
   assign active_next = pending && !(issuing && last_index) && !window_restart;
@@ -142,8 +149,10 @@ module decode_scheduler (
       end else if (since_start != 16'hFFFF) begin
         since_start <= since_start + 16'd1;
       end
+      // the sweep after a restart is that of tile R, or of R + 1 when R is
+      // the tile of the sweep that was ended
       if (window_restart) begin
-        tile_count_next <= '0;
+        tile_count_next <= restart_current ? 5'd1 : 5'd0;
       end
     end
   end
@@ -247,6 +256,7 @@ module decode_scheduler (
     logic [3:0] tile12;
     logic       skip;
     logic [3:0] cross_skip;
+    logic [6:0] index;
   } block_t;
 
   typedef struct packed {
@@ -254,6 +264,7 @@ module decode_scheduler (
     logic       half;
     logic [1:0] quarter;
     logic [3:0] tile16;
+    logic [6:0] index;
   } route_t;
 
   block_t [4:0] stage;
@@ -278,8 +289,9 @@ module decode_scheduler (
   );
 
   always_ff @(posedge stage_clock) begin
-    stage <= {stage[3:0], block_t'{tag_now, age, half, quarter, tile16, tile12, issue_fields.skip, issue_fields.cross_skip}};
-    late <= {late[0], route_t'{stage[4].tag, stage[4].half, stage[4].quarter, stage[4].tile16}};
+    stage <= {stage[3:0], block_t'{tag_now, age, half, quarter, tile16, tile12, issue_fields.skip, issue_fields.cross_skip,
+                                   issue_index}};
+    late <= {late[0], route_t'{stage[4].tag, stage[4].half, stage[4].quarter, stage[4].tile16, stage[4].index}};
     frozen_m <= frozen;
     decode_frozen <= frozen_m;
     route_skip <= stage[4].skip;
@@ -341,6 +353,62 @@ module decode_scheduler (
     end else begin
       flips_wait <= (flips_wait || sweep_start) && !flips_now;
     end
+  end
+
+  // Items dropped by a window restart: each item up to stage F and one that
+  // entered stage R at the edge before the restart cycle, since none of them
+  // has passed a flip to the ring yet. A restart of tile R drops the items of
+  // the sweep of R - 1, and those of the sweep of R as well when that sweep
+  // was the one ended. Dropped items still move through the stages, so that
+  // flips_done and the drop of tile n - 10 wait for them, but the router
+  // passes on nothing of theirs.
+  logic       fresh;
+  logic [6:0] drop_hit;
+  logic [4:0] stage_drop;
+  logic       late_drop;
+
+  // no sweep starts in the restart cycle, so the current sweep's tag is that
+  // of the register
+  always_comb begin
+    for (int s = 0; s < 5; s++) begin
+      drop_hit[s] = window_restart && stage_valid[s] && (restart_current || stage[s].tag == tag);
+    end
+    drop_hit[5] = window_restart && stage_valid[5] && (restart_current || late[0].tag == tag);
+    drop_hit[6] = window_restart && stage_valid[6] && fresh && (restart_current || late[1].tag == tag);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+      stage_drop <= '0;
+      late_drop <= 1'b0;
+    end else begin
+      fresh <= advance;
+      if (advance) begin
+        stage_drop <= {stage_drop[3:0] | drop_hit[3:0], 1'b0};
+        late_drop <= stage_drop[4] || drop_hit[4];
+      end else begin
+        stage_drop <= stage_drop | drop_hit[4:0];
+        late_drop <= late_drop || drop_hit[5];
+      end
+    end
+  end
+
+  assign route_drop = late_drop || drop_hit[5];
+  assign route_drop_fresh = drop_hit[6];
+
+  // work that a restart can still drop, for the intake's ring watch
+  always_comb begin
+    work_current = pending;
+    work_previous = 1'b0;
+    for (int s = 0; s < 5; s++) begin
+      work_current = work_current || (stage_valid[s] && stage[s].tag == tag_now);
+      work_previous = work_previous || (stage_valid[s] && stage[s].tag != tag_now);
+    end
+    work_current = work_current || (stage_valid[5] && late[0].tag == tag_now)
+                   || (stage_valid[6] && fresh && late[1].tag == tag_now);
+    work_previous = work_previous || (stage_valid[5] && late[0].tag != tag_now)
+                    || (stage_valid[6] && fresh && late[1].tag != tag_now);
   end
 
   // The pending deltas of tile n - 10 are dropped, since a disabled sweep can
@@ -408,10 +476,29 @@ module decode_scheduler (
 
   assign sweep_max = {16'h0000, sweep_longest};
 
-  // window restarts: the restart tile is the next sweep's, and the cut index
-  // is the first index that the ended sweep did not issue
+  // window restarts: the restart tile is the next sweep's, or the current
+  // one's when that sweep was ended, and the cut index is the first index of
+  // the sweep before it that was dropped, else the first that it did not issue
   logic [15:0] restart_tile;
   logic [6:0]  restart_cut;
+  logic [6:0]  cut_index;
+
+  always_comb begin
+    logic ended_tag;
+    ended_tag = restart_current ? !tag : tag;
+    cut_index = !restart_current && active ? issue_index : 7'd80;
+    for (int s = 0; s < 5; s++) begin
+      if (drop_hit[s] && stage[s].tag == ended_tag) begin
+        cut_index = stage[s].index;
+      end
+    end
+    if (drop_hit[5] && late[0].tag == ended_tag) begin
+      cut_index = late[0].index;
+    end
+    if (drop_hit[6] && late[1].tag == ended_tag) begin
+      cut_index = late[1].index;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -422,8 +509,8 @@ module decode_scheduler (
       if (restarts != 32'hFFFF_FFFF) begin
         restarts <= restarts + 32'd1;
       end
-      restart_tile <= tile_next;
-      restart_cut <= active ? issue_index : 7'd80;
+      restart_tile <= restart_current ? tile : tile_next;
+      restart_cut <= cut_index;
     end
   end
 

@@ -57,7 +57,6 @@ module jacopever_fec (
   logic [3:0]  bank_hold;
   logic [3:0]  bank_drain;
   logic        router_hold;
-  logic        delta_overflow;
   logic        router_flips_clear;
   logic        sweep_start;
   logic [15:0] sweep_tile;
@@ -68,6 +67,10 @@ module jacopever_fec (
   logic        tile_handed_off;
   logic        overrun;
   logic        window_restart;
+  logic        restart_current;
+  logic        sweep_issuing;
+  logic        work_current;
+  logic        work_previous;
   logic        output_waiting;
   logic        core_enable;
 
@@ -85,6 +88,8 @@ module jacopever_fec (
   logic [3:0]           decode_frozen;
   logic                 decode_skip;
   logic                 route_skip;
+  logic                 route_drop;
+  logic                 route_drop_fresh;
   logic [7:0][16:0]     decode_syndrome;
   logic [7:0]           decode_enable;
   logic [7:0]           decode_attempt;
@@ -116,6 +121,10 @@ module jacopever_fec (
   logic [5:0][3:0][5:0]  flip_addr;
   logic [5:0][3:0][7:0]  flip_bit;
   logic [5:0]            flip_ready;
+  logic [5:0][5:0]       flip_writes;
+  logic [5:0][2:0]       writes_in_lanes;
+  logic [4:0]            writes_held;
+  logic [4:0]            writes_next;
 
   // register values
   logic        enable_active;
@@ -140,6 +149,7 @@ module jacopever_fec (
     .router_hold        (router_hold),
     .router_flips_clear (router_flips_clear),
     .window_restart     (window_restart),
+    .restart_current    (restart_current),
     .output_waiting     (output_waiting),
     .advance            (advance),
     .sweep_start        (sweep_start),
@@ -147,6 +157,9 @@ module jacopever_fec (
     .sweep_started      (sweep_started),
     .sweep_index        (sweep_index),
     .flips_done         (flips_done),
+    .sweep_issuing      (sweep_issuing),
+    .work_current       (work_current),
+    .work_previous      (work_previous),
     .issue_valid        (issue_valid),
     .issue_address      (issue_address),
     .issue_age0         (issue_age0),
@@ -157,6 +170,8 @@ module jacopever_fec (
     .decode_frozen      (decode_frozen),
     .decode_skip        (decode_skip),
     .route_skip         (route_skip),
+    .route_drop         (route_drop),
+    .route_drop_fresh   (route_drop_fresh),
     .route_half         (route_half),
     .route_quarter      (route_quarter),
     .route_tile_after   (route_tile_after),
@@ -186,7 +201,6 @@ module jacopever_fec (
       .rst_n           (core_rst_sync_n),
       .scan_en         (scan_en),
       .advance         (advance),
-      .delta_overflow  (delta_overflow),
       .issue_valid     (issue_valid),
       .issue_address   (issue_address),
       .issue_age0      (issue_age0),
@@ -237,6 +251,8 @@ module jacopever_fec (
     .decode_flip_valid  (decode_flip_valid),
     .decode_flip_bit    (decode_flip_bit),
     .route_skip         (route_skip),
+    .route_drop         (route_drop),
+    .route_drop_fresh   (route_drop_fresh),
     .route_half         (route_half),
     .route_quarter      (route_quarter),
     .route_tile_after   (route_tile_after),
@@ -258,8 +274,10 @@ module jacopever_fec (
     .flip_bit           (flip_bit),
     .flip_ready         (flip_ready),
     .hold_request       (router_hold),
-    .delta_overflow     (delta_overflow),
     .flips_clear        (router_flips_clear),
+    .writes_held        (writes_held),
+    .writes_next        (writes_next),
+    .writes_in_lanes    (writes_in_lanes),
     .corrected_bits     (corrected_bits),
     .failed_decodes     (failed_decodes)
   );
@@ -295,10 +313,18 @@ module jacopever_fec (
     .sweep_started        (sweep_started),
     .sweep_tile           (sweep_tile),
     .sweep_index          (sweep_index),
+    .sweep_issuing        (sweep_issuing),
+    .work_current         (work_current),
+    .work_previous        (work_previous),
+    .flip_writes          (flip_writes),
+    .writes_in_lanes      (writes_in_lanes),
+    .writes_held          (writes_held),
+    .writes_next          (writes_next),
     .tile_ready           (tile_ready),
     .tile_handed_off      (tile_handed_off),
     .overrun              (overrun),
     .window_restart       (window_restart),
+    .restart_current      (restart_current),
     .acc_rd_en            (acc_rd_en),
     .acc_rd_half          (acc_rd_half),
     .acc_rd_quarter       (acc_rd_quarter),
@@ -325,6 +351,7 @@ module jacopever_fec (
     .flip_addr              (flip_addr),
     .flip_bit               (flip_bit),
     .flip_ready             (flip_ready),
+    .flip_writes            (flip_writes),
     .ring_write_soon        (ring_write_soon),
     .ring_write             (ring_write),
     .ring_write_address     (ring_write_address),

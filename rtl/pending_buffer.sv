@@ -19,7 +19,7 @@ module pending_buffer (
   output logic             drain_read,
   output logic [6:0]       drain_address,
   input  logic             advance,
-  input  logic             delta_overflow,
+  input  logic             read_issued,
   input  logic             write_back_next,
   output logic             drain_write,
   output logic             drain_request,
@@ -476,14 +476,33 @@ module pending_buffer (
   one_entry_per_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $countones(lookup_match) <= 1);
 
-  // At least seven of the eleven cycles before a merge advance the pipeline
-  // or pass on deltas beyond the four that a bank takes per cycle. The window
-  // ends at the merge and is not anchored at the read, so this is not the
-  // correction latency, which the testbench's latency monitor measures.
-  merge_window_advances: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    |lane_valid && delta_accept |-> $countones({$past(advance || delta_overflow, 1), $past(advance || delta_overflow, 2),
-      $past(advance || delta_overflow, 3), $past(advance || delta_overflow, 4), $past(advance || delta_overflow, 5),
-      $past(advance || delta_overflow, 6), $past(advance || delta_overflow, 7), $past(advance || delta_overflow, 8),
-      $past(advance || delta_overflow, 9), $past(advance || delta_overflow, 10), $past(advance || delta_overflow, 11)}) >= 7);
+  // Every delta is merged within eight pipeline advances of the read of its
+  // index, the condition on which bit-exactness rests. The lanes take the
+  // deltas of an item as it leaves stage F, at the seventh advance after its
+  // read, and those beyond four a bank come in the hold cycles after it.
+  logic [5:0] read_history;
+  logic [3:0] lane_advances;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_history <= '0;
+      lane_advances <= '0;
+    end else begin
+      if (advance) begin
+        read_history <= {read_history[4:0], read_issued};
+      end
+      if (delta_load && |delta_valid && advance) begin
+        lane_advances <= 4'd7;
+      end else if (advance && lane_advances != 4'hF) begin
+        lane_advances <= lane_advances + 4'd1;
+      end
+    end
+  end
+
+  lanes_hold_a_read_item: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    delta_load && |delta_valid && advance |-> read_history[5]);
+
+  merge_within_eight_advances: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    |lane_valid && delta_accept |-> lane_advances <= 4'd7);
 
 endmodule

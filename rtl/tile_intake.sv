@@ -9,10 +9,18 @@ module tile_intake (
   input  logic               sweep_started,
   input  logic [15:0]        sweep_tile,
   input  logic [6:0]         sweep_index,
+  input  logic               sweep_issuing,
+  input  logic               work_current,
+  input  logic               work_previous,
+  input  logic [5:0][5:0]    flip_writes,
+  input  logic [5:0][2:0]    writes_in_lanes,
+  input  logic [4:0]         writes_held,
+  input  logic [4:0]         writes_next,
   output logic               tile_ready,
   output logic               tile_handed_off,
   output logic               overrun,
   output logic               window_restart,
+  output logic               restart_current,
   input  logic               acc_rd_en,
   input  logic               acc_rd_half,
   input  logic [1:0]         acc_rd_quarter,
@@ -95,6 +103,13 @@ module tile_intake (
   // index 15 by the second
   localparam int START_LIMIT = 60;
   localparam int READ_LIMIT = 76;
+
+  // ring watch: a restart is raised before the ring writes that the flips
+  // still to be written would take, at three cycles a write, reach the
+  // ring time limit, 66 cycles after the earliest edge 0 of the tile
+  localparam int RING_EARLIEST = 85;
+  localparam int RING_LIMIT = 150;
+  localparam int WRITE_CYCLES = 3;
 
   // input register
   logic         word_valid;
@@ -495,12 +510,12 @@ module tile_intake (
     unswept = held_next & ~swept_next;
     if (window_restart) begin
       for (int acc = 0; acc < 2; acc++) begin
-        if (unswept[acc]) begin
+        if (unswept[acc] || (restart_current && sweep_acc == 1'(acc))) begin
           quiet_next[acc] = 1'b1;
           done_next[acc] = 4'b1111;
         end
       end
-      quiet_left_next = 3'd4 - 3'(unswept[0]) - 3'(unswept[1]);
+      quiet_left_next = 3'd4 - 3'(restart_current) - 3'(unswept[0]) - 3'(unswept[1]);
     end
   end
 
@@ -580,7 +595,68 @@ module tile_intake (
       start_late[acc] = held[acc] && watched[acc] && !quiet[acc] && !swept[acc] && !(sweep_start && next_acc == 1'(acc))
                         && waited[acc] == 7'(START_LIMIT - 2);
       read_late[acc] = held[acc] && watched[acc] && !quiet[acc] && !(release_current && sweep_acc == 1'(acc))
+                       && !(sweep_issuing && sweep_index == 7'd15 && swept[acc] && sweep_acc == 1'(acc))
                        && waited[acc] == 7'(READ_LIMIT - 2);
+    end
+  end
+
+  // ring watch: tile m + 2 writes ring word w into the slot of tile m - 10
+  // from edge 88 + 2w of tile m on, and the output of tile m - 10 starts
+  // once the items of the sweep of tile m - 1 have left stage R. While a
+  // restart could still drop some of them, the writes of the flips that it
+  // could not drop must fit before the output's first read, so a restart
+  // is raised one cycle before they might not. The ring time counts from
+  // the first word of tile m and stands at 85, the earliest edge 0, until
+  // tile m + 1 begins. The flips of the item in stage F are counted ahead,
+  // since a restart one cycle later could no longer drop it. The queues'
+  // writes are taken a cycle late, which the item in stage R covers, and one
+  // more counts a group split at the head.
+  logic [1:0][7:0] ring_time;
+  logic [1:0]      ring_open;
+  logic [1:0]      ring_current;
+  logic [1:0]      ring_late;
+  logic [6:0]      writes_queued;
+  logic [6:0]      writes_queued_next;
+  logic [7:0]      writes_known;
+  logic [1:0][10:0] ring_margin;
+
+  // the largest of the six SRAMs, in a tree
+  function automatic logic [6:0] larger(input logic [6:0] left, input logic [6:0] right);
+    return left > right ? left : right;
+  endfunction
+
+  always_comb begin
+    logic [5:0][6:0] per_sram;
+    for (int sram = 0; sram < 6; sram++) begin
+      per_sram[sram] = 7'(flip_writes[sram]) + 7'(writes_in_lanes[sram]);
+    end
+    writes_queued_next = larger(larger(larger(per_sram[0], per_sram[1]), larger(per_sram[2], per_sram[3])),
+                                larger(per_sram[4], per_sram[5]));
+    // the item in stage F comes late, so the rest is taken off the limit first
+    writes_known = 8'(writes_queued) + 8'd1 + 8'(writes_held);
+    for (int acc = 0; acc < 2; acc++) begin
+      ring_margin[acc] = 11'(RING_LIMIT - 1) - 11'(ring_time[acc]) - 11'(WRITE_CYCLES) * 11'(writes_known);
+      ring_current[acc] = (swept[acc] && sweep_acc == 1'(acc)) || (sweep_start && next_acc == 1'(acc));
+      ring_open[acc] = ring_current[acc] ? work_previous : !swept[acc] && work_current;
+      ring_late[acc] = held[acc] && !quiet[acc] && ring_open[acc]
+                       && $signed(ring_margin[acc]) <= $signed(11'(WRITE_CYCLES) * 11'(writes_next));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writes_queued <= '0;
+    end else begin
+      writes_queued <= writes_queued_next;
+    end
+    for (int acc = 0; acc < 2; acc++) begin
+      if (!rst_n) begin
+        ring_time[acc] <= '0;
+      end else if (start && start_acc == 1'(acc)) begin
+        ring_time[acc] <= '0;
+      end else if ((ring_time[acc] < 8'(RING_EARLIEST) || watched[acc]) && ring_time[acc] != 8'hFF) begin
+        ring_time[acc] <= ring_time[acc] + 8'd1;
+      end
     end
   end
 
@@ -589,6 +665,7 @@ module tile_intake (
       waited <= '0;
       watched <= '0;
       window_restart <= 1'b0;
+      restart_current <= 1'b0;
     end else begin
       for (int acc = 0; acc < 2; acc++) begin
         if (start) begin
@@ -600,7 +677,8 @@ module tile_intake (
           waited[acc] <= waited[acc] + 7'd1;
         end
       end
-      window_restart <= (|start_late || |read_late) && !window_restart;
+      window_restart <= (|start_late || |read_late || |ring_late) && !window_restart;
+      restart_current <= |(ring_late & ring_current) && !window_restart;
     end
   end
 
@@ -708,9 +786,9 @@ module tile_intake (
     overrun || unsent <= 9'd384);
 
   // The output must read every word of a slot before the intake writes it
-  // again. After a restart at edge 60 only 16 cycles are left for holds and
-  // for reads waiting behind queued flips, and the design does not bound
-  // those waits, so a miss is flagged here rather than only in OVERRUN.
+  // again. The ring watch keeps it so as long as a ring write takes at most
+  // three cycles, an estimate that the output's and the intake's reads can
+  // exceed, so a miss is flagged here and not only in OVERRUN.
   intake_ring_budget: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(|ring_write_soon && ring_full));
 

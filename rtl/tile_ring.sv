@@ -6,6 +6,7 @@ module tile_ring (
   input  logic [5:0][3:0][5:0] flip_addr,
   input  logic [5:0][3:0][7:0] flip_bit,
   output logic [5:0]           flip_ready,
+  output logic [5:0][5:0]      flip_writes,
   input  logic [5:0]           ring_write_soon,
   input  logic [5:0]           ring_write,
   input  logic [5:0]           ring_write_address,
@@ -39,7 +40,7 @@ module tile_ring (
   logic [5:0]        pair_bus_busy_next;
 
   // a flip to the word is queued
-  function automatic logic holds_flip(input logic [31:0][13:0] entries, input logic [31:0] valid,
+  function automatic logic holds_flip(input logic [31:0][14:0] entries, input logic [31:0] valid,
                                       input logic [5:0] address);
     logic found;
     found = 1'b0;
@@ -49,7 +50,7 @@ module tile_ring (
     return found;
   endfunction
 
-  function automatic logic [255:0] entry_mask(input logic [3:0][13:0] front, input logic [2:0] count);
+  function automatic logic [255:0] entry_mask(input logic [3:0][14:0] front, input logic [2:0] count);
     logic [255:0] mask;
     mask = '0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -72,28 +73,68 @@ module tile_ring (
   end
 
   for (genvar sram = 0; sram < 6; sram++) begin : g_sram
-    logic [3:0][13:0]  front;
+    logic [3:0][14:0]  front;
     logic [3:0]        front_valid;
     logic [5:0]        head_address;
     logic              empty;
     logic              flip_write;
     logic [2:0]        merge_count;
     logic [2:0]        flip_count;
-    logic [31:0][13:0] queued;
+    logic [31:0][14:0] queued;
     logic [31:0]       occupied;
     logic [31:0]       staying;
 
-    // operation queue, flips only; entry is {word address, bit}
-    logic [3:0][13:0] insert_data;
+    // operation queue, flips only; entry is {group start, word address, bit}.
+    // A group is the flips to one word that one write can take, up to four
+    // in a row, so the queue needs at most one write a group and one more,
+    // for a group split by flips that come after its head was read.
+    logic [3:0][14:0] insert_data;
+    logic [3:0]       insert_start;
+    logic [5:0]       tail_address;
+    logic [2:0]       tail_run;
+    logic [5:0]       last_address;
+    logic [2:0]       last_run;
+    logic [2:0]       starts_in;
+    logic [2:0]       starts_out;
+    logic [5:0]       groups;
 
     always_comb begin
+      last_address = tail_address;
+      last_run = empty ? 3'd4 : tail_run;
+      starts_in = '0;
       for (int item = 0; item < 4; item++) begin
-        insert_data[item] = {flip_addr[sram][item], flip_bit[sram][item]};
+        insert_start[item] = flip_valid[sram][item] && (flip_addr[sram][item] != last_address || last_run == 3'd4);
+        if (flip_valid[sram][item]) begin
+          last_run = insert_start[item] ? 3'd1 : last_run + 3'd1;
+          last_address = flip_addr[sram][item];
+        end
+        starts_in = starts_in + 3'(insert_start[item]);
+        insert_data[item] = {insert_start[item], flip_addr[sram][item], flip_bit[sram][item]};
+      end
+      starts_out = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        starts_out = starts_out + 3'(flip_write && 3'(lane) < flip_count && front[lane][14]);
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tail_address <= '0;
+        tail_run <= '0;
+        groups <= '0;
+      end else begin
+        if (|flip_valid[sram]) begin
+          tail_address <= last_address;
+          tail_run <= last_run;
+        end
+        groups <= groups + 6'(starts_in) - 6'(starts_out);
+      end
+    end
+
+    assign flip_writes[sram] = groups;
+
     op_queue #(
-      .WIDTH (14),
+      .WIDTH (15),
       .ROWS  (8)
     ) u_queue (
       .clk          (clk),
@@ -328,6 +369,9 @@ module tile_ring (
       !(|flip_valid[sram]) || flip_ready[sram]);
 
     // the entries of a flip write hold one word, the one at the port
+    ring_groups_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      empty |-> groups == '0);
+
     ring_merge_one_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       flip_write |-> flip_count >= 3'd1 && flip_count <= 3'd4
                      && (flip_count < 3'd2 || (front_valid[1] && front[1][13:8] == sram_address))

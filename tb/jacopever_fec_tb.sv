@@ -143,8 +143,6 @@ module jacopever_fec_tb;
   bit expect_rejection_at_enable = 1'b0;
   int minimum_stalls = 0;
   int minimum_sweep_max = 0;
-  int floor_tile = -1;
-  int floor_holds = 0;
 
   // core cycles of each tile's last input word and first output word
   longint core_cycle = 0;
@@ -153,6 +151,8 @@ module jacopever_fec_tb;
   longint output_start_cycle [$];
   int lag_events [$];
   bit whole_tiles = 1'b0;
+  bit probes_to_cut = 1'b0;
+  int last_word_gap = 0;
   bit overrun_read = 1'b0;
 
   // clocks
@@ -216,6 +216,14 @@ module jacopever_fec_tb;
     if (core_in_reset) core_reset_seen = 1'b1;
     core_sync_view = {core_sync_view[0], core_rst_n};
   end
+
+  function automatic string restart_list();
+    string text;
+    if (restart_tile.size() == 0) return "none";
+    text = "";
+    foreach (restart_tile[i]) text = {text, i == 0 ? "" : ", ", $sformatf("tile %0d cut %0d", restart_tile[i], restart_cut[i])};
+    return text;
+  endfunction
 
   function automatic void check_output();
     if (!core_reset_seen) return;
@@ -304,7 +312,8 @@ module jacopever_fec_tb;
     for (int i = 0; i < 65; i++) gaps[i] = 0;
     budget = spacing - 64;
     if (whole_tiles) begin
-      gaps[64] = budget;
+      gaps[63] = last_word_gap;
+      gaps[64] = budget - last_word_gap;
       budget = 0;
     end
     while (budget > 0) begin
@@ -441,7 +450,6 @@ module jacopever_fec_tb;
 
   function automatic void count_holds(int tile);
     int sweep_holds;
-    if (tile == floor_tile) floor_holds = hold_floor(model.cut_of_sweep(tile));
     if (model.cut_of_sweep(tile) < 80) return;
     sweep_holds = hold_floor(80);
     minimum_stalls += sweep_holds;
@@ -454,6 +462,7 @@ module jacopever_fec_tb;
       int seen;
       string what;
       if (probe_tile[i] != tile) continue;
+      if (probes_to_cut && probe_index[i] >= model.cut_of_sweep(tile)) continue;
       case (probe_kind[i])
         PROBE_DELTAS: begin
           seen = model.deltas_at(probe_index[i], probe_bank[i]);
@@ -1240,6 +1249,7 @@ module jacopever_fec_tb;
   localparam int HOLD_SWEEP = 48;
   localparam int HOLD_BURSTS = 30;
   localparam int HOLD_TAIL = 12;
+  int planned_holds;
 
   task automatic run_stale();
     int last;
@@ -1247,8 +1257,14 @@ module jacopever_fec_tb;
     int hold_bank [$];
     for (int t = 0; t < 36; t++) plan.add_late_deltas(t);
     plan.add_hold_bursts(HOLD_SWEEP, HOLD_BURSTS, hold_index, hold_bank);
-    foreach (hold_index[i]) add_probe(PROBE_DELTAS, HOLD_SWEEP, hold_index[i], hold_bank[i], 16);
-    floor_tile = HOLD_SWEEP;
+    // each burst of sixteen deltas to one bank holds three cycles; a restart
+    // can cut the sweep before its last bursts, whose decodes it drops
+    planned_holds = 0;
+    foreach (hold_index[i]) begin
+      add_probe(PROBE_DELTAS, HOLD_SWEEP, hold_index[i], hold_bank[i], 16);
+      if (hold_index[i] < 72) planned_holds += 3;
+    end
+    probes_to_cut = 1'b1;
     foreach (REFUSAL_DELTAS[i]) begin
       plan.add_first_sweep_burst(STALE_SWEEP, 5 * (1 - i % 2), i / 2, 2, REFUSAL_DELTAS[i], 1'b0);
       add_probe(PROBE_DELTAS, STALE_SWEEP, 4 * i, 2, REFUSAL_DELTAS[i]);
@@ -1300,19 +1316,20 @@ module jacopever_fec_tb;
   endtask
 
   // The sweep of tile HOLD_SWEEP starts after the last word of its tile and
-  // issues 80 indices, and every hold of an index before 72 stops issue, so
-  // it cannot end before earliest_end. When that is after edge 60 of the
-  // next tile, the sweep of that tile has not started at edge 60, and the
-  // window must restart at that tile. A restart raised only at edge 76 would
-  // find that sweep started and name the tile after it.
+  // issues 80 indices, and every planned hold of an index before 72 stops
+  // issue, so it cannot end before earliest_end. When that is after edge 60
+  // of the next tile, the sweep of that tile has not started at edge 60, and
+  // the window must restart at that tile, at edge 60 or earlier. A restart
+  // raised only at edge 76 would find that sweep started and name the tile
+  // after it.
   function automatic void check_hold_restart();
     longint earliest_end;
     longint edge_60;
     int first_after;
-    earliest_end = last_word_cycle[HOLD_SWEEP] + 81 + floor_holds;
+    earliest_end = last_word_cycle[HOLD_SWEEP] + 81 + planned_holds;
     edge_60 = first_word_cycle[HOLD_SWEEP + 2] + 60;
     $display("sweep of tile %0d: %0d hold cycles, ends at cycle %0d at the earliest, edge 60 of tile %0d at cycle %0d",
-             HOLD_SWEEP, floor_holds, earliest_end, HOLD_SWEEP + 1, edge_60);
+             HOLD_SWEEP, planned_holds, earliest_end, HOLD_SWEEP + 1, edge_60);
     if (earliest_end <= edge_60 + 2)
       fail($sformatf("stimulus: the sweep of tile %0d can end by edge 60 of tile %0d", HOLD_SWEEP, HOLD_SWEEP + 1));
     first_after = -1;
@@ -1321,21 +1338,20 @@ module jacopever_fec_tb;
       fail($sformatf("window restart at tile %0d after the sweep of tile %0d, %0d expected", first_after, HOLD_SWEEP, HOLD_SWEEP + 1));
   endfunction
 
-  // A window restart at edge 60 of tile BUDGET_TILE that cuts the sweep of
-  // the tile before it late. The block is disabled from the sweep of tile 1
-  // to that of tile BUDGET_TILE - 2, so that the next sweep decodes a window
-  // that no sweep has decoded, and its flips to one ring SRAM at ages 0 to 2
-  // hold it until edge 60 falls after its index 75. By then the age-9
-  // decodes of tile BUDGET_TILE - 10 have sent their flips to the SRAM of
-  // word 0 of that tile, and the output's read of word 0 waits for the last
-  // flip to it, behind flips to other words (+test=ring_budget) or behind the
-  // 128 flips of every row to word 0 itself (+test=ring_budget_word). Tile
-  // BUDGET_TILE + 2 comes at the line rate and writes word 0 of the same
-  // ring slot at edge 88. The rows of each load and the gap after tile
-  // BUDGET_TILE set where edge 60 falls in the held sweep.
+  // The block is disabled from the sweep of tile 1 to that of tile
+  // BUDGET_TILE - 2, so that the next sweep decodes a window that no sweep
+  // has decoded, and its flips to one ring SRAM at ages 0 to 2 hold it long.
+  // Its age-9 decodes of tile BUDGET_TILE - 10 send flips to the SRAM of word
+  // 0 of that tile, behind flips to other words (+test=ring_budget) or as
+  // the 128 flips of every row to word 0 itself (+test=ring_budget_word).
+  // Tile BUDGET_TILE + 2 comes at the line rate and writes word 0 of the
+  // same ring slot at edge 88. With a window restart only at edge 60, the
+  // read of word 0 came after that write. The ring watch must restart the
+  // window at tile BUDGET_TILE early enough that every word of tile
+  // BUDGET_TILE - 10 is read before it is written again; the planned flips
+  // are checked up to the cut.
   localparam int BUDGET_TILE = 24;
   localparam int BUDGET_TAIL = 14;
-  localparam int BUDGET_CUT = 76;
   localparam int BUDGET_LOAD [2][3] = '{'{3, 2, 0}, '{2, 2, 1}};
   localparam int BUDGET_GAP [2] = '{87, 94};
 
@@ -1349,6 +1365,7 @@ module jacopever_fec_tb;
       if (BUDGET_LOAD[own_word][age] > 0) plan.add_flip_load(BUDGET_TILE - 1, age, stall_sram, BUDGET_LOAD[own_word][age]);
     if (own_word) plan.add_word_load(tile);
     else plan.add_queue_ahead(tile);
+    probes_to_cut = 1'b1;
 
     // every planned error is corrected by its own row, and nothing else
     for (int i = 0; i < 80; i++) begin
@@ -1392,9 +1409,8 @@ module jacopever_fec_tb;
     string start;
     cut = -1;
     foreach (restart_tile[i]) if (restart_tile[i] == BUDGET_TILE) cut = restart_cut[i];
-    if (cut < BUDGET_CUT || cut >= 80)
-      fail($sformatf("stimulus: no window restart at tile %0d that cuts the sweep of tile %0d at index %0d or later",
-                     BUDGET_TILE, BUDGET_TILE - 1, BUDGET_CUT));
+    if (cut < 0)
+      fail($sformatf("no window restart at tile %0d", BUDGET_TILE));
     start = "not seen";
     if (output_start_cycle.size() > BUDGET_TILE - WINDOW && first_word_cycle.size() > BUDGET_TILE + 2)
       start = $sformatf("at edge %0d, tile %0d comes from edge %0d",
@@ -1404,6 +1420,146 @@ module jacopever_fec_tb;
     $display("ring budget: %s; output tile %0d starts %s; OVERRUN %s; %0d output words differ from the model",
              restart, BUDGET_TILE - WINDOW, start, overrun_read ? "set" : "clear", data_failures);
   endfunction
+
+  // The sweep of tile EDGE_TILE must issue index 15 by edge 76 of its tile,
+  // or the window restarts at edge 76. An inverted word in each of tiles
+  // EDGE_TILE - 1 and EDGE_TILE holds both sweeps on flips to one ring word,
+  // so the second starts late and its index 15 comes close to edge 76. The
+  // last word of tile EDGE_TILE - 1 comes EDGE_HOLD cycles late, and the
+  // inverted words set the edge within a cycle: index 15 at edge 76 for
+  // +test=restart_issued, which must not restart, and index 14 at edge 76 for
+  // +test=restart_late, which must restart there at tile EDGE_TILE + 1, with
+  // a cut index of 15 or less, since the restart drops the items in flight.
+  // The long gap after tile EDGE_TILE + 1 lets the held sweep end without a
+  // restart of its own, which 95 or 120 cycles would bring.
+  localparam int EDGE_TILE = 76;
+  localparam int EDGE_HOLD = 6;
+  localparam int EDGE_WORDS [2][2] = '{'{20, 0}, '{4, 0}};
+  localparam int EDGE_GAP = 200;
+  localparam int EDGE_TAIL = 10;
+
+  task automatic run_restart_edge(bit late);
+    // index 15 of the second sweep is cut in the late run
+    probes_to_cut = 1'b1;
+    for (int e = 0; e < 2; e++) begin
+      plan.add_inverted_word(EDGE_TILE - 1 + e, EDGE_WORDS[late][e]);
+      for (int i = 4; i < 8; i++) add_probe(PROBE_FLIPS, EDGE_TILE - 1 + e, i, 0, 16);
+      for (int i = 12; i < 15; i++) add_probe(PROBE_FLIPS, EDGE_TILE - 1 + e, i, 0, 16);
+    end
+
+    whole_tiles = 1'b1;
+    fork
+      begin
+        send_tiles(EDGE_TILE - 1, TILE_PERIOD, TILE_PERIOD);
+        last_word_gap = EDGE_HOLD;
+        send_tile(TILE_PERIOD);
+        last_word_gap = 0;
+        send_tile(TILE_PERIOD);
+        send_tile(EDGE_GAP);
+        send_tiles(EDGE_TAIL, TILE_PERIOD, TILE_PERIOD);
+      end
+      poll_restarts(EDGE_TILE + EDGE_TAIL + 2);
+    join
+    wait_fabric(RESTART_POLL);
+    read_restart_point();
+  endtask
+
+  // the edges of the sweep's issues are checked by the schedule monitor
+  function automatic void check_restart_edge(bit late);
+    $display("restart edge: restarts: %s", restart_list());
+    if (!late && restart_tile.size() != 0)
+      fail($sformatf("window restart at %s, none expected after index 15 at edge 76", restart_list()));
+    if (late && (restart_tile.size() != 1 || restart_tile[0] != EDGE_TILE + 1 || restart_cut[0] > 15))
+      fail($sformatf("window restarts: %s; one at tile %0d with a cut index of 15 or less expected", restart_list(), EDGE_TILE + 1));
+  endfunction
+
+  // Re-enable at the line rate with random errors, from a far encoder that
+  // was running before the reset. The sweeps of tiles REENABLE_OFF to
+  // REENABLE_ON - 1 are disabled, so the first enabled sweep decodes a
+  // window that no sweep has decoded, and its drains and flips can hold it
+  // past edge 60 of the next tile. A restart there leaves the output of tile
+  // REENABLE_ON - 9 behind the flips queued by the cut sweep, and the intake
+  // must still not write over a word of that tile before it is sent.
+  localparam int REENABLE_PPM = 6648;
+  localparam int REENABLE_OFF = 13;
+  localparam int REENABLE_ON = 26;
+  localparam int REENABLE_TILES = 45;
+  localparam int ENCODER_LEAD = 4;
+
+  task automatic run_reenable();
+    logic [127:0] words [64];
+    logic [31:0] value;
+    // tiles sent before the reset
+    for (int t = 0; t < ENCODER_LEAD; t++) encoder.next_tile(words);
+    set_error_rate(REENABLE_PPM);
+
+    whole_tiles = 1'b1;
+    fork
+      send_tiles(REENABLE_TILES, TILE_PERIOD, TILE_PERIOD);
+      begin
+        wait_tile(REENABLE_OFF);
+        change_enable(1'b0);
+        wait_tile(REENABLE_ON);
+        change_enable(1'b1);
+        if (enable_change_tile[$ - 1] != REENABLE_OFF || enable_change_tile[$] != REENABLE_ON)
+          fail($sformatf("stimulus: disabled from the sweep of tile %0d to that of tile %0d, %0d to %0d planned",
+                         enable_change_tile[$ - 1], enable_change_tile[$] - 1, REENABLE_OFF, REENABLE_ON - 1));
+        poll_restarts(REENABLE_TILES);
+      end
+    join
+    wait_fabric(RESTART_POLL);
+    read_restart_point();
+
+    read_register(ENABLE_TILE_ADDRESS, value);
+    if (value != REENABLE_ON) fail($sformatf("stimulus: ENABLE_TILE reads %0d at the end, %0d planned", value, REENABLE_ON));
+  endtask
+
+  function automatic void check_reenable();
+    $display("reenable: %0d ppm, disabled from the sweep of tile %0d, enabled from that of tile %0d; restarts: %s; OVERRUN %s; %0d output words differ from the model",
+             REENABLE_PPM, enable_change_tile[1], enable_change_tile[$], restart_list(), overrun_read ? "set" : "clear", data_failures);
+  endfunction
+
+  // A flip burst to one ring word holds stage R while the deltas of the next
+  // age-0 block wait in the pipeline. Rows 37 and 41 of tile MERGE_TILE - 1
+  // hold errors in columns 0 to 31 and one more each, so they fail at age 0.
+  // In the sweep of tile MERGE_TILE, rows 0 to 31 correct columns 40 and 41
+  // (ring word 10) at indices 4 to 7, sixteen flips an index to one word of
+  // one SRAM, and rows 32 to 63 each correct their half-column bits of rows
+  // 37 and 41 at indices 12 to 15, eight deltas an index to bank 2 and eight
+  // to bank 0. The tiles around the burst come far apart, so that nothing
+  // else meets it.
+  localparam int MERGE_TILE = 20;
+  localparam int MERGE_SPACING = 400;
+  localparam int MERGE_ROWS [2] = '{37, 41};
+  localparam int MERGE_EXTRA [2] = '{100, 110};
+  localparam int MERGE_TAIL = 10;
+
+  task automatic run_merge_window();
+    // errors of the two tiles
+    foreach (MERGE_ROWS[i]) begin
+      for (int column = 0; column < 32; column++) plan.add(MERGE_TILE - 1, MERGE_ROWS[i], column);
+      plan.add(MERGE_TILE - 1, MERGE_ROWS[i], MERGE_EXTRA[i]);
+    end
+    for (int row = 0; row < 32; row++) begin
+      plan.add(MERGE_TILE, row, 40);
+      plan.add(MERGE_TILE, row, 41);
+    end
+
+    // planned decodes in the model
+    add_probe(PROBE_FAILED, MERGE_TILE - 1, 0, 0, 2);
+    add_probe(PROBE_FAILED, MERGE_TILE, 0, 0, 2);
+    for (int i = 4; i < 8; i++) add_probe(PROBE_FLIPS, MERGE_TILE, i, 0, 16);
+    for (int i = 12; i < 16; i++) begin
+      add_probe(PROBE_FLIPS, MERGE_TILE, i, 0, 16);
+      add_probe(PROBE_DELTAS, MERGE_TILE, i, 2, 8);
+      add_probe(PROBE_DELTAS, MERGE_TILE, i, 0, 8);
+    end
+
+    whole_tiles = 1'b1;
+    send_tiles(MERGE_TILE - 2, TILE_PERIOD, TILE_PERIOD);
+    send_tiles(4, MERGE_SPACING, MERGE_SPACING);
+    send_tiles(MERGE_TAIL, TILE_PERIOD, TILE_PERIOD);
+  endtask
 
   // register reads all through the core reset, one of them right after it
   task automatic core_reset_control();
@@ -1685,6 +1841,10 @@ module jacopever_fec_tb;
       "ring_budget": run_ring_budget(1'b0);
       "ring_budget_word": run_ring_budget(1'b1);
       "restart": run_restart();
+      "reenable": run_reenable();
+      "merge_window": run_merge_window();
+      "restart_issued": run_restart_edge(1'b0);
+      "restart_late": run_restart_edge(1'b1);
       "frozen": run_frozen();
       "enable": run_enable();
       "stale": run_stale();
@@ -1697,6 +1857,8 @@ module jacopever_fec_tb;
     finish_run();
     if (test_name == "lag") check_lag();
     if (test_name == "restart") check_restarts();
+    if (test_name == "reenable") check_reenable();
+    if (test_name == "restart_issued" || test_name == "restart_late") check_restart_edge(test_name == "restart_late");
     if (test_name == "stale") check_hold_restart();
     if (test_name == "ring_budget" || test_name == "ring_budget_word") check_ring_budget();
     if (test_name == "inverted") begin

@@ -4,7 +4,7 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard build/final/$(DESIGN).v build/route/$(D
 CELL_VIEWS := build/cells/asap7_L.v build/cells/asap7_SL.v
 MACRO_VIEWS := $(sort $(wildcard rtl/macros/*.sv))
 
-.PHONY: scan_shift xcheck coverage latency ring_budget
+.PHONY: scan_shift xcheck coverage latency directed
 
 # The kit has functional views of its RVT cells only. The LVT and SLVT cells share their functions,
 # so the views are copied under those names for the run.
@@ -60,26 +60,29 @@ latency:
 	  grep '^correction latency' build/latency/$$name.log | sed "s/^/$$name: /"; \
 	done < build/latency/runs.txt
 
-# Window restarts whose cut flips hold the output's read of a ring word past the intake's write of it.
-# Both runs fail on the current RTL and are kept out of sign-off's bench. Each prints one line with its
-# outcome, the RTL assertions that fired and the testbench's figures, and the monitor's figures of the
-# ring are in its log.
-RING_BUDGET_RUNS := ring_budget ring_budget_word
+# Directed runs of the testbench outside sign-off's bench, which takes twelve runs at most: window
+# restarts whose flips could hold the output's reads past the intake's writes (ring_budget,
+# ring_budget_word, reenable), the two sides of the edge-76 restart (restart_issued, restart_late) and a
+# flip-queue hold behind the deltas of one read (merge_window). Monitors bound in follow the ring and
+# the schedule. Each run prints one line with its outcome, the RTL assertions that fired and its
+# figures; a run passes with BENCH PASS, no failure line and no assertion.
+DIRECTED_RUNS := +test=ring_budget +seed=1|+test=ring_budget_word +seed=1|+test=reenable +seed=8|+test=restart_issued +seed=1|+test=restart_late +seed=1|+test=merge_window +seed=1
 
-ring_budget:
-	@mkdir -p build/ring_budget
+directed:
+	@mkdir -p build/directed
 	printf '%s\n' $(MACRO_VIEWS) tb/cells/*.sv $(RTL_FILES) model/jfec_model_pkg.sv tb/jfec_bench_pkg.sv \
-	  tb/jacopever_fec_tb.sv verification/ring_budget_monitor.sv > build/ring_budget/files.f
-	printf '+test=%s +seed=1\n' $(RING_BUDGET_RUNS) > build/ring_budget/runs.txt
-	$(call bench_runs,build/ring_budget/files.f,jacopever_fec_tb,build/ring_budget/runs.txt,build/ring_budget)
-	@verdict=0; number=0; for name in $(RING_BUDGET_RUNS); do \
-	  log=build/ring_budget/$$number.log; \
+	  tb/jacopever_fec_tb.sv verification/ring_budget_monitor.sv verification/schedule_monitor.sv verification/latency_monitor.sv \
+	  > build/directed/files.f
+	echo '$(DIRECTED_RUNS)' | tr '|' '\n' > build/directed/runs.txt
+	$(call bench_runs,build/directed/files.f,jacopever_fec_tb,build/directed/runs.txt,build/directed)
+	@verdict=0; number=0; while read -r run; do \
+	  log=build/directed/$$number.log; \
 	  fired=$$(grep -o 'jacopever_fec_tb\.dut\.[][A-Za-z0-9_.]*' $$log | sed 's/.*\.//' | sort | uniq -c | awk '{printf "%s%s x%s", (NR > 1 ? ", " : ""), $$2, $$1}'); \
-	  stimulus=$$(grep -c '^FAIL.*stimulus:' $$log); \
-	  figures=$$(grep '^ring budget: ' $$log | sed 's/^ring budget: //'); \
+	  failures=$$(grep -c '^FAIL' $$log); \
+	  figures=$$(grep -E '^(ring budget|reenable|restart edge|schedule|correction latency): ' $$log | sed -E 's/^[a-z ]+: //' | paste -sd ';' -); \
 	  if ! grep -q '^BENCH' $$log; then outcome="FAIL, did not finish"; verdict=1; \
-	  elif grep -qx 'BENCH PASS' $$log && [ -z "$$fired" ]; then outcome=PASS; \
+	  elif grep -qx 'BENCH PASS' $$log && [ -z "$$fired" ] && [ "$$failures" = 0 ]; then outcome=PASS; \
 	  else outcome=FAIL; verdict=1; fi; \
-	  echo "$$name: $$outcome; assertions: $${fired:-none}; stimulus faults: $$stimulus; $${figures:-no figures} ($$log)"; \
+	  echo "$$run: $$outcome; assertions: $${fired:-none}; failure lines: $$failures; $${figures:-no figures} ($$log)"; \
 	  number=$$((number + 1)); \
-	done; exit $$verdict
+	done < build/directed/runs.txt; exit $$verdict

@@ -112,8 +112,9 @@ module ring_budget_monitor;
       if (!restart_seen && jacopever_fec_tb.dut.u_scheduler.window_restart) begin
         restart_seen = 1'b1;
         restart_edge = cycle - 1;
-        restart_tile = int'(jacopever_fec_tb.dut.u_scheduler.tile_next);
-        restart_cut = jacopever_fec_tb.dut.u_scheduler.active ? int'(jacopever_fec_tb.dut.u_scheduler.issue_index) : 80;
+        restart_tile = int'(jacopever_fec_tb.dut.u_scheduler.restart_current ? jacopever_fec_tb.dut.u_scheduler.tile
+                                                                               : jacopever_fec_tb.dut.u_scheduler.tile_next);
+        restart_cut = int'(jacopever_fec_tb.dut.u_scheduler.cut_index);
         slot_linear = 32 * ((restart_tile - 10) % 12);
         watch_sram = slot_linear % 6;
         watch_address = slot_linear / 6;
