@@ -247,10 +247,42 @@ foreach port [get_ports *] {
 }
 set input_top [expr {$north_y - $macro_halo}]
 set output_top [expr {($pair_count > $north_pairs ? $south_y : $keepout_y) - $macro_halo}]
-set_io_pin_constraint -pin_names $input_ports -region left:$core_bottom-$input_top
-set_io_pin_constraint -pin_names $output_ports -region right:$core_bottom-$output_top
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+if {$frozen_pins eq ""} {
+  set_io_pin_constraint -pin_names $input_ports -region left:$core_bottom-$input_top
+  set_io_pin_constraint -pin_names $output_ports -region right:$core_bottom-$output_top
+  set_io_pin_constraint -pin_names $south_ports -region bottom:*
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+} else {
+  # every signal pin where the frozen release has it, with its layer and shape; the supply pins
+  # come with the power grid
+  set def_file [open $frozen_pins]
+  set inside 0
+  set placed 0
+  while {[gets $def_file line] >= 0} {
+    if {[string match "PINS *" $line]} {
+      set inside 1
+    } elseif {[string match "END PINS*" $line]} {
+      break
+    } elseif {!$inside} {
+      continue
+    } elseif {[regexp {^\s*- (\S+) \+ NET} $line -> pin_name]} {
+      set special [string match "* SPECIAL *" $line]
+    } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+      set shape [list $x1 $y1 $x2 $y2]
+    } elseif {[regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $line -> status x y] && !$special} {
+      lassign $shape x1 y1 x2 y2
+      place_pin -pin_name $pin_name -layer $layer \
+        -location [list [expr {double($x + ($x1 + $x2) / 2.0) / $dbu}] [expr {double($y + ($y1 + $y2) / 2.0) / $dbu}]] \
+        -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+      incr placed
+    }
+  }
+  close $def_file
+  puts "pins placed as in $frozen_pins: $placed"
+  if {$placed != [llength [concat $input_ports $output_ports $south_ports]]} {
+    error "$frozen_pins places $placed pins, the design has [llength [concat $input_ports $output_ports $south_ports]]"
+  }
+}
 
 # taps
 tapcell -distance $tap_distance \

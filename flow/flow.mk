@@ -52,7 +52,7 @@ build/stamps/$(1).sum: FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(MACRO_LIBS)))
-$(eval $(call content_stamp,floorplan,flow/floorplan.tcl constraints/func.sdc $(FLOW_SETTINGS)))
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl constraints/func.sdc signoff/start_v1.0.def $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,power_grid,flow/power_grid.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_SETTINGS)))
 $(eval $(call content_stamp,global_place,flow/global_place.tcl constraints/func.sdc $(FLOW_SETTINGS)))

@@ -120,31 +120,34 @@ foreach {domain prefix count} [list core_clk scan_core $core_chain_count fabric_
 # scan pins
 # The scan ports had no load when the pins were placed, so each moves to the south edge below the
 # flop at its end of the chain, onto the nearest track that keeps two tracks clear of every other pin.
-set dbu [$block getDefUnits]
-set pin_tracks [[$block findTrackGrid [[$db getTech] findLayer $pin_layer_vertical]] getGridX]
-set track_origin [lindex $pin_tracks 0]
-set track_pitch [expr {[lindex $pin_tracks 1] - $track_origin}]
-set scan_ports [concat {*}[lmap {input output order} $chains { list $input $output }]]
-set taken {}
-foreach bterm [$block getBTerms] {
-  set box [$bterm getBBox]
-  if {[$box yMin] == 0 && [lsearch -exact $scan_ports [$bterm getName]] < 0} {
-    lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
-  }
-}
-foreach {input output order} $chains {
-  foreach port [list $input $output] flop [list [lindex $order 0] [lindex $order end]] {
-    lassign [$flop getLocation] x y
-    set nearest [expr {round(double($x - $track_origin) / $track_pitch)}]
-    for {set step 0} {1} {incr step} {
-      set track [expr {$nearest + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
-      set pin_x [expr {$track_origin + $track * $track_pitch}]
-      if {[llength [lmap other $taken { if {abs($other - $pin_x) > 2 * $track_pitch} continue; set other }]] == 0} {
-        break
-      }
+# With the frozen release's pins, the scan pins stay where that release has them.
+if {$frozen_pins eq ""} {
+  set dbu [$block getDefUnits]
+  set pin_tracks [[$block findTrackGrid [[$db getTech] findLayer $pin_layer_vertical]] getGridX]
+  set track_origin [lindex $pin_tracks 0]
+  set track_pitch [expr {[lindex $pin_tracks 1] - $track_origin}]
+  set scan_ports [concat {*}[lmap {input output order} $chains { list $input $output }]]
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$box yMin] == 0 && [lsearch -exact $scan_ports [$bterm getName]] < 0} {
+      lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
     }
-    lappend taken $pin_x
-    place_pin -pin_name $port -layer $pin_layer_vertical -location [list [expr {double($pin_x) / $dbu}] 0] -force_to_die_boundary
+  }
+  foreach {input output order} $chains {
+    foreach port [list $input $output] flop [list [lindex $order 0] [lindex $order end]] {
+      lassign [$flop getLocation] x y
+      set nearest [expr {round(double($x - $track_origin) / $track_pitch)}]
+      for {set step 0} {1} {incr step} {
+        set track [expr {$nearest + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
+        set pin_x [expr {$track_origin + $track * $track_pitch}]
+        if {[llength [lmap other $taken { if {abs($other - $pin_x) > 2 * $track_pitch} continue; set other }]] == 0} {
+          break
+        }
+      }
+      lappend taken $pin_x
+      place_pin -pin_name $port -layer $pin_layer_vertical -location [list [expr {double($pin_x) / $dbu}] 0] -force_to_die_boundary
+    }
   }
 }
 

@@ -13,6 +13,8 @@ set macro_halo 2.0
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# the pins of the frozen release, taken as they are; empty places them from the netlist
+set frozen_pins signoff/start_v1.0.def
 
 # power grid
 # M5 takes the rails' current every 5.4 um, so that rows ending beside an SRAM stay short
