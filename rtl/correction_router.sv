@@ -403,12 +403,16 @@ module correction_router (
   // entered, while some of its flips are still left
   logic [4:0] writes_entered;
 
+  // The item in stage F is counted from the decoders alone, since a drop
+  // comes only in a restart cycle, in which the watch raises nothing.
   always_comb begin
     logic [15:0][5:0] routed_word;
+    logic [15:0]      decoded_flip;
     for (int i = 0; i < 16; i++) begin
       routed_word[i] = routed[i].word;
+      decoded_flip[i] = decode_flip_valid[i / 2][i % 2];
     end
-    writes_next = write_estimate(routed_flip, routed_word);
+    writes_next = write_estimate(decoded_flip, routed_word);
   end
 
   always_ff @(posedge clk) begin
