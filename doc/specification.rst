@@ -473,7 +473,7 @@ within seven advancing cycles of the restart, by edge 71, and flips_done,
 the output's start, compare and announce take four cycles more, so the
 first read of tile m - 10 is made by edge 75, against edge 87. The twelve
 cycles between are for the holds that a pending-delta buffer refusing the
-deltas of the item in stage R can add. When the sweep of tile m - 1 ends
+deltas of the item in stage R can add, which are not bounded here. When the sweep of tile m - 1 ends
 without a restart, its last item leaves the watch's reach with the same
 bound. From the first read on, the output reads a word every two cycles as
 the intake writes them, and an intake write to the same SRAM moves a read
@@ -1171,7 +1171,10 @@ SRAM pins are on one vertical edge, so SRAMs stand in facing pairs around a
 channel that holds their flip units. The four banks form a 2 x 2 cluster in
 the centre of the remaining area, with each merge unit against its bank,
 the eight decoders around the cluster and the router between them. Control
-and the clock roots sit near the south-edge pins.
+and the clock roots sit near the south-edge pins. Every signal pin is
+placed where the release 1.0 layout has it, layer and shape included
+(signoff/start_v1.0.def), so that a change of the RTL leaves the pins and
+their order as the parent has them.
 
 Signals route on M1 to M7. M8 and M9 carry only the power grid. On both
 layers the two rails alternate in 2.0 um straps at 1.15 um spacing, so that
