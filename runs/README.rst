@@ -280,3 +280,23 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 violations; DRC and LVS pass; static drop 1.56% on VDD, 1.48% on VSS
      - 125,309 cells after synthesis, 152,368 placed with 1,568 spares, 62.6 mW
      - Release 1.1 sign-off
+   * - ring watch and directed runs
+     - 44a432d
+     - ``make directed`` (six runs: five fail on the release 1.1 RTL, all pass here); local flow to GDS; whole sign-off stopped at its frozen check (204 pins moved)
+     - +16.8 (syndrome loop +45.6), local flow
+     - 0
+     - +8.7 (FF), local flow
+     - not judged
+     - not judged
+     - about 128,400 cells after synthesis
+     - Ring watch
+   * - mended RTL, whole sign-off
+     - 73ee600
+     - whole sign-off (``make signoff`` on a clean checkout): SIGNOFF PASS, 29 checks, frozen among them; own checks pass; pins placed from the 1.0 layout
+     - +23.5 (SS) by sign-off; +15.1 in the flow's report (syndrome loop +45.7)
+     - 0
+     - +9.0 (FF)
+     - 88 over the adjusted capacity, 0 over the tracks
+     - 0 violations; DRC and LVS pass; static drop 1.41% on VDD, 1.12% on VSS
+     - 127,976 cells after synthesis, 157,052 routed with 1,568 spares, 62.5 mW
+     - Ring watch
