@@ -109,7 +109,7 @@ On a clean checkout with an empty build/:
 |---|---|
 | `make signoff` at 44a432d | stopped after its frozen check failed: 204 pins moved and 184 changes of pin order, which the pins placed from the 1.0 layout mend |
 | `make signoff` at 73ee600 | SIGNOFF PASS, 29 checks passed, five not applicable; the project's own checks of the final layout passed; runs/signoff.csv recorded; 62 minutes |
-| CI on a fresh clone | @CI@ |
+| CI (`bash .ci/run`) on a fresh clone of bc67824 with an empty HOME | 9 of 9 passed, the six directed runs among them; 9 minutes |
 
 ## Release 1.1
 
@@ -267,7 +267,7 @@ The test command that CI runs is `bash .ci/run`, which calls `make ci`: the
 sign-off's lock, design, bench, mutation and coverage checks and the
 directed runs beside the flow through placement, the floorplan and SLVT checks, the scan shift and
 four-state checks on the placed netlist, equivalence of that netlist and the
-sign-off's early checks. On a fresh clone it took 12 to 19 minutes, the
+sign-off's early checks. On a fresh clone it took 9 to 19 minutes, the
 longest beside a whole sign-off run.
 
 The project needs the installed `signoff` command, which is its sign-off,
