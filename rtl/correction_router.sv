@@ -10,6 +10,7 @@ module correction_router (
   input  logic                  route_skip,
   input  logic                  route_drop,
   input  logic                  route_drop_fresh,
+  input  logic                  route_restart,
   input  logic                  route_half,
   input  logic [1:0]            route_quarter,
   input  logic [3:0][3:0]       route_tile_after,
@@ -32,8 +33,8 @@ module correction_router (
   input  logic [5:0]            flip_ready,
   output logic                  hold_request,
   output logic                  flips_clear,
-  output logic [4:0]            writes_held,
-  output logic [4:0]            writes_next,
+  output logic [5:0][4:0]       writes_held,
+  output logic [5:0][4:0]       writes_next,
   output logic [5:0][2:0]       writes_in_lanes,
   output logic [31:0]           corrected_bits,
   output logic [31:0]           failed_decodes
@@ -392,27 +393,35 @@ module correction_router (
       delta_left <= '0;
     end else begin
       flip_left <= route_drop_fresh ? '0 : source_flip & ~flip_gone;
-      delta_left <= route_drop_fresh ? '0 : source_delta & ~delta_gone;
+      delta_left <= route_drop_fresh || route_restart ? '0 : source_delta & ~delta_gone;
     end
   end
 
   assign flips_clear = !(|flip_left) && !(|lane_stuck);
 
-  // writes of the flips not yet queued, for the intake's ring watch: those
-  // of the item in stage F, and those of the item in stage R, taken as it
-  // entered, while some of its flips are still left
-  logic [4:0] writes_entered;
+  // writes of the flips not yet queued, for the intake's ring watch, by
+  // SRAM: those of the item in stage F, and those of the item in stage R,
+  // taken as it entered, while some of its flips are still left. A run is
+  // cut wherever the flip before goes to another SRAM, which can only count
+  // more writes than the queue takes.
+  logic [5:0][4:0] writes_entered;
 
   // The item in stage F is counted from the decoders alone, since a drop
   // comes only in a restart cycle, in which the watch raises nothing.
   always_comb begin
     logic [15:0][5:0] routed_word;
     logic [15:0]      decoded_flip;
+    logic [15:0]      to_sram;
     for (int i = 0; i < 16; i++) begin
       routed_word[i] = routed[i].word;
       decoded_flip[i] = decode_flip_valid[i / 2][i % 2];
     end
-    writes_next = write_estimate(decoded_flip, routed_word);
+    for (int r = 0; r < 6; r++) begin
+      for (int i = 0; i < 16; i++) begin
+        to_sram[i] = decoded_flip[i] && routed[i].sram[r];
+      end
+      writes_next[r] = write_estimate(to_sram, routed_word);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -424,7 +433,7 @@ module correction_router (
   end
 
   // while no flip is left, the last lanes still count: up to four writes
-  assign writes_held = |flip_left ? writes_entered : 5'd4;
+  assign writes_held = |flip_left ? writes_entered : {6{5'd4}};
   assign hold_request = |flip_left || |delta_left || |lane_stuck;
 
   // counters

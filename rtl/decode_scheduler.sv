@@ -328,6 +328,18 @@ module decode_scheduler (
   assign route_quarter = late[0].quarter;
   assign write_address = {late[1].tile16, late[1].half, late[1].quarter};
 
+  // Items dropped by a window restart: each item up to stage F and one that
+  // entered stage R at the edge before the restart cycle, since none of them
+  // has passed a flip to the ring yet. A restart of tile R drops the items of
+  // the sweep of R - 1, and those of the sweep of R as well when that sweep
+  // was the one ended. Dropped items still move through the stages, so that
+  // the drop of tile n - 10 waits for them, but the router passes on nothing
+  // of theirs, and flips_done passes them.
+  logic       fresh;
+  logic [6:0] drop_hit;
+  logic [4:0] stage_drop;
+  logic       late_drop;
+
   // last flip of the previous sweep
   logic old_in_flight;
   logic old_in_router;
@@ -337,9 +349,9 @@ module decode_scheduler (
   logic purge_now;
 
   always_comb begin
-    old_in_flight = stage_valid[5] && late[0].tag != tag_now;
+    old_in_flight = stage_valid[5] && late[0].tag != tag_now && !(late_drop || drop_hit[5]);
     for (int s = 0; s < 5; s++) begin
-      old_in_flight = old_in_flight || (stage_valid[s] && stage[s].tag != tag_now);
+      old_in_flight = old_in_flight || (stage_valid[s] && stage[s].tag != tag_now && !(stage_drop[s] || drop_hit[s]));
     end
   end
 
@@ -354,18 +366,6 @@ module decode_scheduler (
       flips_wait <= (flips_wait || sweep_start) && !flips_now;
     end
   end
-
-  // Items dropped by a window restart: each item up to stage F and one that
-  // entered stage R at the edge before the restart cycle, since none of them
-  // has passed a flip to the ring yet. A restart of tile R drops the items of
-  // the sweep of R - 1, and those of the sweep of R as well when that sweep
-  // was the one ended. Dropped items still move through the stages, so that
-  // flips_done and the drop of tile n - 10 wait for them, but the router
-  // passes on nothing of theirs.
-  logic       fresh;
-  logic [6:0] drop_hit;
-  logic [4:0] stage_drop;
-  logic       late_drop;
 
   // no sweep starts in the restart cycle, so the current sweep's tag is that
   // of the register

@@ -123,8 +123,8 @@ module jacopever_fec (
   logic [5:0]            flip_ready;
   logic [5:0][5:0]       flip_writes;
   logic [5:0][2:0]       writes_in_lanes;
-  logic [4:0]            writes_held;
-  logic [4:0]            writes_next;
+  logic [5:0][4:0]       writes_held;
+  logic [5:0][4:0]       writes_next;
 
   // register values
   logic        enable_active;
@@ -213,6 +213,7 @@ module jacopever_fec (
       .write_address   (write_address),
       .purge           (purge),
       .purge_slot      (purge_slot),
+      .delta_drop      (window_restart),
       .delta_load      (delta_load[b]),
       .delta_valid     (delta_valid[b]),
       .delta_address   (delta_address[b]),
@@ -253,6 +254,7 @@ module jacopever_fec (
     .route_skip         (route_skip),
     .route_drop         (route_drop),
     .route_drop_fresh   (route_drop_fresh),
+    .route_restart      (window_restart),
     .route_half         (route_half),
     .route_quarter      (route_quarter),
     .route_tile_after   (route_tile_after),

@@ -2,6 +2,7 @@ module pending_buffer (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             delta_drop,
   input  logic             delta_load,
   input  logic [3:0]       delta_valid,
   input  logic [3:0][6:0]  delta_address,
@@ -136,7 +137,9 @@ module pending_buffer (
     return word[0];
   endfunction
 
-  // lanes from the router
+  // lanes from the router; a window restart drops the deltas still in them,
+  // which reach only codewords of tiles that are no longer decoded, so that
+  // no bank holds the pipeline after a restart
   logic [3:0]       lane_valid;
   logic [3:0][6:0]  lane_address;
   logic [3:0]       lane_slot;
@@ -152,6 +155,8 @@ module pending_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lane_valid <= '0;
+    end else if (delta_drop) begin
       lane_valid <= '0;
     end else if (delta_load) begin
       lane_valid <= delta_valid;

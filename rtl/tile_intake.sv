@@ -14,8 +14,8 @@ module tile_intake (
   input  logic               work_previous,
   input  logic [5:0][5:0]    flip_writes,
   input  logic [5:0][2:0]    writes_in_lanes,
-  input  logic [4:0]         writes_held,
-  input  logic [4:0]         writes_next,
+  input  logic [5:0][4:0]    writes_held,
+  input  logic [5:0][4:0]    writes_next,
   output logic               tile_ready,
   output logic               tile_handed_off,
   output logic               overrun,
@@ -105,11 +105,12 @@ module tile_intake (
   localparam int READ_LIMIT = 76;
 
   // ring watch: a restart is raised before the ring writes that the flips
-  // still to be written would take, at three cycles a write, reach the
-  // ring time limit, 66 cycles after the earliest edge 0 of the tile
+  // still to be written would take, at four cycles a write, reach the ring
+  // time limit, 71 cycles after the earliest edge 0 of the tile (see the
+  // Ring budget of the specification)
   localparam int RING_EARLIEST = 85;
-  localparam int RING_LIMIT = 150;
-  localparam int WRITE_CYCLES = 3;
+  localparam int RING_LIMIT = 157;
+  localparam int WRITE_CYCLES = 4;
 
   // input register
   logic         word_valid;
@@ -611,43 +612,53 @@ module tile_intake (
   // since a restart one cycle later could no longer drop it. The queues'
   // writes are taken a cycle late, which the item in stage R covers, and one
   // more counts a group split at the head.
-  logic [1:0][7:0] ring_time;
-  logic [1:0]      ring_open;
-  logic [1:0]      ring_current;
-  logic [1:0]      ring_late;
-  logic [6:0]      writes_queued;
-  logic [6:0]      writes_queued_next;
-  logic [7:0]      writes_known;
-  logic [1:0][10:0] ring_margin;
+  //
+  // Before tile m begins, its accumulator is not yet taken, and the early
+  // watch stands in for it from the start of the sweep of tile m - 1, with
+  // the ring time that tile m would have if it began now (-1), so that no
+  // flip to tile m - 10 is queued unwatched. It keeps quiet while the next
+  // tile is to be skipped, whose watch would be quiet too.
+  logic [1:0][7:0]       ring_time;
+  logic [1:0]            ring_open;
+  logic [1:0]            ring_current;
+  logic [1:0]            ring_late;
+  logic                  early_open;
+  logic                  early_late;
+  logic [5:0][6:0]       writes_queued;
+  logic [5:0][7:0]       writes_known;
+  logic [1:0][5:0][10:0] ring_margin;
+  logic [5:0][10:0]      early_margin;
+  logic [1:0][5:0]       sram_late;
+  logic [5:0]            early_sram_late;
 
-  // the largest of the six SRAMs, in a tree
-  function automatic logic [6:0] larger(input logic [6:0] left, input logic [6:0] right);
-    return left > right ? left : right;
-  endfunction
-
+  // the item in stage F comes late, so the rest is taken off the limit first
   always_comb begin
-    logic [5:0][6:0] per_sram;
     for (int sram = 0; sram < 6; sram++) begin
-      per_sram[sram] = 7'(flip_writes[sram]) + 7'(writes_in_lanes[sram]);
+      writes_known[sram] = 8'(writes_queued[sram]) + 8'd1 + 8'(writes_held[sram]);
+      for (int acc = 0; acc < 2; acc++) begin
+        ring_margin[acc][sram] = 11'(RING_LIMIT - 1) - 11'(ring_time[acc]) - 11'(WRITE_CYCLES) * 11'(writes_known[sram]);
+        sram_late[acc][sram] = $signed(ring_margin[acc][sram]) <= $signed(11'(WRITE_CYCLES) * 11'(writes_next[sram]));
+      end
+      early_margin[sram] = 11'(RING_LIMIT) - 11'(WRITE_CYCLES) * 11'(writes_known[sram]);
+      early_sram_late[sram] = $signed(early_margin[sram]) <= $signed(11'(WRITE_CYCLES) * 11'(writes_next[sram]));
     end
-    writes_queued_next = larger(larger(larger(per_sram[0], per_sram[1]), larger(per_sram[2], per_sram[3])),
-                                larger(per_sram[4], per_sram[5]));
-    // the item in stage F comes late, so the rest is taken off the limit first
-    writes_known = 8'(writes_queued) + 8'd1 + 8'(writes_held);
     for (int acc = 0; acc < 2; acc++) begin
-      ring_margin[acc] = 11'(RING_LIMIT - 1) - 11'(ring_time[acc]) - 11'(WRITE_CYCLES) * 11'(writes_known);
       ring_current[acc] = (swept[acc] && sweep_acc == 1'(acc)) || (sweep_start && next_acc == 1'(acc));
       ring_open[acc] = ring_current[acc] ? work_previous : !swept[acc] && work_current;
-      ring_late[acc] = held[acc] && !quiet[acc] && ring_open[acc]
-                       && $signed(ring_margin[acc]) <= $signed(11'(WRITE_CYCLES) * 11'(writes_next));
+      ring_late[acc] = held[acc] && !quiet[acc] && ring_open[acc] && |sram_late[acc];
     end
+    early_open = any_sweep && swept[sweep_acc] && !quiet[sweep_acc] && quiet_left == 3'd0
+                 && !(held[!sweep_acc] && !swept[!sweep_acc]) && work_current;
+    early_late = early_open && |early_sram_late;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      writes_queued <= '0;
-    end else begin
-      writes_queued <= writes_queued_next;
+    for (int sram = 0; sram < 6; sram++) begin
+      if (!rst_n) begin
+        writes_queued[sram] <= '0;
+      end else begin
+        writes_queued[sram] <= 7'(flip_writes[sram]) + 7'(writes_in_lanes[sram]);
+      end
     end
     for (int acc = 0; acc < 2; acc++) begin
       if (!rst_n) begin
@@ -677,7 +688,7 @@ module tile_intake (
           waited[acc] <= waited[acc] + 7'd1;
         end
       end
-      window_restart <= (|start_late || |read_late || |ring_late) && !window_restart;
+      window_restart <= (|start_late || |read_late || |ring_late || early_late) && !window_restart;
       restart_current <= |(ring_late & ring_current) && !window_restart;
     end
   end
@@ -786,9 +797,8 @@ module tile_intake (
     overrun || unsent <= 9'd384);
 
   // The output must read every word of a slot before the intake writes it
-  // again. The ring watch keeps it so as long as a ring write takes at most
-  // three cycles, an estimate that the output's and the intake's reads can
-  // exceed, so a miss is flagged here and not only in OVERRUN.
+  // again. The ring watch keeps it so (specification, Ring budget); a miss
+  // is flagged here and not only in OVERRUN.
   intake_ring_budget: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(|ring_write_soon && ring_full));
 

@@ -196,19 +196,21 @@ module tile_ring (
 
     assign grant_word[sram] = {slot_granted, slot_word[slot_granted]};
 
-    // One compare serves the output word and the slots. A word found clear
-    // stays clear, because no flip to it comes after it is asked for, so the
-    // words can take turns. A new request is compared in its own cycle.
+    // One compare serves the output word, a new request and the slots. A
+    // word found clear stays clear, because no flip to it comes after it is
+    // asked for, so they can take turns. The output word goes first, so that
+    // a read follows its word's last flip within two cycles; a new request
+    // that finds the compare taken starts as not clear and waits for a turn
+    // of its own.
     logic       read_waiting;
     logic       probe_read;
     logic [1:0] probe_slot;
     logic [1:0] probe_pointer;
-    logic       class_turn;
     logic [5:0] probe_address;
     logic       probe_hit;
 
     assign read_waiting = ring_read_want[sram] && !ring_read_clear[sram];
-    assign probe_read = !ring_request && read_waiting && !(|slot_waiting && class_turn);
+    assign probe_read = read_waiting;
 
     always_comb begin
       probe_slot = probe_pointer;
@@ -220,10 +222,10 @@ module tile_ring (
     end
 
     always_comb begin
-      if (ring_request) begin
-        probe_address = asked_address;
-      end else if (probe_read) begin
+      if (probe_read) begin
         probe_address = ring_read_want_address;
+      end else if (ring_request) begin
+        probe_address = asked_address;
       end else begin
         probe_address = slot_address[probe_slot];
       end
@@ -231,10 +233,14 @@ module tile_ring (
 
     assign probe_hit = holds_flip(queued, staying, probe_address);
 
-    // port, in priority order: intake write, output read, flip write, intake
-    // read, flip read; a flip read is issued only when the next cycle is free
-    // for its write, so the intake and output announce their cycles ahead.
-    // An intake or output read waits while a flip to its word is queued.
+    // port, in priority order: intake write, output read, flip write, flip
+    // read, intake read; a flip read is issued only in its SRAM's read cycle
+    // (see the pairs below) and only when the next cycle is free for its
+    // write, so the intake and output announce their cycles ahead. An intake
+    // read takes only a cycle that the flip unit cannot use, so that each
+    // write of the flip unit waits for the intake's writes and the output's
+    // reads alone. An intake or output read waits while a flip to its word is
+    // queued.
     logic port_taken;
 
     assign port_taken = ring_write[sram] || ring_read[sram];
@@ -274,8 +280,8 @@ module tile_ring (
     end
 
     assign flip_write = flip_pending[sram];
-    assign group_eligible[sram] = |slot_eligible && !port_taken && !flip_pending[sram];
-    assign flip_wanted[sram] = !port_taken && !flip_pending[sram] && !group_grant[sram] && !empty
+    assign group_eligible[sram] = |slot_eligible && !port_taken && !flip_pending[sram] && !flip_read[sram];
+    assign flip_wanted[sram] = !port_taken && !flip_pending[sram] && !empty
                                && !pair_bus_busy_next[sram] && !ring_read_soon[sram];
 
     always_ff @(posedge clk) begin
@@ -305,7 +311,7 @@ module tile_ring (
           slot_word[slot] <= offset;
           slot_address[slot] <= asked_address;
           slot_second[slot] <= (offset < 3'd2);
-          slot_clear[slot] <= !probe_hit;
+          slot_clear[slot] <= !probe_read && !probe_hit;
         end else if (group_grant[sram] && slot_granted == 2'(slot)) begin
           slot_word[slot] <= slot_word[slot] + 3'd6;
           slot_address[slot] <= slot_address[slot] + 6'd1;
@@ -323,11 +329,9 @@ module tile_ring (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ring_read_clear[sram] <= 1'b0;
-        class_turn <= 1'b0;
         probe_pointer <= '0;
       end else begin
         ring_read_clear[sram] <= ring_read_want[sram] && (ring_read_clear[sram] || (probe_read && !probe_hit));
-        class_turn <= !class_turn;
         if (!ring_request && !probe_read && |slot_waiting) begin
           probe_pointer <= probe_slot + 2'd1;
         end
@@ -412,9 +416,26 @@ module tile_ring (
 
   // SRAMs p and p + 3 face each other and share one write path: the intake
   // word, or the word read in the cycle before with the flipped bit
-  // inverted. Their flip units take turns, so at most one of them writes.
+  // inverted. The flip unit of SRAM p owns the even cycles and that of SRAM
+  // p + 3 the odd ones: a unit reads in the other's cycle only when the other
+  // has no read to make, so at most one of them writes, and neither ever
+  // waits for the other in its own cycle. A flip read then waits only for
+  // the intake's writes to the pair and the output's reads of its own SRAM:
+  // in any twelve cycles the intake writes each SRAM once and the output
+  // reads it once, so each costs the unit at most one of its six own read
+  // cycles, and the unit writes at least three times in any twelve cycles in
+  // which it has flips to write.
+  logic read_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_phase <= 1'b0;
+    end else begin
+      read_phase <= !read_phase;
+    end
+  end
+
   for (genvar pair = 0; pair < 3; pair++) begin : g_pair
-    logic         turn;
     logic         second_writes;
     logic [255:0] flip_word;
     logic [3:0][7:0] flip_position;
@@ -423,18 +444,8 @@ module tile_ring (
 
     assign pair_bus_busy_next[pair] = ring_write_soon[pair] || ring_write_soon[pair + 3];
     assign pair_bus_busy_next[pair + 3] = pair_bus_busy_next[pair];
-    assign flip_read[pair] = flip_wanted[pair] && !(flip_wanted[pair + 3] && turn);
-    assign flip_read[pair + 3] = flip_wanted[pair + 3] && !(flip_wanted[pair] && !turn);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        turn <= 1'b0;
-      end else if (flip_read[pair]) begin
-        turn <= 1'b1;
-      end else if (flip_read[pair + 3]) begin
-        turn <= 1'b0;
-      end
-    end
+    assign flip_read[pair] = flip_wanted[pair] && (!read_phase || !flip_wanted[pair + 3]);
+    assign flip_read[pair + 3] = flip_wanted[pair + 3] && (read_phase || !flip_wanted[pair]);
 
     // the bits to flip are taken with the read, off the queue's path to the write
     always_ff @(posedge clk) begin
