@@ -1422,29 +1422,36 @@ module jacopever_fec_tb;
   endfunction
 
   // The sweep of tile EDGE_TILE must issue index 15 by edge 76 of its tile,
-  // or the window restarts at edge 76. An inverted word in each of tiles
-  // EDGE_TILE - 1 and EDGE_TILE holds both sweeps on flips to one ring word,
-  // so the second starts late and its index 15 comes close to edge 76. The
-  // last word of tile EDGE_TILE - 1 comes EDGE_HOLD cycles late, and the
-  // inverted words set the edge within a cycle: index 15 at edge 76 for
-  // +test=restart_issued, which must not restart, and index 14 at edge 76 for
-  // +test=restart_late, which must restart there at tile EDGE_TILE + 1, with
-  // a cut index of 15 or less, since the restart drops the items in flight.
-  // The long gap after tile EDGE_TILE + 1 lets the held sweep end without a
-  // restart of its own, which 95 or 120 cycles would bring.
+  // or the window restarts there. An inverted word in tile EDGE_TILE - 1
+  // delays the start of this sweep to near edge 40, and rows 0 to 31 of an
+  // inverted word in tile EDGE_TILE hold it at indices 4 to 7. The SRAM of
+  // the word in tile EDGE_TILE - 1 sets the start within a cycle: index 15 at
+  // edge 76 for +test=restart_issued, which must not restart, and index 14
+  // there for +test=restart_late, which must restart at edge 76, at tile
+  // EDGE_TILE + 1 with a cut index of 15 or less. Rows 32 to 63 stay clean,
+  // since their flips would still be queued after edge 76 and trip the ring
+  // watch. The long gap after tile EDGE_TILE + 1 lets the held sweep end
+  // without a restart of its own.
   localparam int EDGE_TILE = 76;
   localparam int EDGE_HOLD = 6;
-  localparam int EDGE_WORDS [2][2] = '{'{20, 0}, '{4, 0}};
+  localparam int EDGE_WORDS [2] = '{20, 4};
+  localparam int EDGE_SECOND_WORD = 0;
   localparam int EDGE_GAP = 200;
   localparam int EDGE_TAIL = 10;
 
   task automatic run_restart_edge(bit late);
-    // index 15 of the second sweep is cut in the late run
+    // the late run cuts the sweep of tile EDGE_TILE at index 15 or before
     probes_to_cut = 1'b1;
-    for (int e = 0; e < 2; e++) begin
-      plan.add_inverted_word(EDGE_TILE - 1 + e, EDGE_WORDS[late][e]);
-      for (int i = 4; i < 8; i++) add_probe(PROBE_FLIPS, EDGE_TILE - 1 + e, i, 0, 16);
-      for (int i = 12; i < 15; i++) add_probe(PROBE_FLIPS, EDGE_TILE - 1 + e, i, 0, 16);
+    plan.add_inverted_word(EDGE_TILE - 1, EDGE_WORDS[late]);
+    for (int row = 0; row < 32; row++) begin
+      plan.add(EDGE_TILE, row, 2 * EDGE_SECOND_WORD);
+      plan.add(EDGE_TILE, row, 2 * EDGE_SECOND_WORD + 1);
+    end
+    for (int i = 4; i < 8; i++) begin
+      add_probe(PROBE_FLIPS, EDGE_TILE - 1, i, 0, 16);
+      add_probe(PROBE_FLIPS, EDGE_TILE - 1, i + 8, 0, 16);
+      add_probe(PROBE_FLIPS, EDGE_TILE, i, 0, 16);
+      add_probe(PROBE_FLIPS, EDGE_TILE, i + 8, 0, 0);
     end
 
     whole_tiles = 1'b1;
@@ -1466,7 +1473,8 @@ module jacopever_fec_tb;
 
   // the edges of the sweep's issues are checked by the schedule monitor
   function automatic void check_restart_edge(bit late);
-    $display("restart edge: restarts: %s", restart_list());
+    $display("restart edge: restarts: %s; OVERRUN %s; %0d output words differ from the model",
+             restart_list(), overrun_read ? "set" : "clear", data_failures);
     if (!late && restart_tile.size() != 0)
       fail($sformatf("window restart at %s, none expected after index 15 at edge 76", restart_list()));
     if (late && (restart_tile.size() != 1 || restart_tile[0] != EDGE_TILE + 1 || restart_cut[0] > 15))
