@@ -10,7 +10,9 @@ module component_decoder (
   output logic            out_attempt,
   output logic            out_accept,
   output logic [1:0]      out_flip_valid,
-  output logic [1:0][7:0] out_flip_bit
+  output logic [1:0][7:0] out_flip_bit,
+  output logic [1:0][5:0] out_flip_residue,
+  output logic [1:0][7:0] flip_bit_ahead
 );
 
   function automatic logic [7:0] field_reduce(input logic [14:0] wide);
@@ -210,9 +212,18 @@ module component_decoder (
     .gated_clk   (d4_clk)
   );
 
+  // The bits ahead of their register let the router compare the flips'
+  // words a stage early. The residue mod 6 of an own bit's column group,
+  // one-hot, picks its ring SRAM. Both keep the router's path to the ring
+  // watch short.
+  assign flip_bit_ahead[0] = bit_first;
+  assign flip_bit_ahead[1] = bit_second;
+
   always_ff @(posedge d4_clk) begin
     out_flip_bit[0] <= bit_first;
     out_flip_bit[1] <= bit_second;
+    out_flip_residue[0] <= 6'b000001 << (bit_first[6:2] % 5'd6);
+    out_flip_residue[1] <= 6'b000001 << (bit_second[6:2] % 5'd6);
   end
 
 endmodule

@@ -7,6 +7,8 @@ module correction_router (
   input  logic [7:0]            decode_accept,
   input  logic [7:0][1:0]       decode_flip_valid,
   input  logic [7:0][1:0][7:0]  decode_flip_bit,
+  input  logic [7:0][1:0][5:0]  decode_flip_residue,
+  input  logic [7:0][1:0][7:0]  decode_flip_ahead,
   input  logic                  route_skip,
   input  logic                  route_drop,
   input  logic                  route_drop_fresh,
@@ -139,6 +141,20 @@ module correction_router (
     return 5'(sum / 7'd4);
   endfunction
 
+  // the same, from the flips and the runs that they start, in a tree
+  function automatic logic [4:0] run_estimate(input logic [15:0] valid, input logic [15:0] starts);
+    logic [15:0][6:0] weight;
+    for (int i = 0; i < 16; i++) begin
+      weight[i] = !valid[i] ? 7'd0 : starts[i] ? 7'd4 : 7'd1;
+    end
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        weight[i] = weight[2 * i] + weight[2 * i + 1];
+      end
+    end
+    return 5'((weight[0] + 7'd3) / 7'd4);
+  endfunction
+
   typedef struct packed {
     logic [5:0]  word;
     logic [5:0]  sram;
@@ -200,7 +216,7 @@ module correction_router (
 
       // the offset is 0, 2 or 4, so the SRAM is the word's own residue turned
       // by it, which keeps the adder off the path to the lane selects
-      assign own_rest = 6'b000001 << (flipped[6:2] % 5'd6);
+      assign own_rest = decode_flip_residue[d][f];
       assign own_sram = route_own_offset[2] ? {own_rest[1:0], own_rest[5:2]}
                       : route_own_offset[1] ? {own_rest[3:0], own_rest[5:4]} : own_rest;
 
@@ -408,19 +424,52 @@ module correction_router (
 
   // The item in stage F is counted from the decoders alone, since a drop
   // comes only in a restart cycle, in which the watch raises nothing.
+  // a flip goes to the word of the flip before it, compared from the
+  // decoders' bits as they enter stage F
+  logic [15:0] same_word;
+  logic [15:0] same_word_ahead;
+  logic        ahead_clock;
+
   always_comb begin
-    logic [15:0][5:0] routed_word;
-    logic [15:0]      decoded_flip;
-    logic [15:0]      to_sram;
+    logic [15:0][5:0] word_ahead;
     for (int i = 0; i < 16; i++) begin
-      routed_word[i] = routed[i].word;
+      logic [7:2] flipped;
+      flipped = decode_flip_ahead[i / 2][i % 2][7:2];
+      word_ahead[i] = !flipped[7] ? {1'b1, flipped[6:2]} : {3'b000, 1'((i / 2) / 4), flipped[6:5]};
+    end
+    same_word_ahead[0] = 1'b0;
+    for (int i = 1; i < 16; i++) begin
+      same_word_ahead[i] = word_ahead[i] == word_ahead[i - 1];
+    end
+  end
+
+  clock_gate u_ahead_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_clock)
+  );
+
+  always_ff @(posedge ahead_clock) begin
+    same_word <= same_word_ahead;
+  end
+
+  always_comb begin
+    logic [15:0] decoded_flip;
+    logic [15:0] starts;
+    logic [15:0] to_sram;
+    for (int i = 0; i < 16; i++) begin
       decoded_flip[i] = decode_flip_valid[i / 2][i % 2];
+    end
+    starts[0] = 1'b1;
+    for (int i = 1; i < 16; i++) begin
+      starts[i] = !decoded_flip[i - 1] || !same_word[i];
     end
     for (int r = 0; r < 6; r++) begin
       for (int i = 0; i < 16; i++) begin
         to_sram[i] = decoded_flip[i] && routed[i].sram[r];
       end
-      writes_next[r] = write_estimate(to_sram, routed_word);
+      writes_next[r] = run_estimate(to_sram, starts);
     end
   end
 
@@ -433,7 +482,11 @@ module correction_router (
   end
 
   // while no flip is left, the last lanes still count: up to four writes
-  assign writes_held = |flip_left ? writes_entered : {6{5'd4}};
+  always_comb begin
+    for (int r = 0; r < 6; r++) begin
+      writes_held[r] = |flip_left || writes_entered[r] < 5'd4 ? writes_entered[r] : 5'd4;
+    end
+  end
   assign hold_request = |flip_left || |delta_left || |lane_stuck;
 
   // counters
@@ -481,5 +534,12 @@ module correction_router (
 
   no_flip_dropped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     advance |-> !(|flip_left) && !(|lane_stuck));
+
+  // the words compared a stage early are those of the flips in stage F
+  for (genvar i = 1; i < 16; i++) begin : g_same_word
+    same_word_taken_early: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      decode_flip_valid[i / 2][i % 2] && decode_flip_valid[(i - 1) / 2][(i - 1) % 2]
+      |-> same_word[i] == (routed[i].word == routed[i - 1].word));
+  end
 
 endmodule

@@ -96,6 +96,8 @@ module jacopever_fec (
   logic [7:0]           decode_accept;
   logic [7:0][1:0]      decode_flip_valid;
   logic [7:0][1:0][7:0] decode_flip_bit;
+  logic [7:0][1:0][5:0] decode_flip_residue;
+  logic [7:0][1:0][7:0] decode_flip_ahead;
 
   // stage F and R
   logic                  route_half;
@@ -238,7 +240,9 @@ module jacopever_fec (
       .out_attempt    (decode_attempt[d]),
       .out_accept     (decode_accept[d]),
       .out_flip_valid (decode_flip_valid[d]),
-      .out_flip_bit   (decode_flip_bit[d])
+      .out_flip_bit   (decode_flip_bit[d]),
+      .out_flip_residue (decode_flip_residue[d]),
+      .flip_bit_ahead (decode_flip_ahead[d])
     );
   end
 
@@ -251,6 +255,8 @@ module jacopever_fec (
     .decode_accept      (decode_accept),
     .decode_flip_valid  (decode_flip_valid),
     .decode_flip_bit    (decode_flip_bit),
+    .decode_flip_residue (decode_flip_residue),
+    .decode_flip_ahead  (decode_flip_ahead),
     .route_skip         (route_skip),
     .route_drop         (route_drop),
     .route_drop_fresh   (route_drop_fresh),

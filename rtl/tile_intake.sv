@@ -111,6 +111,7 @@ module tile_intake (
   localparam int RING_EARLIEST = 85;
   localparam int RING_LIMIT = 157;
   localparam int WRITE_CYCLES = 4;
+  localparam int EARLY_ROOM = (RING_LIMIT + WRITE_CYCLES - 1) / WRITE_CYCLES;
 
   // input register
   logic         word_valid;
@@ -608,48 +609,76 @@ module tile_intake (
   // could not drop must fit before the output's first read, so a restart
   // is raised one cycle before they might not. The ring time counts from
   // the first word of tile m and stands at 85, the earliest edge 0, until
-  // tile m + 1 begins. The flips of the item in stage F are counted ahead,
-  // since a restart one cycle later could no longer drop it. The queues'
-  // writes are taken a cycle late, which the item in stage R covers, and one
-  // more counts a group split at the head.
+  // tile m + 1 begins. The writes are counted for each SRAM, whose flip unit
+  // writes at least three times in any twelve cycles. The flips of the item
+  // in stage F are counted ahead, since a restart one cycle later could no
+  // longer drop it. The queues' writes are taken a cycle late, which the
+  // item in stage R covers, and one more counts a group split at the head.
   //
   // Before tile m begins, its accumulator is not yet taken, and the early
   // watch stands in for it from the start of the sweep of tile m - 1, with
   // the ring time that tile m would have if it began now (-1), so that no
   // flip to tile m - 10 is queued unwatched. It keeps quiet while the next
   // tile is to be skipped, whose watch would be quiet too.
-  logic [1:0][7:0]       ring_time;
-  logic [1:0]            ring_open;
-  logic [1:0]            ring_current;
-  logic [1:0]            ring_late;
-  logic                  early_open;
-  logic                  early_late;
-  logic [5:0][6:0]       writes_queued;
-  logic [5:0][7:0]       writes_known;
-  logic [1:0][5:0][10:0] ring_margin;
-  logic [5:0][10:0]      early_margin;
-  logic [1:0][5:0]       sram_late;
-  logic [5:0]            early_sram_late;
+  logic [1:0][7:0] ring_time;
+  logic [1:0]      ring_open;
+  logic [1:0]      ring_current;
+  logic [1:0]      ring_acting;
+  logic            early_open;
+  logic [5:0][6:0] writes_queued;
+  logic [5:0][7:0] writes_known;
+  logic [5:0][8:0] next_limit;
+  logic [5:0][8:0] next_limit_current;
+  logic [5:0]      room_all;
+  logic [5:0]      room_current;
+  logic [5:0]      sram_late;
+  logic [5:0]      sram_late_current;
+  logic            ring_late;
+  logic            ring_late_current;
 
-  // the item in stage F comes late, so the rest is taken off the limit first
+  // writes that a watch allows at a ring time: ring time + 4 W must stay
+  // below the limit, so W below (limit - ring time) / 4, rounded up
+  function automatic logic [5:0] ring_room(input logic [7:0] time_value);
+    logic [9:0] left;
+    left = 10'(RING_LIMIT - 1) - 10'(time_value);
+    return $signed(left) <= 0 ? 6'd0 : 6'((left + 10'(WRITE_CYCLES - 1)) / 10'(WRITE_CYCLES));
+  endfunction
+
+  function automatic logic [5:0] smaller(input logic [5:0] left, input logic [5:0] right);
+    return left < right ? left : right;
+  endfunction
+
+  // Every watch that acts is folded into one room, the least, and the
+  // writes known from the queues and stage R are taken off it for each
+  // SRAM, which leaves a single compare of the late item in stage F.
   always_comb begin
-    for (int sram = 0; sram < 6; sram++) begin
-      writes_known[sram] = 8'(writes_queued[sram]) + 8'd1 + 8'(writes_held[sram]);
-      for (int acc = 0; acc < 2; acc++) begin
-        ring_margin[acc][sram] = 11'(RING_LIMIT - 1) - 11'(ring_time[acc]) - 11'(WRITE_CYCLES) * 11'(writes_known[sram]);
-        sram_late[acc][sram] = $signed(ring_margin[acc][sram]) <= $signed(11'(WRITE_CYCLES) * 11'(writes_next[sram]));
-      end
-      early_margin[sram] = 11'(RING_LIMIT) - 11'(WRITE_CYCLES) * 11'(writes_known[sram]);
-      early_sram_late[sram] = $signed(early_margin[sram]) <= $signed(11'(WRITE_CYCLES) * 11'(writes_next[sram]));
-    end
     for (int acc = 0; acc < 2; acc++) begin
       ring_current[acc] = (swept[acc] && sweep_acc == 1'(acc)) || (sweep_start && next_acc == 1'(acc));
       ring_open[acc] = ring_current[acc] ? work_previous : !swept[acc] && work_current;
-      ring_late[acc] = held[acc] && !quiet[acc] && ring_open[acc] && |sram_late[acc];
+      ring_acting[acc] = held[acc] && !quiet[acc] && ring_open[acc];
     end
     early_open = any_sweep && swept[sweep_acc] && !quiet[sweep_acc] && quiet_left == 3'd0
                  && !(held[!sweep_acc] && !swept[!sweep_acc]) && work_current;
-    early_late = early_open && |early_sram_late;
+    room_all = early_open ? 6'(EARLY_ROOM) : 6'd63;
+    room_current = 6'd63;
+    for (int acc = 0; acc < 2; acc++) begin
+      if (ring_acting[acc]) begin
+        room_all = smaller(room_all, ring_room(ring_time[acc]));
+      end
+      if (ring_acting[acc] && ring_current[acc]) begin
+        room_current = smaller(room_current, ring_room(ring_time[acc]));
+      end
+    end
+    for (int sram = 0; sram < 6; sram++) begin
+      writes_known[sram] = 8'(writes_queued[sram]) + 8'd1 + 8'(writes_held[sram]);
+      next_limit[sram] = 9'(room_all) - 9'(writes_known[sram]);
+      next_limit_current[sram] = 9'(room_current) - 9'(writes_known[sram]);
+      sram_late[sram] = room_all != 6'd63 && $signed(next_limit[sram]) <= $signed({4'd0, writes_next[sram]});
+      sram_late_current[sram] = room_current != 6'd63
+                                && $signed(next_limit_current[sram]) <= $signed({4'd0, writes_next[sram]});
+    end
+    ring_late = |sram_late;
+    ring_late_current = |sram_late_current;
   end
 
   always_ff @(posedge clk) begin
@@ -688,8 +717,8 @@ module tile_intake (
           waited[acc] <= waited[acc] + 7'd1;
         end
       end
-      window_restart <= (|start_late || |read_late || |ring_late || early_late) && !window_restart;
-      restart_current <= |(ring_late & ring_current) && !window_restart;
+      window_restart <= (|start_late || |read_late || ring_late) && !window_restart;
+      restart_current <= ring_late_current && !window_restart;
     end
   end
 
