@@ -33,6 +33,7 @@ ci_source:
 	$(MAKE) bench
 	$(MAKE) coverage
 	$(MAKE) directed
+	$(MAKE) flip_bound
 
 ci_layout:
 	$(MAKE) place

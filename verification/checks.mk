@@ -4,7 +4,7 @@ LAYOUT_NETLIST ?= $(firstword $(wildcard build/final/$(DESIGN).v build/route/$(D
 CELL_VIEWS := build/cells/asap7_L.v build/cells/asap7_SL.v
 MACRO_VIEWS := $(sort $(wildcard rtl/macros/*.sv))
 
-.PHONY: scan_shift xcheck coverage latency directed
+.PHONY: scan_shift xcheck coverage latency directed flip_bound
 
 # The kit has functional views of its RVT cells only. The LVT and SLVT cells share their functions,
 # so the views are copied under those names for the run.
@@ -86,3 +86,10 @@ directed:
 	  echo "$$run: $$outcome; assertions: $${fired:-none}; failure lines: $$failures; $${figures:-no figures} ($$log)"; \
 	  number=$$((number + 1)); \
 	done < build/directed/runs.txt; exit $$verdict
+
+# Worst-case write time of a ring flip unit under the ring's arbitration, against every timing of the
+# other port users: W writes within 4 W + 3 cycles, which the ring watch's four cycles a write rest on.
+flip_bound:
+	@mkdir -p build/flip_bound
+	g++ -O2 -std=c++17 -Wall -o build/flip_bound/flip_write_bound verification/flip_write_bound.cpp
+	build/flip_bound/flip_write_bound > build/flip_bound/bound.log; verdict=$$?; tail -n 2 build/flip_bound/bound.log; exit $$verdict
