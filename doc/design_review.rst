@@ -655,3 +655,84 @@ loop was found.
        before the eighth pipeline advance after its read
        (``merge_within_eight_advances``).
      - ``+test=merge_window`` of ``make directed``.
+
+Review of the ring write bound
+------------------------------
+
+After release 1.1 the ring budget was made to hold by construction: the
+flip units of a pair of ring SRAMs own alternate cycles, a flip read goes
+before an intake read, the ring watch counts for each SRAM at four cycles a
+write from the start of the sweep before, and a restart drops the deltas in
+flight (specification, Tile ring, Tile ring operations, Window restart and
+Ring budget). The change was reviewed as the plan was, from the
+requirements, the specification and the interface alone, working cases
+cycle by cycle, and ``make flip_bound`` was run again. Finding 44 is the
+fault that the change mends, the others come from the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 28 28 20
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 44
+     - serious
+     - The ring watch took three cycles a write. A flip unit also waited
+       for the output's reads of its SRAM, for the intake's reads, which
+       went before flip reads, and for the other unit of its pair, with
+       which it took turns: with those rules 52 writes can take more than
+       243 cycles even without intake reads, and with them one write can
+       wait without bound. After a restart the item left in stage R could
+       also be held by a pending-delta buffer that refused its deltas, and
+       flips_done waited for the dropped items behind it, for cycles that
+       the watch did not count.
+     - The units of a pair own the even and the odd cycles, a flip read
+       goes before an intake read and the output's compare comes first, so
+       W writes take at most 4W + 3 cycles. The watch counts each SRAM at
+       four cycles a write, and an early watch covers a tile that has not
+       begun. A restart drops every delta not yet in a buffer, and
+       flips_done passes the dropped items.
+     - ``make flip_bound`` (fails with the rules of release 1.1);
+       ``make directed``; ``intake_ring_budget``.
+   * - 45
+     - serious as written, none in the RTL
+     - The text did not say when an item's flips enter the lanes, nor that
+       an item leaves stage R only as its last lanes enter the queue. Read
+       without these rules, an item could leave stage R with flips still in
+       its lanes: after a restart flips_done would pass it and the output
+       could read word 0 before the flip to it was queued, and the watch's
+       count of queues and lanes, taken a cycle late, could miss the item
+       that left stage R at the last edge (13 writes left where the rule
+       allowed 9, the last of them near edge 93).
+     - Both rules are now stated, as the RTL has them: an item's first
+       flips enter the lanes at the edge at which it enters stage R, and
+       lanes that wait for room hold stage R, so flips_done finds the flips
+       of the item left in stage R in the queue, lanes included.
+     - Assertions ``no_flip_dropped`` and ``flip_lanes_accepted``.
+   * - 46
+     - moderate
+     - The output of tile m - 11 was said to end by edge 65. Gaps in the
+       words of tile m + 1 can keep its writes on the output's reads in the
+       same slot, one cycle each, and move the last read to edge 75.
+     - The Ring budget counts the meetings of the output with the intake's
+       writes: the output stays ahead of the intake's write of every word,
+       the last read of tile m - 11 is made by edge 75 and the first of
+       tile m - 10 after it by edge 81.
+     - Review of the text. No run builds this gap pattern.
+   * - 47
+     - low
+     - The chain to the first read named the drop of the pending deltas of
+       tile m - 11 as following the item left in stage R. It follows the
+       items of the sweep of tile m - 2.
+     - Wording fixed, with the conditions of the skipped sweep's start.
+     - Review of the text.
+   * - 48
+     - low
+     - When the watches of tiles m - 1 and m raise at one edge, the text
+       did not say which restart is made.
+     - The ring watch restart of a tile whose own sweep has started comes
+       first, with R the tile of that sweep.
+     - Review of the text.

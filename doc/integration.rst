@@ -584,8 +584,11 @@ own items open in signoff/pending are these:
   word that has not been sent and set OVERRUN, after which the output is
   undefined until a core reset. ``make ring_budget`` at the tag builds two
   such cases, which fail (run record "Ring budget of a window restart").
-  The RTL after release 1.1 mends this with a ring watch and is laid out
-  and signed off again, but not released (run record "Ring watch").
+  The RTL after release 1.1 mends this with a ring watch whose bound holds
+  by construction, since a flip write then takes at most four cycles
+  (``make flip_bound``); it is laid out and signed off again, but not
+  released, and these notes and the hand-off views do not cover it (run
+  records "Ring watch" and "Ring write bound").
 * Four mutants survive the mutation check of both release 1.1 runs, within
   its bars (30 of 30 and 16 of 20 caught): 92, 103, 106 and 107, with their
   arguments in the run record "Mutants".

@@ -168,10 +168,9 @@ the core is out of reset. OVERRUN is set when the decoder has fallen behind
 the line, so that a tile arrives before its syndrome accumulator is free or
 overwrites ring words that have not been sent (specification, Tile intake).
 OVERRUN is set by these two limits only. The window restart keeps the
-decoder from the first by construction, and its ring watch from the second
-as long as a ring write takes at most three cycles, which covers the
-intake's own writes but not every read of the output and the intake
-(specification, Ring budget). OVERRUN is cleared only by a core reset.
+decoder from both by construction, the second through its ring watch
+(specification, Ring budget), so on input that keeps the rules above
+OVERRUN stays clear. It is cleared only by a core reset.
 
 The counters are kept in the core, are 32 bits wide and saturate at
 0xFFFFFFFF. A core reset clears them. CORRECTED_BITS adds 1 or 2 for each
@@ -196,9 +195,9 @@ tile R - 1 below the cut index took effect and no other. 80 means that the
 sweep of tile R - 1 had issued all 80 indices and none of them was dropped,
 or was the sweep of a skipped tile, which issues none. Its top byte is the
 low byte of RESTARTS, so that one read tells whether a restart was missed.
-Two restarts are at least 277 core cycles apart, so reads of RESTART_POINT
-less than about 100 fabric cycles apart see each one, within the copy lag
-below. Both read zero until the first
+Two restarts are at least 249 core cycles (about 103 fabric cycles) apart,
+so reads of RESTART_POINT less than about 90 fabric cycles apart see each
+one, within the copy lag below. Both read zero until the first
 restart. A restart in the last 27 core cycles before a core reset may never
 be seen, because the core reset clears both before the next copy, so the
 output words sent and the values copied in those cycles are not compared

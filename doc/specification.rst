@@ -353,18 +353,23 @@ which
 * a sweep that is issuing issues no further index,
 * every item up to stage F, and an item that entered stage R at the edge
   before, is dropped, because none of them has passed a flip to the ring
-  yet. A dropped item still moves through the stages, so that flips_done
-  and the drop of pending deltas wait for it, but it passes on no flip and
-  no count, and its write-back stores what its decode left. Deltas that it
-  has already sent to a bank are merged, but they reach only codewords of
-  tiles below R, which are no longer decoded,
+  yet. A dropped item still moves through the stages, so that the drop of
+  pending deltas waits for it, but it passes on no flip, no delta and no
+  count, and its write-back stores what its decode left. flips_done does
+  not wait for it, because it carries no flip,
+* every delta that has not reached a pending-delta buffer is dropped: those
+  still held by the item in stage R and those waiting in a bank's lanes.
+  Deltas of the ended sweeps reach only codewords of tiles below R, which
+  are no longer decoded, so the output and the counters do not change, and
+  no bank holds the pipeline after the restart cycle,
 * the restart tile R is the tile after the last sweep started, so the sweep
   that was ended, or the last whole or skipped sweep, is the sweep of tile
   R - 1. The one exception is a ring watch restart of tile m raised after
   the sweep of tile m has started, while items of the sweep of tile m - 1
   can still be dropped. R is then m, and the sweep of tile m, which has
-  issued at most six indices, is ended as the sweep of a skipped tile. The
-  dropped items are those of the sweep of tile R - 1 and, in that case,
+  issued at most six indices, is ended as the sweep of a skipped tile. This
+  case comes first when another watch raises a restart at the same edge.
+  The dropped items are those of the sweep of tile R - 1 and, in that case,
   those of the sweep of tile R as well,
 * the cut index is the first index of the sweep of tile R - 1 that was
   dropped, or else the first that it did not issue, which is 80 when it
@@ -396,11 +401,11 @@ start by the start rule (see Sweep start). Their tiles need only their 64
 words, so each usually starts in the cycle after its last word, unless the
 output still has a tile waiting or the previous drop has not happened. The
 sweep of tile R + 4, the first that decodes again, starts as in normal
-operation. A restart is raised by edge 63 of tile R at the latest (see Ring
-budget), and the next one by a watch of tile R + 4 or later, which acts from
-the first word of tile R + 5 at the earliest (the sweep of tile R + 3 issues
-nothing), so two restarts are at least four tile periods less 63 cycles,
-277 core cycles, apart.
+operation. A restart is raised by edge 69 of tile R at the latest (see Ring
+budget). The next one needs a sweep that decodes, and the first, that of
+tile R + 4, starts once tile R + 4 is in, at edge 318 of tile R at the
+earliest (its first word at edge 255, its last 63 cycles later), so two
+restarts are at least 249 core cycles apart.
 
 The restarted window is the window of a core reset with tile R as its tile
 0, except that the half-column words of tiles R - 1 to R - 4 hold data
@@ -416,9 +421,11 @@ The restart keeps the schedule off the accumulator limit of the intake by
 construction. The first word of tile m + 2 is taken at edge 85 of tile m or
 later, since first words are at least 85 cycles apart. A restart at edge 76
 frees the accumulator of tile m by edge 78, because its sweep ends in the
-restart cycle. A restart at edge 60 lets the sweep of tile m, which is now
-skipped and issues nothing, start two cycles later and free the accumulator
-at once, and so does a ring watch restart, which comes by edge 63.
+restart cycle. After a restart at edge 60, or a ring watch restart, which
+comes by edge 69, the sweep of tile m is skipped, issues nothing and frees
+the accumulator at once. It starts by edge 80, once the item left in stage
+R has queued its flips and the drop of pending deltas has followed (see
+Ring budget).
 
 Ring budget
 ~~~~~~~~~~~
@@ -426,70 +433,104 @@ Ring budget
 Tile m + 2 takes the ring slot of tile m - 10. The intake writes ring word
 w of that slot at edge 88 + 2w at the earliest (word 2w + 1 is taken at edge
 86 + 2w, and the write follows two cycles later). The output must therefore
-read word w of tile m - 10 at edge 87 + 2w at the latest. Both move one ring
-word every two cycles, so every cycle that the output loses after its first
-read comes off the slack of its first read.
+read word w of tile m - 10 in the cycle that ends at edge 87 + 2w at the
+latest. Both move one ring word every two cycles, so every cycle that the
+output loses after its first read comes off the slack of its first read.
 
 The output of tile m - 10 starts in the sweep of tile m, once every item of
-the sweep of tile m - 1 has left stage R and the output has sent tile
-m - 11. A read waits until the last queued flip to its word is written, and
-the flip unit writes its queue in order. Every flip to tile m - 10 comes
-from the sweep of tile m - 1 (tile m - 10 is frozen in the sweep of tile m),
-so the reads of tile m - 10 wait only for the writes of flips queued by the
-end of that sweep. A restart removes the writes of the items that it drops.
-The ring watch of tile m keeps the other writes short enough.
+the sweep of tile m - 1 that can still pass a flip has left stage R and the
+output has sent tile m - 11. A read waits until the last queued flip to its
+word is written, and the flip unit writes its queue in order. Every flip to
+tile m - 10 is queued by the end of the sweep of tile m - 1 (tile m - 10 is
+frozen in the sweep of tile m), so the reads of tile m - 10 wait only for
+writes queued by then. A restart removes the writes of the items that it
+drops. The ring watch of tile m keeps the other writes short enough.
 
-The watch acts from the first word of tile m while the sweep of tile m - 1
-has indices to issue, or items up to stage F, or an item that entered stage
-R at the last edge. Its time t counts from the earliest edge 0 of tile m,
-85 cycles after the first word of tile m, and stays at 0 from there until
-tile m + 1 begins. It counts the writes W that a restart could not remove:
+A flip unit waits only for the intake's writes to its pair of SRAMs and for
+the output's reads of its own SRAM (see Tile ring operations). In any twelve
+cycles the intake writes each SRAM once and the output reads it once at
+most, and each of these costs the unit at most one of the six read cycles
+that it owns. A unit that has flips to write therefore writes at least
+three times in any twelve cycles, and W writes take at most 4W + 3 cycles.
+The program verification/flip_write_bound.cpp (``make flip_bound``) plays
+the arbitration against every timing of the intake's writes and reads, the
+output's reads and the other unit, and finds 4W + 3 exactly. Under the
+rules of release 1.1 (the two units taking turns, intake reads before flip
+reads) it finds writes that take longer than any such bound.
 
-* for each SRAM, the groups in its queue and the lanes that wait for it,
-  the largest sum of the six. A group is a run of up to four flips to one
-  word in a row, which one write takes, so every entry that starts a word
-  or a fifth flip to the same word is marked as it is queued,
+The watch of tile m acts while the sweep of tile m - 1 has indices to
+issue, items up to stage F, or an item that entered stage R at the last
+edge. It judges each cycle by the edge e that ends it, counted from the
+earliest edge 0 of tile m, 85 cycles after the first word of tile m, and
+standing at 0 until tile m + 1 begins. Until tile m begins, an early watch
+stands in for it from the start of the sweep of tile m - 1 and judges as if
+the first word of tile m had been taken at the edge that starts the cycle
+(e = -84), which is never later than the truth, so that no flip to tile
+m - 10 is queued unwatched. A tile that is to be skipped raises no restart.
+For each SRAM the watch counts the writes W that a restart could not
+remove:
+
+* the groups in its queue and the lanes that wait for it. A group is a run
+  of up to four flips to one word in a row, which one write takes, so every
+  entry that starts a word or a fifth flip to the same word is marked as it
+  is queued,
 * one more write, for a group whose head was read before the rest of it
   was queued,
-* the flips of the item in stage R while some are left, as they were when
-  it entered (four writes for its last lanes once none are left),
-* ahead, the flips of the item in stage F, which the next cycle would carry
-  out of a restart's reach.
+* the flips to that SRAM of the item in stage R, as they were when it
+  entered, and at most four writes once it has none left to load into the
+  lanes,
+* ahead, the flips to that SRAM of the item in stage F, which the next
+  cycle would carry out of a restart's reach.
 
 Flips to one word in a row within an item take one write for every four,
-so r such runs of n flips count (3r + n) / 4 writes, rounded up. The
-queues and lanes are taken a cycle late, which the item in stage R covers,
-since only its flips can enter a queue in that cycle. The watch raises a
-restart when
+so r such runs of n flips count (3r + n) / 4 writes, rounded up, and a run
+ends wherever the flip before it goes to another SRAM. The queues and lanes
+are taken a cycle late. The item in stage R covers that cycle, since only
+its flips enter the lanes at the edge between, and an item that left stage
+R at that edge had its last flips in the lanes the cycle before. The watch
+raises a restart at edge e when
 
-  t + 1 + 3 W >= 66.
+  e + 4W >= 73
 
-Here t is the time in the cycle that the watch judges, and the restart is
-raised at the edge that ends it. W counts one write at least, so the watch
-raises a restart by edge 63 while it acts. While it raises none, the writes
-that a restart in the next cycle would leave satisfy t + 3 W < 66, so at
-three cycles a write they end by edge 66. The dropped items leave stage R
-within seven advancing cycles of the restart, by edge 71, and flips_done,
-the output's start, compare and announce take four cycles more, so the
-first read of tile m - 10 is made by edge 75, against edge 87. The twelve
-cycles between are for the holds that a pending-delta buffer refusing the
-deltas of the item in stage R can add, which are not bounded here. When the sweep of tile m - 1 ends
-without a restart, its last item leaves the watch's reach with the same
-bound. From the first read on, the output reads a word every two cycles as
-the intake writes them, and an intake write to the same SRAM moves a read
-by one cycle. The output of tile m - 11 has ended by then, because the
-watch of tile m - 1 has its last read made by edge 149 of tile m - 1, which
-is edge 64 of tile m at the latest.
+for any SRAM. W counts one write at least, so the watch raises a restart by
+edge 69 while it acts.
 
-The three cycles a write are the two port cycles of its read-modify-write,
-and one more for every two writes for the intake's ring writes. The intake
-writes a ring word every two cycles, in turn over the six SRAMs, so each
-pair of SRAMs that share a write path takes one intake write every six
-cycles, and each such write costs the flip unit of either SRAM at most one
-of its write slots. The output's reads of tile m - 11 and the intake's
-half-column group reads take port cycles of the same SRAMs, and the watch
-does not count them. In the stress runs of the run record "Ring watch"
-every intake write found at least 11 ring words sent and free.
+While it raises none at edge e, the writes that a restart raised at the
+next edge would leave satisfy e + 4W <= 72. Their flips are all queued by
+edge e + 2, so they are written by edge e + 4W + 5, which is edge 77. A
+restart drops the items and the deltas that it can. The item left in stage
+R then holds the pipeline only until its flips are in the queue, lanes
+included, by edge 77, and flips_done waits for that and passes the dropped
+items. The skipped sweep of tile m starts within three cycles, by edge 80:
+the restart has ended the sweep of tile m - 1, tile m is in by edge -1, and
+the drop of the pending deltas of tile m - 11 waits only for the items of
+the sweep of tile m - 2, which are gone or are that item, and for a cycle
+in which no bank holds, as none does after the restart. The output's start,
+its compare, its announcement and its read take six cycles more, and the
+read of word 0 finds every flip to it written, so the first read of tile
+m - 10 is made by edge 86, against edge 87. When the sweep of tile m - 1
+ends without a restart, its last item leaves the watch's reach with the
+same bound on its writes, and the sweep of tile m starts by edge 60 or a
+restart is raised there.
+
+After the first read, at edge F, the output reads a word every two cycles,
+because every flip to the tile is written and its compare comes first in
+its SRAM. An intake write to the SRAM in the same cycle moves a read by one
+cycle. To meet the read of word w, the intake must write word w - 6 (or
+w - 12, and so on) of the slot then, and its earliest schedule puts the
+write of word w - 6 F - 76 cycles before that read. Each gap in the
+intake's words moves its writes one cycle later, and each meeting moves the
+output's reads one cycle later, so after g gaps the output has met the
+intake at most g - (F - 76) + 1 times and reads word w by edge
+max(F, g + 77) + 2w, before the intake's write of word w at edge
+88 + 2w + g. The output of tile m - 11 meets the writes of tile m + 1 in its
+slot in the same way. Its first read is made by edge 86 of tile m - 1,
+edge 1 of tile m at the latest, the intake writes word w of tile m + 1 at
+edge 3 + 2w at the earliest, and the words of tile m + 1, which must all
+arrive by edge 84, leave the intake at most 21 cycles of gaps, so by the
+same count its last read is made by edge 62 + max(1, 21 - 8), which is edge
+75. If the output of tile m - 10 waits for it, its first read follows by
+edge 81.
 
 OVERRUN is set by the two limits of the intake and by nothing else (see
 Tile intake), and the output is not defined after it until a core reset.
@@ -580,13 +621,15 @@ granted in this priority:
 1. an intake write of the tile under construction,
 2. an output read,
 3. the write of a flip,
-4. an intake read,
-5. the read of a flip, issued only when the next cycle is free for its
-   write.
+4. the read of a flip, issued only when the next cycle is free for its
+   write,
+5. an intake read.
 
 The intake and the output announce their port cycles one cycle ahead. The
-SRAMs p and p + 3 face each other across a channel and share one write path,
-so their flip units take turns.
+SRAMs p and p + 3 face each other across a channel and share one write
+path. The flip unit of SRAM p owns the even cycles and that of SRAM p + 3
+the odd ones, and a unit reads in the other's cycle only when the other has
+no read to make, so at most one of them writes in a cycle.
 
 Behavioural models
 ~~~~~~~~~~~~~~~~~~
@@ -790,11 +833,14 @@ registered with the read. Entries that cancel are dropped there, so the write
 cycle only ORs the decoded bits into its mask.
 
 The router moves up to four flips for each SRAM from stage R into a
-register of four lanes, and the lanes enter the queue in the next cycle. The
-queue reports room when it holds at most 28 entries after the inserts and
-the retire of the current cycle (up to four entries), so a full set of lanes
-always fits. The lanes are loaded again only in a cycle in which the queue
-takes them, and lanes that wait for room raise hold. A burst of flips to one
+register of four lanes, and the lanes enter the queue in the next cycle. An
+item's first flips for each SRAM enter the lanes at the edge at which the
+item enters stage R, and the rest follow four at a time. The queue reports
+room when it holds at most 28 entries after the inserts and the retire of
+the current cycle (up to four entries), so a full set of lanes always fits.
+The lanes are loaded again only in a cycle in which the queue takes them,
+and lanes that wait for room raise hold, so an item leaves stage R only at
+an edge at which its last lanes enter the queue. A burst of flips to one
 SRAM therefore only stalls the sweep.
 
 An inverted input word (every bit of one 128-bit ``in_data`` word flipped,
@@ -811,11 +857,22 @@ and the block restarts its window instead (see Window restart).
 An intake or output read of word X must see every flip to X that was queued
 before the read was asked for. Such a read is therefore granted only while
 no entry of X's queue holds a flip to X, which the ring finds by comparing
-X with every entry. Each SRAM has one comparator, which the output's word
-and the intake's words share in turn. A word found clear stays clear,
-because no new flip to it can arrive once it is asked for. Flips to other
-words delay the read only when they are queued ahead of the last flip to
-X, because the flip unit serves its queue in order.
+X with every entry. Each SRAM has one comparator. The output's word takes
+it first, then a new request of the intake, then the intake's waiting
+words in turn, and a new request that finds it taken waits for its turn. A
+word found clear stays clear, because no new flip to it can arrive once it
+is asked for. Flips to other words delay the read only when they are
+queued ahead of the last flip to X, because the flip unit serves its queue
+in order.
+
+A flip unit reads only when its port is free in that cycle and the next,
+and the shared write path is free in the next. The intake's writes and the
+output's reads take the port first, and an intake read takes it only in a
+cycle in which the flip unit does not read. In the cycles that a unit owns,
+the other unit of its pair never reads, so a unit waits only for the
+intake's writes to either SRAM of its pair and for the output's reads of
+its own SRAM. Each of them costs the unit at most one read cycle of its
+own, which bounds the time of its writes (see Ring budget).
 
 The intake asks for its four groups independently, each once, so a group
 that waits for a flip does not hold up the others.
@@ -824,8 +881,8 @@ Each entry also carries a mark when it starts a group, that is when its
 word differs from that of the entry before it or when it is the fifth flip
 in a row to the same word. The queue counts its marks, and it needs at most
 that many writes and one more, for a group whose head was read before the
-rest of it was queued. The ring watch of the intake reads these counts (see
-Ring budget).
+rest of it was queued. The ring watch of the intake reads these counts,
+one for each SRAM (see Ring budget).
 
 Tile intake
 ~~~~~~~~~~~
@@ -877,8 +934,7 @@ reached:
 The intake then sets the sticky status bit OVERRUN and goes on, and the
 output is not defined until a core reset. OVERRUN is set by these two limits
 and by nothing else. The window restart keeps the schedule off the first
-limit, and its ring watch off the second as long as a ring write takes at
-most three cycles (see Ring budget). For the second limit the intake counts
+limit, and its ring watch off the second (see Ring budget). For the second limit the intake counts
 the ring words that are written and not yet sent. It adds one for every ring
 write, takes one off for every output read, and takes off the words of a
 dropped tile, which the restarted tile overwrites in place. The output can
@@ -895,8 +951,9 @@ Tile output
 In the sweep of tile n the output sends tile n - 10, which had its last
 decode at age 9 in the previous sweep. Every flip to tile n - 10 comes from
 the previous sweep. The output starts once every flip of the previous sweep has
-left stage R (the scheduler's flips_done pulse), so that every flip to tile
-n - 10 is queued. Each of its reads is then granted as the Tile ring
+left stage R (the scheduler's flips_done pulse, which does not wait for
+items dropped by a window restart), so that every flip to tile n - 10 is
+queued. Each of its reads is then granted as the Tile ring
 operations section says. It reads one ring word every second cycle when
 its SRAM is free and sends each as two 128-bit words. The ring slot of tile
 n - 10 is the slot of tile n + 2. A write of tile n + 2 to a word that the
@@ -1239,7 +1296,7 @@ register and gives the activity for power.
 
 A window restart depends on cycle timing that the model does not see, so
 the testbench reads RESTART_POINT, whose top byte counts the restarts, often
-enough to see each one (restarts are at least 277 core cycles apart). Before
+enough to see each one (restarts are at least 249 core cycles apart). Before
 it runs the model over a core reset epoch it gives the model every restart
 of that epoch as R and the cut index, in order. The model then decodes the
 sweep of tile R - 1 only up to the index before the cut index, and sets the
