@@ -1313,8 +1313,13 @@ flip queue takes a flip beyond its 32 entries or retires more than it holds,
 that a flip write retires only entries of the word at its port and applies
 exactly the bits it retires, that the ring never holds more than 384 unsent
 words unless OVERRUN is set, and that no intake write finds the ring full of
-unsent words, which is the overwrite that the section Ring budget bounds. A
-skipped codeword is checked to make no flip. For the window restart they
+unsent words, which is the overwrite that the section Ring budget bounds.
+They also check that at most one flip unit of a pair writes in a cycle,
+that a flip write never meets an intake write or an output read, and that
+the words that the router compares a stage early are those of the flips in
+stage F. The write bound of the Ring budget is checked apart from the RTL,
+by ``make flip_bound``, against every timing of the other users of a ring
+SRAM's port. A skipped codeword is checked to make no flip. For the window restart they
 check that the sweep of a skipped tile issues no index, that no index is
 issued in a restart cycle, that a sweep starts only with at most one output
 tile waiting and after the previous drop of pending deltas, and that no

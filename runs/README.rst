@@ -300,3 +300,13 @@ named in the last column give the paths, the diagnosis and the fix.
      - 0 violations; DRC and LVS pass; static drop 1.41% on VDD, 1.12% on VSS
      - 127,976 cells after synthesis, 157,052 routed with 1,568 spares, 62.5 mW
      - Ring watch
+   * - ring write bound, whole sign-off
+     - cd0e2ed
+     - whole sign-off (``make signoff`` on a clean checkout): SIGNOFF PASS, 29 checks, frozen among them; own checks pass
+     - +31.6 (SS) by sign-off; +22.7 in the flow's report (syndrome loop +58.2)
+     - 0
+     - +5.7 (FF)
+     - not judged
+     - 0 violations; DRC and LVS pass; static drop 1.33% on VDD, 1.22% on VSS
+     - 131,320 cells after synthesis, 159,832 routed with 1,568 spares, 62.5 mW
+     - Ring write bound

@@ -116,6 +116,30 @@ stimulus check fails, because the first burst of two inverted words does
 not restart the window; it fails in the same way on the RTL before the
 change.
 
+Sign-off
+--------
+
+``make signoff`` on a clean checkout of commit cd0e2ed with an empty build/
+ended with SIGNOFF PASS, 29 checks passed and five not applicable, in 64
+minutes, and the project's own checks of the final layout passed.
+runs/signoff.csv is from this run. Lines of the report::
+
+  PASS  frozen       3 of 3 items passed, 327 s
+  PASS  bench        16 of 16 items passed, 335 s
+  PASS  mutants      2 of 2 items passed, 2393 s
+  slack setup/func/SS | 0.031591 ns (at least 0)
+  slack hold/func/FF | 0.005653 ns (at least 0)
+  clocks slew/func/TT | 35.932 ps (at most 60)
+  ir drop/VDD | 1.3274 % (at most 2); drop/VSS | 1.2216 % (at most 2)
+  SIGNOFF PASS jacopever_fec: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The mutation check caught 28 of 30 mutants of the full draw and 16 of 20 of
+the control draw. Survivor 26 holds the ring watch at 0: the bench needs no
+ring watch restart, and ``+test=ring_budget`` of ``make directed`` fails on
+it (OVERRUN set, ``intake_ring_budget`` fires, 194 output words differ from
+the model; a local run of the mutated RTL). The others are listed in
+signoff/pending.
+
 Open
 ----
 

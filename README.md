@@ -28,19 +28,21 @@ ring, and a ring watch restarts the window before the flips still to be
 written could hold the output of a tile past the intake's writes of its
 slot; an index 15 issued in the cycle that ends at edge 76 no longer
 restarts the window; and the merge assertion checks the eight pipeline
-advances on which bit-exactness rests. The mended RTL is laid out again,
-and its whole sign-off at commit 73ee600 ended with SIGNOFF PASS, 29 checks passed and five not applicable, and
-the project's own checks of the final layout passed (run record "Ring
-watch"). It is not
-released. The project's own rows in signoff/pending stay open, with their
+advances on which bit-exactness rests. The ring watch's bound holds by
+construction: the flip units of a pair of ring SRAMs own alternate cycles,
+so a flip write takes at most four cycles (`make flip_bound`), the watch
+counts each SRAM from the start of the sweep before, and a restart drops the
+deltas in flight. The mended RTL is laid out again, and its whole sign-off
+at commit cd0e2ed ended with SIGNOFF PASS, 29 checks passed and five not
+applicable, and the project's own checks of the final layout passed (run
+records "Ring watch" and "Ring write bound"). It is not released. The project's own rows in signoff/pending stay open, with their
 best figures on the mended RTL:
 
 | item | best figure |
 |---|---|
 | correction latency in bank bursts | at most 10 cycles in the workload and in one read of sixteen deltas at the drain threshold; 15 cycles where consecutive indices each send more than four deltas to one bank, 25 in the stale run's thirty indices of sixteen, 19 behind a flip-queue hold in the directed run `merge_window` |
-| sweep tail | no steady-state sweep above 84 in 15,864 of 2,000-tile runs; two of 86 and 91 in a 20,000-tile run |
-| mutant survivors | 29 of 30 and 17 of 20 caught in the whole run at 73ee600; survivors 21 (the edge-60 term of the lag watch, which no bench run reaches because the ring watch restarts first), 103, 106, 107; 92 was set aside by sign-off's rule in that run |
-| ring watch write time | the ring watch keeps the output ahead of the intake if a ring write takes at most three cycles, which the output's and the intake's reads in the same SRAMs can exceed, and if a pending-delta buffer refusing deltas after a restart holds stage R for at most 12 cycles, which is not shown; at least 8 ring words were free at every intake write of the directed and stress runs, none set OVERRUN |
+| sweep tail | no steady-state sweep above 84 in 2,000-tile runs of seeds 1 to 8 (local runs at cd0e2ed); two of 86 and 91 in a 20,000-tile run (c1357b2) |
+| mutant survivors | 28 of 30 and 16 of 20 caught in the whole run at cd0e2ed; survivors 21 (the edge-60 term of the lag watch, which no bench run reaches because the ring watch restarts first), 26 (the ring watch held off, which `make directed` catches in `ring_budget`), 102, 105, 106; 92 was set aside by sign-off's rule in that run |
 
 Outside signoff/pending, the timing views of 1.1 show `in_data` missing
 hold at FF by up to 9.5 ps (66 of 128 bits) with an ideal edge at the pin
@@ -54,7 +56,7 @@ net over the limit (run record "Clock slew ECO on the routed layout").
 
 ![routed layout](doc/images/layout.png)
 
-The routed layout of commit 73ee600, the layout of the mended RTL's whole
+The routed layout of commit cd0e2ed, the layout of the mended RTL's whole
 sign-off run (filler cells left out of the picture): ring SRAMs along the
 north edge and beside the north-east keep-out, the 2 x 2 bank cluster in
 the centre, the logic around them and the M8 and M9 power mesh over the
@@ -68,7 +70,7 @@ order of release 1.0:
 
 | defect | mend | runs (`make directed`) |
 |---|---|---|
-| after a re-enable, or a sweep held late, the output's read of a word of the tile being sent could wait behind queued flips past the intake's write of its slot, so data was lost | a restart drops every item that has passed no flip to the ring, and the intake's ring watch raises one while the writes that a restart could not remove, at three cycles a write, still fit before the output's first read (specification, Ring budget) | `ring_budget`, `ring_budget_word`, `reenable` |
+| after a re-enable, or a sweep held late, the output's read of a word of the tile being sent could wait behind queued flips past the intake's write of its slot, so data was lost | a restart drops every item that has passed no flip to the ring and every delta not yet in a pending-delta buffer; the flip units of a pair of ring SRAMs own alternate cycles and flip reads go before intake reads, so a flip write takes at most four cycles; the intake's ring watch counts each SRAM from the start of the sweep before and raises a restart while the writes that a restart could not remove, at four cycles a write, still fit before the output's first read (specification, Ring budget) | `ring_budget`, `ring_budget_word`, `reenable`; `make flip_bound` |
 | an index 15 issued in the cycle that ends at edge 76 still restarted the window, with cut 16 | that issue counts as made by edge 76 (specification, Window restart) | `restart_issued`, and `restart_late` for the cycle after |
 | the assertion `merge_window_advances` fired on a legal stream with a flip burst ahead of one read's deltas | `merge_within_eight_advances` checks that each merge comes before the eighth pipeline advance after its read (specification, Correction latency) | `merge_window` |
 
@@ -77,38 +79,40 @@ On the release 1.1 RTL five of the six directed runs fail and
 model and with OVERRUN clear (run record "Ring watch"). A restart now cuts
 below the index in flight, so RESTART_POINT's cut index is the first index
 whose decode was dropped. Most restarts under overload now come from the
-ring watch, before edge 60.
+ring watch, before edge 60, and two restarts are at least 249 core cycles
+apart.
 
-Sign-off figures come from the whole run at 73ee600, flow and own-check
+Sign-off figures come from the whole run at cd0e2ed, flow and own-check
 figures from the same layout, and bench figures from the runs named.
 
-| target | specification | 1.1 (d8adbbd) | mended (73ee600) | state |
+| target | specification | 1.1 (d8adbbd) | mended (cd0e2ed) | state |
 |---|---|---|---|---|
-| setup, both modes, SS to FF | slack at least 0 | +17.9 ps at SS (`func`), by sign-off | +23.5 ps at SS (`func`), by sign-off | met |
-| hold, both modes, SS to FF | slack at least 0 | +4.9 ps at FF, by sign-off | +9.0 ps at FF, by sign-off | met |
-| syndrome loop, own path group, no exception | slack at least 0 at both corners | setup +53.4 ps at SS; hold +30.7 at FF | setup +45.7 ps at SS, +372.8 at FF; hold +62.9 at SS, +25.5 at FF (flow's report of the extracted final database) | met |
-| clock slew at the clock pins | at most 60 ps at TT | 22.9 ps, by sign-off | 27.8 ps at the worst clock pin, by sign-off; 52.7 ps on any clock net, at a tree buffer (flow's report at TT) | met |
-| sweep length at 7,500 ppm, steady state | at most 85 cycles | 82 in the bench workload | 82 in the bench workload; 84 at most in 2,000-tile runs of seeds 1 to 8 (local runs at 44a432d) | met in the bench, tail open |
+| setup, both modes, SS to FF | slack at least 0 | +17.9 ps at SS (`func`), by sign-off | +31.6 ps at SS (`func`), by sign-off | met |
+| hold, both modes, SS to FF | slack at least 0 | +4.9 ps at FF, by sign-off | +5.7 ps at FF, by sign-off | met |
+| syndrome loop, own path group, no exception | slack at least 0 at both corners | setup +53.4 ps at SS; hold +30.7 at FF | setup +58.2 ps at SS, +378.4 at FF; hold +59.9 at SS, +28.7 at FF (flow's report of the extracted final database) | met |
+| clock slew at the clock pins | at most 60 ps at TT | 22.9 ps, by sign-off | 35.9 ps at the worst clock pin, by sign-off; 47.4 ps on any clock net, at a tree buffer (flow's report at TT) | met |
+| sweep length at 7,500 ppm, steady state | at most 85 cycles | 82 in the bench workload | 82 in the bench workload; 84 at most in 2,000-tile runs of seeds 1 to 8 (local runs at cd0e2ed) | met in the bench, tail open |
 | correction latency | at most 11 core cycles | 10, 15, 25 | 9 in the bench workload, 15 in bank bursts, 25 in the stale run (`make latency`); 19 behind a flip-queue hold, 10 after the re-enable (`make directed`) | open in bank bursts and flip-queue holds |
 | overload recovery | the lane returns to bit-exact decoding on its own | bursts restart, output equal to the restarted model | bursts of 2, 4 and 8 inverted words restart, output equal to the restarted model (bench run `restart`); every directed run bit-exact | met |
-| no ring word written over before it is sent | for input that keeps the input rules (interface, Output stream) | missed: `make ring_budget` sets OVERRUN | none in the directed runs and in 30 local overload runs up to 25,000 ppm; held by the ring watch if a ring write takes at most three cycles | met in the runs, bound open |
-| static IR drop per rail | at most 2% | VDD 1.56%, VSS 1.48% at 62.6 mW | VDD 1.41%, VSS 1.12% at 62.5 mW, by sign-off | met |
-| SLVT share | at most 35% of cells | 15.4% | 17.0% on the final layout | met |
+| no ring word written over before it is sent | for input that keeps the input rules (interface, Output stream) | missed: `make ring_budget` sets OVERRUN | held by construction: a flip write takes at most four cycles (`make flip_bound`) and the ring watch counts each SRAM from the sweep before (specification, Ring budget); none in the directed runs and in 30 local overload runs up to 25,000 ppm, at least 6 ring words free at every intake write | met |
+| static IR drop per rail | at most 2% | VDD 1.56%, VSS 1.48% at 62.6 mW | VDD 1.33%, VSS 1.22% at 62.5 mW, by sign-off | met |
+| SLVT share | at most 35% of cells | 15.4% | 16.8% on the final layout | met |
 | outline, pins and pin order | those of 1.0 | unchanged, by sign-off | unchanged, by sign-off's frozen check, with the pins placed from the 1.0 layout | met |
-| utilization in the frozen outline | - | 62.1% / 67.6% | 63.0% at the floorplan, 68.9% routed | - |
+| utilization in the frozen outline | - | 62.1% / 67.6% | 63.8% at the floorplan, 69.5% routed | - |
 | routing | no marker, open or short, M7 top | 0 | 0 violations, opens and shorts, by sign-off | met |
-| clock skew at the flops | - | 25.8 ps | 29.7 ps by sign-off | - |
-| coverage | 90% of lines and branches | 100%, 99.8% | 100% of lines, 99.5% of branches, by sign-off | met |
-| mutants | 85% of all, 70% in control | 30 of 30, 16 of 20 | 29 of 30, 17 of 20, by sign-off | met, 4 survivors |
+| clock skew at the flops | - | 25.8 ps | 23.5 ps by sign-off | - |
+| coverage | 90% of lines and branches | 100%, 99.8% | 99.9% of lines, 99.6% of branches, by sign-off | met |
+| mutants | 85% of all, 70% in control | 30 of 30, 16 of 20 | 28 of 30, 16 of 20, by sign-off | met, 6 survivors |
 | DRC and LVS | no class of error beyond a stock block's | pass | both pass, by sign-off | met |
-| cells | about 50,000 planned, the size check allows 150,000 | 125,309 after synthesis, 152,368 routed | 127,976 after synthesis, 157,052 routed with 1,568 spares | plan corrected |
+| cells | about 50,000 planned, the size check allows 150,000 | 125,309 after synthesis, 152,368 routed | 131,320 after synthesis, 159,832 routed with 1,568 spares | plan corrected |
 
 On a clean checkout with an empty build/:
 
 | step | result |
 |---|---|
 | `make signoff` at 44a432d | stopped after its frozen check failed: 204 pins moved and 184 changes of pin order, which the pins placed from the 1.0 layout mend |
-| `make signoff` at 73ee600 | SIGNOFF PASS, 29 checks passed, five not applicable; the project's own checks of the final layout passed; runs/signoff.csv recorded; 62 minutes |
+| `make signoff` at 73ee600 | SIGNOFF PASS, 29 checks passed, five not applicable; the project's own checks of the final layout passed; 62 minutes |
+| `make signoff` at cd0e2ed | SIGNOFF PASS, 29 checks passed, five not applicable; the project's own checks of the final layout passed; runs/signoff.csv recorded; 64 minutes |
 | CI (`bash .ci/run`) on a fresh clone of bc67824 with an empty HOME | 9 of 9 passed, the six directed runs among them; 9 minutes |
 
 ## Release 1.1
@@ -250,6 +254,7 @@ routed netlist with its parasitics. The integration notes describe each.
 | `make latency` | correction latency of every testbench run, from a monitor bound into the testbench |
 | `make frozen_start` | builds the final layout of release 1.0 from its tag in a checkout of its own and writes the outline, pins and SRAMs that the sign-off's frozen check compares with (signoff/start_v1.0.def) |
 | `make directed` | six directed runs outside the sign-off's bench (window restarts that flips could hold past the ring budget, both sides of the edge-76 restart, a flip-queue hold behind one read's deltas); one line a run, with monitors of the ring, the schedule and the correction latency in the logs |
+| `make flip_bound` | the longest time that W writes of a ring flip unit can take under the ring's arbitration, against every timing of the other users of its port; passes at 4W + 3 cycles, which the ring watch rests on |
 | `make place` | synthesis, floorplan, power grid, scan, spare cells, placement, each stage in build/ |
 | `make build/final/jacopever_fec.gds` | every stage through clock tree, repair, routing, fill, ECO and GDS |
 | `make equivalence` | proves the scan-stitched placed netlist equal to the RTL |
@@ -264,8 +269,8 @@ routed netlist with its parasitics. The integration notes describe each.
 | `make signoff` | rebuilds every stage from a clean checkout, runs the whole sign-off, then the project's own checks of the final layout |
 
 The test command that CI runs is `bash .ci/run`, which calls `make ci`: the
-sign-off's lock, design, bench, mutation and coverage checks and the
-directed runs beside the flow through placement, the floorplan and SLVT checks, the scan shift and
+sign-off's lock, design, bench, mutation and coverage checks, the
+directed runs and the flip write bound beside the flow through placement, the floorplan and SLVT checks, the scan shift and
 four-state checks on the placed netlist, equivalence of that netlist and the
 sign-off's early checks. On a fresh clone it took 9 to 19 minutes, the
 longest beside a whole sign-off run.
@@ -301,10 +306,13 @@ flip to the ring and a ring watch restarts the window before queued flips
 could hold the output past the intake, the edge-76 restart counts an index
 15 issued in its last cycle, and the merge assertion checks the eight
 pipeline advances; the floorplan places the pins as release 1.0 has them.
+The ring watch's bound then holds by construction: a flip write takes at
+most four cycles, the watch counts each SRAM from the start of the sweep
+before, and a restart drops the deltas in flight (run record "Ring write
+bound").
 
 Open, with their figures in signoff/pending: the correction latency in bank
-bursts, the sweep tail, the mutant survivors and the ring watch's write
-time. After a core reset or a window restart,
+bursts, the sweep tail and the mutant survivors. After a core reset or a window restart,
 columns 0 to 95 of tile W, 0 to 63 of tile W + 1 and 0 to 31 of tile W + 2
 lie in no decoded codeword and leave as received (the specification's
 Skipped codewords section).
@@ -321,6 +329,6 @@ Skipped codewords section).
 | flow/ | floorplan, power grid, scan, spare cells, placement, clock tree, repair, routing, finishing, ECO and hand-off stages |
 | tools/ | everything that names the tools, with their versions |
 | scripts/ | own checks (floorplan, scan chains, Vt share, clock tree report, hand-off views), the GDS writer, the bump map, the hand-off manifest and the picture |
-| verification/ | testbenches and make rules of the scan shift, four-state and coverage checks, and the monitors and make rule of the directed runs |
+| verification/ | testbenches and make rules of the scan shift, four-state and coverage checks, the monitors and make rule of the directed runs, and the program of the flip write bound |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table, run records and the sign-off figures |
