@@ -114,6 +114,7 @@ On a clean checkout with an empty build/:
 | `make signoff` at 73ee600 | SIGNOFF PASS, 29 checks passed, five not applicable; the project's own checks of the final layout passed; 62 minutes |
 | `make signoff` at cd0e2ed | SIGNOFF PASS, 29 checks passed, five not applicable; the project's own checks of the final layout passed; runs/signoff.csv recorded; 64 minutes |
 | CI (`bash .ci/run`) on a fresh clone of bc67824 with an empty HOME | 9 of 9 passed, the six directed runs among them; 9 minutes |
+| CI (`bash .ci/run`) on a fresh clone of 49e5332 with an empty HOME | 11 of 11 passed, the six directed runs and the flip write bound among them; 10 minutes |
 
 ## Release 1.1
 
