@@ -239,19 +239,19 @@ reset is asserted. Either reset may be asserted alone.
 =================  =========================================================================
 reset              seen at the ports
 =================  =========================================================================
-``core_rst_n``     Input words are ignored and ``out_valid``, ``out_first`` and
-                   ``out_data`` are low while it is asserted. After it the intake waits
-                   for a word with ``in_first``, numbers that tile 0, and the first output
-                   tile leaves during the sweep of tile 10. Columns of tiles 0 to 2 that
-                   lie in no decoded codeword leave as received. The AHB slave keeps
-                   serving, and the counters read their last snapshot until the first
-                   snapshot after the reset. STATUS.CORE_READY follows the core reset two
-                   to three fabric cycles late.
-``fabric_rst_n``   No AHB transfer is accepted: ``ahb_hreadyout`` is high, ``ahb_hresp``
-                   low and ``ahb_hrdata`` zero. CONTROL returns to ENABLE = 1 and the
-                   shadow registers read zero until the next snapshot. The streams go on
-                   without a break, and a change of ENABLE takes effect at the next sweep
-                   start.
+``core_rst_n``     Input words are ignored and ``out_valid``, ``out_first`` and ``out_data``
+                   are low while the domain is in reset. After it the intake waits for a
+                   word with ``in_first``, numbers that tile 0, and the first output tile
+                   leaves during the sweep of tile 10. Columns of tiles 0 to 2 that lie in
+                   no decoded codeword leave as received. The AHB slave keeps serving, and
+                   the counters read their last snapshot until the first snapshot after the
+                   reset. STATUS.CORE_READY follows the core reset two to three fabric
+                   cycles late.
+``fabric_rst_n``   No AHB transfer is accepted while the domain is in reset:
+                   ``ahb_hreadyout`` is high, ``ahb_hresp`` low and ``ahb_hrdata`` zero.
+                   CONTROL returns to ENABLE = 1 and the shadow registers read zero until
+                   the next snapshot. The streams go on without a break, and a change of
+                   ENABLE takes effect at the next sweep start.
 =================  =========================================================================
 
 The specification's Reset of one domain section and the interface's Resets

@@ -233,8 +233,8 @@ core reset         decoder state cleared; input ignored and ``out_valid`` low wh
                    counters, RESTARTS and RESTART_POINT cleared; registers stay readable and keep
                    the last snapshot until a new one
 fabric reset       CONTROL, STATUS and the shadows return to their reset values; no AHB transfer is
-                   accepted while asserted; decoding goes on, and ENABLE at its reset value 1 takes
-                   effect at the next sweep start
+                   accepted while the domain is in reset; decoding goes on, and ENABLE at its reset
+                   value 1 takes effect at the next sweep start
 =================  =================================================================================
 
 Each reset is asynchronous at the pin and passes a two-stage synchronizer
